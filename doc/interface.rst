@@ -218,8 +218,12 @@ arrives with the write data, too late in the cycle to decide a response. These a
 - a write of ``DESC_HI`` while 16 descriptors are queued, or while the core reset is active
 - a write of ``CMD`` or ``STALL_LIMIT`` while a command is busy, or while the core reset is active
 
-"Core reset active" is the core reset as seen in the ``hclk`` domain (STATUS bit 8), which
-follows ``rst_n`` within three ``hclk`` cycles.
+"Core reset active" is STATUS bit 8, an ``hclk`` register behind the core reset's ``hclk``
+synchronizer. It reads 1 from the first ``hclk`` rising edge after ``rst_n`` is asserted, and 0
+from the third ``hclk`` rising edge after ``rst_n`` is released. A ``DESC_HI`` or ``CMD`` write
+whose address phase ends at the edge where the bit rises still answers OKAY, and its descriptor or
+command is lost, because the core reset empties the queue and ends the command in any case. The
+descriptor count in STATUS reads 0 from the same edge.
 
 Allocation and placement
 ------------------------
@@ -343,7 +347,7 @@ Rules at the partition ports:
 - After ``rst_n`` the partition clears its banks for 128 cycles and then pulses ``beat_credit``
   four times. The spine starts with no beat credits and sends a beat or marker only with one.
   Each entry freed gives one ``beat_credit`` pulse.
-- A descriptor is sent only for an idle context, at most one every two cycles, and reaches the
+- A descriptor is sent only for an idle context, at most one every four cycles, and reaches the
   partition at least four cycles ahead of the context's first beat.
 - A beat processes lanes ``beat_lane`` to 7 in order, and the partition ignores the lanes past the
   context's E_r-th LLR.

@@ -167,9 +167,12 @@ Descriptor RAM slots
 
 The address generator reads the context's descriptor in the first cycle of each beat, that is at
 most every other cycle, and always has the port. A drain look-up takes the next cycle that the
-generator leaves free, so it waits at most one cycle. Descriptor loads use the cycles left over,
-from the port register and one holding entry. Each placement in the spine takes at least three
-cycles, so loads to one partition never come closer than that, and one holding entry is enough.
+generator leaves free, so it waits at most one cycle. A descriptor load waits in the port
+register for a cycle that neither of them takes. Look-ups come at least four cycles apart, one for
+each drain, so a load waits at most three cycles (read, look-up, read). Each placement in the
+spine takes at least five cycles (choose, select, search, commit and one settling cycle), so loads
+to one partition come at least five cycles apart and the port register alone holds them. An
+assertion in the RAM wrapper fails if a load arrives while the previous one is still waiting.
 A descriptor reaches the partition at least four cycles ahead of its context's first beat, as the
 interface requires, because the spine sets ``PLACED`` only two cycles after the last load.
 
@@ -689,9 +692,9 @@ Run                      What it shows
                          straddling beats and odd E (E = 1,089 among them), N = 32 drains
 ``test=rates``           back-to-back beats to one partition (at least one beat every two cycles),
                          32 interleaved N = 32 codeblocks, one N = 32 codeblock with E = 8,192
-``test=forward``         same-word updates at distance one and two in different lanes, saturation
+``test=forwarding``      same-word updates at distance one and two in different lanes, saturation
                          in arrival order
-``test=place``           mixed N with frees and refills, placement counts, ``PLACED`` bits, the
+``test=placement``       mixed N with frees and refills, placement counts, ``PLACED`` bits, the
                          two-partition case of "Memories and context layout"
 ``test=errors``          slot, index, unassigned and timer drops, a full descriptor queue with a held
                          beat, force complete with beats in flight and with a stale marker after the
@@ -715,10 +718,5 @@ latency per partition, and a check of the placed design and the flow's settings 
 floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, chains and
 routing layers).
 
-Three of the scripts have run: the scan shift on the placed and routed partition and the placed
-top, the four-state simulation on the RTL, and the SLVT share on every netlist of both levels. Every
-chain shifted out after exactly its length (four of 1,508 flops in the routed partition), no control
-output was unknown in the 300 cycles after both resets, and the SLVT share was at most 6.6% at
-either level. The run record "Own checks: scan shift, four-state reset and SLVT share" gives the
-netlists and figures. The results of the others, and every figure that this specification leaves
-to be measured, go into runs/ with the run that made them.
+Their results, and every figure that this specification leaves to be measured, are kept in
+runs/ with the run that made them, and the README's table lists the latest.

@@ -1,9 +1,9 @@
-// Descriptor RAM with its port registers, load queue and look-up port.
+// Descriptor RAM with its port registers and look-up port.
 // The address generator reads at most every other cycle and always wins the
 // port. A drain look-up takes the next free cycle, so lookup_ack follows
 // lookup_req by one or two cycles, with lookup_data straight from the macro in
-// that cycle only. Loads use the cycles left over, waiting in the port register
-// and one holding entry, and a full queue is written ahead of a look-up.
+// that cycle only. A load waits in the port register for a cycle that neither
+// takes, at most three cycles, and loads come at least four cycles apart.
 module rdm_desc_ram (
   input  logic        clk,
   input  logic        rst_n,
@@ -26,20 +26,30 @@ module rdm_desc_ram (
   output logic [45:0] load_data
 );
 
-  // port registers
-  // A load stays in the port register until it is written, and moves to the
-  // holding entry only when the next one arrives behind it.
+  // port register
   logic        port_valid;
   logic [4:0]  port_ctx;
   logic [45:0] port_data;
-  logic        port_written;
+
+  // look-up waiting for its slot
+  logic       lookup_held;
+  logic [4:0] lookup_held_ctx;
+  logic       lookup_wanted;
+  logic       lookup_now;
+  logic [4:0] lookup_now_ctx;
+  logic       write_now;
+
+  assign lookup_wanted  = lookup_req || lookup_held;
+  assign lookup_now     = lookup_wanted && !read_enable;
+  assign lookup_now_ctx = lookup_held ? lookup_held_ctx : lookup_ctx;
+  assign write_now      = port_valid && !read_enable && !lookup_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
     end else if (desc_valid) begin
       port_valid <= 1'b1;
-    end else if (port_written) begin
+    end else if (write_now) begin
       port_valid <= 1'b0;
     end
   end
@@ -50,32 +60,6 @@ module rdm_desc_ram (
       port_data <= desc_data;
     end
   end
-
-  // load queue behind the port register
-  logic        hold_valid;
-  logic [4:0]  hold_ctx;
-  logic [45:0] hold_data;
-  logic        hold_fill;
-  logic        queue_full;
-  logic        write_now;
-  logic [4:0]  write_ctx;
-  logic [45:0] write_data;
-
-  // look-up waiting for its slot
-  logic       lookup_held;
-  logic [4:0] lookup_held_ctx;
-  logic       lookup_wanted;
-  logic       lookup_now;
-  logic [4:0] lookup_now_ctx;
-
-  // A full load queue goes ahead of a look-up. Loads come at most every
-  // other cycle and the address generator never reads twice in a row, so
-  // the queue then never overflows, and a look-up waits longer than one
-  // cycle only while loads come at that full rate beside full-rate beats.
-  assign queue_full     = hold_valid && port_valid;
-  assign lookup_wanted  = lookup_req || lookup_held;
-  assign lookup_now     = lookup_wanted && !read_enable && !queue_full;
-  assign lookup_now_ctx = lookup_held ? lookup_held_ctx : lookup_ctx;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,29 +77,6 @@ module rdm_desc_ram (
     end
   end
 
-  assign write_now    = (hold_valid || port_valid) && !read_enable && !lookup_now;
-  assign write_ctx    = hold_valid ? hold_ctx : port_ctx;
-  assign write_data   = hold_valid ? hold_data : port_data;
-  assign port_written = write_now && !hold_valid;
-  assign hold_fill    = port_valid && desc_valid && !port_written;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_valid <= 1'b0;
-    end else if (hold_fill) begin
-      hold_valid <= 1'b1;
-    end else if (write_now) begin
-      hold_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (hold_fill) begin
-      hold_ctx  <= port_ctx;
-      hold_data <= port_data;
-    end
-  end
-
   // memory
   logic       mem_enable;
   logic [4:0] mem_addr;
@@ -128,7 +89,7 @@ module rdm_desc_ram (
     end else if (lookup_now) begin
       mem_addr = lookup_now_ctx;
     end else begin
-      mem_addr = write_ctx;
+      mem_addr = port_ctx;
     end
   end
 
@@ -137,7 +98,7 @@ module rdm_desc_ram (
     .enable       (mem_enable),
     .write_enable (write_now),
     .addr         (mem_addr),
-    .write_data   (write_data),
+    .write_data   (port_data),
     .read_data    (read_data)
   );
 
@@ -154,8 +115,8 @@ module rdm_desc_ram (
 
   always_ff @(posedge clk) begin
     if (write_now) begin
-      load_ctx  <= write_ctx;
-      load_data <= write_data;
+      load_ctx  <= port_ctx;
+      load_data <= port_data;
     end
   end
 
@@ -182,7 +143,7 @@ module rdm_desc_ram (
 
   always_ff @(posedge clk) begin
     if (rst_n && checks_on) begin
-      assert (!(hold_fill && hold_valid && !write_now))
+      assert (!(desc_valid && port_valid && !write_now))
         else $error("rdm_desc_ram: descriptor load lost");
       assert (!(lookup_req && lookup_held))
         else $error("rdm_desc_ram: look-up while one is waiting");

@@ -93,6 +93,15 @@ module rdm_regs #(
   logic [31:0] desc_lo;
   logic [31:0] read_data;
 
+  // The core reset's hclk synchronizer asserts with rst_n at any time, so we sample it once more
+  // here. Read straight, a word read or an error decided in the cycle where rst_n asserts could
+  // take some bits from either side of the edge.
+  logic core_reset_seen;
+
+  always_ff @(posedge hclk) begin
+    core_reset_seen <= core_reset_active;
+  end
+
   // address phase
   assign transfer = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign index = ahb_haddr[6:2];
@@ -102,8 +111,8 @@ module rdm_regs #(
   // A push or command still in its data phase counts as queued or busy. A CMD write with an
   // unknown opcode sends nothing, so it doesn't; the write data only reaches the error register.
   assign command_pending = stall_write_phase || (cmd_write_phase && !opcode_error);
-  assign push_refused = core_reset_active || (desc_queued == 5'd16) || (desc_queued == 5'd15 && desc_hi_write_phase);
-  assign command_refused = core_reset_active || cmd_busy || command_pending;
+  assign push_refused = core_reset_seen || (desc_queued == 5'd16) || (desc_queued == 5'd15 && desc_hi_write_phase);
+  assign command_refused = core_reset_seen || cmd_busy || command_pending;
 
   always_comb begin
     address_error = bad_access;
@@ -184,7 +193,7 @@ module rdm_regs #(
     read_data = '0;
     case (read_index)
       ID:              read_data = ID_VALUE;
-      STATUS:          read_data = {22'd0, cmd_busy, core_reset_active, 3'd0, desc_queued};
+      STATUS:          read_data = {22'd0, cmd_busy, core_reset_seen, 3'd0, desc_queued};
       IRQ_STATUS:      read_data = {28'd0, error_flags};
       IRQ_ENABLE:      read_data = {28'd0, irq_enable};
       STALL_LIMIT:     read_data = {16'd0, stall_limit};
