@@ -32,3 +32,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_128x64 = 1.8
 macro_mw.fakeram_32x46 = 0.4
+
+# outline at RTL freeze: 52% utilization of the frozen netlist, 109.458 x 109.890 um
+[[goal]]
+figure = "die_area_um2"
+max = 12030

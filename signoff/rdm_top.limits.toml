@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned own cells of the spine: twice the 12,000-cell estimate
-cells = 24000
+# planned own cells of the spine: twice the corrected estimate of 46,000, since the handle
+# table, context-owner tables, completion queues and per-partition drain FIFOs are held in flops
+cells = 92000
 
 # crossings and asynchronous inputs: one core period
 [timing]
@@ -86,3 +87,8 @@ min = 6500
 [[goal]]
 figure = "bench_drain_latency_cycles"
 max = 13
+
+# die at RTL freeze: the partition outline at 52% placed four times, 10 um channels, the spine
+[[goal]]
+figure = "die_area_um2"
+max = 68740
