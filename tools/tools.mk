@@ -11,8 +11,10 @@ THREADS  ?= 8
 # synthesis: $(SYNTH_RUN) TOP OUT_DIR SDC RTL_FILE...
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
-# layout: $(PNR_RUN) SCRIPT, with the environment the script names
+# layout: $(PNR_RUN) SCRIPT, with the environment the script names; the top's scripts also read
+# the tool's own settings
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
+export PNR_SETTINGS := $(abspath tools/pnr_settings.tcl)
 
 # pictures from a DEF
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
