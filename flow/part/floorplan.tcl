@@ -31,8 +31,8 @@ proc instances_of {master_name} {
 }
 proc master_area {master} { expr {[micron [$master getWidth]] * [micron [$master getHeight]]} }
 
-# Outline. The core holds the synthesized cells, the area that the scan swap below adds, and the
-# macros, at the specified utilization. It is square, in whole rows and sites.
+# Outline, fixed in the settings. The cells, the area that the scan swap below adds and the
+# macros are counted to show the utilization that the netlist gives on it.
 set cell_area 0.0
 set scan_area 0.0
 set macro_area 0.0
@@ -49,15 +49,18 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + [master_area $twin] - [master_area $master]}]
   }
 }
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
+set used_area [expr {$cell_area + $scan_area + $macro_area}]
 set row_height [micron [$site getHeight]]
 set site_width [micron [$site getWidth]]
-set height [expr {ceil(sqrt($core_area) / $row_height) * $row_height}]
-set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
+lassign $outline width height
+if {abs($height / $row_height - round($height / $row_height)) > 1e-6 ||
+    abs($width / $site_width - round($width / $site_width)) > 1e-6} {
+  fail "floorplan: the outline $width x $height um is not in whole sites and rows"
+}
 puts [format "outline: cells %.1f um2 + scan swap %.1f um2 + macros %.1f um2 = %.1f um2" \
-  $cell_area $scan_area $macro_area [expr {$cell_area + $scan_area + $macro_area}]]
-puts [format "outline: at %.0f%% utilization %.1f um2, %.3f x %.3f um (%.1f um2)" \
-  [expr {100 * $utilization}] $core_area $width $height [expr {$width * $height}]]
+  $cell_area $scan_area $macro_area $used_area]
+puts [format "outline: %.3f x %.3f um (%.1f um2), %.1f%% used at the floorplan (specified %.0f%%)" \
+  $width $height [expr {$width * $height}] [expr {100 * $used_area / ($width * $height)}] [expr {100 * $utilization}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
   -site [$site getName]

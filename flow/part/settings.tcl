@@ -1,6 +1,8 @@
 # rdm_part layout settings, by stage
 
 # floorplan
+# The outline was fixed at RTL freeze (52% of the frozen netlist); the specification derives it.
+set outline {109.458 109.890}
 set utilization 0.52
 set bank_gap 6.0
 set macro_halo {1.0 0.54}

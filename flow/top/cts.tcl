@@ -16,6 +16,9 @@ read_liberty $::env(PART_VIEWS)/rdm_part_SS.lib
 read_kit_lefs
 read_lef $::env(PART_LEF)
 read_db $out/2_2_detail_place.odb
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
 read_sdc $sdc_dir/rdm_top_func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5

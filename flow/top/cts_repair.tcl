@@ -13,6 +13,9 @@ read_scene_libraries
 read_kit_lefs
 read_lef $::env(PART_LEF)
 read_db $out/3_1_cts.odb
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
 define_scenes $sdc_dir
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -15,6 +15,9 @@ read_scene_libraries
 read_kit_lefs
 read_lef $::env(PART_LEF)
 read_db $out/4_route.odb
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
 define_scenes $sdc_dir
 source $platform_dir/setRC.tcl
 set_dont_use $flow_dont_use

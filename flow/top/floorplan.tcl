@@ -41,8 +41,9 @@ set part_master [[$block findInst u_part_ne] getMaster]
 set part_width [micron [$part_master getWidth]]
 set part_height [micron [$part_master getHeight]]
 
-# Spine. It holds the top's own cells, with the area that the scan swap adds, at the spine's
-# utilization, and it runs the full height of the two stacked partitions and their channel.
+# Spine. It fills the fixed die between the partitions and runs the full height of the two
+# stacked partitions and their channel. Its cells and the area of the scan swap are counted to
+# show the utilization that the netlist gives on it.
 set cell_area 0.0
 set scan_area 0.0
 foreach inst [$block getInsts] {
@@ -62,21 +63,23 @@ set site_width [micron [$site getWidth]]
 set x_grid 0.432
 set y_grid 0.048
 set spine_height [expr {2 * $part_height + $channel}]
-set spine_area [expr {($cell_area + $scan_area) / $spine_utilization}]
-set spine_width [snap_up [expr {$spine_area / $spine_height}] $x_grid]
+lassign $die_size die_width die_height
 set margin_x [snap_up $edge_margin $x_grid]
 set west_x $margin_x
 set spine_x0 [snap_up [expr {$west_x + $part_width}] $x_grid]
-set spine_x1 [expr {$spine_x0 + $spine_width}]
-set die_width [snap_up [expr {$spine_x1 + $part_width + $margin_x}] $x_grid]
+set spine_x1 [snap_down [expr {$die_width - $part_width - $margin_x}] $x_grid]
+set spine_width [expr {$spine_x1 - $spine_x0}]
 set core_y0 [snap_up $edge_margin $row_height]
 set south_y [snap_up $core_y0 $y_grid]
 set north_y [snap_down [expr {$south_y + $part_height + $channel}] $y_grid]
 set channel [expr {$north_y - $south_y - $part_height}]
 set core_y1 [snap_up [expr {$north_y + $part_height}] $row_height]
-set die_height [snap_up [expr {$core_y1 + $edge_margin}] $row_height]
-puts [format "spine: cells %.1f um2 + scan swap %.1f um2 at %.0f%% = %.1f um2 over %.2f um: %.3f um wide" \
-  $cell_area $scan_area [expr {100 * $spine_utilization}] $spine_area $spine_height $spine_width]
+if {$core_y1 + $edge_margin > $die_height + 1e-6} {
+  fail "floorplan: the partitions and channel need [expr {$core_y1 + $edge_margin}] um, more than the die's $die_height um"
+}
+puts [format "spine: %.3f x %.2f um, cells %.1f um2 + scan swap %.1f um2, %.1f%% used (planned %.0f%%)" \
+  $spine_width $spine_height $cell_area $scan_area \
+  [expr {100 * ($cell_area + $scan_area) / ($spine_width * $spine_height)}] [expr {100 * $spine_utilization}]]
 puts [format "die: %.3f x %.3f um, partitions %.3f x %.3f um, channel %.3f um" \
   $die_width $die_height $part_width $part_height $channel]
 

@@ -15,6 +15,9 @@ if {[info exists ::env(PART_LIB)]} {
 read_kit_lefs
 read_lef $::env(PART_LEF)
 read_db $out/2_2_detail_place.odb
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
 read_sdc $flow_dir/../constraints/rdm_top_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer

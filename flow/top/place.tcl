@@ -15,6 +15,9 @@ if {[info exists ::env(PART_LIB)]} {
 read_kit_lefs
 read_lef $::env(PART_LEF)
 read_db $out/1_floorplan.odb
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
 read_sdc $flow_dir/../constraints/rdm_top_func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $flow_dont_use

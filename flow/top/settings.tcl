@@ -5,6 +5,9 @@ set band_share [expr {1.0 / 6}]
 set pin_strip_margin 0.2
 
 # floorplan
+# The die was fixed at RTL freeze: the partition outline placed four times, the 10 um channel and
+# the spine of the frozen netlist at 50%. The specification derives it.
+set die_size {296.352 231.930}
 set spine_utilization 0.50
 set channel 10.0
 set edge_margin 1.0
