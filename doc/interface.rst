@@ -68,6 +68,10 @@ Bits     Field     Meaning
 63:40    reserved  written as 0
 =======  ========  ===========================================================
 
+``DESC_HI`` pushes whatever ``DESC_LO`` holds. ``DESC_LO`` keeps its value through a core reset and
+is cleared to 0 by ``hresetn``, so a push without its own ``DESC_LO`` write repeats the low word of
+the previous push. A refused push leaves ``DESC_LO`` as it was.
+
 A segmented UCI gives two codeblocks with E_r = floor(E/2) LLRs each. Codeblock 0 takes LLRs
 0 to E_r - 1 of the UCI and codeblock 1 takes E_r to 2 E_r - 1. An odd E leaves one surplus LLR
 (index 2 E_r), which is discarded without an error. A UCI that is not segmented has one codeblock
@@ -157,9 +161,16 @@ order of partition number (``u_part_nw`` 0, ``u_part_ne`` 1, ``u_part_sw`` 2, ``
 Each partition streams one codeblock at a time, so two codeblocks of one partition never leave
 together. A port is free again once the last word of its stream has been taken.
 
+The scheduler starts at most one drain every two cycles. Among the partitions that stream nothing,
+the one whose waiting codeblock completed first is served, so a codeblock waits behind its own
+partition's stream even while a port is free. Completion order is kept while the oldest waiting
+codeblock has fewer than 2,044 later cycles with a completion behind it. Codeblocks that complete
+beyond that point are ranked as if they had completed together, in order of partition number.
+
 ``DRAIN_LATENCY`` holds, for the latest codeblock, the cycles from the edge that loaded the drain
-request register to the edge that loaded its first word into the decoder output register. It is
-at most 13 when the port was free and ``decN_ready`` high.
+request register to the edge that loaded its first word into the decoder output register. A drain
+starts only on a free port, so ``decN_ready`` does not enter it, and it is at most 13 for every
+drain. When both ports load a first word in one cycle, it holds the smaller of the two.
 
 Registers
 ---------
@@ -255,21 +266,46 @@ is not assigned has no effect.
 Contention and ordering
 -----------------------
 
+The table gives the outcome wherever two requests meet on one address or resource. Where it says
+the order is free, a testbench must accept either outcome.
+
 ==================================================  =============================================
 Case                                                Outcome
 ==================================================  =============================================
 two LLRs for one sum, any distance apart            both summed, saturated in order of arrival
-two completions in one cycle                        drained in order of partition number
-both decoder ports free, one codeblock waiting      port 0
-push to a full descriptor queue                     ERROR, the queue unchanged
-counter read while it changes                       a value the counter held within 16 ``hclk``
-                                                    cycles, never a mix
+two beats of one codeblock in consecutive cycles,   both taken, every LLR summed, each sum in
+with LLRs for one word                              order of arrival, no beat stalled for it
+beat of a handle whose beats have all been taken    dropped and counted in ``DROP_INDEX``; the
+(its codeblocks complete or draining)               codeblocks leave unchanged
+beat of a handle that was forced complete           dropped and counted in ``DROP_UNASSIGNED``;
+                                                    a draining codeblock is never changed
 beat for a handle being released                    dropped as unassigned from the cycle the
                                                     handle is released; taken before that
-command or push during a core reset                 ERROR
-descriptor for a handle still in use                waits at the queue head until it is released
 force complete and a beat of that handle together   the beat is taken if the command has not yet
                                                     reached the dispatcher, else dropped
+force complete of a codeblock that has completed    no effect on its sums; the handle is released
+                                                    once its codeblocks have drained
+descriptor push and force complete for one handle   not ordered: they cross on separate channels.
+                                                    The force acts only if the handle is placed
+                                                    when the command reaches the core
+descriptor for a handle still in use                waits at the queue head until it is released
+push to a full descriptor queue                     ERROR, the queue unchanged
+``STATUS`` read right after a push                  the count includes the push
+two completions in one cycle, from several          drained in order of partition number
+partitions
+both decoder ports free, one codeblock waiting      port 0
+both decoder ports free, two codeblocks waiting     the older on port 0, the other on port 1,
+                                                    its drain request two cycles later
+two complete codeblocks of one partition            the second waits until the last word of the
+                                                    first has been taken, even with a port free
+command 2 and a drop                                a drop between the ``CMD`` write and STATUS
+                                                    bit 9 falling may or may not survive the
+                                                    clear (order free); later drops are counted
+counter read while it changes                       a value the counter held within 16 ``hclk``
+                                                    cycles, never a mix
+command or push during a core reset                 ERROR
+``CMD`` or ``STALL_LIMIT`` write while a command    ERROR, nothing changed
+is busy or in its data phase
 ``STALL_LIMIT`` written while a beat is held        the held beat's wait is judged against the
                                                     new limit from the cycle it arrives
 ==================================================  =============================================
@@ -284,22 +320,77 @@ Resets
 Reset                     Effect
 ========================  =====================================================================
 ``rst_n`` alone           clears the dispatcher, handle table, drain scheduler, counters, error
-                          flags, the core copy of ``STALL_LIMIT`` and every partition, empties
-                          the descriptor queue and ends any command in flight. The register file
-                          keeps IRQ_ENABLE. Pushes and commands answer ERROR until STATUS bit 8
+                          flags, ``DRAIN_LATENCY``, the core copy of ``STALL_LIMIT`` and every
+                          partition, empties the descriptor queue and ends any command in
+                          flight. The register file keeps IRQ_ENABLE and ``DESC_LO``, and its
+                          snapshot registers read their reset values from the first ``hclk``
+                          edge of the reset. Pushes and commands answer ERROR until STATUS bit 8
                           falls. Each partition clears its banks for 128 cycles after the reset,
                           and until then beats are taken and checked but wait in the
                           partition's beat queue in the spine.
-``hresetn`` alone         clears the register file and empties the descriptor queue. Codeblocks
-                          already placed run on, beats are taken, drains continue, and the core
-                          keeps its counters, flags and ``STALL_LIMIT``. A command whose request
-                          had crossed into the core before the reset is carried out.
-both                      both of the above
+``hresetn`` alone         clears the register file (IRQ_ENABLE, ``DESC_LO``, ``ahb_irq``) and
+                          empties the descriptor queue. Codeblocks already placed run on, beats
+                          are taken, drains continue, and the core keeps its counters, flags and
+                          ``STALL_LIMIT``, which read back unchanged after the reset.
+both                      both of the above. Each side of the descriptor queue stays in reset
+                          until both resets are released, whatever their order.
 ========================  =====================================================================
 
+A reset that arrives during a transfer or while two requests meet ends them as follows. The
+rows follow the contention table, and "lost" means that nothing of the request is seen later.
+
+==========================  =======================================  ==================================
+Transfer or case            ``rst_n`` alone, or both                 ``hresetn`` alone
+==========================  =======================================  ==================================
+beat at the ingest port     not taken at the edge where the reset    no effect
+                            arrives (``ing_ready`` low from its
+                            assertion); beats taken before are lost
+beats of one word in        lost with every sum of every context     no effect, summed as usual
+consecutive cycles
+held beat 0                 lost, not counted                        no effect
+decoder stream              ``decN_valid`` falls as the reset        no effect
+                            asserts; the stream ends without
+                            ``last``, and the decoder must discard
+                            the partial codeblock
+completions in one cycle,   lost, with the codeblocks                no effect
+drain order
+beat and drain on one       lost                                     no effect
+context, descriptor load
+and beat on one context
+push in its data phase      ERROR once STATUS bit 8 is 1; a push     lost when the data phase is cut
+                            whose address phase ended at the edge    by the reset
+                            where bit 8 rises answers OKAY and is
+                            lost
+descriptors queued          lost                                     lost, except the oldest one not
+                                                                     yet placed, which is placed or
+                                                                     lost (order free); every push
+                                                                     after the reset is placed, in
+                                                                     order
+push to a full queue        ERROR                                    the queue is empty from the
+                                                                     reset on, so a push after it is
+                                                                     taken
+command in flight           ended, and nothing of it remains, since  carried out if its data phase
+                            the codeblocks are lost and              ended at an ``hclk`` edge before
+                            ``STALL_LIMIT`` returns to 2,048         the reset; lost if the reset cuts
+                                                                     it. STATUS bit 9 reads 1 and
+                                                                     ``CMD`` and ``STALL_LIMIT``
+                                                                     writes answer ERROR until a
+                                                                     command carried out this way
+                                                                     has finished
+push and command for one    both lost                                as the two rows above, each on
+handle                                                               its own
+AHB transfer in its data    completes with its response; a read of   ended by the AHB reset
+phase                       a snapshot register returns the reset
+                            value from the reset's first ``hclk``
+                            edge
+==========================  =======================================  ==================================
+
 ``rst_n`` must stay low for at least 32 ``clk`` cycles and 8 ``hclk`` cycles, and ``hresetn``
-for at least 8 ``hclk`` cycles and 32 ``clk`` cycles. The first transfer may start in the first
-cycle after either reset ends.
+for at least 8 ``hclk`` cycles and 32 ``clk`` cycles. After ``rst_n`` rises, ``ing_ready`` can be
+high from the second ``clk`` edge, and pushes and commands are taken once STATUS bit 8 reads 0,
+from the third ``hclk`` edge. After ``hresetn`` rises, the first transfer may start in the next
+``hclk`` cycle. STATUS bit 9 keeps reading 1 over ``hresetn`` alone while a command from before
+the reset is still being carried out, so a ``CMD`` or ``STALL_LIMIT`` write then answers ERROR.
 
 Partition ports
 ---------------
@@ -362,3 +453,23 @@ Rules at the partition ports:
   N/8 - 1.
 - ``free_valid`` pulses once the last word of the context is cleared. The context is then idle.
 - ``done_valid`` and ``free_valid`` may pulse in one cycle, and the spine takes both.
+
+Inside the partition, requests meet on three resources. None of them changes what leaves the
+ports, only when.
+
+=========================================  ======================================================
+Requests in one cycle                      Outcome
+=========================================  ======================================================
+descriptor load and a beat on one context  never together: the load reaches the partition at
+                                           least four cycles ahead of the first beat, and a force
+                                           marker of the old generation that follows a reload is
+                                           ignored
+drain request and a beat on one context    never together: the spine drains only a completed
+                                           context and sends no later beat for it
+address generator read, drain look-up and  the read goes first, then the look-up (it waits at
+descriptor load on the descriptor RAM      most one cycle), then the load (at most three)
+drain read and an accumulate on one bank   the drain read takes the issue slot and the
+                                           accumulate issues in a later cycle; sums are unchanged
+two accumulates of one word at distance    the second sees the first's merged word through the
+one or two                                 forward registers, with no stall
+=========================================  ======================================================

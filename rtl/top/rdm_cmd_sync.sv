@@ -1,10 +1,12 @@
 // Command channel from hclk to clk: a held payload behind a four-phase request.
 // The core side walks a two-bit Gray state (idle, pending, done, release) that the fabric side
 // synchronizes, so the fabric side stays busy after its own reset until a command that had
-// already crossed has been carried out.
+// already crossed has been carried out. The state's synchronizers are cleared by the core reset
+// alone, since a fabric reset does not change the core's state.
 module rdm_cmd_sync (
   input  logic        hclk,
   input  logic        hclk_rst_n,
+  input  logic        state_rst_n,
   input  logic        request,
   input  logic [1:0]  request_opcode,
   input  logic [5:0]  request_handle,
@@ -37,7 +39,7 @@ module rdm_cmd_sync (
   for (genvar i = 0; i < 2; i++) begin : g_state_sync
     rdm_sync u_sync (
       .clk      (hclk),
-      .rst_n    (hclk_rst_n),
+      .rst_n    (state_rst_n),
       .async_in (state[i]),
       .sync_out (state_sync[i])
     );

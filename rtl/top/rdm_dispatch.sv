@@ -18,7 +18,8 @@ module rdm_dispatch (
   input  logic [21:0]      beat_tag,
   output logic             beat_ready,
 
-  // descriptor queue
+  // descriptor queue, whose read side the fabric reset also clears
+  input  logic             fabric_rst_n,
   input  logic             desc_fifo_valid,
   input  logic [39:0]      desc_fifo_data,
   output logic             desc_fifo_pop,
@@ -226,6 +227,7 @@ module rdm_dispatch (
   rdm_dispatch_intake u_intake (
     .clk              (clk),
     .rst_n            (rst_n),
+    .fabric_rst_n     (fabric_rst_n),
     .desc_fifo_valid  (desc_fifo_valid),
     .desc_fifo_data   (desc_fifo_data),
     .desc_fifo_pop    (desc_fifo_pop),

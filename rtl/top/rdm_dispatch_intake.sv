@@ -9,6 +9,7 @@
 module rdm_dispatch_intake (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        fabric_rst_n,
 
   input  logic        desc_fifo_valid,
   input  logic [39:0] desc_fifo_data,
@@ -246,6 +247,21 @@ module rdm_dispatch_intake (
     end
   end
 
-  assign desc_fifo_pop = place_valid;
+  // The fabric reset empties the queue, also while a descriptor taken from it is being placed.
+  // That descriptor is still placed, but its pop must not remove the first one pushed after the
+  // reset, so the pop waits on a flag that the fabric reset clears.
+  logic head_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fabric_rst_n) begin
+      head_taken <= 1'b0;
+    end else if (state == IDLE && desc_fifo_valid) begin
+      head_taken <= 1'b1;
+    end else if (place_valid) begin
+      head_taken <= 1'b0;
+    end
+  end
+
+  assign desc_fifo_pop = place_valid && head_taken;
 
 endmodule

@@ -169,6 +169,7 @@ module rdm_top (
     .beat_llr         (beat_llr),
     .beat_tag         (beat_tag),
     .beat_ready       (beat_ready),
+    .fabric_rst_n     (fabric_rst_clk_n),
     .desc_fifo_valid  (desc_fifo_valid),
     .desc_fifo_data   (desc_fifo_data),
     .desc_fifo_pop    (desc_fifo_pop),
@@ -431,6 +432,7 @@ module rdm_top (
   rdm_cmd_sync u_cmd_sync (
     .hclk           (hclk),
     .hclk_rst_n     (fabric_side_rst_n),
+    .state_rst_n    (core_rst_hclk_n),
     .request        (cmd_request),
     .request_opcode (cmd_request_opcode),
     .request_handle (cmd_request_handle),
