@@ -4,13 +4,17 @@ Bus plan
 The spine talks to each partition over registered ports on the partition's spine-facing edge, and
 the three west-to-east buses of the chip's ports cross the partitions in the M6 bands that the
 partition leaves free for the top. This note describes the plan as it is built: which bus crosses
-which partition, the register stations in the spine, and the register count of every path
-between the ports, the spine and each partition. The plan itself is in the Gyrefalcon-RDM
-specification, sections "Buses over the partitions" and "Drain latency".
+which partition, the register stations in the spine, the repeaters, the wires over the
+partitions, and the latency of every path between the ports, the spine and each partition. The
+plan itself is in the Gyrefalcon-RDM specification, sections "Buses over the partitions" and
+"Drain latency".
 
-The figures below come from two runs of the same check, one on the placed top and one on the
-top after its clock tree, routing and hold ECO (``5_eco``). The stage counts are the same in both,
-and the registers moved by less than 1 um. The layers come from the routed run.
+Every measured figure stands in one of the tables marked "measured", and each names the run that
+made it. The figures are those of the final routed top of the run record "rdm_top clock trees,
+routing, GDS and first whole sign-off" (``build/top/5_eco``, netlist md5 a12d9ce50075, DEF md5
+2908bb8544c3) with the routed partition of the run record "rdm_part clock tree, routing and first
+whole sign-off", section "Whole sign-off on the band-strapped layout" (netlist md5 142eafcc8db3).
+Both netlists come from the RTL of commit 5eb3ca8.
 
 Buses over the partitions
 -------------------------
@@ -18,7 +22,7 @@ Buses over the partitions
 Every partition is 109.46 x 109.89 um. Its bands are the outer sixth of its height, 18.32 um along
 the north edge and 18.32 um along the south edge, and the partition draws no M6 of its own there.
 The bus ports sit on M6 on the die edge within the band that the bus crosses, 1 um inside it at
-either end. In the placed top (die 296.35 x 231.93 um) the bands used are:
+either end.
 
 =============  =====  ==============================  ===================  ======================
 Bus            Wires  Band                            y in the top, um     Ports
@@ -28,14 +32,7 @@ decoder 0      74     south band of ``u_part_ne``     120.96 to 139.28     ``dec
 decoder 1      74     north band of ``u_part_se``     92.68 to 110.99      ``dec1_*``, east edge
 =============  =====  ==============================  ===================  ======================
 
-The top routes signals up to M7, so a bus wire may cross a partition on M6 inside a band or on M7
-anywhere. M1 to M5 over a partition belong to the partition. No repeater of the top is placed
-over a partition (the check below found none), and the partition has no feedthrough port, which
-the check confirms on its netlist (no output is reached from an input without a register). A bus
-crosses about 110 um of M6 from its port to the spine, which the port driver or a BUFx6f in the
-spine drives without a repeater (specification, section "Buses over the partitions").
-
-Partition placement in the top:
+The partitions stand in the top as follows (die 296.35 x 231.93 um):
 
 =============  ===========  =================  ===================
 Instance       Orientation  Origin, um         Pin edge at x, um
@@ -50,15 +47,78 @@ The spine is the 74.58 um between the two pin edges. The partition's pins sit on
 y = 22.6 and 87.6 um of its own outline, with the drain outputs at 31.0 to 51.4 um, the descriptor
 inputs at 54.6 to 69.3 um and the beat inputs at 70.6 to 87.3 um.
 
+Layers, repeaters and feedthroughs
+----------------------------------
+
+The top routes signals up to M7, so a bus wire may cross a partition on M6 inside a band or on M7
+anywhere. M1 to M5 over a partition belong to the partition. Each bus bit is one net from its
+port on the die edge to the first or last cell in the spine, and no cell of the top stands over a
+partition. A crossing is about 110 um of M6, which the port's driver or an output buffer in the
+spine drives without a repeater. Inside the spine the router's repair adds buffers on the hops
+between the stations and the partition pins, and those are counted below.
+
+The partition has no feedthrough port. A feedthrough would live in the single master and so in
+all four copies, where three of them would carry it unused, and the M6 bands make it unnecessary,
+since the top's wire passes over the partition without touching it. The check below confirms on
+the partition's netlist that no output is reached from an input without a register.
+
+Wire length over the partitions, measured. The lengths add every wire's extent within the crossed
+partition's outline (``make bus-latency``, same run).
+
+=============  =============  ========  ======
+Bus            Crosses        M6, um    M7, um
+=============  =============  ========  ======
+ingest         ``u_part_nw``  5,582.4   17.8
+decoder 0      ``u_part_ne``  7,005.3   2.2
+decoder 1      ``u_part_se``  7,005.3   0.1
+=============  =============  ========  ======
+
+Wire delay over the partitions, measured. A timing session at SS on the extracted routed top of
+the same run, with the hand-off SDC (no driving cell at the inputs, 10 fF at the outputs), gives
+for each bus net the delay from the port to its first cell in the spine, or from its last cell to
+the port, with the net's load and the slew at its far end.
+
+=============  =========  ====  ==============  ============  ============
+Bus            Direction  Nets  Wire delay, ps  Load, fF      Slew, ps
+=============  =========  ====  ==============  ============  ============
+ingest         in         71    6.6 to 11.8     12.9 to 22.6  20.0 to 35.5
+ingest         out        1     21.6            23.6          71.7
+decoder 0      out        73    19.1 to 27.9    21.7 to 31.3  61.8 to 90.2
+decoder 0      in         1     6.9             13.3          20.9
+decoder 1      out        73    19.2 to 25.7    21.9 to 26.2  62.0 to 88.2
+decoder 1      in         1     7.2             14.1          21.9
+=============  =========  ====  ==============  ============  ============
+
+No bus wire uses M1 to M5 over a partition or M6 outside its bands, and none crosses a partition
+other than the one in its row. The inputs match the plan's estimate of about 10 ps for 110 um of
+M6. The outputs take about twice that (the worst is ``dec0_data[28]``, 27.9 ps), since each runs
+from an output buffer at the spine's edge and carries the 10 fF port load, about a third of its
+load. The port paths meet their budgets in the whole sign-off of the same layout.
+
+Repeaters in the spine between the last station and the partition pins, or between the drain pins
+and station 1, measured (``make bus-latency``, same run). None of them stands over a partition.
+The inverters behind the QN outputs of the scan flops are counted apart and are not repeaters.
+
+=============  =========  ======================  ============
+Instance       Repeaters  Over a partition        Feedthroughs
+=============  =========  ======================  ============
+``u_part_nw``  81         0                       0
+``u_part_ne``  57         0                       0
+``u_part_sw``  219        0                       0
+``u_part_se``  341        0                       0
+=============  =========  ======================  ============
+
 Stations
 --------
 
-A station is a register of the spine on a path between a chip port and a partition pin. The ones
-next to the partitions are:
+A station is a register of the spine on a path between a chip port and a partition pin. The
+stages count register edges from the chip port, and the drain stages count from the partition's
+``drain_data`` pins.
 
 ==================  ====================================================  ==========================
 Path                Registers (``p`` = 0 nw, 1 ne, 2 sw, 3 se)            Stage
 ==================  ====================================================  ==========================
+ingest port         ``u_ingest.head_*``                                   1st after ``ing_*``
 beats to a          ``u_dispatch.g_queue[p].u_queue.part_beat_*``         5th after ``ing_*``
 partition
 descriptor loads    ``u_dispatch.u_intake.part_desc_*``, one register     5th after ``ahb_*``
@@ -70,35 +130,29 @@ drain FIFO          ``u_drain.words_data[p]``                             3rd
 decoder output      ``u_drain.out_data[0]``, ``out_data[1]``              4th
 ==================  ====================================================  ==========================
 
-Where they are placed in the placed top, as the distance from each register to the nearest
-partition pin of its path (Manhattan, um, smallest to largest over the bits):
+Where the stations stand, measured as the Manhattan distance from each register to the nearest
+partition pin of its path, in um, smallest to largest over the bits (``make bus-latency``, same
+run):
 
-=============  ==============  ===============  ==============  ===============
-Instance       beat station    drain request    station 1       station 2
-=============  ==============  ===============  ==============  ===============
-``u_part_nw``  2.2 to 15.5     24.1 to 50.7     35.5 to 101.1   60.1 to 122.7
-``u_part_ne``  3.6 to 13.2     8.6 to 47.8      23.9 to 99.2    51.5 to 125.2
-``u_part_sw``  2.2 to 5.6      3.8 to 68.3      2.2 to 19.6     3.4 to 33.9
-``u_part_se``  3.6 to 5.7      35.1 to 47.3     3.6 to 33.9     3.7 to 59.9
-=============  ==============  ===============  ==============  ===============
+=============  ============  ==========  =============  ============  ============  ==============
+Instance       beat station  descriptor  drain request  station 1     station 2     decoder output
+=============  ============  ==========  =============  ============  ============  ==============
+``u_part_nw``  2.2 to 15.0   32 to 72    12.4 to 28.7   15.2 to 46.0  41.8 to 56.0  102 to 132
+``u_part_ne``  3.6 to 11.8   10 to 89    5.9 to 32.0    3.6 to 49.6   20.9 to 56.0  55 to 88
+``u_part_sw``  2.2 to 17.8   42 to 175   28.7 to 48.2   2.2 to 14.5   2.8 to 28.0   88 to 122
+``u_part_se``  36.5 to 78.6  30 to 160   3.6 to 25.6    3.5 to 11.5   3.6 to 26.2   45 to 75
+=============  ============  ==========  =============  ============  ============  ==============
 
-The beat stations sit beside their partitions' pins. The drain stations of the north pair do not.
-The placer pulled them south towards the drain FIFOs and the decoder output registers, which
-stand between y = 52 and 91 um, so station 1 of ``u_part_nw`` and ``u_part_ne`` is up to 100 um
-from its pins and the hop is driven through buffers in the spine. The shared descriptor register
-is 20 to 172 um from the four partitions. Both still meet the clock in the placed top (+59.3 ps
-worst setup slack in the placement report of the same run). They are the longest hops between the
-spine and the partitions, and a placement region for each partition's drain stations is the fix
-to try if they limit the routed top's timing.
+The beat stations of three copies sit beside their pins. Those of ``u_part_se`` were drawn 37 to
+79 um north, towards the dispatcher's forward register, and the hop is carried by buffers in the
+spine. The drain stations of the north pair lie up to 56 um from their pins, since the placer
+pulled them south towards the drain FIFOs and the decoder output registers between y = 52 and
+111 um. The shared descriptor register is 10 to 175 um from the four partitions. Every one of these
+hops meets the clock in the routed top (flat timing and hop skew in the run record above), and a
+placement region for each partition's stations is the fix to try if one of them limits timing.
 
-Between the last station and the partition pins, or between the drain pins and station 1, the
-placed top holds 51 (``u_part_nw``), 56 (``u_part_ne``), 101 (``u_part_sw``) and 90 (``u_part_se``)
-buffers and inverters, and the routed top 199, 168, 267 and 218 after the clock tree's repair.
-All of them are in the spine. The inverters behind the QN outputs of the scan flops are counted
-apart and are not repeaters.
-
-Measured latency per partition
-------------------------------
+Latency per partition
+---------------------
 
 ``make bus-latency`` counts the register stages of every path in the gate netlists, with the
 partitions as black boxes in the top and the partition's own routed netlist for the stages inside
@@ -109,55 +163,58 @@ skips the memory cannot shorten it. A stall, such as the descriptor look-up wait
 slot, does not show in a structural count, so the count is a lower bound of what the testbench
 measures.
 
-The figures come from ``make bus-latency BUS_ROUTED=`` on the placed top ``build/top/2_2_detail_place.v``
-(with its DEF, md5 918b8a0b9234 and bca208473905) and the routed partition netlist
-``build/part/views/rdm_part.v`` (md5 142eafcc8db3). The target with its defaults, on the routed top
-``build/top/5_eco.v`` (md5 4233aab0fada, with ``5_eco.def``) gave the same table:
+Register stages between the ports and each partition, measured (``make bus-latency``, same run):
 
-=============  ======  ==========  ==========  ==========  ==========  =============
-Instance       Beats   Descriptor  Request     To dec0     To dec1     Drain latency
-=============  ======  ==========  ==========  ==========  ==========  =============
-``u_part_nw``  5       5           0           4           4           10
-``u_part_ne``  5       5           0           4           4           10
-``u_part_sw``  5       5           0           4           4           10
-``u_part_se``  5       5           0           4           4           10
-=============  ======  ==========  ==========  ==========  ==========  =============
+=============  ======  ==========  ==========  ==========  ==========
+Instance       Beats   Descriptor  Request     To dec0     To dec1
+=============  ======  ==========  ==========  ==========  ==========
+``u_part_nw``  5       5           0           4           4
+``u_part_ne``  5       5           0           4           4
+``u_part_sw``  5       5           0           4           4
+``u_part_se``  5       5           0           4           4
+=============  ======  ==========  ==========  ==========  ==========
 
 The columns count the registers from ``ing_*`` to the ``beat_*`` pins, from ``ahb_*`` to the
 ``desc_*`` pins, between the drain-request register and the ``drain_req_*`` pins, and from the
 ``drain_data`` pins to the decoder output registers of port 0 and of port 1. The descriptor
-count mixes ``hclk`` and ``clk`` registers across the descriptor FIFO, so it gives no time.
+count mixes ``hclk`` and ``clk`` registers across the descriptor FIFO, so it gives no time. Note
+that 18 of the 46 ``desc_data`` pins are tied low in the top, since descriptor bits 28 to 45 are
+spare, and they are listed as tied, not as missing paths.
 
-The drain latency runs from the spine's drain-request register (edge 0) to the decoder output
-register, and it is ten to either decoder port for every partition, against the limit of 13. The
-path found is the one in the specification's table: the partition's request register, the read
-issue register of a bank, the bank's read, the read data register, the override register, the
-partition's output register, the two spine stations, the drain FIFO and the decoder output
-register. The testbench's run ``test=drain`` measured ten on the RTL (``FIGURE
-drain_latency_cycles``). Note that 18 of the 46 ``desc_data`` pins are tied low in the top, since
-descriptor bits 28 to 45 are spare, and they are listed as tied, not as missing paths.
+Ingest latency runs from the ingest port register (``u_ingest.head_*``, the first of the five) to
+the partition's beat input register, which takes the ``beat_*`` pins. That is five edges for every
+partition: the check register, the forward register, the beat queue entry, the queue's output
+register and the partition's input register. The count stops at the pins, so the partition's
+input register is added from the partition's RTL, and a beat that waits for a beat credit or
+behind another beat takes longer. No run of the testbench measures it.
+
+Drain latency runs from the spine's drain-request register (edge 0) to the decoder output
+register, with the limit of 13 cycles from the specification. The path found is the partition's
+request register, the read issue register of a bank, the bank's read, the read data register,
+the override register, the partition's output register, the two spine stations, the drain FIFO
+and the decoder output register.
+
+Drain latency in cycles, measured:
+
+=============  =====================  =====================  ==========================  =====
+Instance       Structural, dec0       Structural, dec1       Testbench (``test=drain``)  Limit
+=============  =====================  =====================  ==========================  =====
+``u_part_nw``  10                     10                     10                          13
+``u_part_ne``  10                     10                     not run                     13
+``u_part_sw``  10                     10                     not run                     13
+``u_part_se``  10                     10                     not run                     13
+=============  =====================  =====================  ==========================  =====
+
+The structural figures are from ``make bus-latency`` on the run named above. The testbench figure
+is ``FIGURE drain_latency_cycles`` of the run record "First top-level bench on the RTL" (RTL of
+commit 168c928), a drain of partition 0 with the port free. ``u_part_nw`` is the farthest
+partition from the decoder output registers (its stations and drain FIFO stand 102 to 132 um from
+its pins), so its ten cycles are the ones that the limit of 13 is held against. The descriptor
+look-up can add one cycle when it waits for its RAM slot, so the testbench may read eleven.
 
 The check fails when a path is missing, a pin is reached with no register between it and a chip
-port, a repeater stands over a partition, a drain latency is over 13, a cell has no Liberty view
-or a netlist cannot be read. ``make bus-latency-bad`` shows it failing on a hand-made top and
-partition with each of these faults.
-
-Layers over the partitions
---------------------------
-
-On the routed top the check reads the wires of every net between a bus port and the first or last
-register in the spine, and it fails on such a wire on M1 to M5 over a partition or on M6 outside
-the partition's bands. It ran with ``BUS_NETLIST=build/top/5_eco.v``,
-``BUS_DEF=build/top/5_eco.def`` and ``BUS_ROUTED=--routed``, and found only M6 in the bands
-and a little M7:
-
-=============  =============  ============  ==========
-Bus            Crosses        M6, um        M7, um
-=============  =============  ============  ==========
-ingest         ``u_part_nw``  5,582         18.6
-decoder 0      ``u_part_ne``  6,979         8.5
-decoder 1      ``u_part_se``  7,005         1.7
-=============  =============  ============  ==========
-
-The lengths add every wire's extent within the partition's outline. No bus wire crosses a partition
-other than the one in its row of the plan. The slews of the bus wires are not part of this check.
+port, a repeater stands over a partition, a bus wire lies on M1 to M5 over a partition or on M6
+outside its bands, a drain latency is over 13, a cell has no Liberty view or a netlist cannot be
+read. ``make bus-latency-bad`` shows it failing on a hand-made top and partition with each of
+these faults. The wire delays, loads and slews above come from a timing session that no make
+target runs yet, and the check does not judge them.

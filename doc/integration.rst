@@ -1,50 +1,126 @@
 Integration notes
 =================
 
-Gyrefalcon-RDM is one hard macro, ``rdm_top``, of about 240 x 220 um, with the ingest port on its
-west edge, the two decoder ports on its east edge, AHB-Lite on its north edge, and the clock, reset
-and scan pins on its south edge. Its power comes in on M8 and M9, and the chip's grid must feed
-each rail at points on its M9 straps on a 40 um pitch. The ports and registers are specified in the
-Gyrefalcon-RDM interface, and these notes only add what the chip needs to supply and observe.
+Gyrefalcon-RDM is one hard macro, ``rdm_top``, of 296.352 x 231.930 um. It holds the spine and four
+copies of the hardened partition ``rdm_part``. The ingest port is on its west edge, the two decoder
+ports on its east edge, AHB-Lite with ``hclk`` and ``hresetn`` on its north edge, and ``clk``,
+``rst_n`` and the scan pins on its south edge. Its supplies come in on M9. The ports and registers are specified in the
+Gyrefalcon-RDM interface, and these notes add what the chip must supply and may expect.
+
+Every figure that a later run can change stands in a table marked "measured", with the run that
+made it. The runs are those of the run records "rdm_top clock trees, routing, GDS and first whole
+sign-off" (the top) and "rdm_part clock tree, routing and first whole sign-off", section "Whole
+sign-off on the band-strapped layout" (the partition), on the RTL of commit 5eb3ca8.
+
+Pins
+----
+
+=====================================  =====  =====  =============================================
+Pins                                   Edge   Layer  Notes
+=====================================  =====  =====  =============================================
+``ing_*`` (72)                         west   M6     within y = 120.96 to 139.28 um, the south
+                                                     band of ``u_part_nw``
+``dec0_*`` (74)                        east   M6     within y = 120.96 to 139.28 um, the south
+                                                     band of ``u_part_ne``
+``dec1_*`` (74)                        east   M6     within y = 92.68 to 110.99 um, the north band
+                                                     of ``u_part_se``
+``ahb_*`` (95), ``hclk``, ``hresetn``  north  M5
+``clk``, ``rst_n``, ``scan_en``,       south  M5
+``test_mode``, ``scan_in[7:0]``,
+``scan_out[7:0]``
+``VDD``, ``VSS``                       top    M9     straps over the whole macro, see "Power"
+=====================================  =====  =====  =============================================
+
+The chip reaches the bus pins on M6 and the other signal pins on M5 from outside the macro. The
+macro routes its signals on M1 to M7, and M8 and M9 carry its power grid, on which the chip's
+pads land.
+
+Floorplan
+---------
+
+=============  ===========  =================  ==================================================
+Instance       Orientation  Origin, um         Notes
+=============  ===========  =================  ==================================================
+``u_part_nw``  MY           (1.30, 120.96)     crossed by the ingest bus in its south band
+``u_part_ne``  R0           (185.33, 120.96)   crossed by decoder port 0 in its south band
+``u_part_sw``  MY           (1.30, 1.10)
+``u_part_se``  R0           (185.33, 1.10)     crossed by decoder port 1 in its north band
+=============  ===========  =================  ==================================================
+
+Each partition is 109.458 x 109.890 um, with its pins on its spine-facing edge, and the spine is
+the 74.58 um between the pin edges. The channel between the stacked pairs is 9.966 um. The bus
+plan gives the stations, repeaters and wires of the buses over the partitions.
 
 Clocks
 ------
 
 =========  ==========  ================  ========================================================
-Clock      Function    Shift             Notes
+Clock      Function    Shift             Enters
 =========  ==========  ================  ========================================================
-``clk``    1.0625 GHz  100 MHz           core clock, enters at the south end of the spine
-``hclk``   400 MHz     100 MHz           AHB-Lite clock, enters at the north end
+``clk``    1.0625 GHz  100 MHz           south end of the spine
+``hclk``   400 MHz     100 MHz           north end of the spine
 =========  ==========  ================  ========================================================
 
 The two clocks are asynchronous, and no phase or frequency relation between them is assumed. Both
 must run during every reset. The port budgets assume a BUFx4-class driver and a 10 fF load at every
-port. The input and output delays are those of the Gyrefalcon-RDM specification, section "Timing
-budgets": 380 ps for ingest, 420 ps for the decoder ports, 1.25 ns for AHB-Lite and 3.0 ns for scan
-in shift mode.
+port, and the input and output delays are those of the Gyrefalcon-RDM specification, section
+"Timing budgets". The budgets count from the mean clock arrival at the macro's registers, which
+the timing views carry as the clock pin's latency.
+
+``clk`` feeds two trees inside the macro. The spine's registers hang on the tree that the clock
+port drives. The four partitions get a branch of their own, tapped from the clock port ahead of the
+spine's tree, with a trunk buffer at the middle of the spine and one buffer beside each
+partition's clock pin. The branch makes each partition's clock pin early by the partition's own
+insertion delay, so that the registers on both sides of every spine-to-partition hop see one mean
+arrival. The chip sees only the macro's ``clk`` pin and balances to the latency in the macro's
+timing view.
+
+Clock figures, measured:
+
+==============================================  =========  =========  ================================
+Figure                                          SS         FF         Run
+==============================================  =========  =========  ================================
+partition insertion delay (mean arrival at its  238.1 ps   128.9 ps   ``make views-part``,
+port registers after its clock pin)                                   ``rdm_part_insertion.txt``
+partition clock pins after the ``clk`` port     187.1 ps              top ECO stage, extracted
+spine hop registers after the ``clk`` port      429.3 ps              top ECO stage, extracted
+spine and partition hop means, apart            1 to 7 ps  0 to 7 ps  ``make hop-skew``, whole run
+port registers' skew, ``clk`` / ``hclk``        6.7 ps /              whole sign-off of the top
+                                                2.1 ps
+==============================================  =========  =========  ================================
 
 Resets
 ------
 
 ``rst_n`` resets the core. It may be asserted at any time, asynchronously, and its release is
 synchronized inside. ``hresetn`` resets the AHB-Lite side and must be asserted and released
-synchronously to ``hclk``, from an ``hclk`` flop, as AHB-Lite gives it. Either reset can be used
-alone, and no order between them is required. What each does alone is given in the interface's
-section "Resets".
+synchronously to ``hclk``, as AHB-Lite gives it. Either reset can be used alone, and no order
+between them is required. The interface's section "Resets" gives what each does alone and what
+happens to a transfer that a reset cuts.
 
-Each reset must stay low for at least 32 ``clk`` cycles and at least 8 ``hclk`` cycles, whichever
-is longer. At the functional clocks that is 30.1 ns, and in shift mode 320 ns.
+Each reset must stay low for at least 32 ``clk`` cycles and at least 8 ``hclk`` cycles, which
+covers the other domain's reset synchronizer and the spine's reset register in front of the
+partitions.
 
-After reset:
+======================  ==============  ================
+Clocks                  32 ``clk``      8 ``hclk``
+======================  ==============  ================
+functional              30.1 ns         20.0 ns
+shift (both 100 MHz)    320 ns          80 ns
+======================  ==============  ================
+
+The longer of the two holds, so a reset is at least 30.1 ns in functional use and 320 ns in
+shift. After reset:
 
 - The first AHB-Lite transfer may start in the first cycle after ``hresetn`` rises.
-- After ``rst_n`` rises, descriptor pushes and commands answer ERROR until ``STATUS`` bit 8 falls,
-  within three ``hclk`` cycles. Software should poll that bit before the
-  first push.
-- The partitions clear their memories for 128 cycles after the core reset, and ``ing_ready`` stays
-  low until then.
-- A core reset empties the descriptor queue and clears the core copy of ``STALL_LIMIT`` to 2,048.
-  A push answered OKAY just before ``STATUS`` bit 8 rose may have been discarded with the queue.
+- After ``rst_n`` rises, pushes and commands answer ERROR until ``STATUS`` bit 8 falls, at the
+  third ``hclk`` edge. Software should poll that bit before the first push.
+- ``ing_ready`` rises two ``clk`` edges after ``rst_n``. The partitions clear their memories for
+  128 cycles after the core reset, and beats taken meanwhile wait in the spine. The equalizer
+  sees this only as a longer ``ing_ready`` low if the spine's queues fill.
+- A core reset ends every decoder stream at once, without ``last``, and each decoder must
+  discard a codeblock that it had started to receive.
+- A core reset empties the descriptor queue and returns ``STALL_LIMIT`` to 2,048.
 
 Software rules
 --------------
@@ -56,17 +132,13 @@ Software rules
 - Reuse a handle only after its ``PLACED`` bit has cleared, which happens once its codeblocks have
   drained and all ceil(E/8) beats have arrived. A descriptor for a handle still in use waits at the
   head of the queue and holds up every descriptor behind it.
-- Force complete (``CMD`` opcode 1) ends every unfinished codeblock of a placed handle. Beats
-  already accepted are summed, later beats of the handle are dropped and counted as unassigned,
-  and the codeblocks drain with the missing LLRs taken as absent. The handle is then released
-  without waiting for its remaining beats. A force for a handle that is not placed has no effect.
-- ``STALL_LIMIT`` and ``CMD`` writes travel over one command channel, and a write answers ERROR
-  while ``STATUS`` bit 9 shows a command busy. The limit read back is the one in use. It survives
-  a fabric reset and must be written again after a core reset if 2,048 isn't wanted.
+- Force complete (``CMD`` opcode 1) acts only on a placed handle. A push and a force travel on
+  separate channels, so a force written right after a push can arrive first and do nothing.
+- ``STALL_LIMIT`` and ``CMD`` writes share one command channel, and a write answers ERROR while
+  ``STATUS`` bit 9 shows a command busy. The limit survives a fabric reset.
 - An equalizer beat with index 0 for a handle that is not yet placed is held in the dispatcher,
   and after two more beats ``ing_ready`` stays low for every UCI, for up to ``STALL_LIMIT`` + 8
-  cycles. This is a safety net, not a
-  way of working.
+  cycles. This is a safety net, not a way of working.
 
 Decoder ports
 -------------
@@ -74,10 +146,74 @@ Decoder ports
 Each decoder port offers a word and holds it until ``decN_ready`` is high at a rising edge, so a
 decoder may stall at any word for as long as it needs. A codeblock leaves as N/8 words on one
 port, in natural order, without words of another codeblock in between, and ``decN_tag`` carries the
-handle, the segment and ``last``. Either port can carry any codeblock. When both are free, port 0
-is used. With the port free and ready, the first word arrives at most 13 cycles after the drain
-request, which ``DRAIN_LATENCY`` reports. A port drains at one word a cycle while its decoder keeps
-``decN_ready`` high. Both valids are low while the core is in reset.
+handle, the segment and ``last``. Either port can carry any codeblock, and port 0 is used when
+both are free. A port drains one word a cycle while its decoder keeps ``decN_ready`` high. Both
+valids are low while the core is in reset.
+
+Power
+-----
+
+The macro's supplies are its M9 straps, 2 um wide, one for each rail every 6 um. The chip's grid
+must feed each rail through pads of 16 um on a 40 um pitch onto those straps, with VDD and VSS
+half a pitch apart. That is 42 pads a rail. ``signoff/rdm_top_power.toml`` lists them as points
+4 um apart on every M9 strap of the rail under each pad (480 points for VDD and 456 for VSS), and
+these points are the sources of the IR analysis. Single points on the straps, without the pads,
+raised the drop at the partitions' centres above the top's share.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because their drops add.
+The top has 2.0% (14 mV of 0.7 V) and the partition 1.0% (7 mV). The analysis takes each pad as an
+ideal source, so any drop in the chip's grid above the pads comes on top and is the chip's to
+budget. The memories count 1.8 mW for each bank and 0.4 mW for each descriptor RAM, both
+estimates.
+
+IR drop, measured:
+
+==================  ===========  ===========  =====  ============================================
+Level               VDD          VSS          Share  Run
+==================  ===========  ===========  =====  ============================================
+``rdm_part``        0.46%        0.48%        1.0%   partition whole sign-off, ``ir``
+``rdm_top``         1.70%        1.72%        2.0%   top ``ir`` run with the 16 um pads
+both added          2.16%        2.20%        3.0%   ``make ir-levels``
+==================  ===========  ===========  =====  ============================================
+
+Size
+----
+
+The plan's estimates are 22,000 own cells for the partition (limit 44,000) and 46,000 own cells for
+the spine (limit 92,000). The spine's first estimate of 12,000 was corrected after its first
+synthesis, because the function needs about 14,600 registers in the spine: the 64-entry handle
+table, the context-owner tables, the completion queues with their stamps, the per-partition drain
+FIFOs and the descriptor queue. The 36 memory macros are the partitions' nine each, so these
+tables are flops.
+
+Cell counts, measured:
+
+==============  =========  =======  ==========================================================
+Level           Own cells  Limit    Run
+==============  =========  =======  ==========================================================
+``rdm_part``    22,677     44,000   partition whole sign-off
+``rdm_top``     45,871     92,000   top whole sign-off (buffers and ties aside)
+as placed       136,579             both levels, four partitions
+==============  =========  =======  ==========================================================
+
+The spine's own cells by unit, filled from the release run's synthesized top netlist so that the
+breakdown and the total come from one netlist:
+
+==============================================  =====  =========
+Unit                                            Cells  Registers
+==============================================  =====  =========
+``u_ingest``
+``u_dispatch.u_handles`` (handle table)
+``u_dispatch.u_alloc`` (allocation, owners)
+``u_dispatch.u_intake`` (descriptor intake)
+``u_dispatch.g_queue`` (beat queues)
+``u_dispatch``, the rest (checks, commands)
+``u_drain``
+``u_regs``
+``u_desc_fifo``, ``u_cmd_sync``,
+``u_status_sync``, reset synchronizers
+total
+==============================================  =====  =========
 
 Scan
 ----
@@ -94,32 +230,86 @@ Pin                                    Use
 There are two modes. In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both
 are 1 and both clocks run at 100 MHz. Each partition has four chains of its own, which are stitched
 into top chains 0 to 6 with the spine's ``clk`` flops. The placed partition's four chains hold 1,508
-flops each (run record of the own checks). The two flops of each reset synchronizer are not on a chain.
+flops each (run record "Own checks: scan shift, four-state reset and SLVT share"). The two flops of
+each reset synchronizer are not on a chain. Capture was not simulated.
+
+Open items
+----------
+
+The top ends its whole sign-off SIGNOFF OPEN. These items stand open in the pending list:
+
+===============================  =========================================================================
+Item                             Cause, and what stands in
+===============================  =========================================================================
+``rdm_top:drc:rule/M4.W.3``      tool: the top's DRC takes the memories inside the partition's GDS as empty
+                                 cells, so the M4 pads of the vias onto their supply rails stand alone and
+                                 break the width rule (392 markers in the top's first whole run). The
+                                 partition's own DRC passes with the rails in place.
+                                 ``make check-memory-pads`` stands in and requires every marker of the rule
+                                 to lie on a memory's supply rail.
+``rdm_top:size:cells``           the top's own cell count against the bar of the old limit of 24,000.
+                                 Under the corrected limit of 92,000 the count of 45,871 is within it, and
+                                 the row goes once a whole run confirms it.
+===============================  =========================================================================
+
+What was not run
+----------------
+
+- ``make signoff`` has not run from a clean checkout in one piece. Its steps ran one by one as the
+  run records show.
+- The DRC deck ran on the windows that the sign-off command samples (144 of the top's 720 and 36 of
+  the partition's 121). The sign-off command reports its antenna check as not applicable here, so
+  no antenna check was run at either level.
+- The top's gate-level runs simulate the partitions as RTL behind the top's netlist.
+- Scan capture and the timing of scan shift in simulation were not run. Shift timing is part of
+  the sign-off's timing in the ``shift`` mode.
+- The route stage's repair adds 6,246 buffers on nets into or over the partitions, which no limit
+  asks for.
+- The wire delays of the bus plan come from a timing session that no make target runs.
+
+Estimates
+---------
+
+The memories have a typical-only timing view and no layout. Every figure that passes through a
+memory rests on that view and is an estimate: the partition's setup and hold slack on memory paths
+(its critical path is the bank read-to-accumulate path), the partition's timing views and the top's
+flat timing through them, the insertion delay as far as the banks' clock pins load the tree, the
+memories' 1.8 mW and 0.4 mW in the IR analysis, and the power of both levels. The assembled GDS
+holds the memories as empty cells.
 
 Hand-off views
 --------------
 
-``make views-part`` writes the partition's views to ``build/part/views`` and ``make views-top``
-the top's to ``build/top/handoff``. Both are built from the routed and ECO'd databases, and each
-corner's timing view is written in a session of its own from the SDC without its driving cell, on
-extracted wires with the platform's via resistances.
+Each corner's timing view is written in a session of its own from the level's functional SDC
+without its ``set_driving_cell`` lines, on extracted wires with the platform's via resistances.
+The partition's views come from its routed database (``4_route``), the top's from its routed and
+ECO'd database (``5_eco``).
 
-==========  ===================================================  =========================================
-View        ``rdm_part``                                         ``rdm_top``
-==========  ===================================================  =========================================
-GDS         ``build/part/rdm_part.gds``                          ``rdm_top.gds``, with the partition's GDS
-                                                                 in its four places
-LEF         ``rdm_part.lef``, pins on M4 at the west edge, M6    ``rdm_top.lef``
-            bands open
-Liberty     ``rdm_part_SS.lib``, ``_TT``, ``_FF``                ``rdm_top_SS.lib``, ``_TT``, ``_FF``
-netlist     ``rdm_part.v``                                       ``rdm_top.v``
-SPEF        ``rdm_part_SS.spef``, ``_TT``, ``_FF``               ``rdm_top_SS.spef``, ``_TT``, ``_FF``
-SDC         ``rdm_part_func.sdc``, ``rdm_part_shift.sdc``        ``rdm_top_func.sdc``, ``rdm_top_shift.sdc``
-==========  ===================================================  =========================================
+========  =============================================  ==============  ==========================
+Level     View                                           Make target     Estimate
+========  =============================================  ==============  ==========================
+rdm_part  ``build/part/views/rdm_part.lef``, abstract    ``views-part``  no
+          with pins on M4 at the west edge and M6
+          obstructed between the two reserved bands,
+          which stay open as drawn
+rdm_part  ``build/part/rdm_part.gds``                    ``gds-part``    memories as empty cells
+rdm_part  ``build/part/views/rdm_part.v``, netlist       ``views-part``  no
+rdm_part  ``rdm_part_SS.lib``, ``_TT``, ``_FF``, one     ``views-part``  yes, memory arcs
+          session each
+rdm_part  ``rdm_part_SS.spef``, ``_TT``, ``_FF``         ``views-part``  no
+rdm_part  ``rdm_part_func.sdc``, ``rdm_part_shift.sdc``  ``views-part``  no
+rdm_part  ``rdm_part_insertion.txt``, insertion delay    ``views-part``  yes, banks' clock pins
+          at SS and FF
+rdm_top   ``build/top/handoff/rdm_top.gds``, the         ``gds-top``,    memories as empty cells
+          partition's GDS in its four places             ``views-top``
+rdm_top   ``rdm_top.lef``, abstract                      ``views-top``   no
+rdm_top   ``rdm_top.v``, netlist                         ``views-top``   no
+rdm_top   ``rdm_top_SS.lib``, ``_TT``, ``_FF``, one      ``views-top``   yes, through the
+          session each                                                   partition's views
+rdm_top   ``rdm_top_SS.spef``, ``_TT``, ``_FF``          ``views-top``   no
+rdm_top   ``rdm_top_func.sdc``, ``rdm_top_shift.sdc``    ``views-top``   no
+========  =============================================  ==============  ==========================
 
-The partition's views also carry ``rdm_part_insertion.txt``, the mean clock arrival at its port
-registers after its clock pin at SS and FF (238.1 ps and 128.9 ps). The top's clock tree makes
-each partition's clock pin early by that much, so that the registers on both sides of a hop see one
-mean arrival. A chip that places ``rdm_top`` feeds each supply through pads of 16 um on a 40 um
-pitch onto the M9 straps (2 um wide, one for each rail every 6 um), with VDD and VSS half a pitch
-apart. ``signoff/rdm_top_power.toml`` lists them as points on the straps under each pad.
+``make views-top`` also copies the partition's views into ``build/top/views``, from which the
+top's stages read them. The top's SPEF covers the top's own wires, with each partition a
+black box. Flat timing reads it together with the partition's SPEF for each copy.

@@ -514,10 +514,13 @@ Floorplan
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The partition's outline follows from the 52% utilization. Our estimate is 3,000 to 3,400 um2 of
-standard cells and 2,315 um2 of macros (eight banks of 8.36 x 33.6 um and the 6.08 x 11.2 um
-descriptor RAM). At the upper estimate that is 5,715 um2, and 5,715 / 0.52 = 10,990 um2, so the
-outline is about 105 x 105 um. The outline is fixed from the measured cell area at RTL freeze.
+The partition's outline is 109.458 x 109.890 um (12,028 um2), fixed at RTL freeze. It was sized
+at the specified 52% utilization from the netlist of the frozen RTL: 3,497.1 um2 of standard cells,
+439.7 um2 that the scan swap adds, and 2,315.3 um2 of macros (eight banks of 8.36 x 33.6 um and the
+6.08 x 11.2 um descriptor RAM), 6,252.1 um2 in all. 6,252.1 / 0.52 = 12,023 um2, and a square of
+that area in whole rows (0.27 um) and sites (0.054 um) is 407 rows by 2,027 sites. The layout now
+takes the outline as a fixed figure, and the floorplan reports the utilization that the current
+netlist gives on it.
 
 The master is drawn as the right-hand copy, with all its pins on the west edge, which faces the
 spine. Its 209 ports, clock and scan pins included, take about 42 um at a 0.2 um pitch and sit in
@@ -541,15 +544,15 @@ Top assembly
 
 ``u_part_ne`` and ``u_part_se`` are placed R0 east of the spine, and ``u_part_nw`` and
 ``u_part_sw`` mirrored (MY) west of it, so every pin edge faces the spine. The pairs are stacked
-with a plain channel of at most 10 um between them, which carries only the top's power grid. The
-spine is about 28 um wide, which gives a die of about 2 x 105 + 28 = 238, so about 240 um wide,
-and 2 x 105 + 10 = 220 um high.
+with a plain channel of at most 10 um between them, which carries only the top's power grid.
 
-The spine width comes from the top's cell area. At the partition's density (3,000 to 3,400 um2
-for 22,000 cells, about 0.15 um2 a cell) the top's 12,000 cells are about 1,800 um2, which fills
-about 30% of a 28 x 220 um spine. The rest is room for the stations beside the partition pins and
-for the buses. A top at its limit of 24,000 cells would fill about 58%, which is as dense as we
-want it. The width is set from the measured area at RTL freeze.
+The die is 296.352 x 231.930 um (68,734 um2), fixed at RTL freeze. Its height is two partitions,
+the channel (9.966 um once the partitions stand on the 48 nm grid of M4) and a 1 um margin at each
+edge, in whole rows. Its width is two partitions, a margin of 1.296 um at each edge (1 um on the
+0.432 um grid of sites and vertical tracks) and the spine. The spine was sized at 50% utilization
+from the frozen RTL's own cells: 7,432.2 um2 of cells and 1,065.2 um2 of scan swap is 16,995 um2 at
+50%, which over its 229.78 um height is 74.304 um wide. The layout now takes the die as a fixed
+figure and fits the spine between the partitions.
 
 The register file sits at the north end of the spine near the AHB-Lite pins, the clock and reset
 entry at the south end, the dispatcher at the middle near the ingest bus, and the drain scheduler,
@@ -650,25 +653,46 @@ Sizes
 Level          Own cells, estimate  Limit          Macros
 =============  ===================  =============  ========================================
 ``rdm_part``   22,000               44,000         8 x 128x64, 1 x 32x46
-``rdm_top``    12,000               24,000         4 x ``rdm_part``
+``rdm_top``    46,000               92,000         4 x ``rdm_part``
 =============  ===================  =============  ========================================
 
-The limits are twice the estimates. As placed, the design is 4 x 22,000 + 12,000 = 100,000 cells
-and 4 x 9 = 36 macros, with 34,000 unique cells.
+The limits are twice the estimates. As placed, the design is 4 x 22,000 + 46,000 = 134,000 cells
+and 4 x 9 = 36 macros, with 68,000 unique cells.
 
-The largest flop groups give a check on the estimates. In the partition they are the walk state
-(32 contexts of about 41 bits, 1,312 flops), the eight bank pipelines (about 190 flops each,
-1,520), the window (16 entries of about 25 bits, 400), the drain path (about 450) and the beat
-buffer and port registers (about 430), some 4,100 flops in all, which fits 22,000 cells with the
-adders, selects and the four-step walk. The spine holds more storage than its estimate suggests:
-the handle table (64 entries of about 54 bits, 3,456 flops), the descriptor FIFO (1,024), the drain
-FIFOs (4 x 8 x 65 = 2,080), the beat FIFOs (4 x 4 x 60 = 960) and the completion records, about
-8,000 flops before any logic. The top may therefore come out well above 12,000 cells. We don't cut
-function to meet the estimate, and the spine width follows the measured area. Trial synthesis
-gave 22,692 cells for the partition at ``WINDOW`` = 16 and 45,840 of the top's own, which makes
-the spine 74.3 um wide and the die 296.4 x 231.9 um (run records "Scheduler window" and the top's
-second placement). The top's count is open, and reducing it needs a decision on where the handle
-table and the queues are held.
+The spine's estimate was first 12,000 cells, which counted its logic but not its storage. Its
+tables are held in flops, because the 36 macros are the partitions' nine each and the spine has
+none: the handle table (64 entries of about 54 bits), the context-owner tables of the allocator,
+the completion queues with their stamps, the per-partition drain FIFOs (4 x 8 x 65 bits) and beat
+FIFOs (4 x 4 x 60 bits), and the descriptor queue (16 x 64 bits with its synchronizers). The
+synthesized netlist of the frozen RTL has 45,935 own cells, 14,619 of them registers. The table
+gives each unit's share. Registers come from the flat netlist, whose registers keep their RTL
+names. Cells come from a synthesis of the same RTL with every module kept (``make
+unit-counts-top``), because the flat netlist's logic cells carry no unit name. That synthesis has
+46,018 cells, 83 more than the flat one.
+
+================================  ======  =========  =========================================
+Unit                              Cells   Registers  Holds
+================================  ======  =========  =========================================
+``u_drain``                       22,904  6,255      drain scheduler, completion queues with
+                                                     stamps, four drain FIFOs, port registers
+``u_dispatch.u_handles``          7,170   3,328      64-entry handle table
+``u_dispatch.u_alloc``            6,082   1,846      free maps, context-owner tables, placement
+``u_dispatch.g_queue[*]``         2,147   1,208      four beat FIFOs to the partitions
+``u_dispatch`` (own logic)        1,816   377        slot and index checks, forwarding, timer
+``u_dispatch.u_intake``           787     181        descriptor intake, interleaver size, mode
+``u_desc_fifo``                   2,777   726        descriptor queue across ``hclk`` and ``clk``
+``u_status_sync``                 1,359   438        status snapshot into ``hclk``
+``u_ingest``                      431     142        ingest skid registers
+``u_regs``                        321     51         AHB-Lite register file
+``u_cmd_sync``                    179     57         command channel across the clocks
+reset synchronizers and registers 45      10
+================================  ======  =========  =========================================
+
+The partition's largest flop groups are the walk state (32 contexts of about 41 bits, 1,312 flops),
+the eight bank pipelines (about 190 flops each, 1,520), the window (16 entries of about 25 bits,
+400), the drain path (about 450) and the beat buffer and port registers (about 430), some 4,100
+flops, which fits 22,000 cells with the adders, selects and the four-step walk. Synthesis of the
+frozen RTL gives the partition's cell count in the run records.
 
 Verification plan
 -----------------
