@@ -1,6 +1,7 @@
 # Synthesis of rdm_part, or of rdm_top with rdm_part as a black box
 # gatesyn tools/synth.tcl TOP OUT_DIR SDC RTL_FILE...
-# Optional environment: SYNTH_PARAMETERS ("WINDOW=16 ..."), SYNTH_DONT_USE (extra patterns).
+# Optional environment: SYNTH_PARAMETERS ("WINDOW=16 ..."), SYNTH_DONT_USE (extra patterns),
+# SYNTH_HIERARCHY (1 keeps every module).
 
 lassign $argv top out sdc
 set sources [lrange $argv 3 end]
@@ -48,6 +49,11 @@ if {$top eq "rdm_top"} {
 } else {
   read_rtl -top $top {*}$parameters {*}$sources
   set_reset_inputs rst_n
+}
+
+# Kept modules give the cell count of each unit; the flow's netlist is flat.
+if {[info exists ::env(SYNTH_HIERARCHY)] && $::env(SYNTH_HIERARCHY)} {
+  set_keep_hierarchy -all
 }
 
 # Registers keep their names, their polarity and their equal or constant twins, so that the
