@@ -26,6 +26,21 @@ $(TOP)/synth/synth.v: $(TOP)/synth.hash
 
 synth-top: $(TOP)/synth/synth.v
 
+# Cells and registers of each spine unit, from a synthesis with every module kept beside the flat
+# one. The bad run gives it a netlist cut short, which it must refuse.
+.PHONY: unit-counts-top unit-counts-top-bad
+
+$(TOP)/units/synth.v: $(TOP)/synth.hash
+	rm -rf $(TOP)/units
+	$(call logged_top,synth_units,SYNTH_HIERARCHY=1 $(SYNTH_RUN) rdm_top $(abspath $(TOP)/units) constraints/rdm_top_func.sdc $(TOP_RTL))
+
+unit-counts-top: $(TOP)/units/synth.v $(TOP)/synth/synth.v
+	scripts/unit_counts.py $(TOP)/units/synth.v $(TOP)/synth/synth.v | tee $(TOP)/units/counts.txt
+
+unit-counts-top-bad: $(TOP)/units/synth.v $(TOP)/synth/synth.v
+	head -c 200000 $(TOP)/units/synth.v > $(TOP)/units/cut.v
+	! scripts/unit_counts.py $(TOP)/units/cut.v $(TOP)/synth/synth.v
+
 # Partition views from the placed partition: the abstract, and a timing view for each corner,
 # each written in a session of its own from the partition's SDC without its driving cell. They
 # follow the content of the placed partition that is there; make place-part brings it up to date.
