@@ -75,9 +75,17 @@ module rdm_top (
     .sync_rst_n  (core_rst_hclk_n)
   );
 
+  // The fabric reset enters the clk domain from an hclk register, so the crossing starts on chip
+  // and the port's AHB input delay stays outside the crossing's bound.
+  logic hresetn_q;
+
+  always_ff @(posedge hclk) begin
+    hresetn_q <= hresetn;
+  end
+
   rdm_reset_sync u_fabric_reset_clk (
     .clk         (clk),
-    .async_rst_n (hresetn),
+    .async_rst_n (hresetn_q),
     .test_mode   (test_mode),
     .sync_rst_n  (fabric_rst_clk_n)
   );
