@@ -2,7 +2,8 @@
 # outputs without making them, so that a check never starts a stage of the flow: the netlists are
 # copied into build/checks first, and a missing one fails.
 
-.PHONY: scan-shift-part scan-shift-top scan-shift-bad xcheck xcheck-bad vt-share vt-share-bad check-memory-pads check-memory-pads-bad
+.PHONY: scan-shift-part scan-shift-top scan-shift-bad xcheck xcheck-bad vt-share vt-share-bad check-memory-pads check-memory-pads-bad \
+        exceptions-top exceptions-top-bad
 
 CHECKS := build/checks
 
@@ -128,3 +129,64 @@ check-memory-pads-bad:
 	grep -q '^FAIL marker M4.W.3 at (150.000, 100.000)' $(CHECKS)/memory_pads_bad.txt
 	grep -h '^FAIL' $(CHECKS)/memory_pads_bad.txt
 	@echo "check-memory-pads-bad: the check failed on the marker off the memories"
+
+# Endpoints that each timing exception of the top covers in each mode, at SS on the routed top, and
+# the registers of each [[retimed]] entry. An exception without a written reason, a line that can't
+# be read as an exception and a missing input fail; one that covers nothing is noted, since the
+# sign-off judges that.
+EXCEPTIONS_DB ?= build/top/5_eco.odb
+EXCEPTIONS_VIEWS ?= build/top/views
+EXCEPTIONS_DIR := build/top/reports
+
+exceptions-top exceptions-top-bad: THREADS = 4
+
+# $(call exception_table,MODE,SDC,TOML,OUT_PREFIX,DB): one session; its log keeps the tool's messages
+define exception_table
+MODE=$(1) SDC=$(2) TOML=$(3) TOP_DB=$(5) PART_VIEWS=$(EXCEPTIONS_VIEWS) OUT=$(4)_$(1).txt \
+  $(PNR_RUN) flow/top/exceptions.tcl > $(4)_$(1).log 2>&1
+endef
+
+exceptions-top:
+	mkdir -p $(EXCEPTIONS_DIR)
+	rm -f $(EXCEPTIONS_DIR)/exceptions.txt $(EXCEPTIONS_DIR)/exceptions_func.txt $(EXCEPTIONS_DIR)/exceptions_shift.txt
+	status=0; \
+	$(call exception_table,func,constraints/rdm_top_func.sdc,signoff/rdm_top.toml,$(EXCEPTIONS_DIR)/exceptions,$(EXCEPTIONS_DB)) \
+	  || status=1; \
+	$(call exception_table,shift,constraints/rdm_top_shift.sdc,,$(EXCEPTIONS_DIR)/exceptions,$(EXCEPTIONS_DB)) \
+	  || status=1; \
+	{ echo "commit: $$(git rev-parse --short HEAD), input $(EXCEPTIONS_DB)"; echo; \
+	  cat $(EXCEPTIONS_DIR)/exceptions_func.txt $(EXCEPTIONS_DIR)/exceptions_shift.txt || status=1; \
+	  grep -h '^ERROR' $(EXCEPTIONS_DIR)/exceptions_func.log $(EXCEPTIONS_DIR)/exceptions_shift.log; \
+	  echo; \
+	  awk '/^mode [a-z]+: [0-9]+ exceptions, [0-9]+ excepted endpoints/ { count += $$3; covered += $$5; modes++ } \
+	    END { if (modes != 2) { print "FAIL exceptions-top: a mode has no total"; exit 1 } \
+	          print "both modes: " count " exceptions, " covered " excepted endpoints" }' \
+	    $(EXCEPTIONS_DIR)/exceptions_func.txt $(EXCEPTIONS_DIR)/exceptions_shift.txt || status=1; \
+	} > $(EXCEPTIONS_DIR)/exceptions.txt; \
+	grep -E '^(FAIL|ERROR|mode [a-z]+:|both modes:)' $(EXCEPTIONS_DIR)/exceptions.txt; \
+	if [ $$status -ne 0 ]; then echo "exceptions-top: FAIL"; exit 1; fi; \
+	echo "exceptions-top: PASS, table in $(EXCEPTIONS_DIR)/exceptions.txt"
+
+# Copies of the functional constraints with a bound that has no written reason and with a false
+# path inside a loop, and a missing database, must each fail for their own reason.
+EXCEPTIONS_BAD := $(CHECKS)/exceptions_bad
+
+exceptions-top-bad:
+	rm -rf $(EXCEPTIONS_BAD) && mkdir -p $(EXCEPTIONS_BAD)
+	cp constraints/rdm_top_func.sdc $(EXCEPTIONS_BAD)/unmatched.sdc
+	printf '\n%s\n' 'set_max_delay $$crossing_bound -from [get_ports ahb_hsel] -to [get_ports dec0_valid]' >> $(EXCEPTIONS_BAD)/unmatched.sdc
+	cp constraints/rdm_top_func.sdc $(EXCEPTIONS_BAD)/loop.sdc
+	printf '%s\n' '# Hold is dropped on both resets in a loop.' \
+	  'foreach port {rst_n hresetn} { set_false_path -hold -from [get_ports $$port] }' >> $(EXCEPTIONS_BAD)/loop.sdc
+	$(call exception_table,func,$(EXCEPTIONS_BAD)/unmatched.sdc,,$(EXCEPTIONS_BAD)/unmatched,$(EXCEPTIONS_DB)) \
+	  && { echo "exceptions-top-bad: the bound without a reason passed"; exit 1; } || true
+	$(call exception_table,func,$(EXCEPTIONS_BAD)/loop.sdc,,$(EXCEPTIONS_BAD)/loop,$(EXCEPTIONS_DB)) \
+	  && { echo "exceptions-top-bad: the false path in a loop passed"; exit 1; } || true
+	$(call exception_table,func,constraints/rdm_top_func.sdc,,$(EXCEPTIONS_BAD)/missing,$(EXCEPTIONS_BAD)/none.odb) \
+	  && { echo "exceptions-top-bad: a missing database passed"; exit 1; } || true
+	grep -q '^FAIL set_max_delay at line [0-9]* has no written reason' $(EXCEPTIONS_BAD)/unmatched_func.txt
+	grep -q '^ERROR: .*loop.sdc:[0-9]*: cannot parse set_false_path inside a loop' $(EXCEPTIONS_BAD)/loop_func.log
+	grep -q '^ERROR: missing database .*none.odb' $(EXCEPTIONS_BAD)/missing_func.log
+	grep -h '^FAIL' $(EXCEPTIONS_BAD)/unmatched_func.txt
+	grep -h '^ERROR' $(EXCEPTIONS_BAD)/unmatched_func.log $(EXCEPTIONS_BAD)/loop_func.log $(EXCEPTIONS_BAD)/missing_func.log
+	@echo "exceptions-top-bad: the table failed on the bound without a reason, the false path in a loop and the missing database"
