@@ -440,7 +440,9 @@ Resets
 ``rst_n`` is asserted asynchronously and released through ``rdm_reset_sync`` in the ``clk`` domain,
 two clean edges after it rises. ``hresetn`` is asserted and released synchronously to ``hclk``, as
 AHB-Lite gives it, so the register file uses it directly and answers a transfer in the first cycle
-after it. Each domain gets a copy of the other's reset through a two-flop synchronizer. Every flop
+after it. Each domain gets a copy of the other's reset through a two-flop synchronizer. The
+``clk`` copy of ``hresetn`` is taken from an ``hclk`` register of it, so the crossing starts on chip
+and the port keeps the AHB input delays of the other AHB inputs. Every flop
 outside the reset synchronizers has a synchronous reset, so that it can be scanned with SDFHx1.
 
 The partitions get the core reset from the spine's reset register through their own reset
@@ -481,9 +483,10 @@ Reset      Need in clk                          Need in hclk                    
 rst_n      3 cycles: spine, reset pipeline of   4 cycles: 3 through the two-flop    32 clk and
            two registers, partition flops and   synchronizer, 1 for the registers   8 hclk
            sweep counter                        behind it
-hresetn    4 cycles: 3 through the two-flop     1 cycle: the register file and the  32 clk and
-           synchronizer, 1 for the FIFO read    ``hclk`` sides of the crossings     8 hclk
-           side
+hresetn    4 cycles: 3 through the two-flop     2 cycles: the register file and     32 clk and
+           synchronizer, 1 for the FIFO read    the ``hclk`` sides of the           8 hclk
+           side, after the ``hclk`` register    crossings, and the register ahead
+                                                of the ``clk`` synchronizer
 =========  ===================================  ==================================  ============
 
 We specify one rule for both resets: at least 32 ``clk`` cycles and at least 8 ``hclk`` cycles,
