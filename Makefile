@@ -11,7 +11,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 export FLOW_HOME ?= /opt/orfs/flow
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth-part floorplan-part place-part check-part check-part-bad early-part equiv-part \
+.PHONY: FORCE bench synth-part floorplan-part place-part check-part check-part-bad early-part equiv-part \
         ci-flow picture-part clean-part tools-check
 
 PART := build/part
@@ -224,3 +224,7 @@ picture-part-routed: $(PART)/4_route.odb
 	PICTURE_DEF=$(PART)/4_route.def PICTURE_PNG=$(abspath runs/rdm_part_routed.png) \
 	  $(PICTURE_RUN) flow/part/picture.tcl > $(PART)/logs/picture_routed.log 2>&1
 	convert runs/rdm_part_routed.png -colors 32 PNG8:runs/rdm_part_routed.png
+
+# the testbench's runs in Verilator and in the four-state simulator, and the model's self-test
+bench:
+	BENCH_OUT=build/tb/bench bash tb/run_bench.sh

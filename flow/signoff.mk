@@ -14,18 +14,18 @@ FINAL_CHECKS := SCAN_NETLIST=build/part/4_route.v SCAN_TOP_NETLIST=build/top/5_e
 signoff:
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
 	failed=""; \
-	for step in route-part gds-part views-part scan-shift-part xcheck; do \
+	for step in bench route-part gds-part views-part scan-shift-part xcheck; do \
 	  $(MAKE) $$step $(FINAL_CHECKS) > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	done; \
 	signoff run signoff/rdm_part.toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_OUT)/rdm_part.log 2>&1 & part_run=$$!; \
-	for step in place-top check-top equiv-top route-top eco-top gds-top views-top scan-shift-top vt-share bus-latency check-memory-pads; do \
+	for step in place-top check-top equiv-top route-top eco-top gds-top views-top scan-shift-top vt-share bus-latency exceptions-top unit-counts-top; do \
 	  $(MAKE) $$step $(FINAL_CHECKS) > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	done; \
 	scripts/check_top_floorplan.py build/top/5_eco.def > $(SIGNOFF_OUT)/check-top-routed.log 2>&1 \
 	  || failed="$$failed check-top-routed"; \
 	wait $$part_run || failed="$$failed signoff-rdm_part"; \
 	signoff run signoff/rdm_top.toml -j $(THREADS) > $(SIGNOFF_OUT)/rdm_top.log 2>&1 || failed="$$failed signoff-rdm_top"; \
-	for step in flat-timing hop-skew ir-levels; do \
+	for step in check-memory-pads flat-timing hop-skew ir-levels; do \
 	  $(MAKE) $$step > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	done; \
 	tail -n 1 $(SIGNOFF_OUT)/rdm_part.log $(SIGNOFF_OUT)/rdm_top.log; \
