@@ -1,6 +1,7 @@
 # Full rebuild and sign-off of every level, outside CI. Each step runs even when an earlier one
 # failed, and the target fails if any did, so its list of failures is the next work. The
-# partition's sign-off runs beside the top's layout, which needs only the partition's views. The
+# partition's sign-off runs beside the top's layout, which needs only the partition's views. Both
+# sign-off runs write their figures to runs/signoff.csv (--record), which is committed after. The
 # sign-off runs go to their default folders, build/signoff/rdm_part and build/signoff/rdm_top,
 # where the top's levels check and the flat timing find them.
 
@@ -17,14 +18,14 @@ signoff:
 	for step in bench route-part gds-part views-part scan-shift-part xcheck; do \
 	  $(MAKE) $$step $(FINAL_CHECKS) > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	done; \
-	signoff run signoff/rdm_part.toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_OUT)/rdm_part.log 2>&1 & part_run=$$!; \
+	signoff run signoff/rdm_part.toml -j $(SIGNOFF_THREADS) --record > $(SIGNOFF_OUT)/rdm_part.log 2>&1 & part_run=$$!; \
 	for step in place-top check-top equiv-top route-top eco-top gds-top views-top scan-shift-top vt-share bus-latency exceptions-top unit-counts-top; do \
 	  $(MAKE) $$step $(FINAL_CHECKS) > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	done; \
 	scripts/check_top_floorplan.py build/top/5_eco.def > $(SIGNOFF_OUT)/check-top-routed.log 2>&1 \
 	  || failed="$$failed check-top-routed"; \
 	wait $$part_run || failed="$$failed signoff-rdm_part"; \
-	signoff run signoff/rdm_top.toml -j $(THREADS) > $(SIGNOFF_OUT)/rdm_top.log 2>&1 || failed="$$failed signoff-rdm_top"; \
+	signoff run signoff/rdm_top.toml -j $(THREADS) --record > $(SIGNOFF_OUT)/rdm_top.log 2>&1 || failed="$$failed signoff-rdm_top"; \
 	for step in check-memory-pads flat-timing hop-skew ir-levels; do \
 	  $(MAKE) $$step > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	done; \
