@@ -216,6 +216,22 @@ $(TOP_VIEWS)/rdm_top.lef: $(TOP)/5_eco.odb $(TOP)/rdm_top.gds flow/common.tcl fl
 
 views-top: $(TOP_VIEWS)/rdm_top.lef
 
+# Every hand-off view of both levels in one folder, with the checksums of its files
+.PHONY: handoff
+HANDOFF := build/handoff
+HANDOFF_CORNERS := SS TT FF
+
+handoff: views-part gds-part views-top
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rdm_part $(HANDOFF)/rdm_top
+	cp $(PART)/views/rdm_part.lef $(PART)/views/rdm_part.v $(PART)/rdm_part.gds \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(PART)/views/rdm_part_$(corner).lib $(PART)/views/rdm_part_$(corner).spef) \
+	  $(PART)/views/rdm_part_func.sdc $(PART)/views/rdm_part_shift.sdc $(HANDOFF)/rdm_part/
+	cp $(TOP_VIEWS)/rdm_top.lef $(TOP_VIEWS)/rdm_top.v $(TOP_VIEWS)/rdm_top.gds \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/rdm_top_$(corner).lib $(TOP_VIEWS)/rdm_top_$(corner).spef) \
+	  $(TOP_VIEWS)/rdm_top_func.sdc $(TOP_VIEWS)/rdm_top_shift.sdc $(HANDOFF)/rdm_top/
+	cd $(HANDOFF) && sha256sum rdm_part/* rdm_top/* > SHA256SUMS
+	wc -l < $(HANDOFF)/SHA256SUMS
+
 # early sign-off: on the synthesized netlist in CI, on the placed DEF after placement. Both take
 # the partition views that the sign-off configuration names.
 early-top: $(TOP)/synth/synth.v $(TOP)/views/rdm_part.lef
