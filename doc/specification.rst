@@ -720,15 +720,18 @@ Run                      What it shows
 ``test=rates``           back-to-back beats to one partition (at least one beat every two cycles),
                          32 interleaved N = 32 codeblocks, one N = 32 codeblock with E = 8,192
 ``test=forwarding``      same-word updates at distance one and two in different lanes, saturation
-                         in arrival order
+                         in arrival order, and one N = 64 codeblock per partition whose last LLRs
+                         pile onto word 0 as its drain starts
 ``test=placement``       mixed N with frees and refills, placement counts, ``PLACED`` bits, the
                          two-partition case of "Memories and context layout"
 ``test=errors``          slot, index, unassigned and timer drops, a full descriptor queue with a held
                          beat, force complete with beats in flight and with a stale marker after the
                          context was reloaded, ``STALL_LIMIT`` written while a beat is held
 ``test=reset_core``      core reset alone in mid-traffic, at the minimum length, from a random start
-                         state and in each cycle of a crossing transfer, and an access in the first
-                         cycle after it
+                         state and in each cycle of a crossing transfer, an access in the first
+                         cycle after it, and a STATUS read and a push at each ``hclk`` edge from
+                         three before to four after the assertion of ``rst_n``, checked against the
+                         model
 ``test=reset_fabric``    the same for the fabric reset, with ``STALL_LIMIT`` and running codeblocks
                          kept
 ``test=reset_both``      both resets together, with the same variations

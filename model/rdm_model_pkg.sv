@@ -353,4 +353,46 @@ package rdm_model_pkg;
     endfunction
   endclass
 
+  // Core reset as the register file sees it. STATUS bit 8 is an hclk register behind the core
+  // reset's hclk synchronizer. Edges are hclk rising edges in any running count: assert_edge is
+  // the first one after rst_n falls, release_edge the first one after it rises.
+  class rdm_core_reset_view;
+    longint assert_edge;
+    longint release_edge;
+
+    function new(longint assert_edge, longint release_edge);
+      this.assert_edge = assert_edge;
+      this.release_edge = release_edge;
+    endfunction
+
+    // STATUS bit 8 after a given edge: set at the first edge of the reset, clear from the third
+    // edge after its release
+    function bit active_after(longint edge_index);
+      return edge_index >= assert_edge && edge_index < release_edge + 2;
+    endfunction
+
+    // STATUS read whose address phase ends at the given edge. The descriptor count is 0 while the
+    // bit is set, since the reset empties the queue at that same edge.
+    function bit [31:0] status(longint address_edge, int unsigned queued, bit busy);
+      bit [31:0] value = '0;
+      bit active = active_after(address_edge);
+      value[4:0] = active ? 5'd0 : queued[4:0];
+      value[8] = active;
+      value[9] = busy;
+      return value;
+    endfunction
+
+    // DESC_HI, CMD or STALL_LIMIT write whose address phase ends at the given edge, refused
+    // for the core reset
+    function bit refused(longint address_edge);
+      return active_after(address_edge - 1);
+    endfunction
+
+    // Such a write survives this reset only when taken after the release. One taken at the edge
+    // where the bit rises, or earlier, is lost with the queue or the command it joined.
+    function bit survives(longint address_edge);
+      return !refused(address_edge) && address_edge > release_edge;
+    endfunction
+  endclass
+
 endpackage

@@ -646,8 +646,10 @@ module rdm_tb;
 
   // Core clock edge: monitors, ingest driver and decoder readiness, in one process
   bit next_ready[2];
+  realtime clk_rise_time = 0.0;
   always @(posedge clk) begin
     cycle++;
+    clk_rise_time = $realtime;
     port_edge(0, dec0_valid, dec0_data, dec0_tag, dec0_ready);
     port_edge(1, dec1_valid, dec1_data, dec1_tag, dec1_ready);
     ingest_edge();
@@ -659,9 +661,14 @@ module rdm_tb;
     dec1_ready <= next_ready[1];
   end
 
-  // Fabric clock edge: no X on the AHB outputs once the fabric reset has acted
+  // Fabric clock edge: no X on the AHB outputs once the fabric reset has acted. The edge count
+  // is read only between edges, where it names the last edge.
   bit ahb_armed = 0;
+  longint hclk_edges = 0;
+  realtime hclk_rise_time = 0.0;
   always @(posedge hclk) begin
+    hclk_edges++;
+    hclk_rise_time = $realtime;
     if (ahb_armed && hresetn === 1'b1) begin
       if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_irq})) begin
         fail($sformatf("AHB output X: HREADYOUT %b HRESP %b irq %b", ahb_hreadyout, ahb_hresp,
@@ -843,6 +850,8 @@ module rdm_tb;
   logic [31:0] resp_data;
   bit resp_error;
   bit resp_second_error;
+  // hclk edge that ended the address phase of the last single transfer or second write
+  longint address_end_edge;
 
   // Single transfer. Without req_aligned the address phase starts after the next edge,
   // with it the address is driven at once and sampled at the next edge.
@@ -863,6 +872,7 @@ module rdm_tb;
       fail($sformatf("HREADYOUT %b at the address phase of 0x%03h", ahb_hreadyout, req_address));
     end
     #(DRIVE_DELAY);
+    address_end_edge = hclk_edges;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwrite = 1'b0;
@@ -908,6 +918,7 @@ module rdm_tb;
     @(posedge hclk);
     resp_error = ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0;
     #(DRIVE_DELAY);
+    address_end_edge = hclk_edges;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwrite = 1'b0;
@@ -961,17 +972,42 @@ module rdm_tb;
 
   // rst_n falls somewhere inside a clk period and rises after the requested length. It keeps
   // at least 5% of the period away from the rising edge, where the order of events is a race.
+  // With a phase given, it falls that fraction of a period after the given hclk edge instead,
+  // moved on by a tenth of a clk period if that lands near a clk edge. It then also rises a clk
+  // period later if it would rise near an hclk edge, so that the edges counted from it are exact.
   bit core_reset_request = 0;
   int core_reset_cycles;
+  real core_reset_hclk_phase = -1.0;
+  int core_reset_hclk_wait;
+  longint core_assert_edge = -1;
+  longint core_release_edge = -1;
 
   always begin
+    real since_rise;
     wait (core_reset_request);
-    @(posedge clk);
-    #(clk_period * real'($urandom_range(5, 95)) / 100.0);
+    if (core_reset_hclk_phase >= 0.0) begin
+      repeat (core_reset_hclk_wait) @(posedge hclk);
+      #(core_reset_hclk_phase * HCLK_PERIOD);
+      since_rise = $realtime - clk_rise_time;
+      if (since_rise < 0.05 * clk_period || since_rise > 0.95 * clk_period) begin
+        #(0.1 * clk_period);
+      end
+    end else begin
+      @(posedge clk);
+      #(clk_period * real'($urandom_range(5, 95)) / 100.0);
+    end
     rst_n = 1'b0;
+    core_assert_edge = hclk_edges + 1;
     core_reset_bookkeeping();
     #(real'(core_reset_cycles) * clk_period + 0.005);
+    if (core_reset_hclk_phase >= 0.0) begin
+      since_rise = $realtime - hclk_rise_time;
+      if (since_rise < 0.05 * HCLK_PERIOD || since_rise > 0.95 * HCLK_PERIOD) begin
+        #(clk_period);
+      end
+    end
     rst_n = 1'b1;
+    core_release_edge = hclk_edges + 1;
     core_release_cycle = cycle;
     first_accept_after_reset = -1;
     core_reset_request = 0;
@@ -1876,6 +1912,32 @@ module rdm_tb;
         wait_all_drained(4000);
       end
 
+      // At N = 64 and T = 68 the last LLRs of a codeblock fall on word 0 behind a run of entries
+      // for the same bank, so they wait in the scheduler window longest while the drain starts
+      // with that word. One such codeblock alone in each partition, with fillers steering it there.
+      for (int unsigned p = 0; p < 4; p++) begin
+        tb_uci steered[$];
+        tb_uci u;
+        for (int unsigned f = 0; f < p; f++) begin
+          steered.push_back(filler(30 + f, 32));
+        end
+        u = new(20 + p, $urandom_range(0, 31), 2344 - 16 * p, 64, 1, 0, 1);
+        steered.push_back(u);
+        model_alloc = 1;
+        alloc.clear();
+        place_all(steered);
+        check_place_counts($sformatf("window tail case in partition %0d", p));
+        if (u.part[0] != p) begin
+          fail($sformatf("window tail case meant for partition %0d placed in %0d", p, u.part[0]));
+        end
+        foreach (steered[i]) begin
+          send_uci(steered[i], 0, steered[i].beats(), 1);
+        end
+        wait_streams_empty(20000);
+        wait_all_drained(4000);
+        model_alloc = 0;
+      end
+
       // two codeblocks of one partition interleaved, three others beside them
       for (int unsigned i = 0; i < 5; i++) begin
         tb_uci u = new(10 + i, $urandom_range(0, 31), i == 0 || i == 4 ? 2081 : 600,
@@ -2515,6 +2577,126 @@ module rdm_tb;
     endtask
 
 
+    // rst_n falls the given fraction of an hclk period after the hclk edge that is wait_edges
+    // edges ahead, and stays low for the minimum length
+    task core_reset_after_hclk(input int wait_edges, input real phase);
+      core_reset_hclk_wait = wait_edges;
+      core_reset_hclk_phase = phase;
+      core_reset_cycles = CORE_RESET_CYCLES;
+      core_reset_request = 1;
+      wait (core_reset_request == 1'b0);
+      core_reset_hclk_phase = -1.0;
+    endtask
+
+    // A placed handle, a second descriptor for it waiting at the queue head and one behind that,
+    // so that the queue holds two descriptors that nothing takes
+    task hold_queue(input string what);
+      tb_uci owner = new(45, 3, 40, 32, 10, 0, 0);
+      tb_uci waiting = new(45, 3, 48, 64, 10, 0, 0);
+      tb_uci behind = new(46, 4, 40, 32, 10, 0, 0);
+      push_uci(owner);
+      wait_placed(owner);
+      push_uci(waiting);
+      push_uci(behind);
+      reg_poll(REG_STATUS, 32'h31f, 32'h2, 64, {what, ": two descriptors held in the queue"});
+    endtask
+
+    // One STATUS read, or one DESC_LO and DESC_HI pair, whose (last) address phase ends offset
+    // hclk edges after the first edge that follows the assertion of rst_n
+    task access_around_reset(input bit push, input int offset);
+      int lead = 5;
+      int edges;
+      tb_uci lost = new(47, 5, 40, 32, 10, 0, 0);
+      tb_uci later = new(48, 6, 40, 32, 10, 0, 0);
+      bit [63:0] word = descriptor(lost.handle, lost.slot, lost.e_total, lost.n, lost.k_bits,
+                                   lost.seg);
+      rdm_core_reset_view view;
+      rdm_alloc expected_alloc = new();
+      logic [31:0] value;
+      logic [31:0] expected;
+      bit first_error;
+      bit error;
+      int unsigned part;
+      int unsigned base;
+      string what = $sformatf("%s ending at edge %0d of the core reset", choose(push, "push",
+                              "STATUS read"), offset);
+
+      hold_queue(what);
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+      // The agents start an address phase after the next edge, and a pair needs one edge more.
+      edges = push ? lead - 2 + offset : lead - 1 + offset;
+      fork
+        core_reset_after_hclk(lead, real'($urandom_range(5, 90)) / 100.0);
+        begin
+          if (edges > 0) begin
+            repeat (edges) @(posedge hclk);
+            #(DRIVE_DELAY);
+          end
+          if (push) begin
+            write_pair(REG_DESC_LO, word[31:0], REG_DESC_HI, word[63:32], first_error, error);
+          end else begin
+            ahb_transfer(0, REG_STATUS, '0, 3'b010, 0, 0, value, error);
+          end
+        end
+      join
+
+      view = new(core_assert_edge, core_release_edge);
+      if (address_end_edge - core_assert_edge != offset) begin
+        fail($sformatf("%s: address phase ended at edge %0d instead", what,
+                       address_end_edge - core_assert_edge));
+      end
+      if (push) begin
+        if (first_error) begin
+          fail($sformatf("%s: DESC_LO answered ERROR", what));
+        end
+        if (error != view.refused(address_end_edge)) begin
+          fail($sformatf("%s: DESC_HI answered %s", what, choose(error, "ERROR", "OKAY")));
+        end
+        if (!error && view.survives(address_end_edge)) begin
+          lost.pushed = 1;
+          all_ucis.push_back(lost);
+          handle_queue[lost.handle].push_back(lost);
+          push_order.push_back(lost);
+        end
+      end else begin
+        expected = view.status(address_end_edge, 2, 0);
+        if (error) begin
+          fail($sformatf("%s: answered ERROR", what));
+        end else if (value !== expected) begin
+          fail($sformatf("%s: STATUS reads %h, expected %h", what, value, expected));
+        end
+      end
+
+      // STATUS from the release on, every other edge, starting on the edge after the release for
+      // an even offset and on the one after that for an odd offset
+      for (int i = 0; i < 3; i++) begin
+        ahb_transfer(0, REG_STATUS, '0, 3'b010, i == 0 && offset % 2 == 0, 0, value, error);
+        expected = view.status(address_end_edge, 0, 0);
+        if (error || value !== expected) begin
+          fail($sformatf("%s: STATUS read at release edge %0d answered %s %h, expected %h", what,
+                         address_end_edge - core_release_edge, choose(error, "ERROR", "OKAY"), value,
+                         expected));
+        end
+      end
+
+      // Nothing from before the reset may be placed, so the next descriptor is the only one.
+      expect_core_cleared(what);
+      if (push) begin
+        push_uci(later);
+        wait_placed(later);
+        void'(expected_alloc.place(later.n, part, base));
+        reg_poll(REG_PLACED_LO, 32'hffff_ffff, 32'h0, 64, {what, ": PLACED_LO"});
+        reg_poll(REG_PLACED_HI, 32'hffff_ffff, 32'h1 << (later.handle - 32), 64,
+                 {what, ": PLACED_HI"});
+        for (int unsigned p = 0; p < 4; p++) begin
+          reg_poll(REG_PLACE_COUNT0 + 4 * p, PLACE_COUNT_MASK, expected_alloc.place_count(p), 64,
+                   $sformatf("%s: PLACE_COUNT%0d", what, p));
+        end
+        reg_poll(REG_STATUS, 32'h31f, 32'h0, 64, {what, ": STATUS after the next push"});
+      end
+    endtask
+
     task both_resets();
       fork
         core_reset();
@@ -2563,6 +2745,13 @@ module rdm_tb;
       first_cycle_read(REG_STATUS, value);
       if (value[4:0] != 0 || value[9]) begin
         fail($sformatf("STATUS %h in the first cycle after the core reset", value));
+      end
+      // The traffic can end before the reset, so two stray beats make sure that some come after.
+      begin
+        tb_stream stream = new_stream();
+        stream.beats.push_back(stray_beat(62, 0, 3, BEAT_DROP_UNASSIGNED, 9));
+        stream.beats.push_back(stray_beat(61, 0, 5, BEAT_DROP_UNASSIGNED, 9));
+        streams.push_back(stream);
       end
       wait_streams_empty(8000);
       check_resumed("mid-traffic core reset");
@@ -2614,6 +2803,12 @@ module rdm_tb;
           set_stall_limit(500 + d);
           small_round(50, 4);
         end
+      end
+
+      // each hclk cycle of a read or a push around the assertion of rst_n
+      for (int offset = -3; offset <= 4; offset++) begin
+        access_around_reset(0, offset);
+        access_around_reset(1, offset);
       end
 
       // pushes and commands while the core is in reset

@@ -339,6 +339,24 @@ module rdm_model_test;
     alloc.release_run(0, 0, 64);
     expect_equal("count after release", alloc.place_count(0), 32'h0007_0f1f);
 
+    // core reset seen from hclk: rst_n falls before edge 10 and rises before edge 30
+    begin
+      automatic rdm_core_reset_view view = new(10, 30);
+      expect_equal("STATUS before the reset", view.status(9, 3, 0), 32'h0000_0003);
+      expect_equal("STATUS at the rising edge", view.status(10, 3, 0), 32'h0000_0100);
+      expect_equal("STATUS busy kept", view.status(8, 0, 1), 32'h0000_0200);
+      expect_equal("push an edge before", view.refused(9), 0);
+      expect_equal("push at the rising edge", view.refused(10), 0);
+      expect_equal("push lost at the rising edge", view.survives(10), 0);
+      expect_equal("push an edge later", view.refused(11), 1);
+      expect_equal("bit at the second edge after release", view.active_after(31), 1);
+      expect_equal("bit at the third edge after release", view.active_after(32), 0);
+      expect_equal("push ending at the third edge", view.refused(32), 1);
+      expect_equal("push ending at the fourth edge", view.refused(33), 0);
+      expect_equal("push kept after release", view.survives(33), 1);
+      expect_equal("push long before lost", view.survives(4), 0);
+    end
+
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures == 0) begin
       $display("BENCH PASS");
