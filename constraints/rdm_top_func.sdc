@@ -52,6 +52,11 @@ set_input_delay {*}$fabric -max 1250 $bus_in
 set_input_delay {*}$fabric -min 0 $bus_in
 set_output_delay {*}$fabric -max 1250 $bus_out
 set_output_delay {*}$fabric -min 0 $bus_out
+# The bus asserts and releases hresetn on an hclk edge. It reaches only hclk registers (the register
+# file, the hclk sides of the crossings and hresetn_q), so it has the bus inputs' budget and its hold
+# is timed.
+set_input_delay {*}$fabric -max 1250 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # scan ports
 # Chain data is not used in functional mode, so the chain ports have no budget here. We bound
@@ -76,10 +81,13 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to 
 set_false_path -hold -from [get_ports rst_n]
 
 # fabric reset
-# hresetn reaches the core side through a reset synchronizer, so we bound it like rst_n. The bound
-# also holds for the register file, which uses hresetn directly and is left 1.25 ns by the bus.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+# hresetn_q, the hclk register of hresetn, clears the clk-domain reset synchronizer asynchronously,
+# and the clear is released through its two flops. This is a crossing that starts on chip, so we
+# bound it to one core period at the clear pins and drop removal. Test mode is off here, so the
+# synchronizer's bypass carries no path from hresetn_q.
+set fabric_reset_clears [get_pins {u_fabric_reset_clk.meta*/RESETN u_fabric_reset_clk.held*/RESETN}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells hresetn_q*] -to $fabric_reset_clears
+set_false_path -hold -from [get_cells hresetn_q*] -to $fabric_reset_clears
 
 # crossings from hclk to clk
 # Gray-coded write pointer of the descriptor queue: one bit changes per push.

@@ -55,9 +55,17 @@ set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports {ing_ready de
 # we bound it to one core period and drop hold, as for a crossing.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# hresetn reaches the core side through a reset synchronizer, so we bound it like rst_n.
+# hresetn reaches only hclk registers, hresetn_q among them. Like the bus inputs it has no budget
+# in this mode, because the tester holds it through the shift, so we bound it like them and drop
+# hold.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
+# In test mode the clk-domain synchronizer of hresetn passes hresetn_q straight to the clear pins
+# of its flops and to the clk registers that it resets. These paths cross from hclk to clk, so we
+# bound them like the other crossings and drop hold. The clk registers take the reset through
+# their functional input, which scan_en deselects for the whole shift.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells hresetn_q*] -to [get_clocks clk]
+set_false_path -hold -from [get_cells hresetn_q*] -to [get_clocks clk]
 
 # crossings from hclk to clk
 # Gray-coded write pointer of the descriptor queue: one bit changes per push.

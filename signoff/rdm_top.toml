@@ -85,15 +85,9 @@ reason = "the core reset asserts asynchronously and is released through a synchr
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["hresetn"]
+from = ["hresetn_q"]
 to = ["u_fabric_reset_clk.meta", "u_fabric_reset_clk.held"]
-reason = "the fabric reset reaches the core side through a reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["hresetn"]
-reason = "the AHB releases hresetn synchronously to hclk, and the register file takes it as a synchronous reset within the one core period that the SDC bounds it to"
+reason = "the fabric reset, registered on hclk as hresetn_q, clears the core side's reset synchronizer asynchronously and is released through its two flops"
 
 [[crossing]]
 scheme = "static"
@@ -104,8 +98,8 @@ reason = "scan data is read only in shift mode; in functional mode scan_en holds
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["rst_n", "hresetn"]
-reason = "test mode hands both resets to the tester past their synchronizers, and the tester holds them through the shift"
+from = ["rst_n", "hresetn_q"]
+reason = "test mode passes both resets around their synchronizers; the tester holds rst_n through the shift, and hresetn_q, a flop of the hclk chain, reaches the clear pins of an unscanned synchronizer and the clk registers' functional inputs, which scan_en deselects for the whole shift"
 
 # The sign-off's comparison with the RTL could not pair the next states of these registers, which
 # synthesis restructured; make equiv-top proves the synthesized top equal to the RTL, and the
