@@ -733,7 +733,9 @@ Run                      What it shows
                          three before to four after the assertion of ``rst_n``, checked against the
                          model
 ``test=reset_fabric``    the same for the fabric reset, with ``STALL_LIMIT`` and running codeblocks
-                         kept
+                         kept, pushes after a fabric reset that hits a descriptor waiting at the
+                         queue head (placed in order), and a command still running across a fabric
+                         reset (STATUS bit 9 and ERROR for a ``CMD`` write just after it)
 ``test=reset_both``      both resets together, with the same variations
 ``test=ahb``             register map, every ERROR case, snapshots never mixed, interrupt
 =======================  ============================================================================

@@ -395,4 +395,88 @@ package rdm_model_pkg;
     endfunction
   endclass
 
+  // Descriptor pushes against PLACED, across fabric resets. Pushes are placed in push order. A
+  // fabric reset loses every queued push except the oldest one not yet placed, which may be placed
+  // or lost. Its handle is not judged here, because the handle can still read as placed for the
+  // codeblock that it waits behind.
+  class rdm_desc_order;
+    int unsigned pending[$];
+    bit optional[$];
+    int unsigned lost[$];
+
+    function void push(int unsigned handle);
+      foreach (lost[i]) begin
+        if (lost[i] == handle) begin
+          lost.delete(i);
+          break;
+        end
+      end
+      pending.push_back(handle);
+      optional.push_back(0);
+    endfunction
+
+    function void fabric_reset();
+      while (pending.size() > 1) begin
+        lost.push_back(pending.pop_back());
+        void'(optional.pop_back());
+      end
+      if (optional.size() > 0) begin
+        optional[0] = 1;
+      end
+    endfunction
+
+    // The held push's outcome, once it is known
+    function void resolve(int unsigned handle);
+      foreach (pending[i]) begin
+        if (optional[i] && pending[i] == handle) begin
+          pending.delete(i);
+          optional.delete(i);
+          return;
+        end
+      end
+    endfunction
+
+    function bit done();
+      foreach (optional[i]) begin
+        if (!optional[i]) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // One PLACED snapshot, taken while no pushed handle has been released. Returns an empty
+    // string, or what breaks the rule, and forgets the pushes that are now placed.
+    function string observe(bit [63:0] placed);
+      string problem = "";
+      int missing = -1;
+      for (int i = lost.size() - 1; i >= 0; i--) begin
+        if (placed[lost[i]]) begin
+          problem = $sformatf("handle %0d, queued at a fabric reset, is placed", lost[i]);
+          lost.delete(i);
+        end
+      end
+      foreach (pending[i]) begin
+        if (optional[i]) begin
+          continue;
+        end
+        if (!placed[pending[i]]) begin
+          if (missing < 0) begin
+            missing = pending[i];
+          end
+        end else if (missing >= 0 && problem == "") begin
+          problem = $sformatf("handle %0d is placed ahead of handle %0d, pushed before it",
+                              pending[i], missing);
+        end
+      end
+      for (int i = pending.size() - 1; i >= 0; i--) begin
+        if (!optional[i] && placed[pending[i]]) begin
+          pending.delete(i);
+          optional.delete(i);
+        end
+      end
+      return problem;
+    endfunction
+  endclass
+
 endpackage

@@ -808,6 +808,9 @@ module rdm_tb;
   localparam int unsigned FORWARD_N[FORWARD_CASES] = '{32, 64, 128, 256, 512};
   localparam int unsigned FORWARD_E[FORWARD_CASES] = '{631, 2081, 8188, 8186, 2048};
 
+  // Sizes of the pushes made behind a held head after a fabric reset
+  localparam int unsigned AFTER_RESET_N[3] = '{1024, 32, 512};
+
   // Handles of the segmented force cases
   localparam int unsigned SEGMENT_HANDLES[4] = '{11, 22, 46, 57};
 
@@ -2704,6 +2707,84 @@ module rdm_tb;
       join
     endtask
 
+    // Polls PLACED until every push that the model expects is placed, and fails where one is
+    // placed ahead of an older one or where a push lost in a reset is placed.
+    task watch_order(input rdm_desc_order order, input int timeout_hclk, input string what);
+      logic [31:0] low;
+      logic [31:0] high;
+      string problem;
+      longint start = hclk_edges;
+      while (!order.done()) begin
+        reg_read(REG_PLACED_LO, low);
+        reg_read(REG_PLACED_HI, high);
+        problem = order.observe({high, low});
+        if (problem != "") begin
+          fail({what, ": ", problem});
+        end
+        if (hclk_edges - start > timeout_hclk) begin
+          foreach (order.pending[i]) begin
+            if (!order.optional[i]) begin
+              fail($sformatf("%s: handle %0d not placed after %0d hclk cycles", what,
+                             order.pending[i], timeout_hclk));
+            end
+          end
+          return;
+        end
+      end
+    endtask
+
+    // The held descriptor, if placed, and the pushes behind it: placement counts from an empty
+    // machine in that order, every beat taken and every codeblock drained
+    task check_placed_in_order(input tb_uci held, input bit held_placed, input tb_uci after[$],
+                               input string what);
+      rdm_alloc expected = new();
+      tb_uci placed_list[$];
+      logic [31:0] low;
+      logic [31:0] high;
+      bit [63:0] bits;
+      reg_read(REG_PLACED_LO, low);
+      reg_read(REG_PLACED_HI, high);
+      bits = {high, low};
+      if (held_placed) begin
+        placed_list.push_back(held);
+      end
+      foreach (after[i]) begin
+        for (int j = push_order.size() - 1; j >= 0; j--) begin
+          if (push_order[j] == after[i]) begin
+            push_order.delete(j);
+          end
+        end
+        if (bits[after[i].handle]) begin
+          after[i].placed = 1;
+          placed_list.push_back(after[i]);
+        end else begin
+          after[i].dead = 1;
+        end
+      end
+      foreach (placed_list[i]) begin
+        tb_uci u = placed_list[i];
+        if (!expected.place(u.n, u.part[0], u.base[0])) begin
+          fail($sformatf("%s: the model finds no room for handle %0d", what, u.handle));
+        end
+      end
+      for (int unsigned p = 0; p < 4; p++) begin
+        reg_poll(REG_PLACE_COUNT0 + 4 * p, PLACE_COUNT_MASK, expected.place_count(p), 64,
+                 $sformatf("%s: PLACE_COUNT%0d", what, p));
+      end
+      foreach (placed_list[i]) begin
+        send_uci(placed_list[i], 0, placed_list[i].beats(), 2);
+      end
+      wait_streams_empty(8000);
+      wait_all_drained(8000);
+      foreach (placed_list[i]) begin
+        tb_uci u = placed_list[i];
+        if (u.beats_taken != u.beats() || u.drained[0] != 1) begin
+          fail($sformatf("%s: handle %0d took %0d of %0d beats and drained %0d times", what,
+                         u.handle, u.beats_taken, u.beats(), u.drained[0]));
+        end
+      end
+    endtask
+
     task test_reset_core();
       logic [31:0] value;
       tb_uci background;
@@ -2835,6 +2916,104 @@ module rdm_tb;
       check_counters("end of the core reset run");
     endtask
 
+    // A force complete that is still being carried out when a fabric reset of the minimum length
+    // ends. A core reset comes first, because the partitions' clearing sweep then keeps the beat
+    // queues shut for 128 cycles: six beats of one handle fill its partition's queue of four and
+    // the forward register, and the force's marker can't be queued behind them before the sweep
+    // ends. The force's data phase ends at the edge before hresetn falls, so the force is carried
+    // out, and from the first cycle after the reset STATUS bit 9 reads 1 and a CMD write answers
+    // ERROR. A stray beat sets a counter that the refused clear must leave and a later one clears.
+    task command_over_fabric_reset(input bit write_first);
+      tb_uci u = new(12, 7, 400, 64, 10, 0, 0);
+      tb_stream stream = new_stream();
+      bit [63:0] word = descriptor(u.handle, u.slot, u.e_total, u.n, u.k_bits, u.seg);
+      logic [31:0] value;
+      logic [31:0] unused;
+      bit error;
+      longint start;
+      longint taken;
+      longint late;
+      string what = $sformatf("force over a fabric reset, %s first", choose(write_first,
+                              "CMD write", "STATUS read"));
+
+      wait_streams_empty(8000);
+      wait_all_drained(8000);
+      fork
+        core_reset();
+        begin
+          wait (rst_n === 1'b0);
+          reg_write(REG_DESC_LO, word[31:0]);
+        end
+      join
+
+      // DESC_HI's address phase ends at the third hclk edge after the release, the first that
+      // STATUS bit 8 allows
+      while (hclk_edges < core_release_edge + 1) begin
+        @(posedge hclk);
+      end
+      #(DRIVE_DELAY);
+      reg_write_status(REG_DESC_HI, word[63:32], error);
+      if (error) begin
+        fail($sformatf("%s: push ending at edge %0d after the core reset's release answered ERROR",
+                       what, address_end_edge - core_release_edge));
+        return;
+      end
+      u.pushed = 1;
+      all_ucis.push_back(u);
+      handle_queue[u.handle].push_back(u);
+      push_order.push_back(u);
+
+      stream.beats.push_back(stray_beat(62, 0, 3, BEAT_DROP_UNASSIGNED, 9));
+      add_beats(stream, u, 0, 6, 5);
+      streams.push_back(stream);
+      start = cycle;
+      while (stream.beats.size() > 0 || offered != null) begin
+        if (cycle - start > SWEEP_CYCLES) begin
+          fail($sformatf("%s: %0d beats still to take %0d cycles after rst_n rose", what,
+                         stream.beats.size(), cycle - core_release_cycle));
+          return;
+        end
+        wait_clk(1);
+      end
+      taken = cycle - core_release_cycle;
+
+      u.forced = 1;
+      reg_write(REG_CMD, (OP_FORCE << 8) | u.handle);
+      fabric_reset_now();
+      if (write_first) begin
+        ahb_transfer(1, REG_CMD, OP_CLEAR << 8, 3'b010, 1, 0, unused, error);
+        late = cycle - core_release_cycle;
+        if (!error) begin
+          fail($sformatf("%s: CMD write in the first cycle after hresetn answered OKAY", what));
+        end
+        reg_expect(REG_STATUS, 32'h200, 32'h200, {what, ": STATUS bit 9 after the refused write"});
+      end else begin
+        first_cycle_read(REG_STATUS, value);
+        late = cycle - core_release_cycle;
+        if (!value[9]) begin
+          fail($sformatf("%s: STATUS %h in the first cycle after hresetn, bit 9 clear", what,
+                         value));
+        end
+        reg_write_expect(REG_CMD, OP_CLEAR << 8, 1, {what, ": CMD right after the first read"});
+      end
+      note($sformatf("%s: beats taken %0d cycles and first access %0d cycles after rst_n rose",
+                     what, taken, late));
+      if (late >= SWEEP_CYCLES) begin
+        fail($sformatf("%s: first access %0d cycles after rst_n rose, after the clearing sweep",
+                       what, late));
+      end
+
+      wait_command_idle();
+      check_counters({what, ": counters after the refused command"});
+      clear_errors();
+      check_counters({what, ": counters after a later command"});
+      wait_all_drained(4000);
+      if (u.drained[0] != 1) begin
+        fail($sformatf("%s: forced codeblock drained %0d times", what, u.drained[0]));
+      end
+      wait_released(u.handle);
+    endtask
+
     task test_reset_fabric();
       logic [31:0] value;
       logic [31:0] kept_flags;
@@ -2843,6 +3022,8 @@ module rdm_tb;
       tb_uci lost[$];
       tb_uci background;
       tb_uci forced;
+      tb_uci after[$];
+      rdm_desc_order order = new();
       bit placed;
       bit error;
       int unsigned old_limit;
@@ -2862,15 +3043,18 @@ module rdm_tb;
       send_uci(holder, 0, 10, 1);
       blocked = new(holder.handle, 3, 40, 32, 10, 0, 0);
       push_descriptor(blocked, error);
+      order.push(blocked.handle);
       for (int i = 0; i < 2; i++) begin
         tb_uci u = new(20 + i, 3, 40, 32, 10, 0, 0);
         push_descriptor(u, error);
+        order.push(u.handle);
         lost.push_back(u);
       end
       wait_clk($urandom_range(100, 1200));
       check_counters("before the fabric reset");
 
       fabric_reset();
+      order.fabric_reset();
       first_cycle_read(REG_STATUS, value);
       if (value[4:0] != 0) begin
         fail($sformatf("STATUS %h in the first cycle after the fabric reset, queue not empty", value));
@@ -2885,19 +3069,35 @@ module rdm_tb;
       if (ahb_irq !== 1'b0) begin
         fail("ahb_irq high with the enables cleared by the fabric reset");
       end
+
+      // Three pushes while the head still waits for its handle. The held descriptor's pop must
+      // not take one of them. Their sizes (N = 1,024, 32, 512) make the order of placement show
+      // in the placement counts.
+      foreach (AFTER_RESET_N[i]) begin
+        tb_uci u = new(24 + i, 5 + i, 64 + 40 * i, AFTER_RESET_N[i], 12, 0, 0);
+        push_descriptor(u, error);
+        if (error) begin
+          fail($sformatf("push of handle %0d after the fabric reset answered ERROR", u.handle));
+        end else begin
+          order.push(u.handle);
+          after.push_back(u);
+        end
+      end
       wait_streams_empty(20000);
       wait_all_drained(20000);
       foreach (lost[i]) begin
         lost[i].dead = 1;
       end
-      complete_uci(holder, 1);
+      fork
+        complete_uci(holder, 1);
+        watch_order(order, 6000, "pushes behind a held head, after the fabric reset");
+      join
       wait_clk(500);
       resolve_uncertain(blocked, 400, placed);
+      order.resolve(blocked.handle);
       note($sformatf("descriptor at the queue head %s the fabric reset",
                      choose(placed, "survived", "was lost in")));
-      if (placed) begin
-        complete_uci(blocked, 2);
-      end
+      check_placed_in_order(blocked, placed, after, "pushes behind a held head");
       foreach (lost[i]) begin
         placed_bit(lost[i].handle, placed);
         if (placed) begin
@@ -2983,6 +3183,10 @@ module rdm_tb;
       gap_percent = 0;
       wait_streams_empty(40000);
       wait_all_drained(20000);
+
+      // a force from before the reset still running after it
+      command_over_fabric_reset(1);
+      command_over_fabric_reset(0);
       check_counters("end of the fabric reset run");
     endtask
 

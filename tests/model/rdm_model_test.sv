@@ -357,6 +357,51 @@ module rdm_model_test;
       expect_equal("push long before lost", view.survives(4), 0);
     end
 
+    // descriptor order over a fabric reset: 9 held at the head, 20 and 21 queued behind it,
+    // then 24, 25 and 26 pushed after the reset
+    begin
+      automatic rdm_desc_order order = new();
+      automatic bit [63:0] placed = '0;
+      order.push(9);
+      order.push(20);
+      order.push(21);
+      order.fabric_reset();
+      order.push(24);
+      order.push(25);
+      order.push(26);
+      placed[9] = 1;
+      expect_equal("held handle not judged", order.observe(placed) != "", 0);
+      placed[25] = 1;
+      expect_equal("second push placed first", order.observe(placed) != "", 1);
+      placed[25] = 0;
+      placed[24] = 1;
+      expect_equal("first push placed", order.observe(placed) != "", 0);
+      placed[20] = 1;
+      expect_equal("lost push placed", order.observe(placed) != "", 1);
+      placed[20] = 0;
+      placed[25] = 1;
+      placed[26] = 1;
+      expect_equal("all placed in order", order.observe(placed) != "", 0);
+      expect_equal("held handle left open", order.done(), 1);
+      order.resolve(9);
+      expect_equal("nothing left", order.pending.size(), 0);
+      order.push(20);
+      placed = '0;
+      placed[20] = 1;
+      expect_equal("lost handle pushed again", order.observe(placed) != "", 0);
+    end
+
+    // without a reset nothing is optional, so the head must be placed first
+    begin
+      automatic rdm_desc_order order = new();
+      automatic bit [63:0] placed = '0;
+      order.push(3);
+      order.push(4);
+      placed[4] = 1;
+      expect_equal("head skipped without a reset", order.observe(placed) != "", 1);
+      expect_equal("head still pending", order.done(), 0);
+    end
+
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures == 0) begin
       $display("BENCH PASS");
