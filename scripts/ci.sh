@@ -31,6 +31,9 @@ step() {
 step part_function signoff run signoff/rdm_part.toml --only lock,design,bench,mutants,coverage --out build/ci/part_function
 step top_function signoff run signoff/rdm_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function
 
+# the testbench in Verilator and in the four-state simulator, with the model's self-test
+step bench make bench
+
 # partition flow through global placement, with its own checks
 step part_flow make ci-flow
 step part_equiv make equiv-part
@@ -48,6 +51,10 @@ step top_floorplan make check-top
 step top_floorplan_bad make check-top-bad
 step top_equiv make equiv-top
 step top_equiv_bad make equiv-top-bad
+
+# cells and registers of each spine unit
+step top_units make unit-counts-top
+step top_units_bad make unit-counts-top-bad
 
 # early sign-off on every level
 step part_early make early-part
