@@ -1,4 +1,4 @@
-# rdm_top timing ECO on the routed database: the last hold misses on extracted wires
+# rdm_top timing ECO on the routed database: the last slew and hold misses on extracted wires
 # Environment: TOP_OUT (stage folder), PART_LEF (partition abstract), PART_VIEWS (partition views)
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -101,6 +101,7 @@ if {$best ne $head_net} {
   puts "eco: partition trunk stays on [$head_net getName]"
 }
 
+repair_design -slew_margin 5
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 set locked {}
@@ -170,5 +171,12 @@ puts "eco: [exec cat $out/reports/eco_branch.txt]"
 report_checks -path_delay max -scenes func_SS -group_path_count 20 -fields {slew cap fanout} -digits 1 \
   > $out/reports/eco_paths.txt
 report_checks -path_delay min -scenes func_FF -group_path_count 10 -digits 1 > $out/reports/eco_hold.txt
+
+# decoder ready inputs, whose fan-out decides whether a skid register is needed at each port
+file delete $out/reports/eco_ready_paths.txt
+foreach port {dec0_ready dec1_ready} {
+  report_checks -path_delay max -scenes func_SS -from [get_ports $port] -fields {fanout} -digits 1 \
+    >> $out/reports/eco_ready_paths.txt
+}
 report_design_area > $out/reports/eco_area.txt
 puts [exec cat $out/reports/eco_scenes.txt $out/reports/eco_area.txt]

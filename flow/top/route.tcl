@@ -36,8 +36,10 @@ report_scenes $out/reports/groute_scenes.txt
 puts [exec cat $out/reports/groute_scenes.txt]
 
 # repair on the global routes, then the routes of the cells that moved
+# Slews are repaired with a tenth of the limit in hand, since the extracted wires come out slower
+# than the global routes by up to 7% on the longest nets.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 20
 detailed_placement
