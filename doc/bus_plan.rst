@@ -10,11 +10,11 @@ plan itself is in the Gyrefalcon-RDM specification, sections "Buses over the par
 "Drain latency".
 
 Every measured figure stands in one of the tables marked "measured", and each names the run that
-made it. The figures are those of the final routed top of the run record "rdm_top clock trees,
-routing, GDS and first whole sign-off" (``build/top/5_eco``, netlist md5 a12d9ce50075, DEF md5
-2908bb8544c3) with the routed partition of the run record "rdm_part clock tree, routing and first
-whole sign-off", section "Whole sign-off on the band-strapped layout" (netlist md5 142eafcc8db3).
-Both netlists come from the RTL of commit 5eb3ca8.
+made it. The figures are those of the release run (make signoff on commit 77fdbaa), which the run
+record "Release run: RTL freeze and make signoff" describes: its routed and ECO'd top
+(``build/top/5_eco``, netlist md5 bd394c4af4d1, DEF md5 c36d9c31045c, SPEF md5 9ac56c932686) with
+its routed partition (netlist md5 e8f8681b27af). Only the wire delays come from a timing session
+outside make signoff, which we ran on that run's extracted top.
 
 Buses over the partitions
 -------------------------
@@ -63,49 +63,55 @@ since the top's wire passes over the partition without touching it. The check be
 the partition's netlist that no output is reached from an input without a register.
 
 Wire length over the partitions, measured. The lengths add every wire's extent within the crossed
-partition's outline (``make bus-latency``, same run).
+partition's outline (``make bus-latency`` in the release run).
 
 =============  =============  ========  ======
 Bus            Crosses        M6, um    M7, um
 =============  =============  ========  ======
-ingest         ``u_part_nw``  5,582.4   17.8
-decoder 0      ``u_part_ne``  7,005.3   2.2
-decoder 1      ``u_part_se``  7,005.3   0.1
+ingest         ``u_part_nw``  5,363.4   18.5
+decoder 0      ``u_part_ne``  7,005.3   1.4
+decoder 1      ``u_part_se``  7,005.3   1.2
 =============  =============  ========  ======
 
-Wire delay over the partitions, measured. A timing session at SS on the extracted routed top of
-the same run, with the hand-off SDC (no driving cell at the inputs, 10 fF at the outputs), gives
-for each bus net the delay from the port to its first cell in the spine, or from its last cell to
-the port, with the net's load and the slew at its far end.
+Wire delay over the partitions, measured. A timing session of our own at SS on the release run's
+extracted top (``5_eco.v`` and ``5_eco.spef``), with its hand-off SDC (no driving cell at the
+inputs, 10 fF at the outputs), gives for each bus net the delay from the port to its first cell in
+the spine, or from its last cell to the port, with the net's load and the slew at its far end.
+The session reports the worst path through each port, and make signoff does not run it.
 
-=============  =========  ====  ==============  ============  ============
+=============  =========  ====  ==============  ============  ==============
 Bus            Direction  Nets  Wire delay, ps  Load, fF      Slew, ps
-=============  =========  ====  ==============  ============  ============
-ingest         in         71    6.6 to 11.8     12.9 to 22.6  20.0 to 35.5
-ingest         out        1     21.6            23.6          71.7
-decoder 0      out        73    19.1 to 27.9    21.7 to 31.3  61.8 to 90.2
-decoder 0      in         1     6.9             13.3          20.9
-decoder 1      out        73    19.2 to 25.7    21.9 to 26.2  62.0 to 88.2
+=============  =========  ====  ==============  ============  ==============
+ingest         in         71    6.7 to 14.5     13.0 to 27.7  20.2 to 43.8
+ingest         out        1     30.1            30.9          192.3
+decoder 0      out        73    23.3 to 28.1    22.0 to 26.3  141.0 to 168.4
+decoder 0      in         1     7.6             14.8          22.8
+decoder 1      out        73    23.2 to 27.9    21.9 to 26.2  140.1 to 167.7
 decoder 1      in         1     7.2             14.1          21.9
-=============  =========  ====  ==============  ============  ============
+=============  =========  ====  ==============  ============  ==============
 
 No bus wire uses M1 to M5 over a partition or M6 outside its bands, and none crosses a partition
-other than the one in its row. The inputs match the plan's estimate of about 10 ps for 110 um of
-M6. The outputs take about twice that (the worst is ``dec0_data[28]``, 27.9 ps), since each runs
-from an output buffer at the spine's edge and carries the 10 fF port load, about a third of its
-load. The port paths meet their budgets in the whole sign-off of the same layout.
+other than the one in its row. The inputs match the plan's estimate of about 10 ps for 110 um of M6
+(the worst is ``ing_tag[12]``, 14.5 ps). The outputs take two to three times that, since each runs
+from an output buffer at the spine's edge and carries the 10 fF port load, about 40% of its load.
+The worst decoder output is ``dec0_data[32]`` at 28.1 ps, and ``dec0_data[28]`` takes 27.5 ps. The
+output slews of 140 to 192 ps come from the output buffers, which are now BUFx2 and BUFx3 cells. The
+router's crosstalk repair, which had sized them up to BUFx10 to BUFx24, is off in the release run.
+The port paths meet their budgets, and the slews their limits, in the release run's whole sign-off
+of the top.
 
 Repeaters in the spine between the last station and the partition pins, or between the drain pins
-and station 1, measured (``make bus-latency``, same run). None of them stands over a partition.
-The inverters behind the QN outputs of the scan flops are counted apart and are not repeaters.
+and station 1, measured (``make bus-latency`` in the release run). None of them stands over a
+partition. The inverters behind the QN outputs of the scan flops are counted apart and are not
+repeaters.
 
 =============  =========  ======================  ============
 Instance       Repeaters  Over a partition        Feedthroughs
 =============  =========  ======================  ============
-``u_part_nw``  81         0                       0
-``u_part_ne``  57         0                       0
-``u_part_sw``  219        0                       0
-``u_part_se``  341        0                       0
+``u_part_nw``  63         0                       0
+``u_part_ne``  81         0                       0
+``u_part_sw``  74         0                       0
+``u_part_se``  73         0                       0
 =============  =========  ======================  ============
 
 Stations
@@ -131,25 +137,25 @@ decoder output      ``u_drain.out_data[0]``, ``out_data[1]``              4th
 ==================  ====================================================  ==========================
 
 Where the stations stand, measured as the Manhattan distance from each register to the nearest
-partition pin of its path, in um, smallest to largest over the bits (``make bus-latency``, same
-run):
+partition pin of its path, in um, smallest to largest over the bits (``make bus-latency`` in the
+release run):
 
-=============  ============  ==========  =============  ============  ============  ==============
-Instance       beat station  descriptor  drain request  station 1     station 2     decoder output
-=============  ============  ==========  =============  ============  ============  ==============
-``u_part_nw``  2.2 to 15.0   32 to 72    12.4 to 28.7   15.2 to 46.0  41.8 to 56.0  102 to 132
-``u_part_ne``  3.6 to 11.8   10 to 89    5.9 to 32.0    3.6 to 49.6   20.9 to 56.0  55 to 88
-``u_part_sw``  2.2 to 17.8   42 to 175   28.7 to 48.2   2.2 to 14.5   2.8 to 28.0   88 to 122
-``u_part_se``  36.5 to 78.6  30 to 160   3.6 to 25.6    3.5 to 11.5   3.6 to 26.2   45 to 75
-=============  ============  ==========  =============  ============  ============  ==============
+=============  ============  ==========  =============  =============  =============  ==============
+Instance       beat station  descriptor  drain request  station 1      station 2      decoder output
+=============  ============  ==========  =============  =============  =============  ==============
+``u_part_nw``  2.2 to 6.7    46 to 71    14.8 to 49.0   17.6 to 104.5  39.9 to 118.3  121 to 179
+``u_part_ne``  3.6 to 6.7    8 to 70     12.3 to 16.2   18.2 to 108.2  51.8 to 111.8  85 to 146
+``u_part_sw``  2.2 to 7.5    50 to 171   2.4 to 71.4    2.2 to 32.8    3.6 to 34.9    51 to 91
+``u_part_se``  3.7 to 7.5    73 to 157   40.2 to 48.2   3.6 to 34.4    3.6 to 41.9    11 to 55
+=============  ============  ==========  =============  =============  =============  ==============
 
-The beat stations of three copies sit beside their pins. Those of ``u_part_se`` were drawn 37 to
-79 um north, towards the dispatcher's forward register, and the hop is carried by buffers in the
-spine. The drain stations of the north pair lie up to 56 um from their pins, since the placer
-pulled them south towards the drain FIFOs and the decoder output registers between y = 52 and
-111 um. The shared descriptor register is 10 to 175 um from the four partitions. Every one of these
-hops meets the clock in the routed top (flat timing and hop skew in the run record above), and a
-placement region for each partition's stations is the fix to try if one of them limits timing.
+The beat stations of all four copies sit beside their pins, at most 7.5 um away. The drain stations
+of the north pair lie up to 118 um from their pins, since the placer pulled them south towards the
+drain FIFOs (y = 3 to 63 um) and the decoder output registers (y = 30 to 85 um), which stand in the
+south half of the spine. The shared descriptor register is 8 to 171 um from the four partitions.
+Every one of these hops meets the clock in the release run's flat timing, whose worst functional
+setup slack is +38.2 ps at SS and worst hold slack +16.3 ps at FF. A placement region for each
+partition's stations is the fix to try if one of them limits timing.
 
 Latency per partition
 ---------------------
@@ -163,7 +169,8 @@ skips the memory cannot shorten it. A stall, such as the descriptor look-up wait
 slot, does not show in a structural count, so the count is a lower bound of what the testbench
 measures.
 
-Register stages between the ports and each partition, measured (``make bus-latency``, same run):
+Register stages between the ports and each partition, measured (``make bus-latency`` in the release
+run):
 
 =============  ======  ==========  ==========  ==========  ==========
 Instance       Beats   Descriptor  Request     To dec0     To dec1
@@ -205,12 +212,14 @@ Instance       Structural, dec0       Structural, dec1       Testbench (``test=d
 ``u_part_se``  10                     10                     not run                     13
 =============  =====================  =====================  ==========================  =====
 
-The structural figures are from ``make bus-latency`` on the run named above. The testbench figure
-is ``FIGURE drain_latency_cycles`` of the run record "First top-level bench on the RTL" (RTL of
-commit 168c928), a drain of partition 0 with the port free. ``u_part_nw`` is the farthest
-partition from the decoder output registers (its stations and drain FIFO stand 102 to 132 um from
-its pins), so its ten cycles are the ones that the limit of 13 is held against. The descriptor
-look-up can add one cycle when it waits for its RAM slot, so the testbench may read eleven.
+Every figure in this table is from the release run (make signoff on commit 77fdbaa). The structural
+ones are from its ``make bus-latency``. The testbench figure is ``bench_drain_latency_cycles`` in
+the figures of its whole sign-off, which takes the testbench's ``FIGURE drain_latency_cycles`` of
+``test=drain`` on the RTL, a drain of partition 0 on port 0 with the port free. The testbench drains
+no other partition alone, so the other rows have no testbench figure. ``u_part_nw`` is the farthest
+partition from the decoder output registers (they stand 121 to 179 um from its pins), so its ten
+cycles are the ones that the limit of 13 is held against. The descriptor look-up can add one cycle
+when it waits for its RAM slot, so the testbench may read eleven.
 
 The check fails when a path is missing, a pin is reached with no register between it and a chip
 port, a repeater stands over a partition, a bus wire lies on M1 to M5 over a partition or on M6

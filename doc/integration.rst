@@ -8,9 +8,9 @@ ports on its east edge, AHB-Lite with ``hclk`` and ``hresetn`` on its north edge
 Gyrefalcon-RDM interface, and these notes add what the chip must supply and may expect.
 
 Every figure that a later run can change stands in a table marked "measured", with the run that
-made it. The runs are those of the run records "rdm_top clock trees, routing, GDS and first whole
-sign-off" (the top) and "rdm_part clock tree, routing and first whole sign-off", section "Whole
-sign-off on the band-strapped layout" (the partition), on the RTL of commit 5eb3ca8.
+made it. The run is the release run (make signoff on commit 77fdbaa), which rebuilt both levels
+from a clean checkout and which the run record "Release run: RTL freeze and make signoff"
+describes. Each table names the step of that run that gave the figure.
 
 Pins
 ----
@@ -75,19 +75,27 @@ insertion delay, so that the registers on both sides of every spine-to-partition
 arrival. The chip sees only the macro's ``clk`` pin and balances to the latency in the macro's
 timing view.
 
-Clock figures, measured:
+Clock figures, measured in the release run (make signoff on commit 77fdbaa):
 
-==============================================  =========  =========  ================================
-Figure                                          SS         FF         Run
-==============================================  =========  =========  ================================
-partition insertion delay (mean arrival at its  238.1 ps   128.9 ps   ``make views-part``,
-port registers after its clock pin)                                   ``rdm_part_insertion.txt``
-partition clock pins after the ``clk`` port     187.1 ps              top ECO stage, extracted
-spine hop registers after the ``clk`` port      429.3 ps              top ECO stage, extracted
-spine and partition hop means, apart            1 to 7 ps  0 to 7 ps  ``make hop-skew``, whole run
-port registers' skew, ``clk`` / ``hclk``        6.7 ps /              whole sign-off of the top
-                                                2.1 ps
-==============================================  =========  =========  ================================
+==============================================  ==========  ==========  ===============================
+Figure                                          SS          FF          Step of the release run
+==============================================  ==========  ==========  ===============================
+partition insertion delay (mean arrival at its  161.4 ps    99.7 ps     ``make views-part``,
+197 port registers after its clock pin)                                 ``rdm_part_insertion.txt``
+partition clock pins after the ``clk`` port     234.1 ps                top ECO stage, extracted
+spine hop registers after the ``clk`` port      409.9 ps                top ECO stage, extracted
+(645 registers)
+spine and partition hop means, apart            2.5 to      1.8 to      ``make hop-skew``
+                                                14.9 ps     16.7 ps
+port registers' skew, ``clk``                   12.6 ps     5.7 ps      whole sign-off of the top
+port registers' skew, ``hclk``                  4.4 ps      5.2 ps      whole sign-off of the top
+==============================================  ==========  ==========  ===============================
+
+At the ECO stage the partitions' port registers see the clock at 234.1 + 161.4 = 395.5 ps, which
+is 14.4 ps ahead of the spine's hop registers. The clock-tree stage balances the branch in steps
+of one delay buffer and stops within 25 ps, half a buffer's delay. The whole sign-off of the top
+reads the clock slew at TT, where the worst of its 14,621 register clock pins sees 28.1 ps
+against the limit of 60 ps.
 
 Resets
 ------
@@ -166,14 +174,14 @@ ideal source, so any drop in the chip's grid above the pads comes on top and is 
 budget. The memories count 1.8 mW for each bank and 0.4 mW for each descriptor RAM, both
 estimates.
 
-IR drop, measured:
+IR drop, measured in the release run (make signoff on commit 77fdbaa):
 
 ==================  ===========  ===========  =====  ============================================
-Level               VDD          VSS          Share  Run
+Level               VDD          VSS          Share  Step of the release run
 ==================  ===========  ===========  =====  ============================================
-``rdm_part``        0.46%        0.48%        1.0%   partition whole sign-off, ``ir``
-``rdm_top``         1.70%        1.72%        2.0%   top ``ir`` run with the 16 um pads
-both added          2.16%        2.20%        3.0%   ``make ir-levels``
+``rdm_part``        0.47%        0.50%        1.0%   partition whole sign-off, ``ir``
+``rdm_top``         1.70%        1.71%        2.0%   top whole sign-off, ``ir``, with the 16 um pads
+both added          2.17%        2.21%        3.0%   ``make ir-levels``
 ==================  ===========  ===========  =====  ============================================
 
 Size
@@ -186,34 +194,41 @@ table, the context-owner tables, the completion queues with their stamps, the pe
 FIFOs and the descriptor queue. The 36 memory macros are the partitions' nine each, so these
 tables are flops.
 
-Cell counts, measured:
+Cell counts, measured in the release run (make signoff on commit 77fdbaa). The synthesized count
+is that of the synthesis netlist's standard cells (``synth/counts.txt`` of each level), and the
+own cells are the whole sign-off's count, which leaves buffers and ties aside.
 
-==============  =========  =======  ==========================================================
-Level           Own cells  Limit    Run
-==============  =========  =======  ==========================================================
-``rdm_part``    22,677     44,000   partition whole sign-off
-``rdm_top``     45,871     92,000   top whole sign-off (buffers and ties aside)
-as placed       136,579             both levels, four partitions
-==============  =========  =======  ==========================================================
+==============  ===========  =========  =======  ================================================
+Level           Synthesized  Own cells  Limit    Step of the release run
+==============  ===========  =========  =======  ================================================
+``rdm_part``    22,542       22,530     44,000   synthesis, partition whole sign-off
+``rdm_top``     45,848       45,829     92,000   synthesis, top whole sign-off
+all levels                   135,949             top whole sign-off, four partitions counted
+==============  ===========  =========  =======  ================================================
 
-The spine's own cells by unit, filled from the release run's synthesized top netlist so that the
-breakdown and the total come from one netlist:
+The spine's own cells by unit, measured (``make unit-counts-top`` in the release run (make
+signoff on commit 77fdbaa)). The cells of each unit come from a synthesis of the same RTL that
+keeps every module, and the registers from the flow's flat netlist, whose registers keep their RTL
+names. The kept module boundaries cost 662 cells (46,510 against 45,848 in the flat netlist),
+since synthesis cannot optimize across them.
 
-==============================================  =====  =========
-Unit                                            Cells  Registers
-==============================================  =====  =========
-``u_ingest``
-``u_dispatch.u_handles`` (handle table)
-``u_dispatch.u_alloc`` (allocation, owners)
-``u_dispatch.u_intake`` (descriptor intake)
-``u_dispatch.g_queue`` (beat queues)
-``u_dispatch``, the rest (checks, commands)
-``u_drain``
-``u_regs``
-``u_desc_fifo``, ``u_cmd_sync``,
+==============================================  ======  =========
+Unit                                            Cells   Registers
+==============================================  ======  =========
+``u_ingest``                                    432     142
+``u_dispatch.u_handles`` (handle table)         7,369   3,328
+``u_dispatch.u_alloc`` (allocation, owners)     6,239   1,846
+``u_dispatch.u_intake`` (descriptor intake)     802     182
+``u_dispatch.g_queue`` (beat queues)            2,338   1,208
+``u_dispatch``, the rest (checks, commands)     1,843   377
+``u_drain``                                     22,564  6,255
+``u_regs``                                      331     51
+``u_desc_fifo``, ``u_cmd_sync``,                4,561   1,227
 ``u_status_sync``, reset synchronizers
-total
-==============================================  =====  =========
+``rdm_top``, its own logic                      31      5
+total, modules kept                             46,510  14,621
+total, flat netlist                             45,848  14,621
+==============================================  ======  =========
 
 Scan
 ----
@@ -228,43 +243,63 @@ Pin                                    Use
 =====================================  ===========================================================
 
 There are two modes. In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both
-are 1 and both clocks run at 100 MHz. Each partition has four chains of its own, which are stitched
-into top chains 0 to 6 with the spine's ``clk`` flops. The placed partition's four chains hold 1,508
-flops each (run record "Own checks: scan shift, four-state reset and SLVT share"). The two flops of
-each reset synchronizer are not on a chain. Capture was not simulated.
+are 1 and both clocks run at 100 MHz. Each partition has four chains of its own. Top chains 0 to
+3 each run through one chain of every partition, chains 4 to 6 hold the spine's ``clk`` flops and
+chain 7 its ``hclk`` flops. The two flops of each reset synchronizer are not on a chain.
+
+Flops per chain, measured (``make scan-shift-part`` and ``make scan-shift-top`` in the release run
+(make signoff on commit 77fdbaa), on the routed partition and the ECO'd top):
+
+=================  ===============================  ==========  ===========
+Chains             Hold                             Flops each  Shift
+=================  ===============================  ==========  ===========
+partition, 0 to 3  the partition's flops            1,495       passed
+top, 0 to 3        one chain of every partition     5,980       passed
+top, 4             the spine's ``clk`` flops        4,551       passed
+top, 5 and 6       the spine's ``clk`` flops        4,552       passed
+top, 7             the spine's ``hclk`` flops       960         passed
+=================  ===============================  ==========  ===========
+
+The shift simulation walks a one through every chain of the netlist. The partition's 5,980 scan
+flops and the spine's 14,615 are all on a chain. Capture was not simulated.
 
 Open items
 ----------
 
-The top ends its whole sign-off SIGNOFF OPEN. These items stand open in the pending list:
+In the release run (make signoff on commit 77fdbaa) the partition ends its whole sign-off SIGNOFF
+PASS, and the top ends SIGNOFF OPEN, with the checks drc and sdc open and every other check passed
+or not applicable. These items stand open in the pending list:
 
-===============================  =========================================================================
-Item                             Cause, and what stands in
-===============================  =========================================================================
-``rdm_top:drc:rule/M4.W.3``      tool: the top's DRC takes the memories inside the partition's GDS as empty
-                                 cells, so the M4 pads of the vias onto their supply rails stand alone and
-                                 break the width rule (392 markers in the top's first whole run). The
-                                 partition's own DRC passes with the rails in place.
-                                 ``make check-memory-pads`` stands in and requires every marker of the rule
-                                 to lie on a memory's supply rail.
-``rdm_top:size:cells``           the top's own cell count against the bar of the old limit of 24,000.
-                                 Under the corrected limit of 92,000 the count of 45,871 is within it, and
-                                 the row goes once a whole run confirms it.
-===============================  =========================================================================
+==================================  =========================================================================
+Item                                Cause, and what stands in
+==================================  =========================================================================
+``rdm_top:drc:rule/M4.W.3``         tool: the top's DRC takes the memories inside the partition's GDS as empty
+                                    cells, so the M4 pads of the vias onto their supply rails stand alone and
+                                    break the width rule (392 markers in the release run). The partition's
+                                    own DRC passes with the rails in place. ``make check-memory-pads``
+                                    stands in and requires every marker of the rule to lie on a memory's
+                                    supply rail (392 of 392 in the release run).
+``rdm_top:sdc:input_delay/func``    the limits give the specification's AHB-Lite input delay of 1.25 ns to the
+                                    ``ahb_*`` ports only. ``hresetn`` is the bus's reset, released on an
+                                    ``hclk`` edge and taken by the register file as a synchronous input, so
+                                    the SDC gives it the bus delays (1.25 ns max, 0 min) to time its setup and
+                                    hold into every ``hclk`` register. The sign-off then finds no port budget
+                                    for it in the limits.
+==================================  =========================================================================
 
 What was not run
 ----------------
 
-- ``make signoff`` has not run from a clean checkout in one piece. Its steps ran one by one as the
-  run records show.
-- The DRC deck ran on the windows that the sign-off command samples (144 of the top's 720 and 36 of
-  the partition's 121). The sign-off command reports its antenna check as not applicable here, so
-  no antenna check was run at either level.
+- The DRC deck ran on the windows that the sign-off command samples. In the release run these
+  were 144 of the top's 720 and 36 of the partition's 121. The sign-off command reports its
+  antenna check as not applicable here, so no antenna check was run at either level.
 - The top's gate-level runs simulate the partitions as RTL behind the top's netlist.
 - Scan capture and the timing of scan shift in simulation were not run. Shift timing is part of
   the sign-off's timing in the ``shift`` mode.
-- The route stage's repair adds 6,246 buffers on nets into or over the partitions, which no limit
-  asks for.
+- The router's crosstalk repair is off at the top. In the earlier runs on the RTL of commit 5eb3ca8
+  it added 6,246 buffers on nets into or over the partitions, which no limit asks for. In the
+  release run the route stage's repair added one buffer, while the clock-tree stage added 5,673
+  hold buffers and the ECO stage 467.
 - The wire delays of the bus plan come from a timing session that no make target runs.
 
 Estimates
@@ -308,7 +343,15 @@ rdm_top   ``rdm_top_SS.lib``, ``_TT``, ``_FF``, one      ``views-top``   yes, th
           session each                                                   partition's views
 rdm_top   ``rdm_top_SS.spef``, ``_TT``, ``_FF``          ``views-top``   no
 rdm_top   ``rdm_top_func.sdc``, ``rdm_top_shift.sdc``    ``views-top``   no
+both      ``build/handoff``, every view above but the    ``handoff``     as above
+          insertion delay, with ``SHA256SUMS``
 ========  =============================================  ==============  ==========================
+
+``make handoff`` builds the views of both levels and gathers them in ``build/handoff``, one
+folder a level, with ``SHA256SUMS`` over every file. In the release run (make signoff on commit
+77fdbaa) it gathered eleven files a level, 22 in all: the LEF, the netlist, the GDS, the Liberty
+and SPEF of SS, TT and FF, and the functional and shift SDC. The insertion delay stays in
+``build/part/views``, since only the top's clock tree reads it.
 
 ``make views-top`` also copies the partition's views into ``build/top/views``, from which the
 top's stages read them. The top's SPEF covers the top's own wires, with each partition a

@@ -667,35 +667,35 @@ tables are held in flops, because the 36 macros are the partitions' nine each an
 none: the handle table (64 entries of about 54 bits), the context-owner tables of the allocator,
 the completion queues with their stamps, the per-partition drain FIFOs (4 x 8 x 65 bits) and beat
 FIFOs (4 x 4 x 60 bits), and the descriptor queue (16 x 64 bits with its synchronizers). The
-synthesized netlist of the frozen RTL has 45,935 own cells, 14,619 of them registers. The table
-gives each unit's share. Registers come from the flat netlist, whose registers keep their RTL
-names. Cells come from a synthesis of the same RTL with every module kept (``make
-unit-counts-top``), because the flat netlist's logic cells carry no unit name. That synthesis has
-46,018 cells, 83 more than the flat one.
+synthesized netlist of the frozen RTL has 45,848 own cells, 14,621 of them registers, in the
+release run (``make signoff`` on commit 77fdbaa). The table gives each unit's share. Registers
+come from the flat netlist, whose registers keep their RTL names. Cells come from a synthesis of
+the same RTL with every module kept (``make unit-counts-top``), because the flat netlist's logic
+cells carry no unit name. That synthesis has 46,510 cells, 662 more than the flat one.
 
 ================================  ======  =========  =========================================
 Unit                              Cells   Registers  Holds
 ================================  ======  =========  =========================================
-``u_drain``                       22,904  6,255      drain scheduler, completion queues with
+``u_drain``                       22,564  6,255      drain scheduler, completion queues with
                                                      stamps, four drain FIFOs, port registers
-``u_dispatch.u_handles``          7,170   3,328      64-entry handle table
-``u_dispatch.u_alloc``            6,082   1,846      free maps, context-owner tables, placement
-``u_dispatch.g_queue[*]``         2,147   1,208      four beat FIFOs to the partitions
-``u_dispatch`` (own logic)        1,816   377        slot and index checks, forwarding, timer
-``u_dispatch.u_intake``           787     181        descriptor intake, interleaver size, mode
-``u_desc_fifo``                   2,777   726        descriptor queue across ``hclk`` and ``clk``
-``u_status_sync``                 1,359   438        status snapshot into ``hclk``
-``u_ingest``                      431     142        ingest skid registers
-``u_regs``                        321     51         AHB-Lite register file
-``u_cmd_sync``                    179     57         command channel across the clocks
-reset synchronizers and registers 45      10
+``u_dispatch.u_handles``          7,369   3,328      64-entry handle table
+``u_dispatch.u_alloc``            6,239   1,846      free maps, context-owner tables, placement
+``u_dispatch.g_queue[*]``         2,338   1,208      four beat FIFOs to the partitions
+``u_dispatch`` (own logic)        1,843   377        slot and index checks, forwarding, timer
+``u_dispatch.u_intake``           802     182        descriptor intake, interleaver size, mode
+``u_desc_fifo``                   2,807   726        descriptor queue across ``hclk`` and ``clk``
+``u_status_sync``                 1,558   438        status snapshot into ``hclk``
+``u_ingest``                      432     142        ingest skid registers
+``u_regs``                        331     51         AHB-Lite register file
+``u_cmd_sync``                    181     57         command channel across the clocks
+reset synchronizers, registers    46      11
 ================================  ======  =========  =========================================
 
 The partition's largest flop groups are the walk state (32 contexts of about 41 bits, 1,312 flops),
 the eight bank pipelines (about 190 flops each, 1,520), the window (16 entries of about 25 bits,
 400), the drain path (about 450) and the beat buffer and port registers (about 430), some 4,100
 flops, which fits 22,000 cells with the adders, selects and the four-step walk. Synthesis of the
-frozen RTL gives the partition's cell count in the run records.
+frozen RTL gives 22,542 standard cells and 5,980 flops in the release run.
 
 Verification plan
 -----------------

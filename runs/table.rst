@@ -22,4 +22,6 @@ rdm_top unfenced 50%       global route     +73.9      0          +28.0      0  
 rdm_part 5eb3ca8 sign-off  sign-off         +30.6      0          +13.3      0         0      4,645        ``part_route.rst``
 rdm_top final ECO          detailed route   +39.1      0          +17.5      0         0      n/a          ``top_route.rst``
 rdm_top final sign-off     sign-off         +49.0      0          +18.2      0         392    n/a          ``top_route.rst``
+rdm_part 77fdbaa release   sign-off         +42.5      0          +16.3      0         0      4,532        ``release.rst``
+rdm_top 77fdbaa release    sign-off         +50.7      0          +18.3      0         392    9,492        ``release.rst``
 =========================  ===============  =========  =========  =========  ========  =====  ===========  =====================================

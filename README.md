@@ -10,51 +10,61 @@ with four copies of one hardened partition (`rdm_part`, eight 128x64 accumulate 
 
 <img src="runs/rdm_top_routed.png" width="360" alt="rdm_top routed">
 
-The picture is the routed top (`runs/top_route.rst`): the spine between the two pairs of
-partitions, the ingest bus crossing `u_part_nw` in its south band from the west edge, and the two
-decoder buses crossing `u_part_ne` and `u_part_se` to the east edge. The routed partition is in
+The picture is the routed top of the release run: the spine between the two pairs of partitions,
+the ingest bus crossing `u_part_nw` in its south band from the west edge, and the two decoder buses
+crossing `u_part_ne` and `u_part_se` to the east edge. The routed partition is in
 `runs/rdm_part_routed.png`.
 
-## State
+## Release 1.0
 
-Both levels are routed and streamed to GDS, the top's GDS holds the partition's in its four
-places, and each level has had a whole sign-off run. The partition signs off (SIGNOFF PASS). The
-top ends SIGNOFF OPEN with two open items: its own cell count is far above its limit, and its DRC
-takes the memories inside the partition as empty cells, so 392 markers of one width rule appear on
-their supply rails (a limit of the command, with `make check-memory-pads` standing in). The RTL is
-not frozen, because the cell count needs an architecture decision before the partition outline
-and the die can be fixed. The figures come from the runs named in the last column, on the RTL of
-commit 5eb3ca8.
+The figures of release 1.0 come from one `make signoff` in one piece
+from a clean clone of commit 77fdbaa (the run record "Release run: RTL freeze and make signoff").
+The commits after 77fdbaa hold the run's records, its renewed
+`runs/signoff.csv` and documents, and change no RTL, constraint or flow script. The RTL is frozen
+at commit 540266e.
 
-| Target (the specification's) | Measured | Run |
+Release 1.0 is the commit that adds this section. The partition signs off (SIGNOFF PASS). The
+top ends SIGNOFF OPEN, so **the design is not signed off**: two rows of `tb/pending` stay open.
+
+| Open row | Figure | What stands in |
 | --- | --- | --- |
-| core clock 941 ps, partition, SS | setup +30.6 ps in the whole sign-off | `runs/part_route.rst` |
-| hold at SS and FF, partition | +13.3 ps at FF, +40.3 ps at SS | `runs/part_route.rst` |
-| core clock 941 ps, top, SS | setup +49.0 ps in the whole sign-off (shift +138.0 ps) | `runs/top_route.rst` |
-| hold at SS and FF, top | +18.2 ps at FF, +44.5 ps at SS | `runs/top_route.rst` |
-| flat timing with extracted parasitics | registers setup +32.1 ps at SS, hold +13.4 ps at FF, func and shift all positive | `runs/top_route.rst` (`make flat-timing`) |
-| one mean clock arrival on both sides of each hop | spine and partition hop registers 1 to 7 ps apart at SS, 0 to 7 ps at FF | `runs/top_route.rst` (`make hop-skew`) |
-| partition utilization 52% | outline 109.458 x 109.890 um from 52% at the floorplan; 58.6% routed with tree, taps and repair | `runs/part_route.rst` |
-| channels between stacked partitions at most 10 um | 9.966 um | `runs/top_route.rst` (`make check-top`) |
-| SLVT at most 32% of cells, per level | partition 3.3%, top 2.3% of the routed netlists | `runs/top_route.rst` (`make vt-share`) |
-| static IR drop, partition share 1.0% per rail | 0.46% VDD, 0.48% VSS | `runs/part_route.rst` |
-| static IR drop, top share 2.0% per rail | 1.70% VDD, 1.72% VSS | `runs/top_route.rst` |
-| static IR drop 3% per rail, levels added | 2.16% VDD, 2.20% VSS | `runs/top_route.rst` (`make ir-levels`) |
-| about 22,000 cells per partition | 22,677 (limit 44,000) | `runs/part_route.rst` |
-| about 12,000 cells of the top's own | 45,871 against a sign-off bar of 36,000 (open) | `runs/top_route.rst` |
-| clocks: slew at most 60 ps, port registers within 5% of the period | top 28.9 ps and 6.7 ps, partition 31.5 ps and 15.2 ps | `runs/top_route.rst`, `runs/part_route.rst` |
-| sustained ingest at least 6,500 LLRs per 1,000 cycles | 7,998 | `runs/bench_first.rst` |
-| drain latency at most 13 cycles | 10 in the bench, 10 structural for every partition | `runs/bench_first.rst`, `doc/bus_plan.rst` |
-| mutants caught, bars 85% of all and 70% of control | partition 86.7% and 70%, top 90% and 70% | `runs/part_route.rst`, `runs/top_route.rst` |
-| coverage 90% of lines and branches | partition 99.4% and 98.2%, top 99.3% and 98.5% | `runs/part_route.rst`, `runs/top_route.rst` |
-| DRC and LVS | partition DRC 0, LVS pass; top LVS pass, DRC 392 markers of one rule on the memories' rails, a limit of the command (open) | `runs/part_route.rst`, `runs/top_route.rst` |
-| scan shift through every chain of the final netlists | 4 partition chains of 1,508 flops, 8 top chains | `runs/top_route.rst` |
+| `rdm_top:drc:rule/M4.W.3` ('tool:') | 392 markers of one M4 width rule, all on the supply rails of the memories inside the partition's GDS, which the top's DRC takes as empty cells; naming the memories' LEF at the top left the same 392 | the partition's own DRC passes with the rails in place, and `make check-memory-pads` shows all 392 on memory rails |
+| `rdm_top:sdc:input_delay/func` | the limits give the specification's AHB-Lite input delay of 1.25 ns to the `ahb_*` ports only, not to `hresetn`, which the SDC now times as a bus input | `hresetn` setup +771 ps and hold +70 ps at SS on a trial top of the frozen RTL (the sign-off's own slack check passes) |
 
-Open items stand in `tb/pending`, each with its figure. The largest is the top's own cell count:
-the flop-based handle table, the context-owner tables, the completion queues and the
-per-partition drain FIFOs put it far above the plan's estimate, and the spine is 74.3 um wide
-instead of about 28 and the die 296.4 x 231.9 um instead of about 240 x 220. The partition's
-control mutants sit exactly on their bar.
+Closed in this release: the top's own cell count (45,829 against a limit of 92,000 after the
+spine's estimate was corrected to 46,000), the outlines as fixed figures (partition 109.458 x
+109.890 um, die 296.352 x 231.930 um), the last RTL changes and the freeze, the `hresetn`
+constraints, the table of every timing exception's endpoints, and the 6,246 route-stage buffers
+at the top, which came from the layout tool's crosstalk repair and are gone.
+
+| Target (the specification's) | Measured in the release run |
+| --- | --- |
+| core clock 941 ps, partition, SS | setup +42.5 ps |
+| hold at SS and FF, partition | +16.3 ps at FF, +40.3 ps at SS |
+| core clock 941 ps, top, SS | setup +50.7 ps (shift +160.1 ps) |
+| hold at SS and FF, top | +18.3 ps at FF, +41.1 ps at SS |
+| flat timing with extracted parasitics (`make flat-timing`) | registers setup +38.2 ps at SS, hold +16.3 ps at FF, func and shift pass |
+| one mean clock arrival on both sides of each hop (`make hop-skew`) | hop means 2.5 to 14.9 ps apart at SS, 1.8 to 16.7 ps at FF |
+| partition utilization 52% | 51.8% at the floorplan on the fixed outline, 57.6% routed |
+| channels between stacked partitions at most 10 um | 9.966 um |
+| SLVT at most 32% of cells, per level (`make vt-share`) | partition 2.7%, top 1.7% of the routed netlists |
+| static IR drop, partition share 1.0% per rail | 0.47% VDD, 0.50% VSS |
+| static IR drop, top share 2.0% per rail | 1.70% VDD, 1.71% VSS |
+| static IR drop 3% per rail, levels added (`make ir-levels`) | 2.17% VDD, 2.21% VSS |
+| about 22,000 cells per partition | 22,530 own cells (limit 44,000) |
+| about 46,000 cells of the top's own | 45,829 own cells (limit 92,000); 135,949 over both levels |
+| clocks: slew at most 60 ps, port registers within 5% of the period | top 28.1 ps and 12.6 ps, partition 25.1 ps and 9.4 ps |
+| sustained ingest at least 6,500 LLRs per 1,000 cycles | 7,998 |
+| drain latency at most 13 cycles | 10 in the bench, 10 structural for every partition (`make bus-latency`) |
+| mutants caught, bars 85% of all and 70% of control | partition 93.3% and 75%, top 93.3% and 75% |
+| coverage 90% of lines and branches | partition 100% and 99.6%, top 99.6% and 99.1% |
+| DRC and LVS | partition DRC 0 and LVS pass; top LVS pass, DRC the open row above |
+| scan shift through every chain (`make scan-shift-part`, `make scan-shift-top`) | 4 partition chains of 1,495 flops, 8 top chains |
+| power, top workload | 323.4 mW |
+
+Each figure's run is the release run. Its record gives the steps, the survivors of the mutants
+with the reason or the open work for each, and what was not run or checked. The earlier runs, each
+with its record, are listed in the run table ("Runs") in `runs/`.
 
 ## Layout of the repository
 
@@ -62,12 +72,12 @@ control mutants sit exactly on their bar.
 | --- | --- |
 | `rtl/` | SystemVerilog: `lib/` wrappers (memories, clock gate, synchronizers), `part/` the partition, `top/` the spine |
 | `model/` | the bit-exact reference model, used by the testbench |
-| `tb/` | the top-level testbench, the memories' behavioural models and the clock-gate model |
+| `tb/` | the top-level testbench, the memories' behavioural models, the clock-gate model and the pending list (`tb/pending`) |
 | `tests/` | unit benches, the model's self-test, and the bad inputs on which the own checks fail |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, scan, placement and later stages, by level |
 | `tools/` | everything that names the implementation tools, with their versions and the step each runs |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | the design descriptions that sign-off reads |
 | `doc/` | specification, interface, design review table, integration notes, bus plan |
 | `runs/` | the run table, a record of each run that decided something, layout pictures |
@@ -84,14 +94,15 @@ The test command, which CI runs from a clean checkout:
 
     bash scripts/ci.sh
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition flow
-through global and detailed placement with its checks (unconstrained endpoints, constraints that
-match nothing, illegal macros, unconnected supplies) and the equivalence check of that netlist
-against the RTL, the floorplan and scan check at both levels, the equivalence proof of the
-synthesized top, the scan-shift simulation through the partition's chains, the four-state reset
-check, the SLVT share per level and the bus-plan and IR-sum checks, each with the bad input it must
-fail on, and `signoff run --early` on both levels. Routing, GDS and the whole sign-off runs take
-about an hour and a half and are not part of it (`make signoff`). It ends with a line
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the testbench in
+Verilator and in the four-state simulator (`make bench`), the partition flow through global and
+detailed placement with its checks (unconstrained endpoints, constraints that match nothing,
+illegal macros, unconnected supplies) and the equivalence check of that netlist against the RTL,
+the floorplan and scan check at both levels, the equivalence proof of the synthesized top, the
+spine's cells and registers by unit, the scan-shift simulation through the partition's chains,
+the four-state reset check, the SLVT share per level and the bus-plan and IR-sum checks, each with
+the bad input it must fail on, and `signoff run --early` on both levels. Routing, GDS and the whole
+sign-off runs take over an hour and are not part of it (`make signoff`). It ends with a line
 `N passed, N failed`.
 
 Where `signoff` cannot judge something, the project's own script stands in: the scan shift
@@ -100,13 +111,16 @@ control output is unknown after reset (`make xcheck`), the SLVT share per level 
 the floorplan checks (`make check-part`, `make check-top`), flat timing across both levels and the
 clock skew across every spine-to-partition hop (`make flat-timing`, `make hop-skew`), the IR drop of
 both levels added (`make ir-levels`), the bus plan's latency per partition (`make bus-latency`) and
-the equivalence of the synthesized top (`make equiv-top`). While the top's DRC takes the memories
+the equivalence of the synthesized top (`make equiv-top`), and the table of the endpoints that each
+timing exception covers (`make exceptions-top`). While the top's DRC takes the memories
 inside the partition as empty cells, `make check-memory-pads` shows that each of its markers of
 the width rule lies on a memory's supply rail. Each has a `-bad` target or case on which it is seen
 to fail.
 
 Other targets: `make synth-part`, `make place-part`, `make cts-part`, `make route-part`,
 `make gds-part`, `make views-part` for the partition, and `make synth-top`, `make place-top`,
-`make cts-top`, `make route-top`, `make eco-top`, `make gds-top`, `make views-top` for the top.
-`make signoff` rebuilds both levels from a clean checkout to GDS and hand-off views, runs the
-sign-off of each level and the project's own scripts, and fails with the list of steps that did.
+`make cts-top`, `make route-top`, `make eco-top`, `make gds-top`, `make views-top` for the top, and
+`make handoff`, which gathers every hand-off view of both levels in `build/handoff` with their
+checksums. `make signoff` rebuilds both levels from a clean checkout to GDS and hand-off views,
+runs the sign-off of each level with `--record` and the project's own scripts, and fails with the
+list of steps that did (an OPEN verdict is not a failed step).
