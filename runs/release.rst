@@ -5,8 +5,8 @@ This is the run that release 1.0 rests on. We froze the RTL, then ran ``make sig
 one piece, from a clean clone of commit 77fdbaa with an empty build folder (``make signoff
 THREADS=8 SIGNOFF_THREADS=6``). It rebuilt both levels from the RTL to GDS and hand-off views,
 ran the whole sign-off of each level with ``--record``, and ran every own script. It started at
-04:12 UTC and took 4,058 s (68 minutes, to 05:20 UTC). The partition's sign-off ran beside the top's layout, as the
-target now does.
+04:12 UTC and took 4,058 s (68 minutes, to 05:20 UTC). The partition's sign-off ran beside the
+top's layout, as the target now does.
 
 =============  ==========================================================================
 Level          Verdict
@@ -29,11 +29,12 @@ STATUS bit 8 and the push and command     The bit and the refusals read the ``hc
 refusals read the core reset through one  of the core reset synchronizer, which falls      pushes at each ``hclk`` edge from three
 more ``hclk`` register (3691292)          with ``rst_n`` at any time, so a read where      before to four after the assertion,
                                           ``rst_n`` asserts could return a torn word (run  against the model; it fails on a copy
-                                          record "rdm_top second placement", section "For  without the register and on a model one
-                                          the RTL")                                        edge early or late
+                                          record "rdm_top second placement: the spine      without the register and on a model one
+                                          routes", section "For the RTL")                  edge early or late
 The descriptor RAM's holding entry is     The spine places one codeblock every five        the assertion "descriptor load lost" in
 removed (3691292)                         cycles at most, so the entry never filled (run   ``rdm_desc_ram`` runs in every bench run
-                                          record "First bench runs"). A load now waits in  and never fired
+                                          record "First top-level bench on the RTL"). A    and never fired
+                                          load now waits in
                                           the port register, at most three cycles, and
                                           the partition's interface asks loads to come at
                                           least four cycles apart
