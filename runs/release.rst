@@ -132,11 +132,12 @@ Mutants
 
 Both levels now catch 15 of the 20 control mutants (75%, bar 70%) and 28 of 30 of the others
 (93.3%, bar 85%). Each survivor of this run was applied by hand at its instance to a copy of the
-RTL and run through the bench's twelve runs. None is caught by a test yet. Four of the top's and
-three of the partition's can't change an output, and the table gives the reason. Three are open:
-a single window place of the bank scheduler that reports a context idle while its last LLR still
-waits, which shows only if the drain reads that word first, and the reset term of the top's
-``out_valid``. The mutants were checked with the partition's assertions compiled out, as in the
+RTL and run through the bench's twelve runs. None is caught by a test yet. Five of the top's and
+three of the partition's can't change an output, and one of the partition's changes only the time
+of a completion, which the interface leaves free; the table gives each reason. Five are open, in
+two kinds: a single window place of the bank scheduler that reports a context idle while its last
+LLR still waits, which shows only if the drain reads that word first (partition 96, 23 and 31, top
+90), and the reset term of the top's ``out_valid`` (top 108). The mutants were checked with the partition's assertions compiled out, as in the
 sign-off's mutated netlist. With them on, control mutant 97 of the partition fails every run at
 the assertion "descriptor for a context in use".
 
