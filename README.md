@@ -29,7 +29,7 @@ top ends SIGNOFF OPEN, so **the design is not signed off**: two rows of `tb/pend
 | Open row | Figure | What stands in |
 | --- | --- | --- |
 | `rdm_top:drc:rule/M4.W.3` ('tool:') | 392 markers of one M4 width rule, all on the supply rails of the memories inside the partition's GDS, which the top's DRC takes as empty cells; naming the memories' LEF at the top left the same 392 | the partition's own DRC passes with the rails in place, and `make check-memory-pads` shows all 392 on memory rails |
-| `rdm_top:sdc:input_delay/func` | the limits give the specification's AHB-Lite input delay of 1.25 ns to the `ahb_*` ports only, not to `hresetn`, which the SDC now times as a bus input | `hresetn` setup +771 ps and hold +70 ps at SS on a trial top of the frozen RTL (the sign-off's own slack check passes) |
+| `rdm_top:sdc:input_delay/func`, with its twin `early/rdm_top:sdc:input_delay/func` for the early run | the limits give the specification's AHB-Lite input delay of 1.25 ns to the `ahb_*` ports only, not to `hresetn`, which the SDC now times as a bus input | `hresetn` setup +771 ps and hold +70 ps at SS on a trial top of the frozen RTL (the sign-off's own slack check passes) |
 
 Closed in this release: the top's own cell count (45,829 against a limit of 92,000 after the
 spine's estimate was corrected to 46,000), the outlines as fixed figures (partition 109.458 x
