@@ -71,7 +71,9 @@ ps at SS.
 The sign-off's ``sdc`` check then finds no port budget for ``hresetn``: the limits give the
 specification's AHB-Lite input delay to the ``ahb_*`` ports only, and the requirements give it to
 the whole AHB-Lite port. We list the item in the pending list (``rdm_top:sdc:input_delay/func``)
-instead of taking the delay off the port.
+instead of taking the delay off the port. The early run in CI counts only pending rows of its own,
+and failed on the same item at the first CI of the release records, so the row has an early twin
+(``early/rdm_top:sdc:input_delay/func``).
 
 ``make exceptions-top`` tabulates the endpoints of each exception on the routed top at SS, and the
 registers of each ``[[retimed]]`` entry (8: six ``u_drain.goes_first`` and two
