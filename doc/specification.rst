@@ -720,8 +720,9 @@ Run                      What it shows
 ``test=rates``           back-to-back beats to one partition (at least one beat every two cycles),
                          32 interleaved N = 32 codeblocks, one N = 32 codeblock with E = 8,192
 ``test=forwarding``      same-word updates at distance one and two in different lanes, saturation
-                         in arrival order, and one N = 64 codeblock per partition whose last LLRs
-                         pile onto word 0 as its drain starts
+                         in arrival order, one N = 64 codeblock per partition whose last LLRs
+                         pile onto word 0 as its drain starts, and a codeblock whose last LLR waits
+                         alone in the scheduler window for 10 cycles as its drain starts
 ``test=placement``       mixed N with frees and refills, placement counts, ``PLACED`` bits, the
                          two-partition case of "Memories and context layout"
 ``test=errors``          slot, index, unassigned and timer drops, a full descriptor queue with a held

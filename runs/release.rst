@@ -134,12 +134,17 @@ Mutants
 
 Both levels now catch 15 of the 20 control mutants (75%, bar 70%) and 28 of 30 of the others
 (93.3%, bar 85%). Each survivor of this run was applied by hand at its instance to a copy of the
-RTL and run through the bench's twelve runs. None is caught by a test yet. Five of the top's and
-three of the partition's can't change an output, and one of the partition's changes only the time
-of a completion, which the interface leaves free; the table gives each reason. Five are open, in
-two kinds: a single window place of the bank scheduler that reports a context idle while its last
-LLR still waits, which shows only if the drain reads that word first (partition 96, 23 and 31, top
-90), and the reset term of the top's ``out_valid`` (top 108). The mutants were checked with the partition's assertions compiled out, as in the
+RTL and run through the bench's twelve runs. Six of the top's and three of the partition's can't
+change an output, and one of the partition's changes only the time of a completion, which the
+interface leaves free; the table gives each reason. After the run, ``test=forwarding`` gained a
+case that holds a codeblock's last LLR alone at window place 3 for 10 cycles while its drain
+starts, and it catches partition 96 on its copy ("port 0 handle 40 segment 0 word 0: expected
+data 1d2d2b1e241d2c28 tag 28, got data 1d2d2b1e241d2c21"). Three stay open, of the same kind: a
+single window place of the bank scheduler that reports a context idle while its last LLR still
+waits, which shows only if the drain reads that word first. An LLR waits behind at most about 12
+older entries of its bank and the first drain read comes about 10 cycles after the check, so only
+word 0 with a wait of 10 cycles or more at exactly that place shows it, and our searches reached
+8 to 9 cycles at places 0, 11 and 14. The mutants were checked with the partition's assertions compiled out, as in the
 sign-off's mutated netlist. With them on, control mutant 97 of the partition fails every run at
 the assertion "descriptor for a context in use".
 
@@ -156,10 +161,10 @@ partition  c 97     ``rdm_ctx.sv:103`` ``load_valid`` stuck at 1 in       can't 
                                                                           ACTIVE whenever the design's is
 partition  c 102    ``rdm_bank_sched.sv:220`` compare stuck at 1          changes no value: completion comes up to 8 cycles
                                                                           later, and the interface bounds no such time
-partition  c 96     ``rdm_bank_sched.sv:220`` compare stuck at 0          open
-partition  a 23     ``rdm_bank_sched.sv:180`` entry 0 ``ctx_q`` bit 2     open, same class as 96
+partition  c 96     ``rdm_bank_sched.sv:220`` compare stuck at 0          caught after the run by ``test=forwarding``
+partition  a 23     ``rdm_bank_sched.sv:180`` entry 0 ``ctx_q`` bit 2     open, same kind as 96
                     stuck at 0
-partition  a 31     ``rdm_bank_sched.sv:173`` entry 11 ``ctx_q[2]``       open, same class as 96
+partition  a 31     ``rdm_bank_sched.sv:173`` entry 11 ``ctx_q[2]``       open, same kind as 96
                     stuck at 1
 top        a 1      ``rdm_desc_fifo.sv:63`` ``push`` stuck at 1 in        can't change an output: it writes only the slot at
                     ``push && !full``                                     the write pointer, which is not yet published and
@@ -167,15 +172,21 @@ top        a 1      ``rdm_desc_fifo.sv:63`` ``push`` stuck at 1 in        can't 
 top        a 18     clock of ``u_part_nw.u_agu.g_context[10]``'s gate     can't change an output: in the cycle it writes
                     inverted                                              early, a reader of context 10 takes the bypassed
                                                                           value
-top        c 90     ``rdm_bank_sched.sv:220`` compare stuck at 0          open, as partition 96
+top        c 90     ``rdm_bank_sched.sv:220`` compare stuck at 0          open: the same compare at place 14 of
+                                                                          ``u_part_se``
 top        c 92     ``rdm_dispatch_handles.sv:162`` ``releasable[13]``    can't change an output: ``fresh`` is read only
                     stuck at 0 in ``fresh``                               while the handle is placed, and placing rewrites it
 top        c 93     ``rdm_ctx.sv:103`` ``load_ctx == c`` stuck at 1       can't change an output: as partition 97
 top        c 98     ``rdm_ctx.sv:108`` a bit of ``DRAINING`` inverted     can't change an output: COMPLETE and DRAINING both
                                                                           read as not ACTIVE
-top        c 108    ``rdm_drain.sv:315`` reset term of ``out_valid``      open: a copy with ``out_valid``'s reset dropped is
-                    stuck at 1                                            caught by ``test=reset_core``, the sign-off's
-                                                                          narrower change is not
+top        c 108    ``rdm_drain.sv:315`` reset term of ``out_valid``      can't change an output under the interface: in a
+                    stuck at 1                                            reset cycle where port 1 would load a word,
+                                                                          ``out_valid[1]`` is set instead of cleared, but
+                                                                          the same edge clears ``port_streaming[1]``, the
+                                                                          next reset edge clears ``out_valid[1]``, and
+                                                                          ``dec1_valid`` is gated by the reset between;
+                                                                          only a one-cycle ``rst_n`` with ``test_mode``
+                                                                          set would show it
 =========  =======  ====================================================  ===================================================
 
 The run

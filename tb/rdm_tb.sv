@@ -1941,6 +1941,9 @@ module rdm_tb;
         model_alloc = 0;
       end
 
+      // lone last LLR on word 0 behind another codeblock's run for its bank, at window place 3
+      window_alone(40, 531, 2150, 0);
+
       // two codeblocks of one partition interleaved, three others beside them
       for (int unsigned i = 0; i < 5; i++) begin
         tb_uci u = new(10 + i, $urandom_range(0, 31), i == 0 || i == 4 ? 2081 : 600,
@@ -1959,6 +1962,54 @@ module rdm_tb;
       wait_streams_empty(20000);
       wait_all_drained(8000);
       check_counters("after the forwarding cases");
+    endtask
+
+    // The codeblock's beats go out but its last, then two beats short of the end of the other
+    // codeblock, whose entries for the last LLR's bank fill the window, then the last beat. The
+    // last LLR is the only one on its bank, so it waits alone behind that run while the drain
+    // begins with its word. Small fillers ahead move the pair to higher contexts.
+    task window_alone(input int unsigned handle, input int unsigned e_last, input int unsigned e_run,
+                      input int small_fillers);
+      tb_uci batch[$];
+      tb_uci last;
+      tb_uci run;
+      tb_stream stream;
+      for (int f = 0; f < small_fillers; f++) begin
+        batch.push_back(filler(handle + 8 + f, 32));
+      end
+      last = new(handle, $urandom_range(0, 31), e_last, 64, 1, 0, 0);
+      foreach (last.llr[i]) begin
+        last.llr[i] = $urandom_range(1, 7);
+      end
+      batch.push_back(last);
+      for (int b = 1; b < 4; b++) begin
+        tb_uci big = new(handle + b, $urandom_range(0, 31), 64, 1024, 1, 0, 0);
+        batch.push_back(big);
+      end
+      run = new(handle + 4, $urandom_range(0, 31), e_run, 64, 1, 0, 0);
+      batch.push_back(run);
+      model_alloc = 1;
+      alloc.clear();
+      place_all(batch);
+      if (last.part[0] != run.part[0] || run.base[0] != last.base[0] + 1) begin
+        fail($sformatf("window case placed in partitions %0d and %0d, contexts %0d and %0d",
+                       last.part[0], run.part[0], last.base[0], run.base[0]));
+      end
+      stream = new_stream();
+      add_beats(stream, last, 0, last.beats() - 1, 1);
+      add_beats(stream, run, 0, run.beats() - 2, 1);
+      add_beats(stream, last, last.beats() - 1, last.beats(), 1);
+      add_beats(stream, run, run.beats() - 2, run.beats(), 1);
+      streams.push_back(stream);
+      wait_streams_empty(20000);
+      foreach (batch[i]) begin
+        if (batch[i] != last && batch[i] != run) begin
+          send_uci(batch[i], 0, batch[i].beats(), 1);
+        end
+      end
+      wait_streams_empty(20000);
+      wait_all_drained(8000);
+      model_alloc = 0;
     endtask
 
     function tb_uci filler(int unsigned handle, int unsigned n);
