@@ -20,7 +20,8 @@ crossing `u_part_ne` and `u_part_se` to the east edge. The routed partition is i
 The figures of release 1.0 come from one `make signoff` in one piece
 from a clean clone of commit 77fdbaa (the run record "Release run: RTL freeze and make signoff").
 The commits after 77fdbaa hold the run's records, its renewed
-`runs/signoff.csv` and documents, and change no RTL, constraint or flow script. The RTL is frozen
+`runs/signoff.csv`, documents, the pending list's early twin of one row and one testbench case
+that catches a surviving mutant of the run. They change no RTL, constraint or flow script. The RTL is frozen
 at commit 540266e.
 
 Release 1.0 is the commit that adds this section. The partition signs off (SIGNOFF PASS). The
