@@ -52,6 +52,13 @@ modes = ["func"]
 input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
 
+# AHB-Lite reset, north edge: released on an hclk edge and taken by the register file as a
+# synchronous input, so it carries the bus's input delays in functional mode
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
 # scan data in shift mode
 [[timing.port]]
 name = "scan_in*"
