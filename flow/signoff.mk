@@ -19,7 +19,7 @@ signoff:
 	  $(MAKE) $$step $(FINAL_CHECKS) > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	done; \
 	signoff run signoff/rdm_part.toml -j $(SIGNOFF_THREADS) --record > $(SIGNOFF_OUT)/rdm_part.log 2>&1 & part_run=$$!; \
-	for step in place-top check-top equiv-top route-top eco-top gds-top views-top handoff scan-shift-top vt-share bus-latency exceptions-top unit-counts-top; do \
+	for step in place-top check-top equiv-top route-top eco-top gds-top views-top handoff port-edges scan-shift-top vt-share bus-latency exceptions-top unit-counts-top; do \
 	  $(MAKE) $$step $(FINAL_CHECKS) > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	done; \
 	scripts/check_top_floorplan.py build/top/5_eco.def > $(SIGNOFF_OUT)/check-top-routed.log 2>&1 \

@@ -216,6 +216,35 @@ $(TOP_VIEWS)/rdm_top.lef: $(TOP)/5_eco.odb $(TOP)/rdm_top.gds flow/common.tcl fl
 
 views-top: $(TOP_VIEWS)/rdm_top.lef
 
+# Edges, drivers and slack at the bus ports of the routed top, at SS and FF, each in a session of
+# its own on that corner's extracted wires. It reports for the bus plan and judges nothing.
+.PHONY: port-edges port-edges-bad
+EDGES := $(TOP)/edges
+EDGES_INPUTS = TOP_DB=$(TOP)/5_eco.odb PART_LEF=$(TOP)/views/rdm_part.lef PART_VIEWS=$(TOP)/views
+
+port-edges port-edges-bad: THREADS = 4
+
+port-edges: $(TOP_VIEWS)/rdm_top.lef flow/top/port_edges.tcl
+	rm -rf $(EDGES) && mkdir -p $(EDGES)
+	for corner in SS FF; do \
+	  CORNER=$$corner TOP_SPEF=$(TOP_VIEWS)/rdm_top_$$corner.spef PORT_REPORT=$(EDGES)/ports_$$corner.txt \
+	    $(EDGES_INPUTS) $(PNR_RUN) flow/top/port_edges.tcl > $(EDGES)/edges_$$corner.log 2>&1 \
+	    || { tail -n 20 $(EDGES)/edges_$$corner.log; exit 1; }; \
+	done
+	grep -h '^edges:' $(EDGES)/edges_SS.log $(EDGES)/edges_FF.log | tee $(EDGES)/summary.txt
+	test "$$(grep -c '^edges:' $(EDGES)/summary.txt)" -eq 6
+
+# A pattern that matches no output and a missing SPEF must each stop the report.
+port-edges-bad: $(TOP_VIEWS)/rdm_top.lef flow/top/port_edges.tcl
+	mkdir -p $(EDGES)
+	! BUS_OUTPUTS='decoder*' CORNER=SS TOP_SPEF=$(TOP_VIEWS)/rdm_top_SS.spef PORT_REPORT=$(EDGES)/bad.txt \
+	  $(EDGES_INPUTS) $(PNR_RUN) flow/top/port_edges.tcl > $(EDGES)/bad_pattern.log 2>&1
+	grep -h 'edges: no OUTPUT port matches decoder' $(EDGES)/bad_pattern.log
+	! CORNER=SS TOP_SPEF=$(EDGES)/missing.spef PORT_REPORT=$(EDGES)/bad.txt \
+	  $(EDGES_INPUTS) $(PNR_RUN) flow/top/port_edges.tcl > $(EDGES)/bad_spef.log 2>&1
+	grep -h 'edges: no parasitics in' $(EDGES)/bad_spef.log
+	@echo "port-edges-bad: both bad inputs stopped the report"
+
 # Every hand-off view of both levels in one folder, with the checksums of its files
 .PHONY: handoff
 HANDOFF := build/handoff
