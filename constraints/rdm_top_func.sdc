@@ -21,6 +21,9 @@ set_timing_derate -late 1.05
 # drive and load, clocks included
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# Every output switches within a tenth of the core period at its pin, at every corner
+# (specification, "Port edges").
+set_max_transition [expr {$core_period / 10.0}] [all_outputs]
 
 # Crossings and asynchronous inputs are bounded to one core period.
 set crossing_bound $core_period

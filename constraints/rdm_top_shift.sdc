@@ -20,6 +20,9 @@ set_timing_derate -late 1.05
 # drive and load, clocks included
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# Outputs keep the functional limit on their edges, a tenth of the 941 ps core period
+# (specification, "Port edges").
+set_max_transition 94.1 [all_outputs]
 
 # Crossings and asynchronous inputs keep the functional bound of one core period (941 ps).
 set crossing_bound 941

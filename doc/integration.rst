@@ -67,6 +67,12 @@ port, and the input and output delays are those of the Gyrefalcon-RDM specificat
 "Timing budgets". The budgets count from the mean clock arrival at the macro's registers, which
 the timing views carry as the clock pin's latency.
 
+Every output of the macro switches within 94.1 ps (a tenth of the core period) at its pin into
+10 fF, at every corner, and the hand-off SDC carries that limit. The inputs expect a BUFx4-class
+edge at the pin. Their nets inside the macro load that driver with up to about 28 fF where they
+cross a partition, so a weaker outside driver must be agreed, since the input delays assume the
+BUFx4. The measured edges are in the Gyrefalcon-RDM bus plan.
+
 ``clk`` feeds two trees inside the macro. The spine's registers hang on the tree that the clock
 port drives. The four partitions get a branch of their own, tapped from the clock port ahead of the
 spine's tree, with a trunk buffer at the middle of the spine and one buffer beside each

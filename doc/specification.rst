@@ -578,10 +578,39 @@ decoder 1      74     north band of ``u_part_se``
 A band of 17.5 um holds 273 M6 tracks at the 64 nm pitch, so even with a free track beside every
 wire a bus takes about 150 of them. A crossing is about 110 um of M6. With the platform's estimate
 of 11.9 ohm and 0.18 fF per um, that is 1.3 kohm and 20 fF, and the distributed-line delay is
-0.38 x 1.3 kohm x 20 fF, about 10 ps. A BUFx6f in the spine drives that load well within the slew
-limit, and so does the port driver of an input, so the buses need no feedthrough port and no
-repeater over a partition. The slews and the measured latency per partition are to be measured on
-the routed top.
+0.38 x 1.3 kohm x 20 fF, about 10 ps, so the buses need no feedthrough port and no repeater over a
+partition. The edges at the ports are set below, and the measured wires and latency per partition
+are in the Gyrefalcon-RDM bus plan.
+
+Port edges
+~~~~~~~~~~
+
+Every output of the top switches within a tenth of the core period, 94.1 ps, at its pin, at every
+corner, into the 10 fF port load. The receivers of the bus outputs sit beside the block and take
+them with the input delays of this specification, 380 ps for ``ing_ready`` and 420 ps for the
+decoder buses. A slow edge costs the receiver twice. Its first gate switches later, and the edge
+spends longer near the threshold while a neighbour on the same 110 um of M6 can move it. We run no
+noise analysis, so the edge is kept short instead, at the usual bound for data at a block's pins.
+The SDC of both modes sets the limit with ``set_max_transition`` on every output, so the whole
+sign-off holds each port to it.
+
+The crossing sets most of the edge. The extracted wire of a bus bit has about 1.5 kohm and 16 to
+21 fF, of which 60 to 75% couples to its neighbours, and the 10 fF at its far end alone gives about
+15 ps of Elmore delay. With the BUFx2 and BUFx3 output buffers of release 1.0, the outputs reached
+193 ps at SS. On that layout, rebuilt from the same scripts and extracted, a trial with other
+buffers gave 93 ps with a BUFx12f and 84 ps with a BUFx24, since the wire's resistance stays. The
+flow therefore gives every bus output (``ing_ready``, ``dec0_*`` and ``dec1_*``) a BUFx24 in LVT at
+the clock-tree stage, at the spine's edge, and keeps it and its net from the later repairs, which
+would size it down to the slew they estimate on global routes. Twice the spacing on the bus wires
+would take about half of their coupling, but with that rule the global router sent some of them
+round through the channel between the partitions on M2, at three times the resistance, so the
+wires keep the default rule.
+
+At its inputs the block expects the edge of a BUFx4 at the pin, which is what the port budgets
+assume and what the SDC models with ``set_driving_cell`` on every input. The load is the input's
+own net, up to about 28 fF over a partition, so that edge is slower at the pin than at an output,
+and every input path is timed with it. An outside driver weaker than a BUFx4 must be agreed at
+integration, since it changes the input delays.
 
 Power grid
 ----------

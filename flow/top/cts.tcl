@@ -50,6 +50,27 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "cts: [llength [$block getBTerms]] ports, $port_buffers buffered one by one"
+
+# Bus output drivers. Each bus output's buffer stands at the spine's edge and drives about 110 um
+# of M6 over a partition and the 10 fF port load. The wire's resistance sets most of the port's
+# edge, so the buffer is the strongest there is, and it and its net are kept from the later
+# repairs, which size a driver down to the slew they estimate and would buffer a net over a
+# partition. A spacing rule on these wires was tried and made the global router detour them.
+set port_driver [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set sized 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(ing|dec[01])_} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    fail "cts: output [$bterm getName] is driven by [$driver getName], not by a buffer"
+  }
+  $driver swapMaster $port_driver
+  $driver setDoNotTouch 1
+  $net setDoNotTouch 1
+  incr sized
+}
+puts "cts: $sized bus output buffers sized to [$port_driver getName] and kept"
 detailed_placement
 
 # Partition clock pins off clk. They get a branch of their own once the spine's tree stands.
