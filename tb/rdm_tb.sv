@@ -1941,8 +1941,12 @@ module rdm_tb;
         model_alloc = 0;
       end
 
-      // lone last LLR on word 0 behind another codeblock's run for its bank, at window place 3
-      window_alone(40, 531, 2150, 0);
+      // lone LLR on word 0 behind another codeblock's run for its bank, at window places 3, 0,
+      // 11 and 14, the last in the south-east partition
+      window_alone(40, 531, 64, 2150, 2, 0);
+      window_alone(0, 530, 64, 2148, 2, 16);
+      window_alone(40, 668, 32, 2212, 5, 0);
+      window_alone(40, 667, 32, 2148, 2, 3);
 
       // two codeblocks of one partition interleaved, three others beside them
       for (int unsigned i = 0; i < 5; i++) begin
@@ -1964,12 +1968,14 @@ module rdm_tb;
       check_counters("after the forwarding cases");
     endtask
 
-    // The codeblock's beats go out but its last, then two beats short of the end of the other
-    // codeblock, whose entries for the last LLR's bank fill the window, then the last beat. The
-    // last LLR is the only one on its bank, so it waits alone behind that run while the drain
-    // begins with its word. Small fillers ahead move the pair to higher contexts.
-    task window_alone(input int unsigned handle, input int unsigned e_last, input int unsigned e_run,
-                      input int small_fillers);
+    // The codeblock's beats go out but its last, then the other codeblock's short of its last
+    // few (tail), whose entries for the bank of word 0 fill the window, then the last beat. Its
+    // LLR on word 0 is the only one on that bank, so it waits alone behind the run while the drain
+    // begins with that word. The last beat's length and the tail set the window place it takes.
+    // Small fillers ahead, four a partition, move the pair to higher contexts, and 4 c + p of
+    // them put it at contexts c and c + 1 of partition p.
+    task window_alone(input int unsigned handle, input int unsigned e_last, input int unsigned n_last,
+                      input int unsigned e_run, input int unsigned tail, input int small_fillers);
       tb_uci batch[$];
       tb_uci last;
       tb_uci run;
@@ -1977,7 +1983,7 @@ module rdm_tb;
       for (int f = 0; f < small_fillers; f++) begin
         batch.push_back(filler(handle + 8 + f, 32));
       end
-      last = new(handle, $urandom_range(0, 31), e_last, 64, 1, 0, 0);
+      last = new(handle, $urandom_range(0, 31), e_last, n_last, 1, 0, 0);
       foreach (last.llr[i]) begin
         last.llr[i] = $urandom_range(1, 7);
       end
@@ -1991,17 +1997,22 @@ module rdm_tb;
       model_alloc = 1;
       alloc.clear();
       place_all(batch);
-      if (last.part[0] != run.part[0] || run.base[0] != last.base[0] + 1) begin
+      check_place_counts($sformatf("window case of handle %0d", handle));
+      if (last.part[0] != run.part[0] || run.base[0] != last.base[0] + 1 ||
+          last.part[0] != small_fillers % 4 || last.base[0] != small_fillers / 4) begin
         fail($sformatf("window case placed in partitions %0d and %0d, contexts %0d and %0d",
                        last.part[0], run.part[0], last.base[0], run.base[0]));
       end
       stream = new_stream();
       add_beats(stream, last, 0, last.beats() - 1, 1);
-      add_beats(stream, run, 0, run.beats() - 2, 1);
+      add_beats(stream, run, 0, run.beats() - tail, 1);
       add_beats(stream, last, last.beats() - 1, last.beats(), 1);
-      add_beats(stream, run, run.beats() - 2, run.beats(), 1);
+      add_beats(stream, run, run.beats() - tail, run.beats(), 1);
       streams.push_back(stream);
       wait_streams_empty(20000);
+
+      // the steering codeblocks only after the pair's drains, so that both decoder ports are free
+      wait_all_drained(8000);
       foreach (batch[i]) begin
         if (batch[i] != last && batch[i] != run) begin
           send_uci(batch[i], 0, batch[i].beats(), 1);
