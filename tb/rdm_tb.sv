@@ -677,6 +677,30 @@ module rdm_tb;
     end
   end
 
+  // Descriptors at the partition ports: E_r within the specification's range and T the smallest
+  // with T(T+1)/2 >= E_r, as the address generator's column limits assume
+  task automatic descriptor_check(int part, logic valid, logic [45:0] data);
+    int unsigned e_r;
+    int unsigned rows;
+    if (valid !== 1'b1) begin
+      return;
+    end
+    e_r = data[13:0];
+    rows = data[26:19];
+    if (e_r < 16 || e_r > 8192 || rows * (rows + 1) / 2 < e_r || rows * (rows - 1) / 2 >= e_r) begin
+      fail($sformatf("descriptor to partition %0d with E_r %0d and T %0d", part, e_r, rows));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      descriptor_check(0, dut.u_part_nw.desc_valid, dut.u_part_nw.desc_data);
+      descriptor_check(1, dut.u_part_ne.desc_valid, dut.u_part_ne.desc_data);
+      descriptor_check(2, dut.u_part_sw.desc_valid, dut.u_part_sw.desc_data);
+      descriptor_check(3, dut.u_part_se.desc_valid, dut.u_part_se.desc_data);
+    end
+  end
+
   // Clocks
   initial begin
     real high;
@@ -1965,6 +1989,9 @@ module rdm_tb;
       end
       wait_streams_empty(20000);
       wait_all_drained(8000);
+
+      // lone LLR on word 0 at the highest window place, behind eleven entries for its bank
+      window_highest(48, 2635, 2149);
       check_counters("after the forwarding cases");
     endtask
 
@@ -2039,6 +2066,54 @@ module rdm_tb;
       end
       wait_streams_empty(20000);
       wait_all_drained(20000);
+    endtask
+
+    // The last beat of the first codeblock carries three LLRs, on words 1, 2 and 0, and it follows
+    // all but two beats of the second codeblock, whose entries for word 0's bank then hold eleven
+    // window places. The word 0 LLR is the third entry of its half, so it takes the highest free
+    // place, 15, and waits there alone for eleven cycles while the drain begins with its word. The
+    // first codeblock repeats every position about 41 times, so its LLRs are kept small and signed
+    // to leave its sums unsaturated and a late LLR visible.
+    task window_highest(input int unsigned handle, input int unsigned e_last,
+                        input int unsigned e_run);
+      tb_uci batch[$];
+      tb_uci last;
+      tb_uci run;
+      tb_stream stream;
+      last = new(handle, $urandom_range(0, 31), e_last, 64, 1, 0, 0);
+      foreach (last.llr[i]) begin
+        last.llr[i] = $urandom_range(0, 1) ? int'($urandom_range(1, 3))
+                                           : -int'($urandom_range(1, 3));
+      end
+      batch.push_back(last);
+      for (int b = 1; b < 4; b++) begin
+        tb_uci big = new(handle + b, $urandom_range(0, 31), 64, 1024, 1, 0, 0);
+        batch.push_back(big);
+      end
+      run = new(handle + 4, $urandom_range(0, 31), e_run, 64, 1, 0, 0);
+      batch.push_back(run);
+      model_alloc = 1;
+      alloc.clear();
+      place_all(batch);
+      if (last.part[0] != run.part[0] || run.base[0] != last.base[0] + 1) begin
+        fail($sformatf("highest place case placed in partitions %0d and %0d, contexts %0d and %0d",
+                       last.part[0], run.part[0], last.base[0], run.base[0]));
+      end
+      stream = new_stream();
+      add_beats(stream, last, 0, last.beats() - 1, 1);
+      add_beats(stream, run, 0, run.beats() - 2, 1);
+      add_beats(stream, last, last.beats() - 1, last.beats(), 1);
+      add_beats(stream, run, run.beats() - 2, run.beats(), 1);
+      streams.push_back(stream);
+      wait_streams_empty(20000);
+      foreach (batch[i]) begin
+        if (batch[i] != last && batch[i] != run) begin
+          send_uci(batch[i], 0, batch[i].beats(), 1);
+        end
+      end
+      wait_streams_empty(20000);
+      wait_all_drained(8000);
+      model_alloc = 0;
     endtask
 
     task test_placement();
