@@ -190,3 +190,18 @@ exceptions-top-bad:
 	grep -h '^FAIL' $(EXCEPTIONS_BAD)/unmatched_func.txt
 	grep -h '^ERROR' $(EXCEPTIONS_BAD)/unmatched_func.log $(EXCEPTIONS_BAD)/loop_func.log $(EXCEPTIONS_BAD)/missing_func.log
 	@echo "exceptions-top-bad: the table failed on the bound without a reason, the false path in a loop and the missing database"
+
+# Proofs behind the mutants that can't change an output. Each script also runs a changed copy
+# that must give a counterexample, and fails when a proof is undecided or times out.
+.PHONY: formal
+FORMAL_DIRS := $(sort $(dir $(wildcard tests/formal/*/run.sh)))
+
+formal:
+	@test -n "$(FORMAL_DIRS)" || { echo "formal: no proof scripts"; exit 1; }
+	status=0; \
+	for dir in $(FORMAL_DIRS); do \
+	  name=$$(basename $$dir); \
+	  echo "== $$name"; \
+	  FORMAL_OUT=$(abspath build/formal/$$name) bash $$dir/run.sh || status=1; \
+	done; \
+	exit $$status

@@ -34,6 +34,9 @@ step top_function signoff run signoff/rdm_top.toml --only lock,design,bench,muta
 # the testbench in Verilator and in the four-state simulator, with the model's self-test
 step bench make bench
 
+# proofs for mutants that can't change an output, each with a changed copy that must fail
+step formal make formal
+
 # partition flow through global placement, with its own checks
 step part_flow make ci-flow
 step part_equiv make equiv-part
