@@ -692,6 +692,9 @@ module rdm_tb;
     end
   endtask
 
+  // The sign-off builds its netlist benches with FUNCTIONAL, and its mutated top is flat, with no
+  // partition scopes to read, so this check runs in the project's own bench runs only.
+`ifndef FUNCTIONAL
   always @(posedge clk) begin
     if (rst_n === 1'b1) begin
       descriptor_check(0, dut.u_part_nw.desc_valid, dut.u_part_nw.desc_data);
@@ -700,6 +703,7 @@ module rdm_tb;
       descriptor_check(3, dut.u_part_se.desc_valid, dut.u_part_se.desc_data);
     end
   end
+`endif
 
   // Clocks
   initial begin
@@ -1714,7 +1718,42 @@ module rdm_tb;
         wait_all_drained(8000);
         check_place_counts($sformatf("E_r sweep %0d drained", round));
       end
+      segment_late_columns();
       check_counters("after the E_r sweep");
+    endtask
+
+    // At E = 34 or 35 in two codeblocks, codeblock 1 (E_r = 17, T = 6) starts at lane 1, so its
+    // second beat begins on the last row of column 1 and leaves the walk on row 1 of column 4,
+    // three columns on. No other E_r or first lane takes a beat that far. Fillers ahead move
+    // codeblock 1 through the four partitions.
+    task segment_late_columns();
+      reg_poll(REG_PLACED_LO, 32'hffff_ffff, 32'h0, 400, "handles free before the late column case");
+      reg_poll(REG_PLACED_HI, 32'hffff_ffff, 32'h0, 400, "handles free before the late column case");
+      for (int unsigned p = 0; p < 4; p++) begin
+        tb_uci batch[$];
+        tb_uci u;
+        for (int unsigned f = 0; f < (p + 3) % 4; f++) begin
+          batch.push_back(filler(54 + f, 32));
+        end
+        u = new(50 + p, $urandom_range(0, 31), 34 + p % 2, 32, $urandom_range(1, 17), 1, 1);
+        foreach (u.llr[i]) begin
+          if (u.llr[i] == 0) begin
+            u.llr[i] = 1;
+          end
+        end
+        batch.push_back(u);
+        alloc.clear();
+        place_all(batch);
+        if (u.part[1] != p) begin
+          fail($sformatf("late column case meant for partition %0d placed in %0d", p, u.part[1]));
+        end
+        foreach (batch[i]) begin
+          send_uci(batch[i], 0, batch[i].beats(), 4);
+        end
+        wait_streams_empty(8000);
+        wait_all_drained(8000);
+      end
+      check_place_counts("late column cases drained");
     endtask
 
     // Accepted beat rate of one partition
@@ -1971,6 +2010,9 @@ module rdm_tb;
       window_alone(0, 530, 64, 2148, 2, 16);
       window_alone(40, 668, 32, 2212, 5, 0);
       window_alone(40, 667, 32, 2148, 2, 3);
+
+      // the place 14 case again in the south-west partition
+      window_alone(40, 667, 32, 2148, 2, 2);
 
       // two codeblocks of one partition interleaved, three others beside them
       for (int unsigned i = 0; i < 5; i++) begin
@@ -3049,8 +3091,33 @@ module rdm_tb;
       join
       expect_core_cleared("long core reset");
       reg_expect(REG_IRQ_ENABLE, 32'hffff_ffff, 32'h3, "IRQ_ENABLE written during a core reset");
+      place_counts_over_reset();
       small_round(2, 5);
       check_counters("end of the core reset run");
+    endtask
+
+    // Nothing is placed before, during or after this core reset, so the placement state is
+    // 32/16/8 at every instant, and every single read of PLACE_COUNTn from 20 hclk edges into the
+    // reset until well after the first snapshot behind it must give exactly that.
+    task place_counts_over_reset();
+      fork
+        core_reset(200);
+        begin
+          int unsigned p = 0;
+          int after = 0;
+          wait (rst_n === 1'b0);
+          repeat (20) @(posedge hclk);
+          while (after < 24) begin
+            reg_expect(REG_PLACE_COUNT0 + 4 * p, PLACE_COUNT_MASK, PLACE_COUNT_EMPTY,
+                       $sformatf("PLACE_COUNT%0d %s", p, choose(rst_n === 1'b1,
+                                 "just after a core reset", "during a core reset")));
+            p = (p + 1) % 4;
+            if (rst_n === 1'b1) begin
+              after++;
+            end
+          end
+        end
+      join
     endtask
 
     // A force complete that is still being carried out when a fabric reset of the minimum length
