@@ -10,11 +10,12 @@ plan itself is in the Gyrefalcon-RDM specification, sections "Buses over the par
 "Drain latency".
 
 Every measured figure stands in one of the tables marked "measured", and each names the run that
-made it. The figures are those of the release run (make signoff on commit 77fdbaa), which the run
-record "Release run: RTL freeze and make signoff" describes: its routed and ECO'd top
-(``build/top/5_eco``, netlist md5 bd394c4af4d1, DEF md5 c36d9c31045c, SPEF md5 9ac56c932686) with
-its routed partition (netlist md5 e8f8681b27af). Only the wire delays come from a timing session
-outside make signoff, which we ran on that run's extracted top.
+made it. Most are from the Release 1.0.1 run (the README's test command, then make signoff in one
+piece on a clean clone), which the run record "Release 1.0.1 run" describes: its routed and ECO'd
+top (``build/top/5_eco``, netlist md5 a57877c184c2, DEF md5 f5f9d65ed334) with its routed
+partition (netlist md5 e8f8681b27af). The wire delays come from a timing session outside make
+signoff on the release 1.0 run's extracted top, before the port drivers changed, and are marked
+so.
 
 Buses over the partitions
 -------------------------
@@ -63,18 +64,18 @@ since the top's wire passes over the partition without touching it. The check be
 the partition's netlist that no output is reached from an input without a register.
 
 Wire length over the partitions, measured. The lengths add every wire's extent within the crossed
-partition's outline (``make bus-latency`` in the release run).
+partition's outline (``make bus-latency`` in the Release 1.0.1 run).
 
 =============  =============  ========  ======
 Bus            Crosses        M6, um    M7, um
 =============  =============  ========  ======
-ingest         ``u_part_nw``  5,363.4   18.5
-decoder 0      ``u_part_ne``  7,005.3   1.4
-decoder 1      ``u_part_se``  7,005.3   1.2
+ingest         ``u_part_nw``  4,925.6   15.2
+decoder 0      ``u_part_ne``  7,005.3   0.6
+decoder 1      ``u_part_se``  7,005.3   0.4
 =============  =============  ========  ======
 
-Wire delay over the partitions, measured. A timing session of our own at SS on the release run's
-extracted top (``5_eco.v`` and ``5_eco.spef``), with its hand-off SDC (no driving cell at the
+Wire delay over the partitions, measured in release 1.0, before the port drivers changed. A
+timing session of our own at SS on the release 1.0 run's extracted top (``5_eco.v`` and ``5_eco.spef``), with its hand-off SDC (no driving cell at the
 inputs, 10 fF at the outputs), gives for each bus net the delay from the port to its first cell in
 the spine, or from its last cell to the port, with the net's load and the slew at its far end.
 The session reports the worst path through each port, and make signoff does not run it.
@@ -95,23 +96,65 @@ other than the one in its row. The inputs match the plan's estimate of about 10 
 (the worst is ``ing_tag[12]``, 14.5 ps). The outputs take two to three times that, since each runs
 from an output buffer at the spine's edge and carries the 10 fF port load, about 40% of its load.
 The worst decoder output is ``dec0_data[32]`` at 28.1 ps, and ``dec0_data[28]`` takes 27.5 ps. The
-output slews of 140 to 192 ps come from the output buffers, which are now BUFx2 and BUFx3 cells. The
-router's crosstalk repair, which had sized them up to BUFx10 to BUFx24, is off in the release run.
-The port paths meet their budgets, and the slews their limits, in the release run's whole sign-off
-of the top.
+output slews of 140 to 192 ps came from the output buffers, which were BUFx2 and BUFx3 cells in
+release 1.0, once the router's crosstalk repair, which had sized them up to BUFx10 to BUFx24, was
+turned off. The next section gives the edges since then.
+
+Port edges
+----------
+
+The specification's section "Port edges" limits every output's edge to 94.1 ps at its pin, and
+the SDC holds the ports to it in the whole sign-off. Since the wire over the partition sets most
+of the edge, the flow now gives each of the 147 bus outputs a BUFx24 in LVT at the spine's edge at
+the clock-tree stage and keeps it from the later repairs. ``make port-edges`` reports every bus
+port's edge, driver and slack on the routed top, at SS and FF, each in a session of its own on
+that corner's hand-off SPEF. It judges nothing, since the sign-off holds the limit.
+
+The 147 bus outputs, measured. Before is the top rebuilt from the release 1.0 scripts (its layout
+reproduces the release 1.0 run's port figures), after is the Release 1.0.1 run, whose routed top
+is byte for byte the same DEF as the trial that chose the driver. Slack is the port path's setup
+slack at SS and hold slack at FF. Cells and area are the routed top's, and power is the whole
+sign-off's figure of the top.
+
+=================================  =====================================  =========================
+Figure                             Before                                 After (Release 1.0.1 run)
+=================================  =====================================  =========================
+worst slew at SS                   192.6 ps (``ing_ready``)               72.1 ps (``dec0_data[11]``)
+mean slew at SS                    153.2 ps                               65.4 ps
+worst and mean slew at FF          117.9 ps, 93.3 ps                      66.3 ps, 59.8 ps
+driver cells                       95 BUFx2 SLVT, 52 BUFx3 RVT            147 BUFx24 LVT
+driver area                        11.47 um2                              64.30 um2
+worst setup slack at SS            130.4 ps                               118.8 ps
+worst hold slack at FF             61.1 ps                                72.6 ps
+routed top, cell area              9,491.6 um2 (release 1.0 run)          9,676.7 um2
+routed top, ECO stage cells added  467                                    881
+top's power                        323.41 mW (release 1.0 run)            323.99 mW
+=================================  =====================================  =========================
+
+The drivers add 52.8 um2 of the 185 um2 that the cell area grew. Most of the rest is the ECO
+stage's hold buffers, which rose from 467 to 881 cells. We did not trace which paths took the
+extra ones. The power grew by 0.58 mW. The slowest output is
+22 ps inside the limit at SS by this report. The whole sign-off of the top, with its own
+extraction, reads the worst port edge at 85.5 ps (``dec1_data[55]``), 8.6 ps inside the limit.
+
+The inputs keep the outside driver's edge, which the SDC models as a BUFx4 at the pin. Their
+worst edge at SS is 98.9 ps at the port and 107.5 ps at the first cell, against 119.2 ps and
+129.9 ps before. The input wires were routed again beside the new drivers, and we did not trace
+which change of their neighbours made the difference. Their worst setup slack is
+62.5 ps at SS and their worst hold slack 16.8 ps at FF.
 
 Repeaters in the spine between the last station and the partition pins, or between the drain pins
-and station 1, measured (``make bus-latency`` in the release run). None of them stands over a
+and station 1, measured (``make bus-latency`` in the Release 1.0.1 run). None of them stands over a
 partition. The inverters behind the QN outputs of the scan flops are counted apart and are not
 repeaters.
 
 =============  =========  ======================  ============
 Instance       Repeaters  Over a partition        Feedthroughs
 =============  =========  ======================  ============
-``u_part_nw``  63         0                       0
-``u_part_ne``  81         0                       0
-``u_part_sw``  74         0                       0
-``u_part_se``  73         0                       0
+``u_part_nw``  61         0                       0
+``u_part_ne``  78         0                       0
+``u_part_sw``  67         0                       0
+``u_part_se``  71         0                       0
 =============  =========  ======================  ============
 
 Stations
@@ -138,22 +181,22 @@ decoder output      ``u_drain.out_data[0]``, ``out_data[1]``              4th
 
 Where the stations stand, measured as the Manhattan distance from each register to the nearest
 partition pin of its path, in um, smallest to largest over the bits (``make bus-latency`` in the
-release run):
+Release 1.0.1 run):
 
 =============  ============  ==========  =============  =============  =============  ==============
 Instance       beat station  descriptor  drain request  station 1      station 2      decoder output
 =============  ============  ==========  =============  =============  =============  ==============
-``u_part_nw``  2.2 to 6.7    46 to 71    14.8 to 49.0   17.6 to 104.5  39.9 to 118.3  121 to 179
-``u_part_ne``  3.6 to 6.7    8 to 70     12.3 to 16.2   18.2 to 108.2  51.8 to 111.8  85 to 146
-``u_part_sw``  2.2 to 7.5    50 to 171   2.4 to 71.4    2.2 to 32.8    3.6 to 34.9    51 to 91
-``u_part_se``  3.7 to 7.5    73 to 157   40.2 to 48.2   3.6 to 34.4    3.6 to 41.9    11 to 55
+``u_part_nw``  2.2 to 6.4    46 to 70    15.4 to 50.0   17.7 to 104.7  41.8 to 118.6  125 to 163
+``u_part_ne``  3.6 to 6.3    7 to 70     12.1 to 15.9   17.4 to 110.4  55.6 to 111.7  86 to 118
+``u_part_sw``  2.2 to 6.7    51 to 171   2.9 to 64.7    2.2 to 32.8    3.6 to 35.5    59 to 90
+``u_part_se``  3.5 to 7.2    74 to 158   33.3 to 48.6   3.6 to 34.1    3.6 to 41.4    13 to 51
 =============  ============  ==========  =============  =============  =============  ==============
 
-The beat stations of all four copies sit beside their pins, at most 7.5 um away. The drain stations
-of the north pair lie up to 118 um from their pins, since the placer pulled them south towards the
-drain FIFOs (y = 3 to 63 um) and the decoder output registers (y = 30 to 85 um), which stand in the
-south half of the spine. The shared descriptor register is 8 to 171 um from the four partitions.
-Every one of these hops meets the clock in the release run's flat timing, whose worst functional
+The beat stations of all four copies sit beside their pins, at most 7.2 um away. The drain stations
+of the north pair lie up to 119 um from their pins, since the placer pulled them south towards the
+drain FIFOs (y = 3 to 63 um) and the decoder output registers (y = 59 to 85 um), which stand in the
+south half of the spine. The shared descriptor register is 7 to 171 um from the four partitions.
+Every one of these hops meets the clock in the Release 1.0.1 run's flat timing, whose worst functional
 setup slack is +38.2 ps at SS and worst hold slack +16.3 ps at FF. A placement region for each
 partition's stations is the fix to try if one of them limits timing.
 
@@ -212,12 +255,12 @@ Instance       Structural, dec0       Structural, dec1       Testbench (``test=d
 ``u_part_se``  10                     10                     not run                     13
 =============  =====================  =====================  ==========================  =====
 
-Every figure in this table is from the release run (make signoff on commit 77fdbaa). The structural
+Every figure in this table is from the Release 1.0.1 run. The structural
 ones are from its ``make bus-latency``. The testbench figure is ``bench_drain_latency_cycles`` in
 the figures of its whole sign-off, which takes the testbench's ``FIGURE drain_latency_cycles`` of
 ``test=drain`` on the RTL, a drain of partition 0 on port 0 with the port free. The testbench drains
 no other partition alone, so the other rows have no testbench figure. ``u_part_nw`` is the farthest
-partition from the decoder output registers (they stand 121 to 179 um from its pins), so its ten
+partition from the decoder output registers (they stand 125 to 163 um from its pins), so its ten
 cycles are the ones that the limit of 13 is held against. The descriptor look-up can add one cycle
 when it waits for its RAM slot, so the testbench may read eleven.
 

@@ -148,6 +148,9 @@ word 0 with a wait of 10 cycles or more at exactly that place shows it, and our 
 sign-off's mutated netlist. With them on, control mutant 97 of the partition fails every run at
 the assertion "descriptor for a context in use".
 
+The three open ones are caught by cases added for release 1.0.1, as its record "Release 1.0.1
+run" describes.
+
 =========  =======  ====================================================  ===================================================
 Level      Mutant   Change                                                Outcome
 =========  =======  ====================================================  ===================================================

@@ -15,16 +15,16 @@ rdm_part,timed_endpoints,25526
 rdm_part,wire_length_um,327193
 rdm_top,bench_drain_latency_cycles,10
 rdm_top,bench_ingest_llr_per_kcycle,7998
-rdm_top,cell_area_um2,9491.61
+rdm_top,cell_area_um2,9676.7
 rdm_top,core_area_um2,17072.8
 rdm_top,die_area_um2,68732.9
 rdm_top,excepted_endpoints,5984
 rdm_top,exceptions,56
-rdm_top,hold_slack_ns,0.018262
+rdm_top,hold_slack_ns,0.017657
 rdm_top,max_delays_ns,0.941
 rdm_top,period_ns,0.941
-rdm_top,power_mw,323.411
-rdm_top,setup_slack_ns,0.05069
+rdm_top,power_mw,323.989
+rdm_top,setup_slack_ns,0.055048
 rdm_top,synth_cells,45848
 rdm_top,timed_endpoints,60250
-rdm_top,wire_length_um,418793
+rdm_top,wire_length_um,419074

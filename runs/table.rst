@@ -24,4 +24,8 @@ rdm_top final ECO          detailed route   +39.1      0          +17.5      0  
 rdm_top final sign-off     sign-off         +49.0      0          +18.2      0         392    n/a          ``top_route.rst``
 rdm_part 77fdbaa release   sign-off         +42.5      0          +16.3      0         0      4,532        ``release.rst``
 rdm_top 77fdbaa release    sign-off         +50.7      0          +18.3      0         392    9,492        ``release.rst``
+rdm_top BUFx16f, spacing   ECO              +46.9      0          +18.5      0         n/a    n/a          ``release_1_0_1.rst``
+rdm_top BUFx24 kept        ECO              +46.2      0          +16.4      0         n/a    n/a          ``release_1_0_1.rst``
+rdm_part f1e2a60 1.0.1     sign-off         +42.5      0          +16.3      0         0      4,532        ``release_1_0_1.rst``
+rdm_top f1e2a60 1.0.1      sign-off         +55.0      0          +17.7      0         392    9,677        ``release_1_0_1.rst``
 =========================  ===============  =========  =========  =========  ========  =====  ===========  =====================================
