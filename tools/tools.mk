@@ -16,6 +16,10 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 export PNR_SETTINGS := $(abspath tools/pnr_settings.tcl)
 
+# laypnr pads hold ends that already meet the margin unless told not to; the flow's repair_hold
+# passes these options to every hold repair
+export PNR_HOLD_OPTIONS := -hold_missed_only
+
 # pictures from a DEF
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
 
