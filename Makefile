@@ -6,6 +6,7 @@ include tools/tools.mk
 -include flow/signoff.mk
 -include flow/levels.mk
 -include flow/flat.mk
+-include flow/hold.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

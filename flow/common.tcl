@@ -35,6 +35,19 @@ proc read_kit_lefs {} {
 # outside their own steps, and flops without a scan twin.
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx* DFFLQ* DFFASR* DHLx* DLLx*}
 
+# Hold repair with the kit's delay cells, which give the most delay for their area and are kept
+# from every other step by the *xp* pattern above. The repair tool's own options come from the
+# make include (PNR_HOLD_OPTIONS), so that ends which already meet the margin get no padding.
+proc repair_hold {margin} {
+  set options {}
+  if {[info exists ::env(PNR_HOLD_OPTIONS)]} {
+    set options $::env(PNR_HOLD_OPTIONS)
+  }
+  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  repair_timing -hold -hold_margin $margin {*}$options
+  set_dont_use $::flow_dont_use
+}
+
 proc write_stage {directory name} {
   write_db $directory/$name.odb
   write_def $directory/$name.def

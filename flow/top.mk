@@ -135,7 +135,7 @@ equiv-top-bad: $(TOP)/synth/synth.v
 # Clock trees: the spine's trees and the partition branch at the slow corner, then repair at both
 # corners in both modes. The branch needs the routed partition's insertion delay.
 TOP_CTS_INPUTS := flow/common.tcl flow/top/settings.tcl flow/top/scenes.tcl flow/top/cts.tcl \
-                  flow/top/cts_repair.tcl $(TOP_SDC)
+                  flow/top/cts_repair.tcl flow/top/scan_order.tcl $(TOP_SDC)
 
 $(TOP)/cts.hash: $(TOP)/place.hash FORCE
 	@scripts/stamp $@ $(TOP)/place.hash $(TOP_CTS_INPUTS)
@@ -147,6 +147,7 @@ $(TOP)/3_cts.odb: $(TOP)/cts.hash $(TOP)/2_2_detail_place.odb
 	grep -E '^cts:' $(TOP)/logs/cts.log
 	$(call logged_top,cts_repair,TOP_OUT=$(TOP) PART_LEF=$(TOP)/views/rdm_part.lef PART_VIEWS=$(TOP)/views \
 	  $(PNR_RUN) flow/top/cts_repair.tcl)
+	grep -E '^scan order:' $(TOP)/logs/cts_repair.log
 	cat $(TOP)/reports/cts_scenes.txt
 
 cts-top: $(TOP)/3_cts.odb

@@ -70,6 +70,7 @@ step vt_share_bad make vt-share-bad
 # checks across the levels, on their bad inputs (the real runs need the routed top)
 step bus_latency_bad make bus-latency-bad
 step ir_levels_bad make ir-levels-bad
+step hold_trace_bad make hold-trace-bad
 
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then

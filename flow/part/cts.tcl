@@ -151,11 +151,12 @@ report_scenes $out/reports/cts_before_repair.txt
 puts [exec cat $out/reports/cts_before_repair.txt]
 
 # Setup and then hold at both corners and in both modes. The hold margin covers the gap between
-# these estimates and the sign-off's extracted timing (8 ps on input ports in the first sign-off
-# run), and the flat timing of the top, which reads hold inside a block a few ps worse.
+# the placement estimate and the sign-off's extraction of the same routed layout, 5.6 ps at the
+# 99.9th percentile of the near-critical endpoints in the Release 1.0.1 run. The route stage
+# repairs hold again on its global routes.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 20
+repair_hold 6
 detailed_placement
 optimize_mirroring
 check_placement -verbose

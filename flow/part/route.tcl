@@ -30,11 +30,13 @@ estimate_parasitics -global_routing
 report_scenes $out/reports/groute_scenes.txt
 puts [exec cat $out/reports/groute_scenes.txt]
 
-# repair on the global routes, then the routes of the cells that moved
+# Repair on the global routes, then the routes of the cells that moved. This is the partition's
+# last hold repair, so its margin covers the whole gap between the global-route estimate and the
+# sign-off's extraction, at most 9.9 ps in the Release 1.0.1 run.
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 20
+repair_hold 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 estimate_parasitics -global_routing

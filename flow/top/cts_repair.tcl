@@ -31,12 +31,18 @@ file mkdir $out/reports
 report_scenes $out/reports/cts_before_repair.txt
 puts [exec cat $out/reports/cts_before_repair.txt]
 
+# scan chains in clock-leaf order, ahead of any repair
+set block [ord::get_db_block]
+source $flow_dir/top/scan_order.tcl
+estimate_parasitics -placement
+
 # Setup and then hold at both corners and in both modes. The hold margin covers the gap between
-# these estimates and extracted timing, and the flat timing across the partitions, which reads
-# their views' hold a few ps better than their own layouts.
+# the placement estimate and the sign-off's extraction of the same routed layout, 4.5 ps at the
+# 99.9th percentile of the near-critical register endpoints in the Release 1.0.1 run. Input
+# ports can be 30 ps off here and are left to the ECO on extracted wires.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 20
+repair_hold 6
 detailed_placement
 optimize_mirroring
 check_placement -verbose

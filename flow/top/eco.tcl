@@ -101,9 +101,32 @@ if {$best ne $head_net} {
   puts "eco: partition trunk stays on [$head_net getName]"
 }
 
+# Bus outputs over three quarters of their edge limit on these wires. Such a port ran beside
+# another bus wire on the next M6 track for over 100 um, and the sign-off's extraction read it at
+# 113 ps, where these wires read 84. Each gets twice the spacing on M6 and M7 and is routed again.
+# A rule on all 147 bus wires made the global router send about 60 of them over M2 instead.
+set bus_limit 94.1
+set spaced [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(ing|dec[01])_} [$bterm getName]]} continue
+  set slew [get_property [get_ports [$bterm getName]] slew_max]
+  if {$slew > 0.75 * $bus_limit} {
+    dict set spaced [[$bterm getNet] getName] [$bterm getNet]
+    puts [format "eco: %s at %.1f ps gets the spaced rule" [$bterm getName] $slew]
+  }
+}
+if {[dict size $spaced]} {
+  create_ndr -name bus_spacing -spacing {M6:M7 *2}
+  foreach name [dict keys $spaced] {
+    assign_ndr -ndr bus_spacing -net $name
+  }
+}
+
+# The hold margin covers the gap between this extraction and the sign-off's, at most 2.8 ps in
+# the Release 1.0.1 run.
 repair_design -slew_margin 5
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold 3
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed [$inst getName]]} continue
@@ -127,7 +150,7 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-foreach net [dict values $clock_nets] {
+foreach net [concat [dict values $clock_nets] [dict values $spaced]] {
   dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {

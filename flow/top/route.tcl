@@ -35,13 +35,15 @@ estimate_parasitics -global_routing
 report_scenes $out/reports/groute_scenes.txt
 puts [exec cat $out/reports/groute_scenes.txt]
 
-# repair on the global routes, then the routes of the cells that moved
-# Slews are repaired with a tenth of the limit in hand, since the extracted wires come out slower
-# than the global routes by up to 7% on the longest nets.
+# Repair on the global routes, then the routes of the cells that moved. Slews are repaired with a
+# tenth of the limit in hand, since the extracted wires come out slower than the global routes by
+# up to 7% on the longest nets. The hold margin is the 99th percentile of the gap between the
+# global-route estimate and the sign-off's extraction in the Release 1.0.1 run (7.1 ps), and the
+# ECO mends the rest on extracted wires.
 global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup
-repair_timing -hold -hold_margin 20
+repair_hold 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
