@@ -75,16 +75,17 @@ def classify(level, end, figures):
     end_is_port = end_pin is None
     part_start = level == "top" and re.match(r"u_part_\w+/", start) is not None
     part_end = level == "top" and re.match(r"u_part_\w+/", end) is not None
-    if "hclk" in clocks:
-        return "hclk paths and crossings"
     if end_pin == "SI":
+        domain = " (hclk)" if "hclk" in clocks else ""
         if part_start:
-            return "scan shift from a partition"
+            return "scan shift from a partition" + domain
         if start_is_port:
-            return "scan shift from an input port"
+            return "scan shift from an input port" + domain
         if start_pin in REGISTER_OUTPUTS:
-            return "scan shift hop within the level"
-        return "scan shift, other"
+            return "scan shift hop within the level" + domain
+        return "scan shift, other" + domain
+    if "hclk" in clocks:
+        return "hclk paths, crossings and ports"
     if part_end:
         if re.search(r"/scan_in\[", end):
             return "scan shift into a partition"
