@@ -10,12 +10,11 @@ plan itself is in the Gyrefalcon-RDM specification, sections "Buses over the par
 "Drain latency".
 
 Every measured figure stands in one of the tables marked "measured", and each names the run that
-made it. Most are from the Release 1.0.1 run (the README's test command, then make signoff in one
-piece on a clean clone), which the run record "Release 1.0.1 run" describes: its routed and ECO'd
-top (``build/top/5_eco``, netlist md5 a57877c184c2, DEF md5 f5f9d65ed334) with its routed
-partition (netlist md5 e8f8681b27af). The wire delays come from a timing session outside make
-signoff on the release 1.0 run's extracted top, before the port drivers changed, and are marked
-so.
+made it. Most are from the Release 1.1 run (the README's test command, then make signoff in one
+piece on a clean clone of commit 9038217), which the run record "Release 1.1 run" describes: its
+routed and ECO'd top (``build/top/5_eco``, netlist md5 87646b11ef1a, DEF md5 680156848989) with its
+routed partition (netlist md5 18dfe5268651). The wire delays come from a timing session outside make
+signoff on the release 1.0 run's extracted top, before the port drivers changed, and are marked so.
 
 Buses over the partitions
 -------------------------
@@ -64,14 +63,14 @@ since the top's wire passes over the partition without touching it. The check be
 the partition's netlist that no output is reached from an input without a register.
 
 Wire length over the partitions, measured. The lengths add every wire's extent within the crossed
-partition's outline (``make bus-latency`` in the Release 1.0.1 run).
+partition's outline (``make bus-latency`` in the Release 1.1 run).
 
 =============  =============  ========  ======
 Bus            Crosses        M6, um    M7, um
 =============  =============  ========  ======
-ingest         ``u_part_nw``  4,925.6   15.2
-decoder 0      ``u_part_ne``  7,005.3   0.6
-decoder 1      ``u_part_se``  7,005.3   0.4
+ingest         ``u_part_nw``  5,363.4   15.7
+decoder 0      ``u_part_ne``  6,895.9   2.8
+decoder 1      ``u_part_se``  7,005.3   2.4
 =============  =============  ========  ======
 
 Wire delay over the partitions, measured in release 1.0, before the port drivers changed. A
@@ -111,40 +110,45 @@ port's edge, driver and slack on the routed top, at SS and FF, each in a session
 that corner's hand-off SPEF. It judges nothing, since the sign-off holds the limit.
 
 The 147 bus outputs, measured. Before is the top rebuilt from the release 1.0 scripts (its layout
-reproduces the release 1.0 run's port figures), after is the Release 1.0.1 run, whose routed top
-is byte for byte the same DEF as the trial that chose the driver. Slack is the port path's setup
-slack at SS and hold slack at FF. Cells and area are the routed top's, and power is the whole
-sign-off's figure of the top.
+reproduces the release 1.0 run's port figures), then the Release 1.0.1 run, which first gave every
+bus output a BUFx24, and the Release 1.1 run. Slack is the port path's setup slack at SS and hold
+slack at FF. Cells and area are the routed top's, and power is the whole sign-off's figure of the
+top.
 
-=================================  =====================================  =========================
-Figure                             Before                                 After (Release 1.0.1 run)
-=================================  =====================================  =========================
-worst slew at SS                   192.6 ps (``ing_ready``)               72.1 ps (``dec0_data[11]``)
-mean slew at SS                    153.2 ps                               65.4 ps
-worst and mean slew at FF          117.9 ps, 93.3 ps                      66.3 ps, 59.8 ps
-driver cells                       95 BUFx2 SLVT, 52 BUFx3 RVT            147 BUFx24 LVT
-driver area                        11.47 um2                              64.30 um2
-worst setup slack at SS            130.4 ps                               118.8 ps
-worst hold slack at FF             61.1 ps                                72.6 ps
-routed top, cell area              9,491.6 um2 (release 1.0 run)          9,676.7 um2
-routed top, ECO stage cells added  467                                    881
-top's power                        323.41 mW (release 1.0 run)            323.99 mW
-=================================  =====================================  =========================
+=================================  ===========================  ===========================  ===========================
+Figure                             Before                       Release 1.0.1 run            Release 1.1 run
+=================================  ===========================  ===========================  ===========================
+worst slew at SS                   192.6 ps (``ing_ready``)     72.1 ps (``dec0_data[11]``)  73.3 ps (``dec1_data[53]``)
+mean slew at SS                    153.2 ps                     65.4 ps                      65.3 ps
+worst and mean slew at FF          117.9 ps, 93.3 ps            66.3 ps, 59.8 ps             67.7 ps, 59.8 ps
+driver cells                       95 BUFx2 SLVT, 52 BUFx3 RVT  147 BUFx24 LVT               147 BUFx24 LVT
+driver area                        11.47 um2                    64.30 um2                    64.30 um2
+worst setup slack at SS            130.4 ps                     118.8 ps                     140.0 ps
+worst hold slack at FF             61.1 ps                      72.6 ps                      71.2 ps
+routed top, cell area              9,491.6 um2 (release 1.0)    9,676.7 um2                  9,052.1 um2
+routed top, ECO stage cells added  467                          881                          3
+top's power                        323.41 mW (release 1.0)      323.99 mW                    322.42 mW
+=================================  ===========================  ===========================  ===========================
 
-The drivers add 52.8 um2 of the 185 um2 that the cell area grew. Most of the rest is the ECO
-stage's hold buffers, which rose from 467 to 881 cells. We did not trace which paths took the
-extra ones. The power grew by 0.58 mW. The slowest output is
-22 ps inside the limit at SS by this report. The whole sign-off of the top, with its own
-extraction, reads the worst port edge at 85.5 ps (``dec1_data[55]``), 8.6 ps inside the limit.
+In release 1.0.1 the drivers added 52.8 um2 of the 185 um2 that the cell area grew, and most of
+the rest was the ECO stage's hold cells. The Release 1.1 run traced those: 789 of the 881 sat on
+scan shift hops that already met the ECO's margin, and the flow now pads no such endpoint (the
+specification's section "Hold repair"). The whole sign-off of the top, with its own extraction,
+reads the worst port edge at 84.4 ps (``dec0_data[59]``) in the Release 1.1 run, 9.7 ps inside
+the limit (85.5 ps at ``dec1_data[55]`` in release 1.0.1). A trial layout of the 1.1 scripts had
+routed ``dec0_data[2]`` and ``dec0_data[8]`` on neighbouring M6 tracks for 112 um, and the sign-off
+read them at 113.5 and 106.6 ps. Since then the ECO stage gives every bus output that reads over
+three quarters of the limit on the flow's extraction twice the spacing on M6 and M7 and routes it
+again, five ports in the Release 1.1 run.
 
-The inputs keep the outside driver's edge, which the SDC models as a BUFx4 at the pin. Their
-worst edge at SS is 98.9 ps at the port and 107.5 ps at the first cell, against 119.2 ps and
-129.9 ps before. The input wires were routed again beside the new drivers, and we did not trace
-which change of their neighbours made the difference. Their worst setup slack is
-62.5 ps at SS and their worst hold slack 16.8 ps at FF.
+The inputs keep the outside driver's edge, which the SDC models as a BUFx4 at the pin. In the
+Release 1.1 run their worst edge at SS is 120.2 ps at the port and 130.4 ps at the first cell,
+against 98.9 ps and 107.5 ps in release 1.0.1 and 119.2 ps and 129.9 ps before. We did not trace
+which change of the input wires' neighbours made either difference. Their worst setup slack is
+58.7 ps at SS and their worst hold slack 3.3 ps at FF (62.5 ps and 16.8 ps in release 1.0.1).
 
 Repeaters in the spine between the last station and the partition pins, or between the drain pins
-and station 1, measured (``make bus-latency`` in the Release 1.0.1 run). None of them stands over a
+and station 1, measured (``make bus-latency`` in the Release 1.1 run). None of them stands over a
 partition. The inverters behind the QN outputs of the scan flops are counted apart and are not
 repeaters.
 
@@ -152,9 +156,9 @@ repeaters.
 Instance       Repeaters  Over a partition        Feedthroughs
 =============  =========  ======================  ============
 ``u_part_nw``  61         0                       0
-``u_part_ne``  78         0                       0
-``u_part_sw``  67         0                       0
-``u_part_se``  71         0                       0
+``u_part_ne``  84         0                       0
+``u_part_sw``  66         0                       0
+``u_part_se``  66         0                       0
 =============  =========  ======================  ============
 
 Stations
@@ -181,23 +185,23 @@ decoder output      ``u_drain.out_data[0]``, ``out_data[1]``              4th
 
 Where the stations stand, measured as the Manhattan distance from each register to the nearest
 partition pin of its path, in um, smallest to largest over the bits (``make bus-latency`` in the
-Release 1.0.1 run):
+Release 1.1 run):
 
 =============  ============  ==========  =============  =============  =============  ==============
 Instance       beat station  descriptor  drain request  station 1      station 2      decoder output
 =============  ============  ==========  =============  =============  =============  ==============
-``u_part_nw``  2.2 to 6.4    46 to 70    15.4 to 50.0   17.7 to 104.7  41.8 to 118.6  125 to 163
-``u_part_ne``  3.6 to 6.3    7 to 70     12.1 to 15.9   17.4 to 110.4  55.6 to 111.7  86 to 118
-``u_part_sw``  2.2 to 6.7    51 to 171   2.9 to 64.7    2.2 to 32.8    3.6 to 35.5    59 to 90
-``u_part_se``  3.5 to 7.2    74 to 158   33.3 to 48.6   3.6 to 34.1    3.6 to 41.4    13 to 51
+``u_part_nw``  2.2 to 6.7    47 to 69    15.1 to 62.8   17.1 to 104.5  39.2 to 118.0  106 to 163
+``u_part_ne``  3.6 to 5.9    11 to 69    11.9 to 16.4   17.7 to 102.7  55.7 to 110.0  84 to 117
+``u_part_sw``  2.3 to 8.4    50 to 171   2.4 to 65.0    2.2 to 32.8    3.3 to 35.1    60 to 92
+``u_part_se``  3.6 to 9.0    74 to 158   32.8 to 48.5   3.6 to 34.1    3.6 to 41.0    14 to 70
 =============  ============  ==========  =============  =============  =============  ==============
 
-The beat stations of all four copies sit beside their pins, at most 7.2 um away. The drain stations
-of the north pair lie up to 119 um from their pins, since the placer pulled them south towards the
-drain FIFOs (y = 3 to 63 um) and the decoder output registers (y = 59 to 85 um), which stand in the
-south half of the spine. The shared descriptor register is 7 to 171 um from the four partitions.
-Every one of these hops meets the clock in the Release 1.0.1 run's flat timing, whose worst functional
-setup slack is +38.2 ps at SS and worst hold slack +16.3 ps at FF. A placement region for each
+The beat stations of all four copies sit beside their pins, at most 9.0 um away. The drain stations
+of the north pair lie up to 118 um from their pins, since the placer pulled them south towards the
+drain FIFOs (y = 3 to 64 um) and the decoder output registers (y = 59 to 88 um), which stand in the
+south half of the spine. The shared descriptor register is 11 to 171 um from the four partitions.
+Every one of these hops meets the clock in the Release 1.1 run's flat timing, whose worst functional
+setup slack is +43.2 ps at SS and worst hold slack +5.2 ps at FF. A placement region for each
 partition's stations is the fix to try if one of them limits timing.
 
 Latency per partition
@@ -255,7 +259,7 @@ Instance       Structural, dec0       Structural, dec1       Testbench (``test=d
 ``u_part_se``  10                     10                     not run                     13
 =============  =====================  =====================  ==========================  =====
 
-Every figure in this table is from the Release 1.0.1 run. The structural
+Every figure in this table is from the Release 1.1 run. The structural
 ones are from its ``make bus-latency``. The testbench figure is ``bench_drain_latency_cycles`` in
 the figures of its whole sign-off, which takes the testbench's ``FIGURE drain_latency_cycles`` of
 ``test=drain`` on the RTL, a drain of partition 0 on port 0 with the port free. The testbench drains

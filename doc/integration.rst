@@ -8,8 +8,8 @@ ports on its east edge, AHB-Lite with ``hclk`` and ``hresetn`` on its north edge
 Gyrefalcon-RDM interface, and these notes add what the chip must supply and may expect.
 
 Every figure that a later run can change stands in a table marked "measured", with the run that
-made it. The run is the Release 1.0.1 run (the README's test command and then make signoff on a
-clean clone of commit f1e2a60), which rebuilt both levels and which the run record "Release 1.0.1
+made it. The run is the Release 1.1 run (the README's test command and then make signoff on a
+clean clone of commit 9038217), which rebuilt both levels and which the run record "Release 1.1
 run" describes. Each table names the step of that run that gave the figure.
 
 Pins
@@ -81,27 +81,27 @@ insertion delay, so that the registers on both sides of every spine-to-partition
 arrival. The chip sees only the macro's ``clk`` pin and balances to the latency in the macro's
 timing view.
 
-Clock figures, measured in the Release 1.0.1 run:
+Clock figures, measured in the Release 1.1 run:
 
 ==============================================  ==========  ==========  ===============================
 Figure                                          SS          FF          Step of the run
 ==============================================  ==========  ==========  ===============================
-partition insertion delay (mean arrival at its  161.4 ps    99.7 ps     ``make views-part``,
+partition insertion delay (mean arrival at its  162.8 ps    100.7 ps    ``make views-part``,
 197 port registers after its clock pin)                                 ``rdm_part_insertion.txt``
-partition clock pins after the ``clk`` port     232.3 ps                top ECO stage, extracted
-spine hop registers after the ``clk`` port      409.2 ps                top ECO stage, extracted
+partition clock pins after the ``clk`` port     234.8 ps                top ECO stage, extracted
+spine hop registers after the ``clk`` port      393.1 ps                top ECO stage, extracted
 (645 registers)
-spine and partition hop means, apart            4.2 to      0.5 to      ``make hop-skew``
-                                                15.1 ps     13.6 ps
-port registers' skew, ``clk``                   4.1 ps      6.4 ps      whole sign-off of the top
-port registers' skew, ``hclk``                  2.6 ps      2.2 ps      whole sign-off of the top
+spine and partition hop means, apart            0.3 to      3.4 to      ``make hop-skew``
+                                                8.2 ps      18.8 ps
+port registers' skew, ``clk``                   7.0 ps      9.7 ps      whole sign-off of the top
+port registers' skew, ``hclk``                  3.6 ps      1.8 ps      whole sign-off of the top
 ==============================================  ==========  ==========  ===============================
 
-At the ECO stage the partitions' port registers see the clock at 232.3 + 161.4 = 393.7 ps, which
-is 15.4 ps ahead of the spine's hop registers. The clock-tree stage balances the branch in steps
-of one delay buffer and stops within 25 ps, half a buffer's delay. The whole sign-off of the top
-reads the clock slew at TT, where the worst of its 14,621 register clock pins sees 27.1 ps
-against the limit of 60 ps.
+At the ECO stage the partitions' port registers see the clock at 234.8 + 162.8 = 397.6 ps, which
+is 4.5 ps after the spine's hop registers. The clock-tree stage balances the branch in steps of one
+delay buffer and stops within 25 ps, half a buffer's delay. The whole sign-off of the top reads the
+clock slew at TT, where the worst of its 14,621 register clock pins sees 28.7 ps against the limit
+of 60 ps.
 
 Resets
 ------
@@ -180,14 +180,14 @@ ideal source, so any drop in the chip's grid above the pads comes on top and is 
 budget. The memories count 1.8 mW for each bank and 0.4 mW for each descriptor RAM, both
 estimates.
 
-IR drop, measured in the Release 1.0.1 run:
+IR drop, measured in the Release 1.1 run:
 
 ==================  ===========  ===========  =====  ============================================
 Level               VDD          VSS          Share  Step of the run
 ==================  ===========  ===========  =====  ============================================
-``rdm_part``        0.47%        0.50%        1.0%   partition whole sign-off, ``ir``
+``rdm_part``        0.45%        0.48%        1.0%   partition whole sign-off, ``ir``
 ``rdm_top``         1.70%        1.71%        2.0%   top whole sign-off, ``ir``, with the 16 um pads
-both added          2.17%        2.21%        3.0%   ``make ir-levels``
+both added          2.15%        2.19%        3.0%   ``make ir-levels``
 ==================  ===========  ===========  =====  ============================================
 
 Size
@@ -200,22 +200,29 @@ table, the context-owner tables, the completion queues with their stamps, the pe
 FIFOs and the descriptor queue. The 36 memory macros are the partitions' nine each, so these
 tables are flops.
 
-Cell counts, measured in the Release 1.0.1 run. The synthesized count
-is that of the synthesis netlist's standard cells (``synth/counts.txt`` of each level), and the
-own cells are the whole sign-off's count, which leaves buffers and ties aside.
+Cell counts, measured in the Release 1.1 run. The synthesized count is that of the synthesis
+netlist's standard cells (``synth/counts.txt`` of each level), the own cells are the whole
+sign-off's count, which leaves buffers and ties aside, and the placed cells are the whole
+sign-off's count of the routed netlist's cells, which takes them in.
 
-==============  ===========  =========  =======  ================================================
-Level           Synthesized  Own cells  Limit    Step of the run
-==============  ===========  =========  =======  ================================================
-``rdm_part``    22,542       22,530     44,000   synthesis, partition whole sign-off
-``rdm_top``     45,848       45,829     92,000   synthesis, top whole sign-off
-all levels                   135,949             top whole sign-off, four partitions counted
-==============  ===========  =========  =======  ================================================
+==============  ===========  =========  =======  =======  =========================================
+Level           Synthesized  Own cells  Placed   Limit    Step of the run
+==============  ===========  =========  =======  =======  =========================================
+``rdm_part``    22,542       22,530     27,716   44,000   synthesis, partition whole sign-off
+``rdm_top``     45,848       45,829     50,969   92,000   synthesis, top whole sign-off
+all levels                   135,949    161,833           top whole sign-off, four partitions
+                                                          counted
+==============  ===========  =========  =======  =======  =========================================
 
-The spine's own cells by unit, measured (``make unit-counts-top`` in the Release 1.0.1 run). The cells of each unit come from a synthesis of the same RTL that
-keeps every module, and the registers from the flow's flat netlist, whose registers keep their RTL
-names. The kept module boundaries cost 662 cells (46,510 against 45,848 in the flat netlist),
-since synthesis cannot optimize across them.
+Hold repair added 798 cells to the partition and 96 to the top in the run (``make hold-trace``),
+against 3,293 and 7,582 in release 1.0.1. The margins that the flow keeps at each stage are in the
+specification's section "Hold repair". The sign-off's worst hold slack at FF is +5.2 ps in the
+partition and +3.6 ps at the top.
+
+The spine's own cells by unit, measured (``make unit-counts-top`` in the Release 1.1 run). The cells
+of each unit come from a synthesis of the same RTL that keeps every module, and the registers from
+the flow's flat netlist, whose registers keep their RTL names. The kept module boundaries cost 662
+cells (46,510 against 45,848 in the flat netlist), since synthesis cannot optimize across them.
 
 ==============================================  ======  =========
 Unit                                            Cells   Registers
@@ -252,7 +259,9 @@ are 1 and both clocks run at 100 MHz. Each partition has four chains of its own.
 3 each run through one chain of every partition, chains 4 to 6 hold the spine's ``clk`` flops and
 chain 7 its ``hclk`` flops. The two flops of each reset synchronizer are not on a chain.
 
-Flops per chain, measured (``make scan-shift-part`` and ``make scan-shift-top`` in the Release 1.0.1 run, on the routed partition and the ECO'd top):
+Flops per chain, measured (``make scan-shift-part`` and ``make scan-shift-top`` in the Release 1.1
+run, on the routed partition and the ECO'd top). The spine's chains 4 to 7 are reordered by clock
+leaf once the tree stands, so the order of their flops follows the tree, not the place alone:
 
 =================  ===============================  ==========  ===========
 Chains             Hold                             Flops each  Shift
@@ -270,7 +279,7 @@ flops and the spine's 14,615 are all on a chain. Capture was not simulated.
 Open items
 ----------
 
-In the Release 1.0.1 run the partition ends its whole sign-off SIGNOFF
+In the Release 1.1 run the partition ends its whole sign-off SIGNOFF
 PASS, and the top ends SIGNOFF OPEN, with the check drc open and every other check passed or not
 applicable. This item stands open in the pending list:
 
@@ -283,23 +292,24 @@ Item                                Cause, and what stands in
                                     own DRC passes with the rails in place. ``make check-memory-pads``
                                     stands in and requires every marker of the rule to lie on a memory's
                                     supply rail (392 of 392 in the run, and 374 and 962 with the deck's
-                                    seeds 2 and 3).
+                                    seeds 2 and 3 on the Release 1.0.1 layout).
 ==================================  =========================================================================
 
 What was not run
 ----------------
 
 - The DRC deck ran on the windows that the sign-off command samples. In the run these were 144 of
-  the top's 720 and 36 of the partition's 121, and two more seeds drew as many again on the same
-  layouts, with no marker outside M4.W.3. The sign-off command reports its
-  antenna check as not applicable here, so no antenna check was run at either level.
+  the top's 720 and 36 of the partition's 121. Two more seeds drew as many again on the Release
+  1.0.1 layouts, with no marker outside M4.W.3, and were not run on this release's. The sign-off
+  command reports its antenna check as not applicable here, so no antenna check was run at either
+  level.
 - The top's gate-level runs simulate the partitions as RTL behind the top's netlist.
 - Scan capture and the timing of scan shift in simulation were not run. Shift timing is part of
   the sign-off's timing in the ``shift`` mode.
 - The router's crosstalk repair is off at the top. In the earlier runs on the RTL of commit 5eb3ca8
   it added 6,246 buffers on nets into or over the partitions, which no limit asks for. In the
-  Release 1.0.1 run the route stage's repair added one buffer, while the clock-tree stage added
-  6,274 hold buffers and the ECO stage 881 cells.
+  Release 1.1 run hold repair added 77 cells at the top's clock-tree stage, 16 at its route stage
+  and 3 at the ECO.
 - The wire delays of the bus plan come from a timing session that no make target runs, on the
   release 1.0 run's top. No noise analysis runs at either level.
 
@@ -349,7 +359,8 @@ both      ``build/handoff``, every view above but the    ``handoff``     as abov
 ========  =============================================  ==============  ==========================
 
 ``make handoff`` builds the views of both levels and gathers them in ``build/handoff``, one
-folder a level, with ``SHA256SUMS`` over every file. In the Release 1.0.1 run it gathered eleven files a level, 22 in all: the LEF, the netlist, the GDS, the Liberty
+folder a level, with ``SHA256SUMS`` over every file. In the Release 1.1 run it gathered eleven
+files a level, 22 in all: the LEF, the netlist, the GDS, the Liberty
 and SPEF of SS, TT and FF, and the functional and shift SDC. The insertion delay stays in
 ``build/part/views``, since only the top's clock tree reads it.
 

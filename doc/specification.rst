@@ -508,8 +508,10 @@ asynchronous clear. In test mode ``rdm_reset_sync`` passes the reset pin straigh
 tester controls reset. A chain holds flops of one clock domain only, and no chain ends on a
 synchronizer's first stage. Each partition has four chains. The top has eight, chains 0 to 6 on
 ``clk``, which take the partitions' chains and the spine's own ``clk`` flops, and chain 7 on
-``hclk``. The chains are balanced by length at scan insertion. Every clock gate has its test enable
-on ``scan_en``, so every gated clock runs in shift.
+``hclk``. The chains are balanced by length at scan insertion. Once the clock tree stands, the
+flow reorders the spine's chains so that neighbouring flops share a clock leaf where they can, and
+each chain keeps its flops, its first flop and its last (see "Hold repair"). Every clock gate has
+its test enable on ``scan_en``, so every gated clock runs in shift.
 
 Floorplan
 ---------
@@ -602,9 +604,13 @@ buffers gave 93 ps with a BUFx12f and 84 ps with a BUFx24, since the wire's resi
 flow therefore gives every bus output (``ing_ready``, ``dec0_*`` and ``dec1_*``) a BUFx24 in LVT at
 the clock-tree stage, at the spine's edge, and keeps it and its net from the later repairs, which
 would size it down to the slew they estimate on global routes. Twice the spacing on the bus wires
-would take about half of their coupling, but with that rule the global router sent some of them
-round through the channel between the partitions on M2, at three times the resistance, so the
-wires keep the default rule.
+would take about half of their coupling, but with that rule on all of them the global router sent
+some round through the channel between the partitions on M2, at three times the resistance, so the
+wires keep the default rule. Where the router lays two bus wires on neighbouring tracks along the
+crossing, the port's edge reads about a third slower in the sign-off than in the flow's
+extraction, so the ECO stage gives every bus output whose edge reads over three quarters of the
+limit in the flow's extraction twice the spacing on M6 and M7 and routes it again (five ports in
+the Release 1.1 run).
 
 At its inputs the block expects the edge of a BUFx4 at the pin, which is what the port budgets
 assume and what the SDC models with ``set_driving_cell`` on every input. The load is the input's
@@ -646,8 +652,8 @@ to the four partition clock pins and the spine's registers. The top's tree makes
 clock pin early by the partition's own insertion delay, so that the registers on both sides of
 every spine-to-partition hop see the same mean arrival. The insertion delay is the mean clock
 arrival at the partition's port registers after its clock pin, measured on the routed partition's
-extracted wires at SS and FF (238.1 ps and 128.9 ps), and it is passed to the top with the
-partition's views. The partition branch is fed from the clock port ahead of the spine's tree, with
+extracted wires at SS and FF (162.8 ps and 100.7 ps in the Release 1.1 run), and it is passed
+to the top with the partition's views. The partition branch is fed from the clock port ahead of the spine's tree, with
 a trunk buffer at the middle of the spine and a buffer beside each partition's pin. The tree stage
 balances it on estimated wires, and the ECO stage moves the trunk onto the spine tree's net that
 balances it best on extracted wires.
@@ -677,6 +683,43 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps. We time setup at SS (0.63 
 at SS and FF, with 5% OCV, in both modes. Crossings and paths from ``rst_n`` are bounded at one
 core period (see "Clocks and crossings"). Any multicycle or false path inside one clock needs a
 proof or a testbench assertion and a written reason in the constraints.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired at every stage that changes the netlist, at SS and FF in both modes, against the
+8 ps of hold uncertainty and a margin. The margin covers how much better the stage's estimate reads
+hold than the sign-off's own extraction does on the same layout, which ``make hold-gap`` measures
+on the routed levels at the near-critical endpoints (under 30 ps). The margins below come from the
+Release 1.0.1 run's layouts.
+
+====================  ==================  ======  ===============================================
+Stage                 Parasitics          Margin  Gap it covers
+====================  ==================  ======  ===============================================
+clock tree, both      placement estimate  6 ps    99.9th percentile, 5.6 ps in the partition and
+levels                                            4.5 ps on the top's registers
+partition route       global routes       10 ps   the largest, 9.9 ps, since it is the
+                                                  partition's last repair
+top route             global routes       8 ps    99th percentile, 7.1 ps, since the ECO follows
+top ECO               the flow's          3 ps    the largest, 2.8 ps
+                      extraction
+====================  ==================  ======  ===============================================
+
+The top's input ports read up to 36 ps too well on estimated wires, so the ECO repairs them on
+extracted wires. Hold repair alone may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which
+give the most delay for their area, and it pads no endpoint that already meets its margin.
+
+The hold of a spine-to-partition hop is repaired in one place, inside the partition, against the
+minimum input delay of 0 from the mean clock arrival at its port registers. The top reads the hop
+through the partition's timing view and adds nothing to it. A partition-to-spine hop is the top's
+to repair. In the Release 1.1 run the top put no hold cell on either kind of hop.
+
+The scan hops need no repair where both flops share a clock leaf. On one leaf a ``QN`` to ``SI`` hop
+has about 20 ps at FF, and a hop between two leaves behind two clock gates loses 10 to 20 ps of
+that to skew. The spine's chains are therefore reordered by leaf once the tree stands (leaf
+crossings 10,381 before and 1,298 after in the Release 1.1 run). The partition's chains keep
+their placement order, since repair had put buffers on so many flop outputs that a reorder there
+gained seven cells.
 
 Sizes
 -----

@@ -28,4 +28,7 @@ rdm_top BUFx16f, spacing   ECO              +46.9      0          +18.5      0  
 rdm_top BUFx24 kept        ECO              +46.2      0          +16.4      0         n/a    n/a          ``release_1_0_1.rst``
 rdm_part f1e2a60 1.0.1     sign-off         +42.5      0          +16.3      0         0      4,532        ``release_1_0_1.rst``
 rdm_top f1e2a60 1.0.1      sign-off         +55.0      0          +17.7      0         392    9,677        ``release_1_0_1.rst``
+rdm_top 1.1 trial          ECO              +58.0      0          +1.9       0         n/a    n/a          ``release_1_1.rst``
+rdm_part 9038217 1.1       sign-off         +43.9      0          +5.2       0         0      4,317        ``release_1_1.rst``
+rdm_top 9038217 1.1        sign-off         +58.1      0          +3.6       0         392    9,052        ``release_1_1.rst``
 =========================  ===============  =========  =========  =========  ========  =====  ===========  =====================================
