@@ -200,8 +200,8 @@ all                                      77     16     3      96     91        4
 What keeps the rest is each class's own requirement. The memory inputs need their 39 ps whatever
 the margin, and 418 of them miss without a cell; they now take 1.1 cells each, mostly HB2xp67 to
 HB4xp67, the most delay for the area that the kit has. The partition's scan hops at global route
-(130 cells) and its inputs (52) are the 10 ps margin of its last repair at work, and the top's
-cells sit on hops and ports that missed zero or the margin on their stage's estimate.
+(130 cells) and 11 cells on its inputs there are the 10 ps margin of its last repair at work, and
+the top's cells sit on hops and ports that missed zero or the margin on their stage's estimate.
 
 ===========================================  ============  ============  ============  ============
 Figure                                       rdm_part      rdm_part      rdm_top       rdm_top
