@@ -62,8 +62,8 @@ set_input_delay {*}$fabric -max 1250 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # scan ports
-# Chain data is not used in functional mode, so the chain ports have no budget here. We bound
-# them like asynchronous ports.
+# Chain data is not used in functional mode, so the chain ports have no budget here. They are
+# bounded like asynchronous ports.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 # Chain outputs are not read in functional mode.
@@ -71,10 +71,10 @@ set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports scan_out*]
 
 # core reset
 # rst_n asserts asynchronously at the clear pins of its synchronizers and is released through
-# their two flops, so it has no budget. We bound it to one core period at the synchronizers and
-# drop hold, as for a crossing. Past them the released reset is timed as a path of its own clock
-# from the second flop. The assertion reaches the other registers through the clear arc, and we
-# leave that untimed, because the reset lasts at least 32 core cycles and a register that misses
+# their two flops, so it has no budget. It is bounded to one core period at the synchronizers
+# and hold is dropped, as for a crossing. Past them the released reset is timed as a path of its
+# own clock from the second flop. The assertion reaches the other registers through the clear arc
+# and is left untimed, because the reset lasts at least 32 core cycles and a register that misses
 # the first edge takes it at the next.
 set core_reset_flops [get_cells {u_core_reset.meta* u_core_reset.held* u_core_reset_hclk.meta* u_core_reset_hclk.held*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_flops
@@ -85,8 +85,8 @@ set_false_path -hold -from [get_ports rst_n]
 
 # fabric reset
 # hresetn_q, the hclk register of hresetn, clears the clk-domain reset synchronizer asynchronously,
-# and the clear is released through its two flops. This is a crossing that starts on chip, so we
-# bound it to one core period at the clear pins and drop removal. Test mode is off here, so the
+# and the clear is released through its two flops. This is a crossing that starts on chip, so it is
+# bounded to one core period at the clear pins and removal is dropped. Test mode is off here, so the
 # synchronizer's bypass carries no path from hresetn_q.
 set fabric_reset_clears [get_pins {u_fabric_reset_clk.meta*/RESETN u_fabric_reset_clk.held*/RESETN}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells hresetn_q*] -to $fabric_reset_clears

@@ -46,7 +46,7 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 
 # functional ports
 # The tester holds the functional inputs and ignores the functional outputs while it shifts, so
-# they have no budget in this mode. We bound them like asynchronous ports.
+# they have no budget in this mode. They are bounded like asynchronous ports.
 set functional_in [get_ports {ing_valid ing_llr* ing_tag* dec0_ready dec1_ready ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $functional_in
 set_false_path -hold -from $functional_in
@@ -55,17 +55,17 @@ set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports {ing_ready de
 
 # resets
 # In test mode rst_n passes its synchronizers and clears the flops directly. It has no budget, so
-# we bound it to one core period and drop hold, as for a crossing.
+# it is bounded to one core period and hold is dropped, as for a crossing.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # hresetn reaches only hclk registers, hresetn_q among them. Like the bus inputs it has no budget
-# in this mode, because the tester holds it through the shift, so we bound it like them and drop
-# hold.
+# in this mode, because the tester holds it through the shift, so it is bounded like them and
+# hold is dropped.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 # In test mode the clk-domain synchronizer of hresetn passes hresetn_q straight to the clear pins
-# of its flops and to the clk registers that it resets. These paths cross from hclk to clk, so we
-# bound them like the other crossings and drop hold. The clk registers take the reset through
+# of its flops and to the clk registers that it resets. These paths cross from hclk to clk, so they
+# are bounded like the other crossings and hold is dropped. The clk registers take the reset through
 # their functional input, which scan_en deselects for the whole shift.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells hresetn_q*] -to [get_clocks clk]
 set_false_path -hold -from [get_cells hresetn_q*] -to [get_clocks clk]

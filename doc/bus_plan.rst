@@ -74,7 +74,7 @@ decoder 1      ``u_part_se``  7,005.3   2.4
 =============  =============  ========  ======
 
 Wire delay over the partitions, measured in release 1.0, before the port drivers changed. A
-timing session of our own at SS on the release 1.0 run's extracted top (``5_eco.v`` and ``5_eco.spef``), with its hand-off SDC (no driving cell at the
+standalone timing session at SS on the release 1.0 run's extracted top (``5_eco.v`` and ``5_eco.spef``), with its hand-off SDC (no driving cell at the
 inputs, 10 fF at the outputs), gives for each bus net the delay from the port to its first cell in
 the spine, or from its last cell to the port, with the net's load and the slew at its far end.
 The session reports the worst path through each port, and make signoff does not run it.
@@ -143,8 +143,8 @@ again, five ports in the Release 1.1 run.
 
 The inputs keep the outside driver's edge, which the SDC models as a BUFx4 at the pin. In the
 Release 1.1 run their worst edge at SS is 120.2 ps at the port and 130.4 ps at the first cell,
-against 98.9 ps and 107.5 ps in release 1.0.1 and 119.2 ps and 129.9 ps before. We did not trace
-which change of the input wires' neighbours made either difference. Their worst setup slack is
+against 98.9 ps and 107.5 ps in release 1.0.1 and 119.2 ps and 129.9 ps before. Which change of
+the input wires' neighbours made either difference was not traced. Their worst setup slack is
 58.7 ps at SS and their worst hold slack 3.3 ps at FF (62.5 ps and 16.8 ps in release 1.0.1).
 
 Repeaters in the spine between the last station and the partition pins, or between the drain pins

@@ -2,8 +2,8 @@ Gyrefalcon-RDM specification
 ============================
 
 Gyrefalcon-RDM is the rate dematcher and deinterleaver for uplink polar-coded UCI. For every LLR
-that the equalizer sends, we undo the triangular channel interleaver, fold repetitions onto the
-mother code by adding into a saturating 8-bit sum, and keep the sum at its position after the
+that the equalizer sends, it undoes the triangular channel interleaver, folds repetitions onto
+the mother code by adding into a saturating 8-bit sum, and keeps the sum at its position after the
 inverse 32-sub-block permutation. Finished codeblocks leave in natural order on one of the two
 polar list decoder ports. LLRs are positive for a likely 0, sums saturate at -128 and +127,
 punctured positions read as 0 and shortened positions as +127.
@@ -50,8 +50,8 @@ Rate recovery
 -------------
 
 The rules, with the mode test and the readout of punctured and shortened positions, are those of
-the Gyrefalcon-RDM interface, section "Rate recovery". Here we only describe how the partition
-carries them out. We write r for a row of the triangle, c for a column, k for the rate-matched
+the Gyrefalcon-RDM interface, section "Rate recovery". This section only describes how the partition
+carries them out. Below, r stands for a row of the triangle, c for a column, k for the rate-matched
 index and j for the circular-buffer index.
 
 The address generator keeps a walk state for every context in flops: row, column, k and the number
@@ -83,7 +83,7 @@ Memories and context layout
 
 Each partition holds eight ``fakeregfile_128x64`` banks (one read and one write port, 128 words of
 64 bits, bit write mask) and one ``fakeram_32x46`` descriptor RAM (single port). Every memory sits
-behind a wrapper, and the wrappers simulate with our own behavioural models, because the kit ships
+behind a wrapper, and the wrappers simulate with in-house behavioural models, because the kit ships
 none that match the LEF pins. A bank read and write of one address at the same edge return X in
 that model, so the RTL never relies on it and forwards instead. Every bank write is a whole merged
 or cleared word, so the write mask is held open.
@@ -186,7 +186,7 @@ reference model. When the window is full, the address generator stalls, its beat
 buffer and credits stop returning.
 
 ``WINDOW`` is the partition's sizing parameter. The architecture works for any depth from 8 to 32.
-We set it at trial synthesis to bring the partition nearest 22,000 cells, provided the sustained
+It is set at trial synthesis to bring the partition nearest 22,000 cells, provided the sustained
 rate still holds (see "Verification plan"). As a first estimate of the depth needed, note that at
 the partition's peak of one beat every two cycles each bank is busy half the time. A single-server
 queue with constant service at that load holds on average about 0.75 entries, so eight banks hold
@@ -237,8 +237,8 @@ setup of the scan flop at the write register (allowance)        -60
 left for forward select, 8-bit add, clamp and wire              599
 ==============================================================  =========
 
-The memory's 218 ps comes from its typical-only timing view, which has no slow corner, so we
-derate it by 10% and then apply the 5% OCV. The result is an estimate until a characterized slow
+The memory's 218 ps comes from its typical-only timing view, which has no slow corner, so it is
+derated by 10% before the 5% OCV is applied. The result is an estimate until a characterized slow
 view exists. The setup allowance covers the slow library's setup of the mux-D scan flop (SDFHx1),
 which ranges from about 25 to 86 ps over its slew table. The skew between a bank's clock pins and
 its write register also comes out of the 599 ps, to be measured after clock tree synthesis.
@@ -388,7 +388,7 @@ Drain latency
 ~~~~~~~~~~~~~
 
 From the edge that loads the drain-request register to the edge that loads the first word into the
-decoder output register, with the port free and ``decN_ready`` high, we count:
+decoder output register, with the port free and ``decN_ready`` high, the sequence is:
 
 =====  =====================================================================
 Edge   Register loaded
@@ -489,7 +489,7 @@ hresetn    4 cycles: 3 through the two-flop     2 cycles: the register file and 
                                                 of the ``clk`` synchronizer
 =========  ===================================  ==================================  ============
 
-We specify one rule for both resets: at least 32 ``clk`` cycles and at least 8 ``hclk`` cycles,
+One rule covers both resets: at least 32 ``clk`` cycles and at least 8 ``hclk`` cycles,
 whichever is longer. The 8 ``hclk`` cycles are twice the largest need in that clock. The 32 ``clk``
 cycles are eight times the largest need in ``clk``, and at 30.1 ns they are longer than 8 ``hclk``
 cycles (20 ns) at the functional clocks, so a reset controller that counts only ``clk`` meets both
@@ -591,8 +591,8 @@ Every output of the top switches within a tenth of the core period, 94.1 ps, at 
 corner, into the 10 fF port load. The receivers of the bus outputs sit beside the block and take
 them with the input delays of this specification, 380 ps for ``ing_ready`` and 420 ps for the
 decoder buses. A slow edge costs the receiver twice. Its first gate switches later, and the edge
-spends longer near the threshold while a neighbour on the same 110 um of M6 can move it. We run no
-noise analysis, so the edge is kept short instead, at the usual bound for data at a block's pins.
+spends longer near the threshold while a neighbour on the same 110 um of M6 can move it. No noise
+analysis is run, so the edge is kept short instead, at the usual bound for data at a block's pins.
 The SDC of both modes sets the limit with ``set_max_transition`` on every output, so the whole
 sign-off holds each port to it.
 
@@ -679,7 +679,7 @@ registered on both sides, so either side of a hop is a register and a wire. Each
 of which the register and a buffer need a small part, and the rest is margin for the spine's wires
 and for skew at the port registers.
 
-Setup uncertainty is 30 ps and hold uncertainty 8 ps. We time setup at SS (0.63 V, 100 C) and hold
+Setup uncertainty is 30 ps and hold uncertainty 8 ps. Setup is timed at SS (0.63 V, 100 C) and hold
 at SS and FF, with 5% OCV, in both modes. Crossings and paths from ``rst_n`` are bounded at one
 core period (see "Clocks and crossings"). Any multicycle or false path inside one clock needs a
 proof or a testbench assertion and a written reason in the constraints.
@@ -816,10 +816,10 @@ Run                      What it shows
 The RTL carries the concurrent assertion on the drain latency, and unit tests of single modules sit
 beside the testbench. They help, but they replace no run above.
 
-Our own scripts cover what the sign-off command does not measure: a scan shift simulation through
-every chain, a short four-state simulation in which no control output is unknown after reset, flat
-timing across both levels with extracted parasitics, the SLVT share of each level, the bus
-latency per partition, and a check of the placed design and the flow's settings against the
+The project's own scripts cover what the sign-off command does not measure: a scan shift simulation
+through every chain, a short four-state simulation in which no control output is unknown after
+reset, flat timing across both levels with extracted parasitics, the SLVT share of each level, the
+bus latency per partition, and a check of the placed design and the flow's settings against the
 floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, chains and
 routing layers).
 

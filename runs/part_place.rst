@@ -91,7 +91,7 @@ The RTL of commit d89fba4 (the banks back on a plain saturating sum, 23,093 cell
 slack. The context table's completion check came out at -61.7 ps, past the -47 ps target, with
 the same shape as before: an SDFHx1 output at a 210 ps slew, then 24 levels of AND-OR logic.
 
-We added setup repair between ``repair_design`` and detailed placement. With the default moves
+Setup repair was added between ``repair_design`` and detailed placement. With the default moves
 the repair inserted 1,549 buffers and resized 5,241 cells for two failing endpoints, so it is
 limited to sizing, pin swaps and Vt swaps. The same run then gave:
 

@@ -226,9 +226,9 @@ Whole sign-off on the band-strapped layout
 ------------------------------------------
 
 With the bench's reset start mended (both resets now fall just after time 0, so that registers
-with an asynchronous clear are cleared by the falling edge before the first clock edge), we ran
-``signoff run signoff/rdm_part.toml --only gatesim`` (24 of 24 gate-level runs pass, from random,
-second random and all-ones start states) and then the whole run, ``signoff run
+with an asynchronous clear are cleared by the falling edge before the first clock edge),
+``signoff run signoff/rdm_part.toml --only gatesim`` ran (24 of 24 gate-level runs pass, from
+random, second random and all-ones start states), and then the whole run, ``signoff run
 signoff/rdm_part.toml -j 6 --record``, on the same layout as the ``ir`` run above (RTL 168c928,
 bench 1a28716, 15 min). The top's first sign-off then asked for two RTL changes (commit 5eb3ca8,
 see ``top_route.rst``): the partition's checks start only after a reset of eight cycles, and

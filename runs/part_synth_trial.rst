@@ -3,7 +3,7 @@ rdm_part trial synthesis
 
 The first synthesis of the partition RTL decides the scheduler window, which is the one sizing
 parameter that the plan leaves open (8 to 32 entries, planned at 16, chosen to bring the partition
-nearest 22,000 cells). We synthesized the RTL of commit 74cb7a0, with the edits then in the
+nearest 22,000 cells). The RTL of commit 74cb7a0 was synthesized, with the edits then in the
 working tree of ``rtl/part``, at three windows, with the synthesis script of ``tools/`` (the
 step that ``make synth-part SYNTH_PARAMETERS="WINDOW=16"`` runs), the constraints of
 ``constraints/rdm_part_func.sdc``, the slow-corner Liberty in LVT, RVT and SLVT, registers kept by name and polarity, and the
@@ -35,7 +35,7 @@ Second trial, commit f7c856f
 ----------------------------
 
 The RTL moved on during the day (the bank adders, the scheduler's placement logic and the
-address generator's walk were rebuilt for timing), so we repeated the trial on a clean export of
+address generator's walk were rebuilt for timing), so the trial was repeated on a clean export of
 commit f7c856f with the same script and settings.
 
 ======  =======  =====  =====  ======  =====  ===========  ==========================================

@@ -21,7 +21,7 @@ WINDOW  cells     mixed codeblocks     lone N = 32, E = 8,192    32 interleaved 
 
 A window of 8 misses the rate by a quarter, because four entries arrive each cycle and eight
 places leave no room for one bank's backlog. At 12 the unit test holds the rate, and the
-partition is 596 cells under the estimate, nearer than 16 at 692 over, so we first set 12.
+partition is 596 cells under the estimate, nearer than 16 at 692 over, so 12 was set first.
 
 The top-level bench then measured the rate through the whole design, with the bench of the
 working tree after commit cc1e31d, ``+test=rates`` at seeds 1 to 4, in a copy of the repository
@@ -37,7 +37,7 @@ WINDOW  back-to-back, one partition  32 interleaved N = 32         lone N = 32, 
 At 12 a lone N = 32 codeblock, whose LLRs all fall on eight words, loses one beat slot in about
 2,000 cycles when one bank's backlog fills the window and the address generator stalls. At 16
 every run holds one beat every two cycles. The rule is the nearest size at which the rate holds,
-so we set ``WINDOW = 16`` (22,692 cells at RTL b35b12c, 3.1% over the estimate). The same runs
+so ``WINDOW = 16`` was set (22,692 cells at RTL b35b12c, 3.1% over the estimate). The same runs
 measured ``bench_ingest_llr_per_kcycle`` = 7,998 on the workload at both windows.
 
 The choice is to be repeated at RTL freeze, since the cell count has moved by several hundred

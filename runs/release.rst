@@ -1,7 +1,7 @@
 Release run: RTL freeze and make signoff
 ========================================
 
-This is the run that release 1.0 rests on. We froze the RTL, then ran ``make signoff`` once, in
+This is the run that release 1.0 rests on. The RTL was frozen, then ``make signoff`` ran once, in
 one piece, from a clean clone of commit 77fdbaa with an empty build folder (``make signoff
 THREADS=8 SIGNOFF_THREADS=6``). It rebuilt both levels from the RTL to GDS and hand-off views,
 ran the whole sign-off of each level with ``--record``, and ran every own script. It started at
@@ -70,8 +70,8 @@ ps at SS.
 
 The sign-off's ``sdc`` check then finds no port budget for ``hresetn``: the limits give the
 specification's AHB-Lite input delay to the ``ahb_*`` ports only, and the requirements give it to
-the whole AHB-Lite port. We list the item in the pending list (``rdm_top:sdc:input_delay/func``)
-instead of taking the delay off the port. The early run in CI counts only pending rows of its own,
+the whole AHB-Lite port. The delay stays on the port, and the item is listed in the pending list
+(``rdm_top:sdc:input_delay/func``). The early run in CI counts only pending rows of its own,
 and failed on the same item at the first CI of the release records, so the row has an early twin
 (``early/rdm_top:sdc:input_delay/func``).
 
@@ -102,7 +102,7 @@ partition at the floorplan (52% specified) and 49.7% of the spine (50% planned).
 The top's global route used to add 6,246 buffers at repair. The layout tool's log named the cause:
 "Found 6060 net(s) into or over blocks that need sharper edges" (RSZ-9972). Its repair sharpens
 the edges of every net into or over a hardened block against crosstalk, which no limit asks for
-and the sign-off does not judge. We turned that repair off in the tool's settings file
+and the sign-off does not judge. That repair was turned off in the tool's settings file
 (``tools/pnr_settings.tcl``). A trial route stage on the old placed database showed the change,
 and this run confirms it.
 
@@ -118,16 +118,16 @@ Without the sharper edges a trial sign-off on the first rebuild found 22 pins up
 320 ps slew limit at SS, on chains of setup-repair buffers. Repair at global route now keeps a
 tenth of the limit in hand and the ECO repairs slews on the extracted wires too. The sign-off's
 ``electrical`` check passes in this run. The clock-tree stage still adds 5,673 hold buffers at
-the top (5,895 before), which is a weakness we have not looked into.
+the top (5,895 before), which is a weakness that has not been looked into.
 
-The try on ``rule/M4.W.3``: we named the memories' LEF in the top's ``[[macro]]`` entries, as the
-sign-off's help asks for a memory inside a hardened block, and ran ``--only drc`` with its own
-output folder on the routed top of RTL 5eb3ca8. The deck still reported the same 392 markers on
+The try on ``rule/M4.W.3``: the memories' LEF was named in the top's ``[[macro]]`` entries, as
+the sign-off's help asks for a memory inside a hardened block, and ``--only drc`` was run with its
+own output folder on the routed top of RTL 5eb3ca8. The deck still reported the same 392 markers on
 the memories' supply rails, so the entries went back and the 'tool:' row stays.
 
 The top's IR drop is 1.70% on VDD at ``u_part_se`` and 1.71% on VSS at ``u_part_nw`` against its
 2% share, and 2.17% and 2.21% with the partition's own drop added (``make ir-levels``, limit 3%).
-The margin at the partitions' centres is still 0.3%. Nothing in this work moved it, so we left it.
+The margin at the partitions' centres is still 0.3%. Nothing in this work moved it, so it was left.
 
 Mutants
 -------
@@ -143,7 +143,7 @@ data 1d2d2b1e241d2c28 tag 28, got data 1d2d2b1e241d2c21"). Three stay open, of t
 single window place of the bank scheduler that reports a context idle while its last LLR still
 waits, which shows only if the drain reads that word first. An LLR waits behind at most about 12
 older entries of its bank and the first drain read comes about 10 cycles after the check, so only
-word 0 with a wait of 10 cycles or more at exactly that place shows it, and our searches reached
+word 0 with a wait of 10 cycles or more at exactly that place shows it, and searches so far reached
 8 to 9 cycles at places 0, 11 and 14. The mutants were checked with the partition's assertions compiled out, as in the
 sign-off's mutated netlist. With them on, control mutant 97 of the partition fails every run at
 the assertion "descriptor for a context in use".
@@ -273,4 +273,4 @@ Weaknesses seen in this run, none of which fails a check:
   it.
 - The partition's insertion delay is now 161.4 ps at SS (238.1 ps on the layout of RTL 5eb3ca8).
   The partition's own sign-off agrees (mean port-register arrival 167.2 ps over its 518 port
-  registers, where our measure takes the 197 behind the data ports).
+  registers, where the flow's measure takes the 197 behind the data ports).

@@ -195,6 +195,6 @@ Not run, and weaknesses
 - The input edges are the outside BUFx4's: up to 98.9 ps at the pin and 107.5 ps at the first cell
   at SS (``make port-edges``). No limit holds them.
 - The clock-tree stage of the top added 6,274 hold buffers (5,673 in release 1.0) and the ECO stage
-  881 cells (467). We did not trace which paths took the extra ones.
+  881 cells (467). Which paths took the extra ones was not traced.
 - No noise analysis runs at either level, the DRC windows are sampled, scan capture is not
   simulated, and the partition trunk stays 15.4 ps early at the ECO stage.

@@ -4,8 +4,8 @@ Release 1.1 run
 Release 1.1 recovers the hold-repair cells of both levels. In release 1.0.1 the partition's tree and
 route stages added 3,293 hold cells in each of its four copies and the top's three stages 7,582,
 which makes 20,754 over both levels as placed beside 135,949 synthesized cells, and hold then ended
-16 to 18 ps above zero at FF. We traced every one of those cells to the endpoint that it delays,
-found what set each class's requirement, and fixed each cause in the flow. The RTL (540266e), the
+16 to 18 ps above zero at FF. Every one of those cells was traced to the endpoint that it delays,
+each class's requirement to its source, and each cause was fixed in the flow. The RTL (540266e), the
 locked testbench and model, the constraints and every limit of the specification are unchanged.
 
 The run was a clean clone of commit 9038217 in a folder beside the project, with an empty build
@@ -281,7 +281,7 @@ Not run, and weaknesses
   port about a third faster than the sign-off. A port beside another bus wire that reads just under
   the 70.6 ps threshold in the flow could read up to about 95 ps in the sign-off and miss the limit.
 - The input edges at SS rose to 120.2 ps at the port and 130.4 ps at the first cell (98.9 and 107.5
-  ps in release 1.0.1, ``make port-edges``). We did not trace which wire changed, and no limit
+  ps in release 1.0.1, ``make port-edges``). Which wire changed was not traced, and no limit
   holds them.
 - As in release 1.0.1, no noise analysis runs, the DRC windows are sampled, scan capture is not
   simulated, and the window cases of the bench hold their LLR exactly ten cycles.

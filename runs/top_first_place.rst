@@ -2,8 +2,8 @@ rdm_top first floorplan and placement
 =====================================
 
 This is the first run of the top through synthesis, floorplan and placement of the spine, with
-the four partitions as blocks. We ran ``make synth-top``, ``make place-top`` and ``make
-picture-top`` on the RTL of commit e22439b. The partition views came from the placed partition
+the four partitions as blocks. ``make synth-top``, ``make place-top`` and ``make
+picture-top`` ran on the RTL of commit e22439b. The partition views came from the placed partition
 that ``make place-part`` had left in ``build/part`` at that time (an earlier partition RTL, 110.4
 x 110.7 um, 211 pins, M6 bands of 18.45 um). Every figure here is an estimate: clocks are ideal,
 wires are estimated from placement, and the partition's timing view rests on its own placement
@@ -89,7 +89,7 @@ Global routing trial
 --------------------
 
 A global route of the placed design (a trial, not part of the flow) showed the spine far too
-crowded for its vertical layers. We repeated the floorplan at 35% utilization for comparison.
+crowded for its vertical layers. The floorplan was repeated at 35% utilization for comparison.
 
 ==============  ==========  ============  =============  ===============================
 spine           die width   setup WNS     TNS            tracks over 115%, global route
@@ -118,15 +118,15 @@ spine utilization   place density    spine       tracks over 115%, global route 
 At every width the worst gcells sit on a partition's pin edge, where 211 pins at 0.24 um on M4
 leave the partition within its middle two thirds, so the partition's pin spacing is part of the
 problem as well as the spine's width. The cause is the top's size, 3.6 times the plan's, with the north-south
-traffic between the dispatcher, the drain and all four partitions, so we kept the 50% setting
-and left the routing for the next round.
+traffic between the dispatcher, the drain and all four partitions, so the 50% setting was kept
+and the routing was left for the next round.
 
 Ingest registers beside the dispatcher
 --------------------------------------
 
 The ingest registers were left free in the first run and spread over the spine, and the worst
-register path ran from ``u_ingest.head_tag`` into the dispatcher. We put ``u_ingest`` into the
-dispatcher's region, which sits on the ingest bus, and ran ``make place-top`` again. The RTL had
+register path ran from ``u_ingest.head_tag`` into the dispatcher. ``u_ingest`` was put into the
+dispatcher's region, which sits on the ingest bus, and ``make place-top`` ran again. The RTL had
 moved on to commit 67770da in between (43,001 cells), so the figures mix both changes.
 
 ==================================  =================  =================

@@ -8,7 +8,7 @@ hold 12 words, and the partition views are those of the routed partition, copied
 hand-off views so that the partition's own runs could go on. Clocks are ideal and wires are
 estimated from placement or from global routes, so every figure here is an estimate.
 
-We ran ``make synth-top``, ``make place-top`` and the new ``make groute-top``, with
+``make synth-top``, ``make place-top`` and the new ``make groute-top`` ran with
 ``PART_VIEW_SOURCE=build/top/part_routed``. The new target global-routes the placed spine, counts
 the overflowing gcells in the congestion report and sums the route guides over the spine's rows
 against its tracks, layer by layer. Its default keeps a quarter of each layer back, as the
@@ -34,7 +34,7 @@ wherever the rest of their nets pulled them. A trial with the new flow but the o
 confirms it. Its wire length was 1.60 m against 0.30 m without the two fences, and its global
 route overflowed as before.
 
-We removed both fences. The ingest registers keep a small region of their own at the spine's
+Both fences were removed. The ingest registers keep a small region of their own at the spine's
 west edge on the ingest bus, since they are the port registers. The register file and the reset
 synchronizers keep theirs at the two ends. With these changes the spine routes at its old
 utilization of 50%, so the spine and the die stay at their first size.
@@ -58,10 +58,10 @@ over by one track each, and with 60% kept back 2,031 do, every one of them still
 tracks. Over the partitions the top uses only the three port buses, on M6 in their bands, and
 M7 for pin access at the die edge. No spine net leaves the spine.
 
-We also placed the spine at 35% (105.8 um, die 327.9 um wide). It routes too, with 37% and 47%
+The spine was also placed at 35% (105.8 um, die 327.9 um wide). It routes too, with 37% and 47%
 of the tracks used, but with 60% kept back it overflowed on 2,640 gcell edges against 2,031 at
-50%. The wider spine gave no routing margin that we could measure and made the wires longer
-(0.370 m), so we kept 50%. Global placement now also asks for routability in full
+50%. The wider spine gave no measurable routing margin and made the wires longer
+(0.370 m), so 50% was kept. Global placement now also asks for routability in full
 (``-routability_driven``). Every run of this round had it, so its own share was not measured.
 
 The partition's pins
@@ -69,7 +69,7 @@ The partition's pins
 
 The partition has 209 signal pins on M4 along its spine-facing edge, mostly 0.288 um apart
 (every sixth track) between 23.8 and 86.4 um, inside its middle two thirds. To see whether that
-spacing crowds the spine, we placed the top once more with a trial copy of the partition
+spacing crowds the spine, the top was placed once more with a trial copy of the partition
 abstract in ``build/top/part_trial``. The pins keep their order and layer but are spread over
 the whole edge,
 from 5.0 to 104.9 um at 0.480 um. The M4 blockage of the abstract leaves the edge open over its
@@ -97,8 +97,8 @@ The reset miss came from the constraint. ``rst_n`` was bounded to one core perio
 endpoint that it reaches. The worst such endpoint was ``ahb_hrdata[8]``, whose 1.25 ns output
 delay is subtracted from the 941 ps bound, so the path could never meet it. Synthesis reported
 this path as its latest and missed ``hclk`` by 439 ps on its account, and ``rst_n`` also reached
-the synchronous-reset registers through the synchronizer's test-mode bypass. We now bound
-``rst_n`` only to the clear pins of its four synchronizer flops, and to ``ing_ready`` and the
+the synchronous-reset registers through the synchronizer's test-mode bypass. ``rst_n`` is now
+bounded only to the clear pins of its four synchronizer flops, and to ``ing_ready`` and the
 decoder valids, which the asserted reset gates. Past the synchronizers the released reset is an
 ordinary ``clk`` or ``hclk`` path from the second flop. The assertion reaches the other registers
 through the clear arc and is left untimed, because a reset lasts at least 32 core cycles and a
@@ -193,5 +193,5 @@ in shift mode. The shift-mode constraints were not changed. The partition views 
 than the partition that is routed now. Each routing comparison rests on one placement per
 setting, and the stressed routes show that the spread between placements is large. In functional
 mode the placed top has eight unconstrained endpoints, the scan inputs at the heads of four
-chains and ``u_part_nw``'s four ``scan_in`` pins. The first flow had the same eight, and we did
-not look into them further.
+chains and ``u_part_nw``'s four ``scan_in`` pins. The first flow had the same eight, and they were
+not looked into further.

@@ -142,8 +142,8 @@ Comparison with the RTL
 
 The whole run's ``rtl`` check could not pair five registers of the drain scheduler with the RTL
 (``u_drain.goes_first[0][1]``, ``[0][2]``, ``[1][2]`` and ``pick_part[1:0]``), while its
-``equiv`` check proved the final netlist equal to the synthesized one. We wrote an equivalence
-proof of the synthesized top against the RTL of its own, with the partition a black box on both
+``equiv`` check proved the final netlist equal to the synthesized one. A separate equivalence
+proof was written for the synthesized top against the RTL, with the partition a black box on both
 sides (``make equiv-top``, in CI). It proves the netlist equal (EQUIVALENT, with both clocks and
 the clock rule off), and it fails on a copy with one AND gate made an OR (``make equiv-top-bad``,
 NOT-EQUIVALENT). The five registers therefore stand under ``[[retimed]]``, and what they feed
