@@ -55,7 +55,7 @@ $(PART)/1_floorplan.odb: $(PART)/floorplan.hash $(PART)/synth/synth.v
 floorplan-part: $(PART)/1_floorplan.odb
 
 # global placement, scan chains, repair and detailed placement
-PLACE_INPUTS := flow/common.tcl flow/part/settings.tcl flow/part/place.tcl flow/part/scan_stitch.tcl \
+PLACE_INPUTS := flow/common.tcl flow/spares.tcl flow/part/settings.tcl flow/part/place.tcl flow/part/scan_stitch.tcl \
                 constraints/rdm_part_func.sdc
 
 $(PART)/place.hash: $(PART)/floorplan.hash FORCE

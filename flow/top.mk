@@ -90,7 +90,7 @@ $(TOP)/1_floorplan.odb: $(TOP)/floorplan.hash $(TOP)/synth/synth.v $(TOP)/views/
 floorplan-top: $(TOP)/1_floorplan.odb
 
 # global placement, scan chains, repair and detailed placement of the spine
-TOP_PLACE_INPUTS := flow/common.tcl flow/top/settings.tcl tools/pnr_settings.tcl flow/top/place.tcl flow/top/scan_stitch.tcl \
+TOP_PLACE_INPUTS := flow/common.tcl flow/spares.tcl flow/top/settings.tcl tools/pnr_settings.tcl flow/top/place.tcl flow/top/scan_stitch.tcl \
                     constraints/rdm_top_func.sdc
 
 $(TOP)/place.hash: $(TOP)/floorplan.hash FORCE

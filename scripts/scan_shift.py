@@ -308,8 +308,11 @@ def trace(modules, top, chains, model_outputs):
         results.append((flops, inverters % 2))
 
     # every scan flop and every chain of a block exactly once
-    own = [name for cell, name, _ in module.instances if is_flop(cell)]
+    own = [name for cell, name, _ in module.instances if is_flop(cell) and not name.startswith("spare_")]
     missing = [name for name in own if name not in seen]
+    spares = sorted(name for name in seen if name.startswith("spare_"))
+    if spares:
+        errors.append("%d spare flops are on a chain, %s first" % (len(spares), spares[0]))
     twice = [name for name, count in seen.items() if count > 1]
     if missing and not errors:
         errors.append("%d scan flops are on no chain, %s first" % (len(missing), missing[0]))

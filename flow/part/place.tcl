@@ -14,6 +14,10 @@ set_dont_use $flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
 
+# Spare cells, fixed on the rows before the placer sees them
+source $flow_dir/spares.tcl
+place_spares $spare_pitch $spare_reach
+
 # global placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 source $flow_dir/part/scan_stitch.tcl

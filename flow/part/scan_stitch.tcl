@@ -10,7 +10,7 @@ proc location {inst} {
 }
 
 set flops [lmap inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { set inst } else continue
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { set inst } else continue
 }]
 set flops [lsort -integer -index 1 [lmap inst $flops { list $inst {*}[location $inst] }]]
 set total [llength $flops]

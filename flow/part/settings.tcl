@@ -24,3 +24,10 @@ set max_routing_layer M6
 # placement
 set place_density 0.62
 set scan_chains 4
+
+# spare cells
+# The pitch puts the clusters at 1.2% to 1.4% of the level's cell area, and the reach keeps every
+# row within 20 um of a cluster's centre, so that each kind lies within 25 um of every cell.
+set spare_pitch 24
+set spare_reach 20
+set spare_vt R

@@ -30,7 +30,7 @@ proc location {inst} {
 set core_flops {}
 set fabric_flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   switch [clock_of $inst] {
     clk     { lappend core_flops [list $inst {*}[location $inst]] }
     hclk    { lappend fabric_flops [list $inst {*}[location $inst]] }

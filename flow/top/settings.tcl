@@ -30,3 +30,10 @@ set route_adjustment 0.25
 set place_density 0.60
 set top_chains {4 5 6 7}
 set fabric_chain 7
+
+# spare cells
+# The pitch puts the clusters at 1.2% to 1.4% of the level's cell area, and the reach keeps every
+# row within 20 um of a cluster's centre, so that each kind lies within 25 um of every cell.
+set spare_pitch 20
+set spare_reach 20
+set spare_vt R
