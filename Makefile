@@ -7,6 +7,7 @@ include tools/tools.mk
 -include flow/levels.mk
 -include flow/flat.mk
 -include flow/hold.mk
+-include flow/spares.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

@@ -26,7 +26,7 @@ signoff:
 	  || failed="$$failed check-top-routed"; \
 	wait $$part_run || failed="$$failed signoff-rdm_part"; \
 	signoff run signoff/rdm_top.toml -j $(THREADS) --record > $(SIGNOFF_OUT)/rdm_top.log 2>&1 || failed="$$failed signoff-rdm_top"; \
-	for step in check-memory-pads flat-timing hop-skew ir-levels hold-trace hold-gap; do \
+	for step in check-memory-pads flat-timing hop-skew ir-levels hold-trace hold-gap spare-map gds-checksum; do \
 	  $(MAKE) $$step > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	done; \
 	tail -n 1 $(SIGNOFF_OUT)/rdm_part.log $(SIGNOFF_OUT)/rdm_top.log; \

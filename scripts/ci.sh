@@ -72,6 +72,10 @@ step bus_latency_bad make bus-latency-bad
 step ir_levels_bad make ir-levels-bad
 step hold_trace_bad make hold-trace-bad
 
+# spare cells and the base layout's checksums, on their bad inputs
+step spare_map_bad make spare-map-bad
+step gds_checksum_bad make gds-checksum-bad
+
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"
