@@ -152,15 +152,26 @@ $(PART)/3_cts.odb: $(PART)/cts.hash $(PART)/2_2_detail_place.odb
 
 cts-part: $(PART)/3_cts.odb
 
-# global route, repair on its wires, detailed route and fill
+# global route, repair on its wires, detailed route, fill and extraction
 ROUTE_INPUTS := flow/common.tcl flow/part/settings.tcl flow/part/scenes.tcl flow/part/route.tcl $(PART_SDC)
 
 $(PART)/route.hash: $(PART)/cts.hash FORCE
 	@scripts/stamp $@ $(PART)/cts.hash $(ROUTE_INPUTS)
 
-$(PART)/4_route.odb: $(PART)/route.hash $(PART)/3_cts.odb
+$(PART)/4_2_detail_route.odb: $(PART)/route.hash $(PART)/3_cts.odb
 	$(call logged,route,PART_OUT=$(PART) $(PNR_RUN) flow/part/route.tcl)
 	grep -E '^route:' $(PART)/logs/route.log
+	cat $(PART)/reports/droute_scenes.txt
+
+# the last hold repair on extracted wires, then the routes of what it changed
+ECO_INPUTS := flow/common.tcl flow/part/settings.tcl flow/part/scenes.tcl flow/part/eco.tcl $(PART_SDC)
+
+$(PART)/eco.hash: $(PART)/route.hash FORCE
+	@scripts/stamp $@ $(PART)/route.hash $(ECO_INPUTS)
+
+$(PART)/4_route.odb: $(PART)/eco.hash $(PART)/4_2_detail_route.odb
+	$(call logged,eco,PART_OUT=$(PART) $(PNR_RUN) flow/part/eco.tcl)
+	grep -E '^(eco|route):' $(PART)/logs/eco.log
 	cat $(PART)/reports/route_scenes.txt
 
 route-part: $(PART)/4_route.odb

@@ -27,22 +27,25 @@ endef
 hold-trace:
 	rm -rf $(HOLD) && mkdir -p $(HOLD)
 	$(call hold_names,$(HOLD_PART)/3_cts.v,$(HOLD)/part_cts.names)
-	$(call hold_names,$(HOLD_PART)/4_route.v,$(HOLD)/part_route.names)
+	$(call hold_names,$(HOLD_PART)/4_2_detail_route.v,$(HOLD)/part_route.names)
+	$(call hold_names,$(HOLD_PART)/4_route.v,$(HOLD)/part_eco.names)
 	$(call hold_names,$(HOLD_TOP)/3_cts.v,$(HOLD)/top_cts.names)
 	$(call hold_names,$(HOLD_TOP)/4_route.v,$(HOLD)/top_route.names)
 	$(call hold_stage,part,cts,$(HOLD_PART)/3_cts.odb,,placement)
 	$(call hold_stage,part,route,$(HOLD_PART)/4_1_global_route.odb,$(HOLD)/part_cts.names,global_route)
+	$(call hold_stage,part,eco,$(HOLD_PART)/4_route.odb,$(HOLD)/part_route.names,$(HOLD_PART)/4_2_detail_route.spef)
 	$(call hold_stage,top,cts,$(HOLD_TOP)/3_cts.odb,,placement)
 	$(call hold_stage,top,route,$(HOLD_TOP)/4_1_global_route.odb,$(HOLD)/top_cts.names,global_route)
 	$(call hold_stage,top,eco,$(HOLD_TOP)/5_eco.odb,$(HOLD)/top_route.names,$(HOLD_TOP)/4_route.spef)
 	{ echo "commit: $$(git rev-parse --short HEAD)"; \
-	  wc -l < $(HOLD)/part_route.names | sed 's/^/rdm_part hold cells: /'; \
+	  wc -l < $(HOLD)/part_eco.names | sed 's/^/rdm_part hold cells: /'; \
 	  grep -cE '^\s*\S+ hold[0-9]+ ' $(HOLD_TOP)/5_eco.v | sed 's/^/rdm_top hold cells: /'; \
 	  scripts/hold_trace.py --level part --margin 6 --stage cts=$(HOLD)/part_cts.tsv; \
 	  scripts/hold_trace.py --level part --margin 10 --stage route=$(HOLD)/part_route.tsv; \
+	  scripts/hold_trace.py --level part --margin 5 --stage eco=$(HOLD)/part_eco.tsv; \
 	  scripts/hold_trace.py --level top --margin 6 --stage cts=$(HOLD)/top_cts.tsv; \
 	  scripts/hold_trace.py --level top --margin 8 --stage route=$(HOLD)/top_route.tsv; \
-	  scripts/hold_trace.py --level top --margin 3 --stage eco=$(HOLD)/top_eco.tsv; } | tee $(HOLD)/trace.txt
+	  scripts/hold_trace.py --level top --margin 5 --stage eco=$(HOLD)/top_eco.tsv; } | tee $(HOLD)/trace.txt
 
 # A cell table that names an endpoint the endpoint table lacks, and an endpoint table cut short
 hold-trace-bad:

@@ -55,8 +55,16 @@ foreach inst [$block getInsts] {
     dict set cell_master $name [[$inst getMaster] getName]
   }
 }
+# A stage that added no hold cell leaves an empty table with a cell list that says so.
 if {![llength $stage_cells]} {
-  fail "trace: no hold cells of this stage in $::env(TRACE_DB)"
+  set output [open $::env(TRACE_OUT).cells w]
+  puts $output none
+  close $output
+  set output [open $::env(TRACE_OUT) w]
+  puts $output [join {endpoint scene slack_before slack_after startpoint start_clock end_clock data_before requirement_before} \t]
+  close $output
+  puts "trace: no hold cells of this stage in $::env(TRACE_DB)"
+  exit 0
 }
 puts "trace: [llength $stage_cells] hold cells of this stage"
 

@@ -47,6 +47,8 @@ def read_cells(path):
         lines = open(path).read().splitlines()
     except OSError as error:
         fail(f"{path}: {error.strerror}")
+    if lines == ["none"]:
+        return cells
     for number, line in enumerate(lines, 1):
         fields = line.split("\t")
         if len(fields) < 3 or not re.fullmatch(r"hold\d+", fields[0]):

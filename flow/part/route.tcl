@@ -1,4 +1,4 @@
-# rdm_part routing: global route, repair on its wires, detailed route and fill
+# rdm_part routing: global route, repair on its wires, detailed route, fill and extraction
 # Environment: PART_OUT (stage folder)
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -30,9 +30,9 @@ estimate_parasitics -global_routing
 report_scenes $out/reports/groute_scenes.txt
 puts [exec cat $out/reports/groute_scenes.txt]
 
-# Repair on the global routes, then the routes of the cells that moved. This is the partition's
-# last hold repair, so its margin covers the whole gap between the global-route estimate and the
-# sign-off's extraction, at most 9.9 ps in the Release 1.0.1 run.
+# Repair on the global routes, then the routes of the cells that moved. The margin covers the gap
+# between the global-route estimate and the sign-off's extraction, 9.9 ps in the Release 1.0.1
+# run. The ECO stage repairs hold once more on extracted wires.
 global_route -start_incremental
 repair_design
 repair_timing -setup
@@ -94,64 +94,25 @@ global_connect
 check_placement -verbose
 
 # The database and the DEF before any extraction, which drops the router's patches
-write_stage $out 4_route
-write_verilog $out/4_route.v
-
-# M6 bands: no signal or clock wire of the partition there
-set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
-set band [expr {$height * $band_share}]
-# Nets with M6 metal (a wire or the top of a via from M5) over y from low to high, read from the
-# routed DEF
-proc band_wires {def_file low high} {
-  set dbu $::dbu
-  set found {}
-  set input [open $def_file]
-  set in_nets 0
-  while {[gets $input line] >= 0} {
-    if {[regexp {^NETS } $line]} { set in_nets 1; continue }
-    if {[regexp {^END NETS} $line]} break
-    if {!$in_nets} continue
-    if {[regexp {^\s*- (\S+)} $line -> net]} { set current $net }
-    if {![regexp {(?:ROUTED|NEW) (M\d+) (.*)$} $line -> layer rest]} continue
-    if {$layer ne "M6" && ![regexp -nocase {via56|via5_6|M6_M5} $rest]} continue
-    regsub -all {RECT \([^)]*\)} $rest {} rest
-    set ys {}
-    set last ""
-    foreach {match y} [regexp -all -inline {\( \S+ (\S+)(?: \S+)? \)} $rest] {
-      if {$y eq "*"} { set y $last }
-      lappend ys $y
-      set last $y
-    }
-    if {![llength $ys]} continue
-    set bottom [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}]
-    set top [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}]
-    if {$top > $low && $bottom < $high} { lappend found $current }
-  }
-  close $input
-  lsort -unique $found
-}
-set crossing [concat [band_wires $out/4_route.def 0 $band] [band_wires $out/4_route.def [expr {$height - $band}] $height]]
-puts [format "route: %d nets with M6 in the bands (y below %.3f or above %.3f um)" [llength $crossing] $band [expr {$height - $band}]]
-if {[llength $crossing]} {
-  fail "route: M6 wires in the bands of the top: [lrange $crossing 0 9]"
-}
+write_stage $out 4_2_detail_route
+write_verilog $out/4_2_detail_route.v
 
 # Timing on extracted wires. Shorts that the router left would stop the extraction, so it is
 # told to go on past them, and the nets that touch are then timed as one.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
-write_spef $out/4_route.spef
-read_spef $out/4_route.spef
-report_scenes $out/reports/route_scenes.txt
-file delete $out/reports/route_skew.txt
+write_spef $out/4_2_detail_route.spef
+read_spef $out/4_2_detail_route.spef
+report_scenes $out/reports/droute_scenes.txt
+file delete $out/reports/droute_skew.txt
 foreach corner $scene_corners {
-  set report [open $out/reports/route_skew.txt a]
+  set report [open $out/reports/droute_skew.txt a]
   puts $report "func at $corner"
   close $report
-  report_clock_skew -scenes func_$corner -digits 1 >> $out/reports/route_skew.txt
-  report_clock_latency -scenes func_$corner -digits 1 >> $out/reports/route_skew.txt
+  report_clock_skew -scenes func_$corner -digits 1 >> $out/reports/droute_skew.txt
+  report_clock_latency -scenes func_$corner -digits 1 >> $out/reports/droute_skew.txt
 }
 report_checks -path_delay max -scenes func_SS -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-  > $out/reports/route_paths.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $out/reports/route_hold.txt
-report_design_area > $out/reports/route_area.txt
-puts [exec cat $out/reports/route_scenes.txt $out/reports/route_skew.txt $out/reports/route_area.txt]
+  > $out/reports/droute_paths.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $out/reports/droute_hold.txt
+report_design_area > $out/reports/droute_area.txt
+puts [exec cat $out/reports/droute_scenes.txt $out/reports/droute_skew.txt $out/reports/droute_area.txt]
