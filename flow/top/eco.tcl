@@ -101,18 +101,75 @@ if {$best ne $head_net} {
   puts "eco: partition trunk stays on [$head_net getName]"
 }
 
-# Bus outputs over three quarters of their edge limit on these wires. Such a port ran beside
-# another bus wire on the next M6 track for over 100 um, and the sign-off's extraction read it at
-# 113 ps, where these wires read 84. Each gets twice the spacing on M6 and M7 and is routed again.
-# A rule on all 147 bus wires made the global router send about 60 of them over M2 instead.
+# Bus outputs that could miss their edge limit in the sign-off. Its extraction puts a long run's
+# coupling at the run's far end, where these wires spread it, so it reads a port beside another
+# wire on the next M6 track up to 1.345 times slower than this timer (dec0_data[2], 112 um beside
+# dec0_data[8], on a trial layout of release 1.1), and other ports up to 1.198 times (both release
+# runs and the trial). A port with such a neighbour over 20 um, or over three quarters of the 94.1
+# ps limit here (93.0 ps at 1.198 with a tenth in hand), gets twice the spacing on M6 and M7 and
+# is routed again. A rule on all 147 bus wires made the global router send about 60 of them over
+# M2 instead.
+proc m6_runs {def_file} {
+  set by_track [dict create]
+  set by_net [dict create]
+  set input [open $def_file]
+  set in_nets 0
+  while {[gets $input line] >= 0} {
+    if {!$in_nets} {
+      if {[regexp {^NETS } $line]} { set in_nets 1 }
+      continue
+    }
+    if {[regexp {^END NETS} $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set current [string map {\\ {}} $name]
+    }
+    if {![regexp {(?:ROUTED|NEW) M6 \( (\d+) (\d+)(?: \d+)? \) \( (\d+) \*} $line -> x1 y x2]} continue
+    set run [list $current [expr {min($x1, $x2)}] [expr {max($x1, $x2)}]]
+    dict lappend by_track $y $run
+    dict lappend by_net $current [list $y {*}[lrange $run 1 2]]
+  }
+  close $input
+  list $by_track $by_net
+}
+lassign [m6_runs $out/4_route.def] m6_by_track m6_by_net
+set m6_pitch [[[ord::get_db_tech] findLayer M6] getPitch]
+set dbu [$block getDbUnitsPerMicron]
+proc next_track_run {net_name} {
+  set longest 0
+  set beside ""
+  if {![dict exists $::m6_by_net $net_name]} { return [list 0 ""] }
+  set overlap [dict create]
+  foreach run [dict get $::m6_by_net $net_name] {
+    lassign $run y left right
+    foreach track [list [expr {$y - $::m6_pitch}] [expr {$y + $::m6_pitch}]] {
+      if {![dict exists $::m6_by_track $track]} continue
+      foreach other [dict get $::m6_by_track $track] {
+        lassign $other other_net other_left other_right
+        if {$other_net eq $net_name} continue
+        set shared [expr {min($right, $other_right) - max($left, $other_left)}]
+        if {$shared > 0} { dict incr overlap $other_net $shared }
+      }
+    }
+  }
+  dict for {other length} $overlap {
+    if {$length > $longest} {
+      set longest $length
+      set beside $other
+    }
+  }
+  list [expr {$longest / double($::dbu)}] $beside
+}
+
 set bus_limit 94.1
 set spaced [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(ing|dec[01])_} [$bterm getName]]} continue
   set slew [get_property [get_ports [$bterm getName]] slew_max]
-  if {$slew > 0.75 * $bus_limit} {
+  lassign [next_track_run [[$bterm getNet] getName]] run beside
+  if {$slew > 0.75 * $bus_limit || $run > 20.0} {
     dict set spaced [[$bterm getNet] getName] [$bterm getNet]
-    puts [format "eco: %s at %.1f ps gets the spaced rule" [$bterm getName] $slew]
+    puts [format "eco: %s at %.1f ps, %.1f um beside %s on the next M6 track, gets the spaced rule" \
+      [$bterm getName] $slew $run $beside]
   }
 }
 if {[dict size $spaced]} {
@@ -122,11 +179,11 @@ if {[dict size $spaced]} {
   }
 }
 
-# The hold margin covers the gap between this extraction and the sign-off's, at most 2.8 ps in
-# the Release 1.0.1 run.
+# The hold margin covers the largest gap between this extraction and the sign-off's that a
+# release run has measured at either level, 4.2 ps in the Release 1.1 run.
 repair_design -slew_margin 5
 repair_timing -setup
-repair_hold 3
+repair_hold 5
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed [$inst getName]]} continue

@@ -55,7 +55,7 @@ proc bus_ports {patterns direction} {
 }
 
 set report [open $::env(PORT_REPORT) w]
-puts $report "# port direction cell slew_ps slack_ps far_slew_ps (corner $corner, slack $side)"
+puts $report "# port direction cell slew_ps slack_ps far_slew_ps pin_cap_ff net_cap_ff (corner $corner, slack $side; an input's cell is its first load)"
 
 # outputs: the cell that drives the port's net, the edge at the port and the port path's slack
 set outputs [bus_ports $bus_outputs OUTPUT]
@@ -86,7 +86,7 @@ foreach name $outputs {
     set worst_port $name
   }
   if {$worst_slack eq "" || $slack < $worst_slack} { set worst_slack $slack }
-  puts $report [format "%s out %s %.1f %.1f -" $name [$master getName] $slew $slack]
+  puts $report [format "%s out %s %.1f %.1f - - -" $name [$master getName] $slew $slack]
 }
 set cell_list [join [lmap {cell count} $cells { format "%s %d" $cell $count }] ", "]
 puts [format "edges: %s outputs %d, worst slew %.1f ps at %s, mean %.1f ps, worst %s slack %.1f ps" \
@@ -103,14 +103,20 @@ foreach name $inputs {
   set slew [figure $port slew_max]
   set slack [figure $port slack_$side]
   set far 0.0
+  set loads {}
+  set pin_cap 0.0
   foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set far [expr {max($far, [figure $pin slew_max])}]
+    set master [[[$iterm getInst] getMaster] getName]
+    lappend loads $master
+    set pin_cap [expr {$pin_cap + [figure [get_lib_pins */$master/[[$iterm getMTerm] getName]] capacitance]}]
   }
+  set net_cap [figure [get_nets -of_objects $port] capacitance]
   set worst_slew [expr {max($worst_slew, $slew)}]
   set worst_far [expr {max($worst_far, $far)}]
   if {$worst_slack eq "" || $slack < $worst_slack} { set worst_slack $slack }
-  puts $report [format "%s in - %.1f %.1f %.1f" $name $slew $slack $far]
+  puts $report [format "%s in %s %.1f %.1f %.1f %.2f %.2f" $name [join [lsort -unique $loads] ,] $slew $slack $far $pin_cap $net_cap]
 }
 puts [format "edges: %s inputs %d, worst slew %.1f ps at the port, %.1f ps at a cell, worst %s slack %.1f ps" \
   $corner [llength $inputs] $worst_slew $worst_far $side $worst_slack]
