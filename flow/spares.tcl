@@ -113,6 +113,12 @@ proc spare_cluster {block index target_x target_y} {
       lappend pieces [list $low $high $orient $site_width [expr {$best_x + $width}] $right]
     }
     set free [lreplace $free $best $best {*}$pieces]
+
+    # The rest gather round the first, so that a point over a macro gives one cluster on one side.
+    if {[llength $placed] == 1} {
+      set target_x [expr {$best_x + $width / 2}]
+      set target_y [expr {($low + $high) / 2}]
+    }
   }
 
   # Every input on the cluster's tie net. Outputs stay open, flops included, and the flops'
