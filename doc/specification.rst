@@ -504,7 +504,7 @@ There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shif
 both clocks run at 100 MHz (10 ns). Capture is timed in ``func``.
 
 Every flop is on a scan chain except the two stages of each reset synchronizer, which keep their
-asynchronous clear. In test mode ``rdm_reset_sync`` passes the reset pin straight through, so the
+asynchronous clear, and the spare flops (see "Spare cells"). In test mode ``rdm_reset_sync`` passes the reset pin straight through, so the
 tester controls reset. A chain holds flops of one clock domain only, and no chain ends on a
 synchronizer's first stage. Each partition has four chains. The top has eight, chains 0 to 6 on
 ``clk``, which take the partitions' chains and the spine's own ``clk`` flops, and chain 7 on
@@ -607,16 +607,22 @@ would size it down to the slew they estimate on global routes. Twice the spacing
 would take about half of their coupling, but with that rule on all of them the global router sent
 some round through the channel between the partitions on M2, at three times the resistance, so the
 wires keep the default rule. Where the router lays two bus wires on neighbouring tracks along the
-crossing, the port's edge reads about a third slower in the sign-off than in the flow's
-extraction, so the ECO stage gives every bus output whose edge reads over three quarters of the
-limit in the flow's extraction twice the spacing on M6 and M7 and routes it again (five ports in
-the Release 1.1 run).
+crossing, the port's edge reads up to 1.345 times slower in the sign-off than in the flow's
+extraction, because the sign-off's extraction puts a long run's coupling at its far end. Without
+such a neighbour the ratio stays at or under 1.198, over every bus output of the release 1.0.1 and
+1.1 layouts and a trial layout of release 1.1. The ECO stage therefore gives twice the spacing on
+M6 and M7, and routes again, every bus output that runs beside another wire on the next M6 track
+for over 20 um, and every other one whose edge reads over three quarters of the limit in the flow's
+extraction (70.6 ps, which the sign-off can read at most at 84.6 ps, a tenth under the limit).
 
 At its inputs the block expects the edge of a BUFx4 at the pin, which is what the port budgets
 assume and what the SDC models with ``set_driving_cell`` on every input. The load is the input's
-own net, up to about 28 fF over a partition, so that edge is slower at the pin than at an output,
-and every input path is timed with it. An outside driver weaker than a BUFx4 must be agreed at
-integration, since it changes the input delays.
+own net across a partition's band, about 113 um of M6 to a single buffer at the spine's edge, so
+that edge is slower at the pin than at an output, and every input path is timed with it. A
+neighbour on the next track for the whole crossing doubles the wire's capacitance and raised one
+input's edge at SS from 63.8 to 120.2 ps between two layouts, so the ingest wires are routed with
+twice the spacing on M6 and M7 from global routing on. An outside driver weaker than a BUFx4 must
+be agreed at integration, since it changes the input delays.
 
 Power grid
 ----------
@@ -660,6 +666,70 @@ balances it best on extracted wires.
 Inside a partition the banks' read and write clock pins hang on the register tree, next to their
 pipelines. ``hclk`` has a small tree of its own at the north end of the spine.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later change of function can be
+made in metal alone. They stand in clusters, and every cluster holds every kind:
+
+========  ===========  =====  ==================================================================
+Kind      Cell         Count  Use
+========  ===========  =====  ==================================================================
+inv       ``INVx2``    2      inverting a signal, the commonest fix
+nand2     ``NAND2x1``  2      gates that rebuild any function where the complex AO and OA gates
+nor2      ``NOR2x1``   2      of the netlists must change
+aoi21     ``AOI21x1``  1      the commonest two-level gates, which take a changed select or
+oai21     ``OAI21x1``  1      enable in one cell
+aoi22     ``AOI22x1``  1
+oai22     ``OAI22x1``  1
+xor2      ``XOR2x2``   1      a changed sum, compare or parity bit
+xnor2     ``XNOR2x2``  1
+buf       ``BUFx4``    1      a long ECO wire or a changed fan-out
+and2      ``AND2x2``   1      the synchronous reset in front of a spare flop
+flop      ``SDFHx1``   2      a new register bit
+tiehi     ``TIEHIx1``  1      a new constant one
+tielo     ``TIELOx1``  1      a new constant zero
+========  ===========  =====  ==================================================================
+
+The kinds follow the routed netlists of both levels. Most of their logic is in AO and OA gates,
+which a fix rebuilds from NAND, NOR, AOI and OAI gates, and after those the inverters, buffers, XOR
+and XNOR gates are the commonest single functions. The drives are the x1 or x2 of each function,
+which the router reaches in every layout, and never the kit's smallest, which the flow keeps out
+for pin access. Every spare is RVT, the Vt of 87% of the partition's cells and 93% of the spine's.
+Every register of both levels is an ``SDFHx1`` with a synchronous reset, which synthesis folds into
+the gate at D (an ``AND2x2`` where nothing else shares that gate), and the kit has no scan flop
+with a reset pin. A spare register with reset is therefore a spare flop with the cluster's
+``AND2x2`` in front of it, and one without is the flop alone.
+
+The clusters stand on a grid over each level's rows, 24 um in the partition and 20 um in the
+spine, each at the free place nearest its grid point, and more are added wherever a row lies over
+20 um from a cluster's centre. Free places are found in the database by query: the rows, which
+the floorplan has already cut around the macros and their halos, less the taps and the placement
+blockages. A cluster grows round its first cell, a few rows up and down. In the partition this
+gives 25 clusters in the central band, the west logic area and the bank gaps, where the banks'
+pipelines stand up to 34 um from the central band, and in the spine 48 clusters along its whole
+length, the dispatcher and drain areas included. That is 59.0 um2 in the partition and 113.4 um2
+in the spine, 1.3% and 1.2% of their cell areas. The spares are placed before global placement,
+fixed, and set dont_touch, which keeps them from repair, resizing, buffering and filler.
+
+Every input of a spare is on its cluster's own tie net, driven by a ``TIELOx1`` of the cluster
+(``spare_cNN_tie``), and every output is open. A flop's clock pin is tied too, so the spare flops
+belong to no clock domain and add nothing to the tree. Both places for that clock pin were taken
+through the sign-off's ``clocks``, ``constrained``, ``crossings``, ``equiv``, ``structure`` and
+``slack`` checks on the routed partition, and every check passed with no entry for the spares
+either way. On the nearest leaf the 50 flops added 50 clock pins to the tree, raised its worst
+clock-pin slew at TT from 29.3 to 32.7 ps and took 0.1 ps of setup, and 19 of them landed on leaves
+behind clock gates, which an ECO would have to move anyway. The clock pin is therefore tied, the
+tree stays as its stage built it, and an ECO that uses a flop moves its clock pin onto an ungated
+leaf nearby. The spare flops are on no scan chain. A register that an ECO adds must be scanned only
+if the change needs it, and is then linked into the chain beside it.
+
+Spares are named ``spare_c<cluster>_<kind>_<copy>``, for example ``spare_c07_nand2_1``, so that an
+ECO script and a ``[frozen]`` ``except`` entry can find them by pattern. ``make spare-map`` lists
+each level's spares by kind and cluster with their places, from the routed database, and fails if
+a kind is missing, a cell lies over 25 um from the nearest spare of any kind, a spare input is off
+a tie net or the spares are outside 1% to 2% of the level's cell area.
+
 Timing budgets
 --------------
 
@@ -690,19 +760,21 @@ Hold repair
 Hold is repaired at every stage that changes the netlist, at SS and FF in both modes, against the
 8 ps of hold uncertainty and a margin. The margin covers how much better the stage's estimate reads
 hold than the sign-off's own extraction does on the same layout, which ``make hold-gap`` measures
-on the routed levels at the near-critical endpoints (under 30 ps). The margins below come from the
-Release 1.0.1 run's layouts.
+on the routed levels at the near-critical endpoints (under 30 ps). The last repair of each level
+is an ECO on the flow's own extraction of the routed database. That gap is the smallest and has
+been measured on every release run, so the ECO's margin covers the largest gap seen at either
+level rather than the gap of one layout.
 
 ====================  ==================  ======  ===============================================
 Stage                 Parasitics          Margin  Gap it covers
 ====================  ==================  ======  ===============================================
 clock tree, both      placement estimate  6 ps    99.9th percentile, 5.6 ps in the partition and
 levels                                            4.5 ps on the top's registers
-partition route       global routes       10 ps   the largest, 9.9 ps, since it is the
-                                                  partition's last repair
-top route             global routes       8 ps    99th percentile, 7.1 ps, since the ECO follows
-top ECO               the flow's          3 ps    the largest, 2.8 ps
-                      extraction
+partition route       global routes       10 ps   the largest in release 1.0.1, 9.9 ps
+top route             global routes       8 ps    99th percentile in release 1.0.1, 7.1 ps
+ECO, both levels      the flow's          5 ps    the largest at either level over the release
+                      extraction                  runs, 4.2 ps in the partition in release 1.1
+                                                  (3.7 ps at the top, 2.8 ps in release 1.0.1)
 ====================  ==================  ======  ===============================================
 
 The top's input ports read up to 36 ps too well on estimated wires, so the ECO repairs them on
