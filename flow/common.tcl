@@ -48,6 +48,20 @@ proc repair_hold {margin} {
   set_dont_use $::flow_dont_use
 }
 
+# Both modes hold scan_en and test_mode constant, and no slew passes a constant, so the nets behind
+# them show no slew to repair. The sign-off judges their slews all the same: an inverter of the
+# partition's scan_en tree drove 21 fF at 410 ps against a 320 ps limit. The constants are taken
+# off for the slew repair, and the next reread of the constraints puts them back.
+proc lift_test_constants {folder modes} {
+  set file $folder/lift_test_constants.sdc
+  set output [open $file w]
+  puts $output {unset_case_analysis [get_ports {scan_en test_mode}]}
+  close $output
+  foreach mode $modes {
+    read_sdc -mode $mode $file
+  }
+}
+
 proc write_stage {directory name} {
   write_db $directory/$name.odb
   write_def $directory/$name.def

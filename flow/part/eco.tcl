@@ -27,15 +27,21 @@ read_spef $out/4_2_detail_route.spef
 report_scenes $out/reports/eco_before.txt
 puts [exec cat $out/reports/eco_before.txt]
 
-# Repair. Every cell that stands is locked, so that only the new and resized cells move. The hold
-# margin covers the largest gap between this extraction and the sign-off's that a release run has
-# measured, 4.2 ps in the Release 1.1 run.
+# Repair. Every cell that stands is locked, so that only the new and resized cells move.
 set placed [dict create]
 remove_fillers
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+
+# slews on these wires, those behind the test pins included
+lift_test_constants $out/reports $scene_modes
+repair_design -slew_margin 5
+reread_constraints $sdc_dir
+
+# The hold margin covers the largest gap between this extraction and the sign-off's that a
+# release run has measured at either level, 4.2 ps in the Release 1.1 run.
 repair_timing -setup
 repair_hold 5
 set locked {}
