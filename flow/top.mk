@@ -153,7 +153,7 @@ $(TOP)/3_cts.odb: $(TOP)/cts.hash $(TOP)/2_2_detail_place.odb
 cts-top: $(TOP)/3_cts.odb
 
 # global route, repair on its wires, detailed route to M7 and fill
-TOP_ROUTE_INPUTS := flow/common.tcl flow/top/settings.tcl flow/top/scenes.tcl flow/top/route.tcl flow/extract.tcl $(TOP_SDC)
+TOP_ROUTE_INPUTS := flow/common.tcl flow/top/settings.tcl flow/top/scenes.tcl flow/top/bands.tcl flow/top/route.tcl flow/extract.tcl $(TOP_SDC)
 
 $(TOP)/route.hash: $(TOP)/cts.hash FORCE
 	@scripts/stamp $@ $(TOP)/cts.hash $(TOP_ROUTE_INPUTS)
@@ -169,7 +169,7 @@ route-top: $(TOP)/4_route.odb
 # Timing ECO on the routed database: setup and hold on extracted wires, with only new and resized
 # cells moving and only their nets routed again
 $(TOP)/eco.hash: $(TOP)/route.hash FORCE
-	@scripts/stamp $@ $(TOP)/route.hash flow/top/eco.tcl flow/top/clock_branch.tcl flow/extract.tcl
+	@scripts/stamp $@ $(TOP)/route.hash flow/top/eco.tcl flow/top/bands.tcl flow/top/clock_branch.tcl flow/extract.tcl
 
 $(TOP)/5_eco.odb: $(TOP)/eco.hash $(TOP)/4_route.odb
 	$(call logged_top,eco,TOP_OUT=$(TOP) PART_LEF=$(TOP)/views/rdm_part.lef PART_VIEWS=$(TOP)/views \

@@ -6,6 +6,7 @@ source $flow_dir/common.tcl
 source $flow_dir/extract.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/top/scenes.tcl
+source $flow_dir/top/bands.tcl
 source $flow_dir/top/clock_branch.tcl
 set out $::env(TOP_OUT)
 set sdc_dir $flow_dir/../constraints
@@ -23,6 +24,8 @@ source $platform_dir/setRC.tcl
 set_dont_use $flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+# the bands' M6 tracks in full, as at the route stage
+open_bands [ord::get_db_block]
 set block [ord::get_db_block]
 file mkdir $out/reports
 
@@ -104,11 +107,12 @@ if {$best ne $head_net} {
 # Bus outputs that could miss their edge limit in the sign-off. Its extraction puts a long run's
 # coupling at the run's far end, where these wires spread it, so it reads a port beside another
 # wire on the next M6 track up to 1.345 times slower than this timer (dec0_data[2], 112 um beside
-# dec0_data[8], on a trial layout of release 1.1), and other ports up to 1.198 times (both release
-# runs and the trial). A port with such a neighbour over 20 um, or over three quarters of the 94.1
-# ps limit here (93.0 ps at 1.198 with a tenth in hand), gets twice the spacing on M6 and M7 and
-# is routed again. A rule on all 147 bus wires made the global router send about 60 of them over
-# M2 instead.
+# dec0_data[8], on a trial layout of release 1.1), and any other port up to 1.198 times (441 ports
+# of the release 1.0.1 and 1.1 layouts and that trial). With a twentieth in hand, a port with such
+# a neighbour over 20 um may read at most 66.6 ps here and any other port 74.8 ps. A port over its
+# threshold gets twice the spacing on M6 and M7 and is routed again. The reroute is kept to those
+# ports, since a spaced wire routed again in a full band can leave its track for a detour: at 70.9
+# ps with no neighbour, one came back at 94 ps on a trial layout.
 proc m6_runs {def_file} {
   set by_track [dict create]
   set by_net [dict create]
@@ -161,12 +165,14 @@ proc next_track_run {net_name} {
 }
 
 set bus_limit 94.1
+set coupled_threshold [expr {$bus_limit / (1.345 * 1.05)}]
+set single_threshold [expr {$bus_limit / (1.198 * 1.05)}]
 set spaced [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(ing|dec[01])_} [$bterm getName]]} continue
   set slew [get_property [get_ports [$bterm getName]] slew_max]
   lassign [next_track_run [[$bterm getNet] getName]] run beside
-  if {$slew > 0.75 * $bus_limit || $run > 20.0} {
+  if {$slew > ($run > 20.0 ? $coupled_threshold : $single_threshold)} {
     dict set spaced [[$bterm getNet] getName] [$bterm getNet]
     puts [format "eco: %s at %.1f ps, %.1f um beside %s on the next M6 track, gets the spaced rule" \
       [$bterm getName] $slew $run $beside]
@@ -179,9 +185,13 @@ if {[dict size $spaced]} {
   }
 }
 
+# slews on these wires, those behind the test pins included
+lift_test_constants $out/reports $scene_modes
+repair_design -slew_margin 5
+reread_constraints $sdc_dir
+
 # The hold margin covers the largest gap between this extraction and the sign-off's that a
 # release run has measured at either level, 4.2 ps in the Release 1.1 run.
-repair_design -slew_margin 5
 repair_timing -setup
 repair_hold 5
 set locked {}

@@ -5,6 +5,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/top/scenes.tcl
+source $flow_dir/top/bands.tcl
 set out $::env(TOP_OUT)
 set sdc_dir $flow_dir/../constraints
 set_thread_count 8
@@ -27,16 +28,11 @@ file mkdir $out/reports
 # A quarter of every layer is kept back, as in the partition and at the top's placement.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 
-# Ingest wires twice apart on M6 and M7. They cross the north-west partition's south band for 113
-# um, and a neighbour on the next track for all of it raised an input's edge at SS from 63.8 to
-# 120.2 ps at the port (release 1.0.1 to 1.1, ing_llr[15] between ing_llr[14] and ing_llr[21]).
-# The band has 286 free M6 tracks for the 72 wires.
-create_ndr -name ingest_spacing -spacing {M6:M7 *2}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] eq "INPUT" && [string match ing_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-    assign_ndr -ndr ingest_spacing -net [[$bterm getNet] getName]
-  }
-}
+# The bands get all of their M6 tracks. With a quarter kept back the ingest wires ran on
+# neighbouring tracks across the whole band, which raised an input's edge at SS from 63.8 to 120.2
+# ps (ing_llr[15], release 1.0.1 to 1.1). Twice the spacing on the ingest wires from here on sent
+# some into the channel on M4 instead (134 ps at the port on a trial layout).
+open_bands $block
 
 # global route; overflow stops the run here
 global_route -congestion_report_file $out/reports/congestion.rpt -verbose
