@@ -609,20 +609,24 @@ some round through the channel between the partitions on M2, at three times the 
 wires keep the default rule. Where the router lays two bus wires on neighbouring tracks along the
 crossing, the port's edge reads up to 1.345 times slower in the sign-off than in the flow's
 extraction, because the sign-off's extraction puts a long run's coupling at its far end. Without
-such a neighbour the ratio stays at or under 1.198, over every bus output of the release 1.0.1 and
-1.1 layouts and a trial layout of release 1.1. The ECO stage therefore gives twice the spacing on
-M6 and M7, and routes again, every bus output that runs beside another wire on the next M6 track
-for over 20 um, and every other one whose edge reads over three quarters of the limit in the flow's
-extraction (70.6 ps, which the sign-off can read at most at 84.6 ps, a tenth under the limit).
+such a neighbour the ratio stays at or under 1.198, over the 441 bus outputs of the release 1.0.1
+and 1.1 layouts and a trial layout of release 1.1. With a twentieth in hand, the ECO stage
+therefore gives twice the spacing on M6 and M7, and routes again, every bus output that reads over
+66.6 ps (94.1 / 1.345 / 1.05) in the flow's extraction with a neighbour on the next M6 track for
+over 20 um, and every other one over 74.8 ps (94.1 / 1.198 / 1.05). No other port is routed again,
+because a spaced wire routed again through a full band can leave its track: on a trial layout a
+port at 70.9 ps came back at 94 ps. The bands keep all their M6 tracks for the buses, where the
+rest of the top keeps a quarter of every layer back.
 
 At its inputs the block expects the edge of a BUFx4 at the pin, which is what the port budgets
 assume and what the SDC models with ``set_driving_cell`` on every input. The load is the input's
 own net across a partition's band, about 113 um of M6 to a single buffer at the spine's edge, so
 that edge is slower at the pin than at an output, and every input path is timed with it. A
 neighbour on the next track for the whole crossing doubles the wire's capacitance and raised one
-input's edge at SS from 63.8 to 120.2 ps between two layouts, so the ingest wires are routed with
-twice the spacing on M6 and M7 from global routing on. An outside driver weaker than a BUFx4 must
-be agreed at integration, since it changes the input delays.
+input's edge at SS from 63.8 to 120.2 ps between two layouts. The wire was no detour (113 um for
+113 um between the pin and its buffer), so the bands' M6 tracks are all left to the buses, which
+gives the wires room to spread. An outside driver weaker than a BUFx4 must be agreed at
+integration, since it changes the input delays.
 
 Power grid
 ----------
