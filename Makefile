@@ -140,7 +140,7 @@ clean-part:
 .PHONY: cts-part route-part gds-part views-part picture-part-routed
 
 # clock tree, then setup and hold repair at the slow and fast corners in both modes
-CTS_INPUTS := flow/common.tcl flow/part/settings.tcl flow/part/scenes.tcl flow/part/cts.tcl $(PART_SDC)
+CTS_INPUTS := flow/common.tcl flow/part/settings.tcl flow/part/scenes.tcl flow/part/cts.tcl flow/top/scan_order.tcl $(PART_SDC)
 
 $(PART)/cts.hash: $(PART)/place.hash FORCE
 	@scripts/stamp $@ $(PART)/place.hash $(CTS_INPUTS)

@@ -774,7 +774,8 @@ Stage                 Parasitics          Margin  Gap it covers
 ====================  ==================  ======  ===============================================
 clock tree, both      placement estimate  6 ps    99.9th percentile, 5.6 ps in the partition and
 levels                                            4.5 ps on the top's registers
-partition route       global routes       10 ps   the largest in release 1.0.1, 9.9 ps
+partition route       global routes       8 ps    99th percentile in release 1.1, 5.5 ps, with
+                                                  room, since the ECO follows
 top route             global routes       8 ps    99th percentile in release 1.0.1, 7.1 ps
 ECO, both levels      the flow's          5 ps    the largest at either level over the release
                       extraction                  runs, 4.2 ps in the partition in release 1.1
@@ -792,10 +793,10 @@ to repair. In the Release 1.1 run the top put no hold cell on either kind of hop
 
 The scan hops need no repair where both flops share a clock leaf. On one leaf a ``QN`` to ``SI`` hop
 has about 20 ps at FF, and a hop between two leaves behind two clock gates loses 10 to 20 ps of
-that to skew. The spine's chains are therefore reordered by leaf once the tree stands (leaf
-crossings 10,381 before and 1,298 after in the Release 1.1 run). The partition's chains keep
-their placement order, since repair had put buffers on so many flop outputs that a reorder there
-gained seven cells.
+that to skew. The chains of both levels are therefore reordered by leaf once the tree stands (in
+the spine, leaf crossings 10,381 before and 1,298 after in the Release 1.1 run). A hop through a
+buffer that repair put on a flop's output stays as it is, and in the partition, where there are
+many such hops, the reorder gains less.
 
 Sizes
 -----

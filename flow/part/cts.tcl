@@ -150,6 +150,12 @@ file delete $out/reports/cts_skew.txt
 report_scenes $out/reports/cts_before_repair.txt
 puts [exec cat $out/reports/cts_before_repair.txt]
 
+# Scan chains in clock-leaf order, ahead of any repair, with the spine's script. The spare cells
+# moved the flops enough that hold repair put 413 cells on scan hops without it.
+set top_chains {0 1 2 3}
+source $flow_dir/top/scan_order.tcl
+estimate_parasitics -placement
+
 # Setup and then hold at both corners and in both modes. The hold margin covers the gap between
 # the placement estimate and the sign-off's extraction of the same routed layout, 5.6 ps at the
 # 99.9th percentile of the near-critical endpoints in the Release 1.0.1 run. The route stage

@@ -31,12 +31,13 @@ report_scenes $out/reports/groute_scenes.txt
 puts [exec cat $out/reports/groute_scenes.txt]
 
 # Repair on the global routes, then the routes of the cells that moved. The margin covers the gap
-# between the global-route estimate and the sign-off's extraction, 9.9 ps in the Release 1.0.1
-# run. The ECO stage repairs hold once more on extracted wires.
+# between the global-route estimate and the sign-off's extraction at the 99th percentile, 5.5 ps in
+# the Release 1.1 run, with room, as at the top, and the ECO stage mends the rest on extracted
+# wires. The 10 ps that covered the largest gap put 215 cells on scan hops that already met hold.
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_hold 10
+repair_hold 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
