@@ -276,6 +276,45 @@ top, 7             the spine's ``hclk`` flops       960         passed
 The shift simulation walks a one through every chain of the netlist. The partition's 5,980 scan
 flops and the spine's 14,615 are all on a chain. Capture was not simulated.
 
+Spare cells and later changes
+-----------------------------
+
+Both levels carry spare cells in their base layers, so that a later change of function can be
+made in metal alone. The specification's section "Spare cells" gives their kinds and rules. Each
+cluster holds two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``,
+``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``XNOR2x2``, ``BUFx4``, ``AND2x2``, ``TIEHIx1``
+and ``TIELOx1``, two ``SDFHx1``, and the ``TIELOx1`` that holds all their inputs, every cell in
+RVT. Spares are named ``spare_c<cluster>_<kind>_<copy>``, and ``build/spares/map.txt`` (``make
+spare-map``) lists every cluster with its place.
+
+Spare cells, measured (``make spare-map`` in the Release 1.2 run, on the routed databases):
+
+=============  ========  =====  ==========  =====================  ===================
+Level          Clusters  Cells  Area, um2   Share of cell area     Farthest, any kind
+=============  ========  =====  ==========  =====================  ===================
+``rdm_part``   SPAREPARTROW
+``rdm_top``    SPARETOPROW
+=============  ========  =====  ==========  =====================  ===================
+
+"Farthest" is the largest distance from any standard cell of the level to the nearest spare of a
+kind, over all kinds (at most 25 um).
+
+A metal-only change connects spares in place of their tie net and leaves every cell where it
+stands. A spare flop that it uses takes its clock from an ungated leaf of the tree nearby, since
+its clock pin is tied in the base. The change is judged by the sign-off's ``frozen`` check with
+``keep`` on the base layers and the spares, by name, as its exception.
+
+The base layers are those of the release 1.2 layout, and they are rebuilt from that release's
+commit alone, whatever the RTL has become since: ``make base-layout BASE_COMMIT=<commit>`` exports
+the commit into ``build/base``, builds both levels to GDS there with that commit's frozen RTL,
+constraints and flow, and compares the two GDS with ``runs/base_checksums.txt``. The checksums
+(``make gds-checksum``) are taken over each stream with its dates cleared, and over the cell
+placements alone (every cell reference but the vias, with its place and orientation), which a
+metal-only change must leave as they are. The flow repeats itself for pinned thread counts: two
+builds of the same commit have given the same DEF and the same GDS but for the dates.
+
+BASECHECKSUMTABLE
+
 Open items
 ----------
 

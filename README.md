@@ -118,7 +118,8 @@ macros, unconnected supplies) and the equivalence check of that netlist against 
 floorplan and scan check at both levels, the equivalence proof of the synthesized top, the spine's
 cells and registers by unit, the scan-shift simulation through the partition's chains, the
 four-state reset check, the SLVT share per level, the bus-plan and IR-sum checks, each with the bad
-input it must fail on, the hold trace's bad tables, the proofs behind the mutants that can't change
+input it must fail on, the hold trace's bad tables, the spare map's bad levels and the GDS
+checksums' changed streams, the proofs behind the mutants that can't change
 an output (`make formal`, each with a changed copy that must give a counterexample), and `signoff
 run --early` on both levels. Routing, GDS and the whole sign-off runs take over an hour and are not
 part of it (`make signoff`). It ends with a line `N passed, N failed`.
@@ -143,6 +144,10 @@ and `make port-edges`, which reports the edge, driver and slack of every bus por
 at SS and FF for the bus plan (`make port-edges-bad` stops on a bad input), and `make hold-trace`
 and `make hold-gap`, which count the hold-repair cells of every stage by class of path and measure
 each stage's hold estimate against the sign-off's extraction (`make hold-trace-bad` fails on broken
-tables). `make signoff` rebuilds both levels from a clean checkout to GDS and hand-off views, runs
+tables), and `make spare-map`, which lists each level's spare cells by kind and cluster and their
+distance from every cell, `make gds-checksum`, which gives checksums of both GDS that a rebuild of
+the same layout repeats, and `make base-layout BASE_COMMIT=...`, which rebuilds the base layout of
+a committed release in `build/base` and compares its checksums with `runs/base_checksums.txt`
+(`make spare-map-bad` and `make gds-checksum-bad` fail on bad inputs). `make signoff` rebuilds both levels from a clean checkout to GDS and hand-off views, runs
 the sign-off of each level with `--record` and the project's own scripts, and fails with the list of
 steps that did (an OPEN verdict is not a failed step).
