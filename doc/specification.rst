@@ -777,9 +777,9 @@ levels                                            4.5 ps on the top's registers
 partition route       global routes       8 ps    99th percentile in release 1.1, 5.5 ps, with
                                                   room, since the ECO follows
 top route             global routes       8 ps    99th percentile in release 1.0.1, 7.1 ps
-ECO, both levels      the flow's          5 ps    the largest at either level over the release
-                      extraction                  runs, 4.2 ps in the partition in release 1.1
-                                                  (3.7 ps at the top, 2.8 ps in release 1.0.1)
+ECO, both levels      the flow's          7 ps    the largest measured at either level, 5.6 ps
+                      extraction                  in the partition on a trial layout of release
+                                                  1.2 (4.2 ps in release 1.1, 3.7 ps at the top)
 ====================  ==================  ======  ===============================================
 
 The top's input ports read up to 36 ps too well on estimated wires, so the ECO repairs them on

@@ -42,10 +42,10 @@ hold-trace:
 	  grep -cE '^\s*\S+ hold[0-9]+ ' $(HOLD_TOP)/5_eco.v | sed 's/^/rdm_top hold cells: /'; \
 	  scripts/hold_trace.py --level part --margin 6 --stage cts=$(HOLD)/part_cts.tsv; \
 	  scripts/hold_trace.py --level part --margin 8 --stage route=$(HOLD)/part_route.tsv; \
-	  scripts/hold_trace.py --level part --margin 5 --stage eco=$(HOLD)/part_eco.tsv; \
+	  scripts/hold_trace.py --level part --margin 7 --stage eco=$(HOLD)/part_eco.tsv; \
 	  scripts/hold_trace.py --level top --margin 6 --stage cts=$(HOLD)/top_cts.tsv; \
 	  scripts/hold_trace.py --level top --margin 8 --stage route=$(HOLD)/top_route.tsv; \
-	  scripts/hold_trace.py --level top --margin 5 --stage eco=$(HOLD)/top_eco.tsv; } | tee $(HOLD)/trace.txt
+	  scripts/hold_trace.py --level top --margin 7 --stage eco=$(HOLD)/top_eco.tsv; } | tee $(HOLD)/trace.txt
 
 # A cell table that names an endpoint the endpoint table lacks, and an endpoint table cut short
 hold-trace-bad:

@@ -190,10 +190,11 @@ lift_test_constants $out/reports $scene_modes
 repair_design -slew_margin 5
 reread_constraints $sdc_dir
 
-# The hold margin covers the largest gap between this extraction and the sign-off's that a
-# release run has measured at either level, 4.2 ps in the Release 1.1 run.
+# The hold margin covers the largest gap between this extraction and the sign-off's that has been
+# measured at either level, 5.6 ps in the partition on a trial layout of release 1.2 (4.2 ps in the
+# Release 1.1 run, 3.7 ps at the top).
 repair_timing -setup
-repair_hold 5
+repair_hold 7
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed [$inst getName]]} continue
