@@ -279,7 +279,8 @@ def check_scan(design, chains):
 
     plain = [name for name, entry in components.items() if re.match(r"^(DFF|DHL|DLL)", entry[0])]
     report(not plain, "scan: %d flops without scan" % len(plain))
-    flops = {name for name, entry in components.items() if entry[0].startswith("SDFH")}
+    flops = {name for name, entry in components.items() if entry[0].startswith("SDFH") and not name.startswith("spare_")}
+    spare_flops = {name for name, entry in components.items() if entry[0].startswith("SDFH") and name.startswith("spare_")}
 
     def clock_root(inst):
         net = pin_nets.get((inst, "CLK"))
@@ -343,6 +344,7 @@ def check_scan(design, chains):
     missing = flops - seen
     report(bool(flops) and not missing,
            "scan: %d of %d scan flops on a chain%s" % (len(seen & flops), len(flops), (" (missing " + ", ".join(sorted(missing)[:5]) + ")") if missing else ""))
+    report(not (spare_flops & seen), "scan: %d spare flops, %d on a chain" % (len(spare_flops), len(spare_flops & seen)))
     enables = {pin_nets.get((name, "SE")) for name in flops}
     bad = [net for net in enables if net is None or not reaches_port(net, "scan_en", loads, pin_nets, components)]
     report(not bad, "scan: every SE pin on scan_en")

@@ -57,6 +57,26 @@ set dbu [$block getDbUnitsPerMicron]
 # constraints
 check_setup -verbose > $::env(CHECK_REPORT).setup
 set lines [split [string trim [exec cat $::env(CHECK_REPORT).setup]] "\n"]
+
+# The spare flops' clock pins are tied on purpose. A warning of unclocked pins that lists them
+# alone is noted and taken out; any other line stays a finding.
+set kept {}
+set block_lines {}
+foreach line [concat $lines [list ""]] {
+  if {[string match Warning* $line] || $line eq ""} {
+    set pins [lrange $block_lines 1 end]
+    set spares [lsearch -all -inline -regexp $pins {^\s+spare_c\d+_flop_\d+/CLK$}]
+    if {[llength $pins] && [llength $spares] == [llength $pins] \
+        && [regexp {There are (\d+) unclocked register/latch pins} [lindex $block_lines 0] -> count] && $count == [llength $pins]} {
+      puts $::report "NOTE check_setup $mode: $count spare flop clock pins are tied"
+    } else {
+      lappend kept {*}$block_lines
+    }
+    set block_lines {}
+  }
+  if {$line ne ""} { lappend block_lines $line }
+}
+set lines $kept
 set warnings [lsearch -all -inline $lines {Warning*}]
 if {[llength [lsearch -all -inline -not -exact $lines ""]]} {
   finding "check_setup $mode: [join $warnings { }] (all in [file tail $::env(CHECK_REPORT)].setup)"
