@@ -24,7 +24,9 @@ def main():
     mode, source, target = sys.argv[1:]
     with open(source) as handle:
         text = handle.read()
-    flops = list(re.finditer(r"\n\s*SDFH\w+\s+(\\\S+|\S+)\s*\(([^;]*);", text))
+    # spare flops are on no chain and have no QN connection
+    flops = [flop for flop in re.finditer(r"\n\s*SDFH\w+\s+(\\\S+|\S+)\s*\(([^;]*);", text)
+             if ".QN(" in flop.group(2)]
     if not flops:
         print("scan_broken_chain: no scan flop in %s" % source)
         return 1
