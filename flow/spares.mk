@@ -73,7 +73,7 @@ base-layout:
 	rm -rf build/base && mkdir -p build/base/tree build/base/build
 	git archive $(BASE_COMMIT) | tar -x -C build/base/tree
 	ln -s ../build build/base/tree/build
-	$(MAKE) -C build/base/tree gds-part gds-top THREADS=$(THREADS) > build/base/build.log 2>&1 \
+	$(MAKE) -C build/base/tree gds-part views-part gds-top THREADS=$(THREADS) > build/base/build.log 2>&1 \
 	  || { tail -n 30 build/base/build.log; exit 1; }
 	scripts/gds_checksum.py --expect $(BASE_SUMS) rdm_part=build/base/build/part/rdm_part.gds \
 	  rdm_top=build/base/build/top/rdm_top.gds | tee build/base/checksums.txt
