@@ -64,7 +64,8 @@ gds-checksum-bad:
 
 # The base layout of a committed release, built from that commit alone in build/base with the
 # thread count pinned, and its GDS checksums compared with the release record's. A later release
-# that changes only metal starts from this layout.
+# that changes only metal starts from this layout. The top is made in a second call, as in make
+# signoff, so that it reads the routed partition's views.
 BASE_COMMIT ?=
 BASE_SUMS ?= runs/base_checksums.txt
 
@@ -73,7 +74,9 @@ base-layout:
 	rm -rf build/base && mkdir -p build/base/tree build/base/build
 	git archive $(BASE_COMMIT) | tar -x -C build/base/tree
 	ln -s ../build build/base/tree/build
-	$(MAKE) -C build/base/tree gds-part views-part gds-top THREADS=$(THREADS) > build/base/build.log 2>&1 \
+	$(MAKE) -C build/base/tree gds-part views-part THREADS=$(THREADS) > build/base/build.log 2>&1 \
+	  || { tail -n 30 build/base/build.log; exit 1; }
+	$(MAKE) -C build/base/tree gds-top THREADS=$(THREADS) >> build/base/build.log 2>&1 \
 	  || { tail -n 30 build/base/build.log; exit 1; }
 	scripts/gds_checksum.py --expect $(BASE_SUMS) rdm_part=build/base/build/part/rdm_part.gds \
 	  rdm_top=build/base/build/top/rdm_top.gds | tee build/base/checksums.txt
