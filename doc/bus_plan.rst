@@ -10,11 +10,14 @@ plan itself is in the Gyrefalcon-RDM specification, sections "Buses over the par
 "Drain latency".
 
 Every measured figure stands in one of the tables marked "measured", and each names the run that
-made it. Most are from the Release 1.1 run (the README's test command, then make signoff in one
-piece on a clean clone of commit 9038217), which the run record "Release 1.1 run" describes: its
-routed and ECO'd top (``build/top/5_eco``, netlist md5 87646b11ef1a, DEF md5 680156848989) with its
-routed partition (netlist md5 18dfe5268651). The wire delays come from a timing session outside make
-signoff on the release 1.0 run's extracted top, before the port drivers changed, and are marked so.
+made it. The port figures are from the Release 1.2 run (the README's test command, then make
+signoff in one piece on a clean clone of commit 60c833a), which the run record "Release 1.2 run"
+describes: its routed and ECO'd top (``build/top/5_eco``, netlist md5 79849a06037d, DEF md5
+3deb68fc18cb) with its routed partition (DEF md5 353243d159e9). The drain latency is 10 cycles
+for every partition in that run too (``make bus-latency``). The wire lengths and repeaters are from
+the Release 1.1 run (commit 9038217), as marked, and were not tabulated again. The wire delays
+come from a timing session outside make signoff on the release 1.0 run's extracted top, before the
+port drivers changed, and are marked so.
 
 Buses over the partitions
 -------------------------
@@ -111,24 +114,24 @@ that corner's hand-off SPEF. It judges nothing, since the sign-off holds the lim
 
 The 147 bus outputs, measured. Before is the top rebuilt from the release 1.0 scripts (its layout
 reproduces the release 1.0 run's port figures), then the Release 1.0.1 run, which first gave every
-bus output a BUFx24, and the Release 1.1 run. Slack is the port path's setup slack at SS and hold
+bus output a BUFx24, and the Release 1.1 and 1.2 runs. Slack is the port path's setup slack at SS and hold
 slack at FF. Cells and area are the routed top's, and power is the whole sign-off's figure of the
 top.
 
-=================================  ===========================  ===========================  ===========================
-Figure                             Before                       Release 1.0.1 run            Release 1.1 run
-=================================  ===========================  ===========================  ===========================
-worst slew at SS                   192.6 ps (``ing_ready``)     72.1 ps (``dec0_data[11]``)  73.3 ps (``dec1_data[53]``)
-mean slew at SS                    153.2 ps                     65.4 ps                      65.3 ps
-worst and mean slew at FF          117.9 ps, 93.3 ps            66.3 ps, 59.8 ps             67.7 ps, 59.8 ps
-driver cells                       95 BUFx2 SLVT, 52 BUFx3 RVT  147 BUFx24 LVT               147 BUFx24 LVT
-driver area                        11.47 um2                    64.30 um2                    64.30 um2
-worst setup slack at SS            130.4 ps                     118.8 ps                     140.0 ps
-worst hold slack at FF             61.1 ps                      72.6 ps                      71.2 ps
-routed top, cell area              9,491.6 um2 (release 1.0)    9,676.7 um2                  9,052.1 um2
-routed top, ECO stage cells added  467                          881                          3
-top's power                        323.41 mW (release 1.0)      323.99 mW                    322.42 mW
-=================================  ===========================  ===========================  ===========================
+=================================  ===========================  ===========================  ===========================  ===========================
+Figure                             Before                       Release 1.0.1 run            Release 1.1 run              Release 1.2 run
+=================================  ===========================  ===========================  ===========================  ===========================
+worst slew at SS                   192.6 ps (``ing_ready``)     72.1 ps (``dec0_data[11]``)  73.3 ps (``dec1_data[53]``)  73.8 ps (``dec1_data[3]``)
+mean slew at SS                    153.2 ps                     65.4 ps                      65.3 ps                      65.7 ps
+worst and mean slew at FF          117.9 ps, 93.3 ps            66.3 ps, 59.8 ps             67.7 ps, 59.8 ps             68.0 ps, 60.2 ps
+driver cells                       95 BUFx2 SLVT, 52 BUFx3 RVT  147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT
+driver area                        11.47 um2                    64.30 um2                    64.30 um2                    64.30 um2
+worst setup slack at SS            130.4 ps                     118.8 ps                     140.0 ps                     135.1 ps
+worst hold slack at FF             61.1 ps                      72.6 ps                      71.2 ps                      63.9 ps
+routed top, cell area              9,491.6 um2 (release 1.0)    9,676.7 um2                  9,052.1 um2                  9,230.1 um2
+routed top, ECO stage cells added  467                          881                          3                            6
+top's power                        323.41 mW (release 1.0)      323.99 mW                    322.42 mW                    324.77 mW
+=================================  ===========================  ===========================  ===========================  ===========================
 
 In release 1.0.1 the drivers added 52.8 um2 of the 185 um2 that the cell area grew, and most of
 the rest was the ECO stage's hold cells. The Release 1.1 run traced those: 789 of the 881 sat on
@@ -137,15 +140,20 @@ specification's section "Hold repair"). The whole sign-off of the top, with its 
 reads the worst port edge at 84.4 ps (``dec0_data[59]``) in the Release 1.1 run, 9.7 ps inside
 the limit (85.5 ps at ``dec1_data[55]`` in release 1.0.1). A trial layout of the 1.1 scripts had
 routed ``dec0_data[2]`` and ``dec0_data[8]`` on neighbouring M6 tracks for 112 um, and the sign-off
-read them at 113.5 and 106.6 ps. Since then the ECO stage gives every bus output that reads over
-three quarters of the limit on the flow's extraction twice the spacing on M6 and M7 and routes it
-again, five ports in the Release 1.1 run.
+read them at 113.5 and 106.6 ps. The ECO stage therefore gives twice the spacing on M6 and M7, and
+routes again, a bus output with a neighbour on the next M6 track over 20 um that reads over 66.6
+ps on the flow's extraction, and any other over 74.8 ps (the specification's section "Port
+edges"): five ports in the Release 1.1 run under the rule of that release, none in the Release 1.2
+run, whose sign-off reads the worst port edge at 85.2 ps (``dec0_data[51]``, 71.7 ps in the
+flow).
 
 The inputs keep the outside driver's edge, which the SDC models as a BUFx4 at the pin. In the
-Release 1.1 run their worst edge at SS is 120.2 ps at the port and 130.4 ps at the first cell,
-against 98.9 ps and 107.5 ps in release 1.0.1 and 119.2 ps and 129.9 ps before. Which change of
-the input wires' neighbours made either difference was not traced. Their worst setup slack is
-58.7 ps at SS and their worst hold slack 3.3 ps at FF (62.5 ps and 16.8 ps in release 1.0.1).
+Release 1.2 run their worst edge at SS is 105.7 ps at the port and 118.4 ps at the first cell,
+against 120.2 and 130.4 ps in release 1.1, 98.9 and 107.5 ps in release 1.0.1 and 119.2 and 129.9
+ps before. The difference is the neighbours on the next M6 track, not the wires' length: in release
+1.1 ``ing_llr[15]`` ran between two other ingest wires for 105 um and its capacitance doubled.
+The bands now keep all their M6 tracks for the buses. Their worst setup slack is 109.8 ps at SS and
+their worst hold slack 6.5 ps at FF (58.7 and 3.3 ps in release 1.1).
 
 Repeaters in the spine between the last station and the partition pins, or between the drain pins
 and station 1, measured (``make bus-latency`` in the Release 1.1 run). None of them stands over a

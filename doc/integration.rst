@@ -8,8 +8,8 @@ ports on its east edge, AHB-Lite with ``hclk`` and ``hresetn`` on its north edge
 Gyrefalcon-RDM interface, and these notes add what the chip must supply and may expect.
 
 Every figure that a later run can change stands in a table marked "measured", with the run that
-made it. The run is the Release 1.1 run (the README's test command and then make signoff on a
-clean clone of commit 9038217), which rebuilt both levels and which the run record "Release 1.1
+made it. The run is the Release 1.2 run (the README's test command and then make signoff on a
+clean clone of commit 60c833a), which rebuilt both levels and which the run record "Release 1.2
 run" describes. Each table names the step of that run that gave the figure.
 
 Pins
@@ -34,6 +34,30 @@ Pins                                   Edge   Layer  Notes
 The chip reaches the bus pins on M6 and the other signal pins on M5 from outside the macro. The
 macro routes its signals on M1 to M7, and M8 and M9 carry its power grid, on which the chip's
 pads land.
+
+Every bus input crosses a partition's band on M6, about 113 um from the pin to one buffer at the
+spine's edge, and its edge is that of the driver that the SDC sets on every input
+(``BUFx4_ASAP7_75t_R``) into that wire. Input loads and edges, measured (``make port-edges`` in the
+Release 1.2 run, the flow's extraction at SS):
+
+=================  ====================================  ======================  =================
+Inputs             First cells, pin capacitance          Net, min / median /     Worst edge, port
+                                                         max                     / cell
+=================  ====================================  ======================  =================
+``ing_llr`` (48)   ``HB2xp67`` x28 (0.45 fF), ``BUFx2``  12.7 / 14.4 / 22.2 fF   100.7 / 118.4 ps
+                   x13 (0.51 fF), ``HB1xp67`` x7 (0.30
+                   fF)
+``ing_tag`` (22)   ``BUFx2`` x15, ``HB2xp67`` x5,        12.8 / 15.7 / 24.2 fF   105.7 / 118.0 ps
+                   ``HB1xp67`` x2
+``ing_valid``      ``BUFx2`` (0.51 fF)                   14.0 fF                 64.4 / 69.1 ps
+``dec0_ready``     ``BUFx6f`` SLVT (1.20 fF)             14.6 fF                 67.0 / 72.8 ps
+``dec1_ready``     ``BUFx6f`` SLVT (1.20 fF)             15.9 fF                 72.7 / 79.8 ps
+=================  ====================================  ======================  =================
+
+The edge grows with the wire's capacitance, most of which couples to the neighbouring bus wires.
+The sign-off's own extraction reads a strongly coupled input slower at its first cell than the
+flow's (161.6 against 130.4 ps for ``ing_llr[15]`` on the release 1.1 layout). No limit of the
+specification holds the input edges.
 
 Floorplan
 ---------
@@ -81,27 +105,30 @@ insertion delay, so that the registers on both sides of every spine-to-partition
 arrival. The chip sees only the macro's ``clk`` pin and balances to the latency in the macro's
 timing view.
 
-Clock figures, measured in the Release 1.1 run:
+Clock figures, measured in the Release 1.2 run:
 
 ==============================================  ==========  ==========  ===============================
 Figure                                          SS          FF          Step of the run
 ==============================================  ==========  ==========  ===============================
-partition insertion delay (mean arrival at its  162.8 ps    100.7 ps    ``make views-part``,
+partition insertion delay (mean arrival at its  271.5 ps    146.3 ps    ``make views-part``,
 197 port registers after its clock pin)                                 ``rdm_part_insertion.txt``
-partition clock pins after the ``clk`` port     234.8 ps                top ECO stage, extracted
-spine hop registers after the ``clk`` port      393.1 ps                top ECO stage, extracted
+partition clock pins after the ``clk`` port     196.2 ps                top ECO stage, extracted
+spine hop registers after the ``clk`` port      467.8 ps                top ECO stage, extracted
 (645 registers)
-spine and partition hop means, apart            0.3 to      3.4 to      ``make hop-skew``
-                                                8.2 ps      18.8 ps
-port registers' skew, ``clk``                   7.0 ps      9.7 ps      whole sign-off of the top
-port registers' skew, ``hclk``                  3.6 ps      1.8 ps      whole sign-off of the top
+spine and partition hop means, apart            0.3 to      5.7 to      ``make hop-skew``
+                                                3.4 ps      11.8 ps
+port registers' skew, ``clk``                   10.4 ps     7.0 ps      whole sign-off of the top
+port registers' skew, ``hclk``                  5.0 ps      3.0 ps      whole sign-off of the top
 ==============================================  ==========  ==========  ===============================
 
-At the ECO stage the partitions' port registers see the clock at 234.8 + 162.8 = 397.6 ps, which
-is 4.5 ps after the spine's hop registers. The clock-tree stage balances the branch in steps of one
-delay buffer and stops within 25 ps, half a buffer's delay. The whole sign-off of the top reads the
-clock slew at TT, where the worst of its 14,621 register clock pins sees 28.7 ps against the limit
-of 60 ps.
+At the ECO stage the partitions' port registers see the clock at 196.2 + 271.5 = 467.7 ps, which
+is 0.1 ps before the spine's hop registers. The clock-tree stage balances the branch in steps of
+one delay buffer and stops within 25 ps, half a buffer's delay. The whole sign-off of the top
+reads the clock slew at TT, where the worst of its 14,621 register clock pins sees 27.7 ps against
+the limit of 60 ps. The partition's insertion delay is 109 ps longer at SS than in release 1.1
+(162.8 ps): its tree balances every register to its deepest branch, three buffers behind the
+address generator's clock gate, and the top's branch takes the partition's clock pins that much
+earlier.
 
 Resets
 ------
@@ -180,14 +207,14 @@ ideal source, so any drop in the chip's grid above the pads comes on top and is 
 budget. The memories count 1.8 mW for each bank and 0.4 mW for each descriptor RAM, both
 estimates.
 
-IR drop, measured in the Release 1.1 run:
+IR drop, measured in the Release 1.2 run:
 
 ==================  ===========  ===========  =====  ============================================
 Level               VDD          VSS          Share  Step of the run
 ==================  ===========  ===========  =====  ============================================
-``rdm_part``        0.45%        0.48%        1.0%   partition whole sign-off, ``ir``
-``rdm_top``         1.70%        1.71%        2.0%   top whole sign-off, ``ir``, with the 16 um pads
-both added          2.15%        2.19%        3.0%   ``make ir-levels``
+``rdm_part``        0.68%        0.74%        1.0%   partition whole sign-off, ``ir``
+``rdm_top``         1.71%        1.72%        2.0%   top whole sign-off, ``ir``, with the 16 um pads
+both added          2.39%        2.46%        3.0%   ``make ir-levels``
 ==================  ===========  ===========  =====  ============================================
 
 Size
@@ -200,7 +227,7 @@ table, the context-owner tables, the completion queues with their stamps, the pe
 FIFOs and the descriptor queue. The 36 memory macros are the partitions' nine each, so these
 tables are flops.
 
-Cell counts, measured in the Release 1.1 run. The synthesized count is that of the synthesis
+Cell counts, measured in the Release 1.2 run. The synthesized count is that of the synthesis
 netlist's standard cells (``synth/counts.txt`` of each level), the own cells are the whole
 sign-off's count, which leaves buffers and ties aside, and the placed cells are the whole
 sign-off's count of the routed netlist's cells, which takes them in.
@@ -208,18 +235,19 @@ sign-off's count of the routed netlist's cells, which takes them in.
 ==============  ===========  =========  =======  =======  =========================================
 Level           Synthesized  Own cells  Placed   Limit    Step of the run
 ==============  ===========  =========  =======  =======  =========================================
-``rdm_part``    22,542       22,530     27,716   44,000   synthesis, partition whole sign-off
-``rdm_top``     45,848       45,829     50,969   92,000   synthesis, top whole sign-off
-all levels                   135,949    161,833           top whole sign-off, four partitions
+``rdm_part``    22,542       22,530     29,504   44,000   synthesis, partition whole sign-off
+``rdm_top``     45,848       45,829     51,981   92,000   synthesis, top whole sign-off
+all levels                   135,949    169,997           top whole sign-off, four partitions
                                                           counted
 ==============  ===========  =========  =======  =======  =========================================
 
-Hold repair added 798 cells to the partition and 96 to the top in the run (``make hold-trace``),
-against 3,293 and 7,582 in release 1.0.1. The margins that the flow keeps at each stage are in the
-specification's section "Hold repair". The sign-off's worst hold slack at FF is +5.2 ps in the
-partition and +3.6 ps at the top.
+The placed cells include the spare cells, 475 in each partition and 912 in the spine (see "Spare
+cells and later changes"). Hold repair added 846 cells to the partition and 91 to the top in the
+run (``make hold-trace``), against 798 and 96 in release 1.1. The margins that the flow keeps at
+each stage are in the specification's section "Hold repair". The sign-off's worst hold slack at FF
+is +7.4 ps in the partition and +7.2 ps at the top.
 
-The spine's own cells by unit, measured (``make unit-counts-top`` in the Release 1.1 run). The cells
+The spine's own cells by unit, measured (``make unit-counts-top`` in the Release 1.2 run). The cells
 of each unit come from a synthesis of the same RTL that keeps every module, and the registers from
 the flow's flat netlist, whose registers keep their RTL names. The kept module boundaries cost 662
 cells (46,510 against 45,848 in the flat netlist), since synthesis cannot optimize across them.
@@ -259,7 +287,7 @@ are 1 and both clocks run at 100 MHz. Each partition has four chains of its own.
 3 each run through one chain of every partition, chains 4 to 6 hold the spine's ``clk`` flops and
 chain 7 its ``hclk`` flops. The two flops of each reset synchronizer are not on a chain.
 
-Flops per chain, measured (``make scan-shift-part`` and ``make scan-shift-top`` in the Release 1.1
+Flops per chain, measured (``make scan-shift-part`` and ``make scan-shift-top`` in the Release 1.2
 run, on the routed partition and the ECO'd top). The spine's chains 4 to 7 are reordered by clock
 leaf once the tree stands, so the order of their flops follows the tree, not the place alone:
 
@@ -274,7 +302,8 @@ top, 7             the spine's ``hclk`` flops       960         passed
 =================  ===============================  ==========  ===========
 
 The shift simulation walks a one through every chain of the netlist. The partition's 5,980 scan
-flops and the spine's 14,615 are all on a chain. Capture was not simulated.
+flops and the spine's 14,615 are all on a chain, and the spare flops (50 in the partition, 96 in
+the spine) on none. Capture was not simulated.
 
 Spare cells and later changes
 -----------------------------
@@ -289,12 +318,13 @@ spare-map``) lists every cluster with its place.
 
 Spare cells, measured (``make spare-map`` in the Release 1.2 run, on the routed databases):
 
-=============  ========  =====  ==========  =====================  ===================
-Level          Clusters  Cells  Area, um2   Share of cell area     Farthest, any kind
-=============  ========  =====  ==========  =====================  ===================
-``rdm_part``   SPAREPARTROW
-``rdm_top``    SPARETOPROW
-=============  ========  =====  ==========  =====================  ===================
+=============  ========  =====  ==========  ======================  ===================
+Level          Clusters  Cells  Area, um2   Share of the other      Farthest, any kind
+                                            cells' area
+=============  ========  =====  ==========  ======================  ===================
+``rdm_part``   25        475    59.0        1.34% of 4,400.7 um2    17.8 um
+``rdm_top``    48        912    113.4       1.24% of 9,116.3 um2    13.4 um
+=============  ========  =====  ==========  ======================  ===================
 
 "Farthest" is the largest distance from any standard cell of the level to the nearest spare of a
 kind, over all kinds (at most 25 um).
@@ -305,7 +335,7 @@ its clock pin is tied in the base. The change is judged by the sign-off's ``froz
 ``keep`` on the base layers and the spares, by name, as its exception.
 
 The base layers are those of the release 1.2 layout, and they are rebuilt from that release's
-commit alone, whatever the RTL has become since: ``make base-layout BASE_COMMIT=<commit>`` exports
+commit alone, whatever the RTL has become since: ``make base-layout BASE_COMMIT=60c833a`` exports
 the commit into ``build/base``, builds both levels to GDS there with that commit's frozen RTL,
 constraints and flow, and compares the two GDS with ``runs/base_checksums.txt``. The checksums
 (``make gds-checksum``) are taken over each stream with its dates cleared, and over the cell
@@ -313,12 +343,22 @@ placements alone (every cell reference but the vias, with its place and orientat
 metal-only change must leave as they are. The flow repeats itself for pinned thread counts: two
 builds of the same commit have given the same DEF and the same GDS but for the dates.
 
-BASECHECKSUMTABLE
+Base layout checksums, measured (``make gds-checksum`` in the Release 1.2 run; the lines of
+``runs/base_checksums.txt``):
+
+==========  =========  ==================================================================
+Level       Checksum   SHA-256
+==========  =========  ==================================================================
+rdm_part    stream     de2627b2f542b4393f7ea085374f2ac52da28e1d839de1b1b64ae32ebec39931
+rdm_part    placement  84738867126fc1d82a9fbb78f055cec671d12f07ea1f3507f30cf45f89024749
+rdm_top     stream     0bb563ef6b5b3a0c414ec36ed368772388e7cd44c66463c8eb830a6dae4f4da4
+rdm_top     placement  e377591583a258a9137e82b6b3717a48282c60fe8463af4dea0bed1af178d56e
+==========  =========  ==================================================================
 
 Open items
 ----------
 
-In the Release 1.1 run the partition ends its whole sign-off SIGNOFF
+In the Release 1.2 run the partition ends its whole sign-off SIGNOFF
 PASS, and the top ends SIGNOFF OPEN, with the check drc open and every other check passed or not
 applicable. This item stands open in the pending list:
 
@@ -347,8 +387,9 @@ What was not run
   the sign-off's timing in the ``shift`` mode.
 - The router's crosstalk repair is off at the top. In the earlier runs on the RTL of commit 5eb3ca8
   it added 6,246 buffers on nets into or over the partitions, which no limit asks for. In the
-  Release 1.1 run hold repair added 77 cells at the top's clock-tree stage, 16 at its route stage
-  and 3 at the ECO.
+  Release 1.2 run hold repair added 49 cells at the top's clock-tree stage, 36 at its route stage
+  and 6 at the ECO.
+- No metal-only change has been made on the base layout, so the spares' use is untried.
 - The wire delays of the bus plan come from a timing session that no make target runs, on the
   release 1.0 run's top. No noise analysis runs at either level.
 
@@ -398,7 +439,7 @@ both      ``build/handoff``, every view above but the    ``handoff``     as abov
 ========  =============================================  ==============  ==========================
 
 ``make handoff`` builds the views of both levels and gathers them in ``build/handoff``, one
-folder a level, with ``SHA256SUMS`` over every file. In the Release 1.1 run it gathered eleven
+folder a level, with ``SHA256SUMS`` over every file. In the Release 1.2 run it gathered eleven
 files a level, 22 in all: the LEF, the netlist, the GDS, the Liberty
 and SPEF of SS, TT and FF, and the functional and shift SDC. The insertion delay stays in
 ``build/part/views``, since only the top's clock tree reads it.

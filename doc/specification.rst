@@ -662,7 +662,7 @@ to the four partition clock pins and the spine's registers. The top's tree makes
 clock pin early by the partition's own insertion delay, so that the registers on both sides of
 every spine-to-partition hop see the same mean arrival. The insertion delay is the mean clock
 arrival at the partition's port registers after its clock pin, measured on the routed partition's
-extracted wires at SS and FF (162.8 ps and 100.7 ps in the Release 1.1 run), and it is passed
+extracted wires at SS and FF (271.5 ps and 146.3 ps in the Release 1.2 run), and it is passed
 to the top with the partition's views. The partition branch is fed from the clock port ahead of the spine's tree, with
 a trunk buffer at the middle of the spine and a buffer beside each partition's pin. The tree stage
 balances it on estimated wires, and the ECO stage moves the trunk onto the spine tree's net that
@@ -713,7 +713,8 @@ blockages. A cluster grows round its first cell, a few rows up and down. In the 
 gives 25 clusters in the central band, the west logic area and the bank gaps, where the banks'
 pipelines stand up to 34 um from the central band, and in the spine 48 clusters along its whole
 length, the dispatcher and drain areas included. That is 59.0 um2 in the partition and 113.4 um2
-in the spine, 1.3% and 1.2% of their cell areas. The spares are placed before global placement,
+in the spine, 1.34% and 1.24% of their other cells' area in the Release 1.2 run, where every cell
+lies within 17.8 um and 13.4 um of a spare of each kind. The spares are placed before global placement,
 fixed, and set dont_touch, which keeps them from repair, resizing, buffering and filler.
 
 Every input of a spare is on its cluster's own tie net, driven by a ``TIELOx1`` of the cluster
@@ -789,14 +790,14 @@ give the most delay for their area, and it pads no endpoint that already meets i
 The hold of a spine-to-partition hop is repaired in one place, inside the partition, against the
 minimum input delay of 0 from the mean clock arrival at its port registers. The top reads the hop
 through the partition's timing view and adds nothing to it. A partition-to-spine hop is the top's
-to repair. In the Release 1.1 run the top put no hold cell on either kind of hop.
+to repair. In the Release 1.2 run the top put no hold cell on either kind of hop.
 
 The scan hops need no repair where both flops share a clock leaf. On one leaf a ``QN`` to ``SI`` hop
 has about 20 ps at FF, and a hop between two leaves behind two clock gates loses 10 to 20 ps of
-that to skew. The chains of both levels are therefore reordered by leaf once the tree stands (in
-the spine, leaf crossings 10,381 before and 1,298 after in the Release 1.1 run). A hop through a
-buffer that repair put on a flop's output stays as it is, and in the partition, where there are
-many such hops, the reorder gains less.
+that to skew. The chains of both levels are therefore reordered by leaf once the tree stands. In
+the Release 1.2 run the spine's leaf crossings fell from 10,954 to 1,545 and the partition's from
+5,203 to 4,599. A hop through a buffer that repair put on a flop's output stays as it is, and in
+the partition, where there are many such hops, the reorder gains less.
 
 Sizes
 -----

@@ -31,4 +31,8 @@ rdm_top f1e2a60 1.0.1      sign-off         +55.0      0          +17.7      0  
 rdm_top 1.1 trial          ECO              +58.0      0          +1.9       0         n/a    n/a          ``release_1_1.rst``
 rdm_part 9038217 1.1       sign-off         +43.9      0          +5.2       0         0      4,317        ``release_1_1.rst``
 rdm_top 9038217 1.1        sign-off         +58.1      0          +3.6       0         392    9,052        ``release_1_1.rst``
+rdm_part 1.2 trial         sign-off         +34.0      0          +5.5       0         0      4,462        ``release_1_2.rst``
+rdm_top 1.2 trial          sign-off         +85.1      0          +5.4       0         392    9,196        ``release_1_2.rst``
+rdm_part 60c833a 1.2       sign-off         +24.9      0          +7.4       0         0      4,460        ``release_1_2.rst``
+rdm_top 60c833a 1.2        sign-off         +79.9      0          +7.2       0         392    9,230        ``release_1_2.rst``
 =========================  ===============  =========  =========  =========  ========  =====  ===========  =====================================

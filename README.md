@@ -10,19 +10,20 @@ with four copies of one hardened partition (`rdm_part`, eight 128x64 accumulate 
 
 <img src="runs/rdm_top_routed.png" width="360" alt="rdm_top routed">
 
-The picture is the routed top of the Release 1.1 run: the spine between the two pairs of
+The picture is the routed top of the Release 1.2 run: the spine between the two pairs of
 partitions, the ingest bus crossing `u_part_nw` in its south band from the west edge, and the two
 decoder buses crossing `u_part_ne` and `u_part_se` to the east edge. The routed partition is in
 `runs/rdm_part_routed.png`.
 
-## Release 1.1
+## Release 1.2
 
-The figures of release 1.1 come from one run on a clean clone of commit 9038217 with an empty
-build folder: the test command below (25 passed, 0 failed), then `make signoff` in one piece (the
-run record "Release 1.1 run" in `runs/release_1_1.rst`). The commits after 9038217 hold that run's
-records, its renewed `runs/signoff.csv`, the layout pictures and documents, and a change of class
-names in the hold trace's summary; they change no RTL, testbench, constraint or flow script. The
-RTL is frozen at commit 540266e, and the testbench and reference model are the locked ones.
+The figures of release 1.2 come from one run on a clean clone of commit 60c833a with an empty
+build folder: the test command below (27 passed, 0 failed), then `make signoff` in one piece (the
+run record "Release 1.2 run" in `runs/release_1_2.rst`). The commits after 60c833a hold that run's
+records, its renewed `runs/signoff.csv`, the base layout's checksums, the layout pictures and
+documents, and a fix of `make base-layout`, which `make signoff` does not run (it now builds the
+partition's views before the top); they change no RTL, testbench, constraint or layout script. The RTL is frozen at commit
+540266e, and the testbench and reference model are the locked ones.
 
 The partition signs off (SIGNOFF PASS). The top ends SIGNOFF OPEN, so **the design is not signed
 off**: one row of `tb/pending`, a 'tool:' row, stays open.
@@ -31,57 +32,68 @@ off**: one row of `tb/pending`, a 'tool:' row, stays open.
 | --- | --- | --- |
 | `rdm_top:drc:rule/M4.W.3` ('tool:') | 392 markers of one M4 width rule in the run, as in every run since the top's first; the top's DRC takes the memories inside the partition's GDS as empty cells, so the via pads onto their M4 supply rails stand alone | the partition's own DRC passes with the rails in place, and `make check-memory-pads` shows every marker of the run on a memory's supply rail |
 
-This release recovers the hold-repair cells. `make hold-trace` traced each of them to the path it
-delays: most sat on scan shift hops that already met hold, padded by a 20 ps margin at every stage
-and by the repair tool's padding past the margin, and the memory inputs, which need their cells,
-took two plain buffers each. The flow now repairs hold with a margin per stage measured against
-the sign-off's extraction (`make hold-gap`), with the kit's delay cells and no padding past the
-margin, and reorders the spine's scan chains by clock leaf once the tree stands. The ECO stage
-also reroutes with double spacing any bus output whose edge reads near the limit, which a trial
-layout had shown to be needed.
+This release puts spare cells into the base layers of both levels, so that a later change of
+function can be made in metal alone: clusters of simple gates, XOR and XNOR gates, a buffer, an AND
+for a synchronous reset, two scan flops and tie cells, on a grid over the rows, fixed before
+global placement, with every input tied and the flops unclocked and off the scan chains (the
+specification's section "Spare cells"). `make spare-map` lists them. The base layout is rebuilt
+from commit 60c833a alone by `make base-layout BASE_COMMIT=60c833a`, which compares both GDS with
+the checksums in `runs/base_checksums.txt`. The last hold repair of each level is now an ECO on
+extracted wires with a 7 ps margin, over the largest gap measured so far; the partitions' bands
+keep all their M6 tracks for the buses, which brought the worst input edge down; and the ECO
+reroutes a bus output from thresholds set by the measured ratio of the sign-off's edges to the
+flow's.
 
-| Figure | Release 1.0.1 run | Release 1.1 run |
+| Figure | Release 1.1 run | Release 1.2 run |
 | --- | --- | --- |
-| hold-repair cells, partition (tree, route) | 3,293 (2,833, 460) | 798 (629, 169) |
-| hold-repair cells, top (tree, route, ECO) | 7,582 (6,281, 420, 881) | 96 (77, 16, 3) |
-| placed cells, partition and top (the sign-off's count) | 30,224 and 58,683 | 27,716 and 50,969 |
-| placed cells over both levels, as placed | 179,579 | 161,833 |
-| cell area, partition and top | 4,532.2 and 9,676.7 um2 | 4,316.5 and 9,052.1 um2 |
-| hold endpoints under 5 ps and under 10 ps at FF (`make hold-gap`) | partition 0 and 0, top 0 and 0 | partition 0 and 47, top 9 and 61 |
-| workload power, partition and top | 76.03 and 323.99 mW | 75.82 and 322.42 mW |
+| spare cells, partition and top (clusters) | none | 475 (25) and 912 (48), 59.0 and 113.4 um2, 1.34% and 1.24% of the cell area |
+| farthest cell from a spare of any kind (`make spare-map`) | n/a | 17.8 um in the partition, 13.4 um in the spine (at most 25 um) |
+| placed cells, partition and top (the sign-off's count) | 27,716 and 50,969 | 29,504 and 51,981 |
+| placed cells over both levels, as placed | 161,833 | 169,997 |
+| cell area, partition and top | 4,316.5 and 9,052.1 um2 | 4,460.0 and 9,230.1 um2 |
+| utilization with spares (without), partition and spine | 55.86% and 53.02% | 57.05% (56.56%) and 54.06% (53.40%) |
+| hold-repair cells, partition (tree, route, ECO) | 798 (629, 169, none) | 846 (694, 150, 2) |
+| hold-repair cells, top (tree, route, ECO) | 96 (77, 16, 3) | 91 (49, 36, 6) |
+| hold endpoints under 5 ps and under 10 ps at FF (`make hold-gap`) | partition 0 and 47, top 9 and 61 | partition 0 and 66, top 0 and 43 |
+| largest gap of the flow's extraction to the sign-off's, against the ECO margin | 4.2 ps against 3 ps | 5.5 ps against 7 ps |
+| worst input edge at SS, port and first cell (`make port-edges`) | 120.2 and 130.4 ps | 105.7 and 118.4 ps |
+| leakage power, partition and top's own | 1.180 and 0.035 mW | 1.180 and 0.029 mW |
+| workload power, partition and top | 75.82 and 322.42 mW | 76.36 and 324.77 mW |
 
-| Target (the specification's) | Measured in the Release 1.1 run |
+| Target (the specification's) | Measured in the Release 1.2 run |
 | --- | --- |
-| core clock 941 ps, partition, SS | setup +43.9 ps |
-| hold at SS and FF, partition | +5.2 ps at FF, +27.1 ps at SS |
-| core clock 941 ps, top, SS | setup +58.1 ps (shift +196.0 ps) |
-| hold at SS and FF, top | +3.6 ps at FF, +25.5 ps at SS |
-| flat timing with extracted parasitics (`make flat-timing`) | registers setup +43.2 ps at SS, hold +5.2 ps at FF, func and shift pass |
-| one mean clock arrival on both sides of each hop (`make hop-skew`) | hop means 0.3 to 8.2 ps apart at SS, 3.4 to 18.8 ps at FF |
-| output edges at most 94.1 ps at the pin | worst 84.4 ps at SS (`dec0_data[59]`), whole sign-off of the top |
+| core clock 941 ps, partition, SS | setup +24.9 ps |
+| hold at SS and FF, partition | +7.4 ps at FF, +20.2 ps at SS |
+| core clock 941 ps, top, SS | setup +79.9 ps (shift +207.3 ps) |
+| hold at SS and FF, top | +7.2 ps at FF, +19.2 ps at SS |
+| flat timing with extracted parasitics (`make flat-timing`) | registers setup +24.8 ps at SS, hold +7.3 ps at FF, func and shift pass |
+| one mean clock arrival on both sides of each hop (`make hop-skew`) | hop means 0.3 to 3.4 ps apart at SS, 5.7 to 11.8 ps at FF |
+| output edges at most 94.1 ps at the pin | worst 85.2 ps at SS (`dec0_data[51]`), whole sign-off of the top |
 | partition utilization 52% | 51.8% at the floorplan on the fixed outline |
 | channels between stacked partitions at most 10 um | 9.966 um |
-| SLVT at most 32% of cells, per level (`make vt-share`) | partition 2.7%, top 3.5% of the routed netlists |
-| static IR drop, partition share 1.0% per rail | 0.45% VDD, 0.48% VSS |
-| static IR drop, top share 2.0% per rail | 1.70% VDD, 1.71% VSS |
-| static IR drop 3% per rail, levels added (`make ir-levels`) | 2.15% VDD, 2.19% VSS |
-| about 22,000 cells per partition | 22,530 synthesized own cells (limit 44,000), 27,716 placed |
-| about 46,000 cells of the top's own | 45,829 synthesized own cells (limit 92,000), 50,969 placed; 135,949 synthesized over both levels |
-| clocks: slew at most 60 ps, port registers within 5% of the period | top 28.7 ps and 9.7 ps, partition 25.0 ps and 9.4 ps |
+| SLVT at most 32% of cells, per level (`make vt-share`) | partition 4.4%, top 2.4% of the routed netlists |
+| static IR drop, partition share 1.0% per rail | 0.68% VDD, 0.74% VSS |
+| static IR drop, top share 2.0% per rail | 1.71% VDD, 1.72% VSS |
+| static IR drop 3% per rail, levels added (`make ir-levels`) | 2.39% VDD, 2.46% VSS |
+| about 22,000 cells per partition | 22,530 synthesized own cells (limit 44,000), 29,504 placed |
+| about 46,000 cells of the top's own | 45,829 synthesized own cells (limit 92,000), 51,981 placed; 135,949 synthesized over both levels |
+| clocks: slew at most 60 ps, port registers within 5% of the period | top 27.7 ps and 10.4 ps, partition 29.8 ps and 9.4 ps |
 | sustained ingest at least 6,500 LLRs per 1,000 cycles | 7,998 |
 | drain latency at most 13 cycles | 10 in the bench, 10 structural for every partition (`make bus-latency`) |
 | mutants caught, bars 85% of all and 70% of control | partition 100% and 80%, top 93.3% and 80% |
 | coverage 90% of lines and branches | partition 100% and 99.6%, top 99.6% and 99.1% |
 | DRC and LVS | partition DRC 0 and LVS pass; top LVS pass, DRC the open row above |
-| scan shift through every chain (`make scan-shift-part`, `make scan-shift-top`) | 4 partition chains of 1,495 flops, 8 top chains |
-| power, top workload | 322.4 mW |
+| scan shift through every chain (`make scan-shift-part`, `make scan-shift-top`) | 4 partition chains of 1,495 flops, 8 top chains; no spare flop on a chain |
+| power, top workload | 324.8 mW |
 
-Each figure's run is the Release 1.1 run, except the Release 1.0.1 column above, which is that
-run's. The record gives the trace by class, each fix with its cause, the trials, what was tried and
-dropped, and what was not run or checked. Hold now ends 3.6 ps and 5.2 ps above zero at FF, with
-margins measured on one layout, and the record lists that as a weakness. The records of release
-1.0.1 and 1.0 are `runs/release_1_0_1.rst` and `runs/release.rst`, and the earlier runs, each with
-its record, are listed in the run table ("Runs") in `runs/`.
+Each figure's run is the Release 1.2 run, except the Release 1.1 column above, which is that
+run's. The record gives the spare plan and its inventory, the base checksums, each review finding
+with what changed and the figure after, what was found on the way (the slews behind the test pins,
+which no repair had seen, and the scan hops' hold cells), what was tried and dropped, and what was
+not run. The partition's setup fell from +43.9 to +24.9 ps and its IR drop rose from 0.48% to
+0.74%, both inside their limits and not traced to one cause. The records of releases 1.1, 1.0.1
+and 1.0 are `runs/release_1_1.rst`, `runs/release_1_0_1.rst` and `runs/release.rst`, and the
+earlier runs, each with its record, are listed in the run table ("Runs") in `runs/`.
 
 ## Layout of the repository
 
