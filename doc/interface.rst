@@ -122,7 +122,9 @@ Case                                                   Outcome
 handle not assigned, beat index 0                      held in the dispatcher until the handle is
                                                        placed, then checked again; dropped once it
                                                        has been held ``STALL_LIMIT`` cycles,
-                                                       counted in ``DROP_TIMER`` and flagged
+                                                       counted in ``DROP_TIMER`` and flagged (never
+                                                       dropped while ``STALL_LIMIT`` is 0, see
+                                                       Stall timer)
 handle not assigned, beat index not 0                  dropped at once, counted in
                                                        ``DROP_UNASSIGNED`` and flagged
 handle forced complete                                 dropped, counted in ``DROP_UNASSIGNED``, flagged
@@ -145,6 +147,63 @@ held beat is dropped at most ``STALL_LIMIT`` + 8 cycles after it was taken. A ne
 data phase of its write.
 ``ing_ready`` is low while the core reset is asserted and from the reset's assertion edge on, so
 no beat is taken at the edge where the reset arrives.
+
+Stall timer
+~~~~~~~~~~~
+
+The hold of a beat 0 is timed by a 16-bit hold counter in the check stage. The counter is cleared
+when the check stage takes a beat, and counts once every cycle in which the beat is held while
+the limit is not 0. The beat is dropped in the first cycle in which its handle is still not
+placed and the counter has reached the limit (counter >= ``STALL_LIMIT``). A held beat is only
+ever placed and forwarded, dropped by the timer, or lost in a core reset.
+
+Revision 02 lets software turn the timer off. With ``STALL_LIMIT`` at 0 a held beat 0 waits for
+its handle to be placed for as long as that takes, and is never dropped by the timer, so
+``DROP_TIMER`` does not count it. While the limit is 0 the hold counter stops and keeps its
+value. Behind the held beat the port takes two more beats and then holds ``ing_ready`` low, as
+for any held beat, and nothing behind it is lost. Every non-zero limit, 1 included, behaves as
+in revision 01. A limit written while a beat is held is compared with the counter from the cycle
+it reaches the core:
+
+=============================================  =================================================
+Case (revision 02)                             Outcome
+=============================================  =================================================
+beat 0 held with the limit at 0, its handle    forwarded once its handle is placed, however
+placed later (65,536 cycles or more)           long that takes; then the beats behind it are
+                                               checked in order, ``ing_ready`` rises again and
+                                               nothing is lost or counted
+0 written while a beat is held                 the counter stops at its value c; the beat is
+                                               held until it is placed or a non-zero limit
+                                               arrives
+non-zero limit L written while a beat is held  the counter counts on from its value c (0 for a
+                                               beat taken while the limit was 0); the beat is
+                                               dropped at once if c >= L, else once it has been
+                                               held L - c more cycles, unless it is placed first
+1 written while a beat is held                 dropped at once if c >= 1; with c = 0, after one
+                                               more cycle of hold
+core reset while a beat is held, limit at 0    the beat is lost and not counted, and the limit
+                                               returns to 2,048; ``STALL_LIMIT`` reads 2,048 from
+                                               the reset's first ``hclk`` edge, and a beat 0
+                                               offered after the reset is held at most 2,048
+                                               cycles
+=============================================  =================================================
+
+With the timer off, software must make sure that a held beat's handle can be placed. It can't be
+when every context unit that its codeblocks need is taken by codeblocks whose remaining beats
+wait at the port behind the held beat. In revision 01 the timer dropped the held beat and the
+port went on. In revision 02 the port stays stalled, ``ing_ready`` low, until software acts, and
+nothing is dropped or counted meanwhile. Commands and register accesses are still served. Any of
+these ends the stall:
+
+- a write of a non-zero ``STALL_LIMIT``: the held beat is dropped L cycles after the limit
+  reaches the core (the counter stood at 0), counted in ``DROP_TIMER`` and flagged, and the
+  beats behind it are checked in order. The UCI of the dropped beat must then be forced complete
+  or sent again from beat 0.
+- command 1 (force complete) for a handle whose codeblocks hold context units: its codeblocks
+  complete, drain and free their units, the held beat's handle is placed once the descriptor
+  queue reaches it, and the held beat is forwarded. The forced handle's beats behind it are
+  dropped as unassigned.
+- a core reset, which loses every held and queued beat.
 
 Decoder ports
 -------------
@@ -181,13 +240,15 @@ on a write.
 ======  ================  ====  ===========  ====================================================
 Offset  Name              Type  Reset        Fields
 ======  ================  ====  ===========  ====================================================
-0x000   ID                RO    0x5244_4D01  identification
+0x000   ID                RO    0x5244_4D02  identification, revision 02 (0x5244_4D01 in
+                                             revision 01)
 0x004   STATUS            RO    0            [4:0] descriptors queued (0 to 16), [8] core reset
                                              active, [9] command busy
 0x008   IRQ_STATUS        RO    0            [0] slot error, [1] index error, [2] unassigned
                                              drop, [3] timer drop
 0x00C   IRQ_ENABLE        RW    0            [3:0] enables for IRQ_STATUS
-0x010   STALL_LIMIT       RW    2,048        [15:0] cycles a held beat 0 may wait
+0x010   STALL_LIMIT       RW    2,048        [15:0] cycles a held beat 0 may wait; 0 turns
+                                             the stall timer off (revision 02)
 0x014   CMD               WO                 [5:0] handle, [9:8] opcode: 1 force complete the
                                              handle, 2 clear error flags and drop counters
 0x018   DESC_LO           WO                 descriptor bits 31:0
@@ -307,7 +368,8 @@ command or push during a core reset                 ERROR
 ``CMD`` or ``STALL_LIMIT`` write while a command    ERROR, nothing changed
 is busy or in its data phase
 ``STALL_LIMIT`` written while a beat is held        the held beat's wait is judged against the
-                                                    new limit from the cycle it arrives
+                                                    new limit from the cycle it arrives (see Stall
+                                                    timer for a limit of 0)
 ==================================================  =============================================
 
 Resets
@@ -391,6 +453,26 @@ high from the second ``clk`` edge, and pushes and commands are taken once STATUS
 from the third ``hclk`` edge. After ``hresetn`` rises, the first transfer may start in the next
 ``hclk`` cycle. STATUS bit 9 keeps reading 1 over ``hresetn`` alone while a command from before
 the reset is still being carried out, so a ``CMD`` or ``STALL_LIMIT`` write then answers ERROR.
+
+Revisions
+---------
+
+Revision 02 is a metal-only change of revision 01. Both read as described above except where
+this table gives revision 01's behaviour.
+
+===========================================  ==================================  ==================================
+Item                                         Revision 01                         Revision 02
+===========================================  ==================================  ==================================
+``ID``                                       0x5244_4D01                         0x5244_4D02
+held beat 0 with ``STALL_LIMIT`` at 0        dropped at once, counted in         held until its handle is placed,
+                                             ``DROP_TIMER`` and flagged          never dropped by the timer
+hold counter while ``STALL_LIMIT`` is 0      does not count (no beat is held)    stops and keeps its value
+0 written while a beat is held               the beat is dropped once the limit  the beat is held on, its counter
+                                             reaches the core                    stopped
+held beat whose handle can never be placed   dropped by the timer, the port      the port stays stalled until a
+                                             goes on                             non-zero limit, a force or a core
+                                                                                 reset
+===========================================  ==================================  ==================================
 
 Partition ports
 ---------------
