@@ -8,6 +8,7 @@ include tools/tools.mk
 -include flow/flat.mk
 -include flow/hold.mk
 -include flow/spares.mk
+-include flow/eco.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -231,6 +232,26 @@ $(PART_VIEWS)/rdm_part_insertion.txt: $(PART_VIEWS)/rdm_part.lef flow/part/inser
 	mv $@.tmp $@
 
 views-part: $(PART_VIEWS)/rdm_part.lef $(PART_VIEWS)/rdm_part_insertion.txt
+
+# Clock tree of the routed partition at SS, FF and TT, each in a session of its own: its branches
+# and the one that sets the insertion delay, OCV, and at TT the clock power and the drop at the
+# tree's cells, from the sign-off's instance power where a sign-off run has left it. It makes no
+# stage, and a missing database fails.
+.PHONY: clock-trace-part
+
+CLOCK_TRACE := $(PART)/clock_trace
+CLOCK_TRACE_DB ?= $(PART)/4_route.odb
+CLOCK_TRACE_POWER ?= $(wildcard build/signoff/rdm_part/power/instances.tsv)
+
+clock-trace-part:
+	test -f $(CLOCK_TRACE_DB) || { echo "FAIL clock-trace: missing $(CLOCK_TRACE_DB)"; exit 1; }
+	rm -rf $(CLOCK_TRACE) && mkdir -p $(CLOCK_TRACE)
+	for corner in SS FF TT; do \
+	  TRACE_DB=$(CLOCK_TRACE_DB) TRACE_CORNER=$$corner TRACE_REPORT=$(CLOCK_TRACE)/$$corner.txt \
+	    TRACE_POWER=$(CLOCK_TRACE_POWER) $(PNR_RUN) flow/part/clock_trace.tcl \
+	    > $(CLOCK_TRACE)/$$corner.log 2>&1 || { tail -n 40 $(CLOCK_TRACE)/$$corner.log; exit 1; }; \
+	done
+	grep -h '^clock trace:' $(CLOCK_TRACE)/SS.log $(CLOCK_TRACE)/FF.log $(CLOCK_TRACE)/TT.log
 
 # layout picture of the routed partition for the run records
 picture-part-routed: $(PART)/4_route.odb
