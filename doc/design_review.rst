@@ -144,3 +144,81 @@ and what it gave.
        dispatcher discards LLRs at or beyond 2 floor(E/2) without forwarding them or counting an
        error.
      - ``test=modes`` (E = 1,089 with its surplus beat after the drain): passes (``bench_first.rst``)
+
+Revision 02
+-----------
+
+The revision 02 change (the interface's "Stall timer" and "Revisions", the specification's
+"Revision 02 change") was reviewed before the patch was applied, by a reviewer with no part in
+it, against the requirements. The reviewer worked the cases through the specification, the RTL
+patch and the changed netlist, with simulations of the patched RTL and a proof of the changed
+netlist against it, and reported only faults that could be shown. No fault was found in the RTL
+patch or in the netlist change. Rows ER-1 to ER-6 are the faults, each fixed before the patch
+landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - ER-1
+     - The plan named patches for the RTL, bench and model, but only the RTL's existed, so revision
+       02's own bench read ID 0x5244_4D02 against 0x5244_4D01 and failed ``test=ahb``, and no run
+       wrote a limit of 0, so a mutant such as the timer-off detect held at 0 would survive.
+     - high
+     - The bench and model patches (``eco/tb.patch``, ``eco/model.patch``) test the limit-0 cases
+       of the interface's table, the stall that can't be placed and its exits, and the new ID.
+       ``make eco-mutants`` runs ten mutants of the new logic against the runs that must catch them.
+     - ``test=errors``, ``test=force``, ``test=reset_core``, ``test=ahb`` of the revision 02
+       bench; ``make eco-mutants``
+   * - ER-2
+     - The stall timer text said that a held beat is only ever forwarded, dropped by the timer or
+       lost in a reset. With the limit at 0, a held beat 0 whose descriptor arrives with another
+       slot is dropped for the slot once its handle is placed (``DROP_SLOT`` read 1).
+     - low
+     - The text says that a held beat is checked again by the ingest rules once its handle is
+       placed.
+     - ``test=errors`` of the revision 02 bench
+   * - ER-3
+     - Forcing a handle that holds units was given as a way out of the stall that can't be placed.
+       With 28 four-unit and 16 one-unit codeblocks holding all 128 units and a four-unit UCI held,
+       forcing a one-unit handle left the port stalled, since the freed unit gives no aligned run
+       of four.
+     - medium
+     - The text says that the held beat's handle is placed once its descriptor and those ahead of
+       it have aligned runs of their sizes, and that freed units giving no such run leave the port
+       stalled.
+     - ``test=force`` of the revision 02 bench
+   * - ER-4
+     - The force section said that every LLR taken before a command reaches the core is summed.
+       Behind a held beat 0 the dispatcher stops waiting for earlier beats, so two beats of the
+       forced handle that the port took after the held beat were dropped as unassigned. Revision
+       01 does the same within ``STALL_LIMIT`` cycles; at a limit of 0 there is no such bound.
+     - medium
+     - The force section and the contention table state the exception and its reason, a force
+       that can free the held beat's units.
+     - ``test=force`` of the revision 02 bench
+   * - ER-5
+     - The ingest text bounded every held beat's drop at ``STALL_LIMIT`` + 8 cycles after it was
+       taken, which a limit of 0, or a 0 written during a hold, does not give.
+     - low
+     - The bound is stated for a non-zero limit.
+     - ``test=errors`` (timer drops against the model's window)
+   * - ER-6
+     - The plan said that ``net3746`` drives the check move and the drop decode. It drives the
+       counter's enable and the command sequencer, and ``_016455_`` drives the others directly.
+     - low
+     - The plan gives each load of ``_016455_`` and ``net3746``. The script's list of loads was
+       right, and the equivalence proof of the changed netlist shows it.
+     - the sign-off's ``equiv`` of revision 02 (Release 1.2.1 run)
+
+The reviewer also asked four questions that a testbench writer would otherwise have to guess.
+The counter's value at a limit write is seen only through the drop time: the interface now gives
+the 32-cycle window in which a limit reaches the core. The UCI of a beat dropped to end the stall
+is forced complete once its ``PLACED`` bit is set, and a fabric reset during the stall is
+covered. The cycles from placement to ``ing_ready`` rising again are not bounded by the
+specification, and the bench does not bound them either.

@@ -141,8 +141,8 @@ wait at the port for a partition's beat queue. The port takes at most one beat e
 Behind a held beat the port takes at most two more beats into its input registers, and then
 ``ing_ready`` stays low until the held beat is placed or dropped. Those beats are checked in
 order afterwards, and nothing behind a held beat is lost. The hold is counted from the cycle the
-beat reaches the dispatcher's check stage, at most eight cycles after the port took it, so a
-held beat is dropped at most ``STALL_LIMIT`` + 8 cycles after it was taken. A new
+beat reaches the dispatcher's check stage, at most eight cycles after the port took it, so with a
+non-zero limit a held beat is dropped at most ``STALL_LIMIT`` + 8 cycles after it was taken. A new
 ``STALL_LIMIT`` applies from the cycle it reaches the core, at most 32 ``clk`` cycles after the
 data phase of its write.
 ``ing_ready`` is low while the core reset is asserted and from the reset's assertion edge on, so
@@ -154,8 +154,9 @@ Stall timer
 The hold of a beat 0 is timed by a 16-bit hold counter in the check stage. The counter is cleared
 when the check stage takes a beat, and counts once every cycle in which the beat is held while
 the limit is not 0. The beat is dropped in the first cycle in which its handle is still not
-placed and the counter has reached the limit (counter >= ``STALL_LIMIT``). A held beat is only
-ever placed and forwarded, dropped by the timer, or lost in a core reset.
+placed and the counter has reached the limit (counter >= ``STALL_LIMIT``). Once its handle is
+placed, the held beat is checked again by the rules above, so it can still be dropped, for
+example for a slot that differs from the descriptor's.
 
 Revision 02 lets software turn the timer off. With ``STALL_LIMIT`` at 0 a held beat 0 waits for
 its handle to be placed for as long as that takes, and is never dropped by the timer, so
@@ -168,17 +169,21 @@ it reaches the core:
 =============================================  =================================================
 Case (revision 02)                             Outcome
 =============================================  =================================================
-beat 0 held with the limit at 0, its handle    forwarded once its handle is placed, however
-placed later (65,536 cycles or more)           long that takes; then the beats behind it are
-                                               checked in order, ``ing_ready`` rises again and
-                                               nothing is lost or counted
+beat 0 held with the limit at 0, its handle    checked again once its handle is placed,
+placed later (65,536 cycles or more)           however long that takes, and forwarded if it
+                                               passes; then the beats behind it are checked in
+                                               order, ``ing_ready`` rises again and nothing is
+                                               lost, and the timer counts nothing
 0 written while a beat is held                 the counter stops at its value c; the beat is
                                                held until it is placed or a non-zero limit
                                                arrives
 non-zero limit L written while a beat is held  the counter counts on from its value c (0 for a
-                                               beat taken while the limit was 0); the beat is
-                                               dropped at once if c >= L, else once it has been
-                                               held L - c more cycles, unless it is placed first
+                                               beat that reached the check stage while the
+                                               limit was 0); the beat is dropped at once if
+                                               c >= L, else once it has been held L - c more
+                                               cycles, unless it is placed first. The limit
+                                               reaches the core at most 32 ``clk`` cycles after
+                                               the data phase of its write
 1 written while a beat is held                 dropped at once if c >= 1; with c = 0, after one
                                                more cycle of hold
 core reset while a beat is held, limit at 0    the beat is lost and not counted, and the limit
@@ -195,15 +200,21 @@ port went on. In revision 02 the port stays stalled, ``ing_ready`` low, until so
 nothing is dropped or counted meanwhile. Commands and register accesses are still served. Any of
 these ends the stall:
 
-- a write of a non-zero ``STALL_LIMIT``: the held beat is dropped L cycles after the limit
-  reaches the core (the counter stood at 0), counted in ``DROP_TIMER`` and flagged, and the
-  beats behind it are checked in order. The UCI of the dropped beat must then be forced complete
-  or sent again from beat 0.
-- command 1 (force complete) for a handle whose codeblocks hold context units: its codeblocks
-  complete, drain and free their units, the held beat's handle is placed once the descriptor
-  queue reaches it, and the held beat is forwarded. The forced handle's beats behind it are
-  dropped as unassigned.
+- a write of a non-zero ``STALL_LIMIT``: the held beat is dropped once it has been held L - c
+  more cycles after the limit reaches the core (L cycles for a beat taken while the limit was
+  0), counted in ``DROP_TIMER`` and flagged, and the beats behind it are checked in order. Its
+  UCI then lacks beat 0: once the handle's ``PLACED`` bit is set, software forces it complete,
+  or the equalizer sends the UCI again from beat 0.
+- command 1 (force complete) for handles whose codeblocks hold context units: their codeblocks
+  complete, drain and free their units. The held beat's handle is placed once its descriptor and
+  those ahead of it in the queue have been placed, each codeblock in a free aligned run of its
+  size, so freed units that give no such run leave the port stalled. The forced handles' beats
+  behind the held beat are dropped as unassigned (see Force complete).
 - a core reset, which loses every held and queued beat.
+
+A fabric reset alone leaves a held beat held. If it empties the descriptor queue before the held
+beat's descriptor is placed, the beat waits until software pushes that descriptor again, or ends
+the stall in one of the ways above.
 
 Decoder ports
 -------------
@@ -324,6 +335,12 @@ the codeblock's accepted beats, so every LLR taken before the command reaches th
 before the drain. Later beats of the handle are dropped as unassigned. A command for a handle that
 is not assigned has no effect.
 
+A held beat 0 is the exception. The dispatcher waits for the beats taken ahead of a command only
+until one of them is a held beat 0, so that a force can free the units the held beat waits for.
+Beats of the forced handle that the port took after the held beat are then dropped as unassigned,
+although they were taken before the command reached the core. In revision 01 this can happen only
+within ``STALL_LIMIT`` cycles of the hold, and in revision 02 with the limit at 0 at any time.
+
 Contention and ordering
 -----------------------
 
@@ -343,7 +360,8 @@ beat of a handle that was forced complete           dropped and counted in ``DRO
 beat for a handle being released                    dropped as unassigned from the cycle the
                                                     handle is released; taken before that
 force complete and a beat of that handle together   the beat is taken if the command has not yet
-                                                    reached the dispatcher, else dropped
+                                                    reached the dispatcher, else dropped; behind a
+                                                    held beat 0, see Force complete
 force complete of a codeblock that has completed    no effect on its sums; the handle is released
                                                     once its codeblocks have drained
 descriptor push and force complete for one handle   not ordered: they cross on separate channels.

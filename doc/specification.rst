@@ -758,10 +758,12 @@ differ from revision 01 are registers whose next state changes and two outputs. 
 patched RTL and a comparison with the base netlist give them (``make eco-points``).
 
 The base netlist already has the terms the change needs. In the routed spine, ``_016421_`` is
-beat 0 of an unplaced handle, ``_016455_`` is revision 01's hold (that term with the counter
-below the limit, the new ``hold_timed``), buffered as ``net3746`` for the counter, the check
-move, the drop decode and the command sequencer, and ``_016453_``, the counter at or above the
-limit, gates the timer drop. The change is built from spares:
+beat 0 of an unplaced handle, and ``_016455_`` is revision 01's hold (that term with the counter
+below the limit, the new ``hold_timed``). It drives the check move and the clock-gate enables of
+the handle table (``remap6537/B``) and the drop decode, ``check_wait`` and ``copy_last``
+(``remap5609/A``) directly, and the counter's enable and the command sequencer through the
+buffer ``net3746``. ``_016453_``, the counter at or above the limit, gates the timer drop. The
+change is built from spares:
 
 =============================  =======================  =====================================================
 Function                       Spares                   Joins
@@ -769,9 +771,9 @@ Function                       Spares                   Joins
 limit is 0                     8 NAND2, 4 NOR2,         the QN of the 16 ``u_dispatch.stall_limit`` flops
                                2 NAND2, 1 NOR2          (all 1 for a limit of 0)
 new hold                       AOI21 and INV            limit is 0 and ``_016421_``, or ``_016455_``; drives
-                                                        the check move (``remap5609/A``, ``remap6537/B``)
-                                                        and the command sequencer (``_068747_/A2``), while
-                                                        the counter keeps ``net3746``
+                                                        ``remap6537/B``, ``remap5609/A`` and the command
+                                                        sequencer (``_068747_/A2``), while the counter
+                                                        keeps ``net3746``
 ID read                        3 NAND2, 2 NOR2          ``u_regs.read_phase`` and ``u_regs.read_index`` = 0
 read data bits 0 and 1         2 XOR2                   inverted during an ID read, ahead of the output
                                                         inverters ``rebuffer6162`` and ``rebuffer4617``
