@@ -37,3 +37,7 @@ TOOLS_CHECK = for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
                 echo "$$tool: $$($$tool --version 2>&1 | head -n 1)"; done; \
               for tool in $(OPENROAD) $(KLAYOUT) verilator signoff; do \
                 command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; done
+
+# points where a base netlist differs from changed RTL, by a refuted equivalence:
+# $(ECO_POINTS_RUN) WORK_DIR BASE_NETLIST STAGES_DIR RTL_FILE...
+ECO_POINTS_RUN = tools/eco_points.sh
