@@ -110,7 +110,8 @@ vt-share-bad:
 # DRC markers of the top that lie on the supply rails of the memories inside the partitions: the
 # top's DRC takes those memories as empty cells, so the M4 pads of the vias onto their rails stand
 # alone there (see tb/pending); every such marker must lie on a rail
-MEMORY_PAD_ARGS = --top-def build/top/5_eco.def --part-def build/part/4_route.def \
+MEMORY_PAD_TOP_DEF ?= build/top/5_eco.def
+MEMORY_PAD_ARGS = --top-def $(MEMORY_PAD_TOP_DEF) --part-def build/part/4_route.def \
                   --part-lef build/top/views/rdm_part.lef \
                   --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
                   --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef
@@ -136,7 +137,7 @@ check-memory-pads-bad:
 # sign-off judges that.
 EXCEPTIONS_DB ?= build/top/5_eco.odb
 EXCEPTIONS_VIEWS ?= build/top/views
-EXCEPTIONS_DIR := build/top/reports
+EXCEPTIONS_DIR ?= build/top/reports
 
 exceptions-top exceptions-top-bad: THREADS = 4
 

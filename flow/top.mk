@@ -220,15 +220,17 @@ views-top: $(TOP_VIEWS)/rdm_top.lef
 # Edges, drivers and slack at the bus ports of the routed top, at SS and FF, each in a session of
 # its own on that corner's extracted wires. It reports for the bus plan and judges nothing.
 .PHONY: port-edges port-edges-bad
-EDGES := $(TOP)/edges
-EDGES_INPUTS = TOP_DB=$(TOP)/5_eco.odb PART_LEF=$(TOP)/views/rdm_part.lef PART_VIEWS=$(TOP)/views
+EDGES ?= $(TOP)/edges
+EDGES_DB ?= $(TOP)/5_eco.odb
+EDGES_VIEWS ?= $(TOP_VIEWS)
+EDGES_INPUTS = TOP_DB=$(EDGES_DB) PART_LEF=$(TOP)/views/rdm_part.lef PART_VIEWS=$(TOP)/views
 
 port-edges port-edges-bad: THREADS = 4
 
-port-edges: $(TOP_VIEWS)/rdm_top.lef flow/top/port_edges.tcl
+port-edges: $(EDGES_VIEWS)/rdm_top.lef flow/top/port_edges.tcl
 	rm -rf $(EDGES) && mkdir -p $(EDGES)
 	for corner in SS FF; do \
-	  CORNER=$$corner TOP_SPEF=$(TOP_VIEWS)/rdm_top_$$corner.spef PORT_REPORT=$(EDGES)/ports_$$corner.txt \
+	  CORNER=$$corner TOP_SPEF=$(EDGES_VIEWS)/rdm_top_$$corner.spef PORT_REPORT=$(EDGES)/ports_$$corner.txt \
 	    $(EDGES_INPUTS) $(PNR_RUN) flow/top/port_edges.tcl > $(EDGES)/edges_$$corner.log 2>&1 \
 	    || { tail -n 20 $(EDGES)/edges_$$corner.log; exit 1; }; \
 	done
