@@ -73,3 +73,18 @@ file = "rtl/top/rdm_regs.sv"
 find = "localparam logic [31:0] ID_VALUE = 32'h5244_4D02;"
 replace = "localparam logic [31:0] ID_VALUE = 32'h5244_4D00;"
 runs = ["+test=ahb +seed=1"]
+
+# A beat 0 held with the timer off is checked again once its handle is placed, slot included
+[[mutant]]
+name = "held_beat_0_skips_slot_check"
+file = "rtl/top/rdm_dispatch.sv"
+find = """assign slot_error  = now_placed && !now_forced && check_slot != copy_slot;
+  assign index_error = now_placed && !now_forced && check_slot == copy_slot
+                       && (check_index != now_next || now_all_taken);
+  assign accepted    = now_placed && !now_forced && check_slot == copy_slot"""
+replace = """assign slot_error  = now_placed && !now_forced && check_slot != copy_slot
+                       && !(index_zero && timer_off);
+  assign index_error = now_placed && !now_forced && (check_slot == copy_slot || (index_zero && timer_off))
+                       && (check_index != now_next || now_all_taken);
+  assign accepted    = now_placed && !now_forced && (check_slot == copy_slot || (index_zero && timer_off))"""
+runs = ["+test=errors +seed=1"]
