@@ -35,7 +35,7 @@ signoff:
 	  done; } & eco_run=$$!; \
 	signoff run signoff/rdm_top.toml -j $(THREADS) --record > $(SIGNOFF_OUT)/rdm_top.log 2>&1 || failed="$$failed signoff-rdm_top"; \
 	for step in check-memory-pads flat-timing hop-skew ir-levels hold-trace hold-gap spare-map gds-checksum clock-trace-part; do \
-	  $(MAKE) $$step > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
+	  $(MAKE) $$step GDS_EXPECT=$(BASE_SUMS) > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	done; \
 	wait $$eco_run; \
 	if [ -f $(SIGNOFF_OUT)/eco_failed.txt ]; then failed="$$failed $$(echo $$(cat $(SIGNOFF_OUT)/eco_failed.txt))"; fi; \
