@@ -49,7 +49,7 @@ eco-equiv: $(ECO)/equiv.pass
 # The change on the routed base: spares joined, their nets routed, extracted and timed
 .PHONY: rev02-top
 $(ECO)/rev02.hash: $(TOP)/eco.hash FORCE
-	@scripts/stamp $@ $(TOP)/eco.hash flow/top/rev02.tcl flow/top/bands.tcl flow/extract.tcl
+	@scripts/stamp $@ $(TOP)/eco.hash flow/top/rev02.tcl flow/top/rev01_paths.tcl flow/top/bands.tcl flow/extract.tcl
 
 $(ECO)/6_rev02.odb: $(ECO)/rev02.hash $(TOP)/5_eco.odb
 	mkdir -p $(ECO)/logs
@@ -57,6 +57,10 @@ $(ECO)/6_rev02.odb: $(ECO)/rev02.hash $(TOP)/5_eco.odb
 	  $(PNR_RUN) flow/top/rev02.tcl > $(ECO)/logs/rev02.log 2>&1 || { tail -n 40 $(ECO)/logs/rev02.log; exit 1; }
 	grep -E '^rev02:' $(ECO)/logs/rev02.log
 	cat $(ECO)/reports/rev02_scenes.txt
+	TOP_OUT=$(TOP) ECO_OUT=$(ECO) PART_LEF=$(TOP)/views/rdm_part.lef PART_VIEWS=$(TOP)/views \
+	  $(PNR_RUN) flow/top/rev01_paths.tcl > $(ECO)/logs/rev01_paths.log 2>&1 \
+	  || { tail -n 20 $(ECO)/logs/rev01_paths.log; exit 1; }
+	grep -E '^rev01 paths:' $(ECO)/logs/rev01_paths.log
 
 rev02-top: $(ECO)/6_rev02.odb
 
