@@ -47,7 +47,7 @@ coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
 hints: ['in/stages']
-threads: 8
+threads: ${EQUIV_THREADS:-8}
 budget_wall_s: 900
 report_json: 'report.json'
 log_file: 'eqcheck.log'

@@ -26,6 +26,8 @@ for lib in $libs; do lib_args="$lib_args --lib $lib"; done
 
 # The synthesized netlist has no scan yet, so all ports are compared. The two clocks are
 # asynchronous, so the clock rule is off and the crossings are left to the sign-off's own check.
+# A netlist that differs runs until the search has used up its share of the budget. The proof
+# takes about 10 s, so 300 s keeps the bad case of make equiv-top-bad short.
 gatesyn ref --top rdm_top --blackbox rdm_part $lib_args --findings "$work/in/findings.txt" \
   -o "$work/in/ref.v" "$@"
 cp "$netlist" "$work/in/net.v"
@@ -45,8 +47,8 @@ coarse_cells: true
 clock: ['clk', 'hclk']
 control_rule: off
 hints: ['in/stages']
-threads: 8
-budget_wall_s: 1500
+threads: ${EQUIV_THREADS:-8}
+budget_wall_s: 300
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB

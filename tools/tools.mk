@@ -25,11 +25,11 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
 
 # equivalence of a placed partition netlist with the RTL:
 # $(EQUIV_PART_RUN) WORK_DIR NETLIST STAGES_DIR RTL_FILE...
-EQUIV_PART_RUN = tools/equiv_part.sh
+EQUIV_PART_RUN = EQUIV_THREADS=$(THREADS) tools/equiv_part.sh
 
 # equivalence of a synthesized rdm_top netlist with the RTL, rdm_part a black box:
 # $(EQUIV_TOP_RUN) WORK_DIR NETLIST STAGES_DIR RTL_FILE...
-EQUIV_TOP_RUN = tools/equiv_top.sh
+EQUIV_TOP_RUN = EQUIV_THREADS=$(THREADS) tools/equiv_top.sh
 
 # every tool the flow calls, with its version
 TOOLS_CHECK = for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
