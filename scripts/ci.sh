@@ -1,81 +1,196 @@
 #!/usr/bin/env bash
 # Landing checks: sign-off function groups, the partition flow through global placement,
-# equivalence, early sign-off on both levels and the floorplan check.
+# equivalence, early sign-off on both levels and the floorplan checks, side by side on the
+# machine's cores.
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
+ci=build/ci
+mkdir -p "$ci"
+rm -f "$ci"/*.status "$ci"/*.block "$ci"/cores.*
+
+# Every step names the cores it uses, and starts once its prerequisites have passed and its
+# cores are free. Free cores go to the ready steps in the order they are listed below, and a
+# later step may take the cores that an earlier one can't use yet.
+budget=${CI_CORES:-$(nproc)}
+echo 0 > "$ci/cores.used"
+: > "$ci/cores.queue"
+declare -A declared
+names=()
+
+# all_passed AFTER: every step of the comma-separated list (or -) has passed
+all_passed() {
+  local prerequisite
+  for prerequisite in ${1//,/ }; do
+    [ "$prerequisite" = - ] && continue
+    [ "$(cat "$ci/$prerequisite.status" 2>/dev/null)" = pass ] || return 1
+  done
+}
+
+take() {
+  while true; do
+    {
+      flock 9
+      local used free order waiting count after
+      used=$(< "$ci/cores.used")
+      free=$((budget - used))
+      while read -r order waiting count after; do
+        all_passed "$after" || continue
+        [ "$count" -le "$free" ] || continue
+        free=$((free - count))
+        if [ "$waiting" = "$1" ]; then
+          echo $((used + count)) > "$ci/cores.used"
+          grep -v " $1 " "$ci/cores.queue" > "$ci/cores.queue.new"
+          mv "$ci/cores.queue.new" "$ci/cores.queue"
+          return 0
+        fi
+      done < <(sort -n "$ci/cores.queue")
+    } 9> "$ci/cores.lock"
+    sleep 1
+  done
+}
+
+give() {
+  {
+    flock 9
+    echo $(($(< "$ci/cores.used") - $1)) > "$ci/cores.used"
+  } 9> "$ci/cores.lock"
+}
+
+# The block of a step is printed whole when it ends, so that the blocks of steps side by side
+# don't mix.
+report() {
+  local name=$1 status=$2 seconds=$3 log=$ci/$1.log
+  shift 3
+  {
+    echo "== $name: $*"
+    if [ "$status" = pass ]; then
+      echo "   pass ($seconds s)"
+    else
+      echo "   FAIL ($seconds s), last lines of $log:"
+      tail -n 30 "$log" | sed 's/^/   | /'
+    fi
+    grep -E '^(SIGNOFF|FIGURE)|^ *(FAIL|OPEN)' "$log" | tail -n 20 | sed 's/^/   > /' || true
+  } > "$ci/$name.block"
+  flock "$ci/cores.print" cat "$ci/$name.block"
+  echo "$status" > "$ci/$name.status"
+}
+
+# step NAME CORES AFTER COMMAND...: AFTER lists earlier steps, with commas, or is -. make gets
+# THREADS=CORES and signoff run gets -j CORES.
+step() {
+  local name=$1 cores=$2 after=$3
+  shift 3
+  local command=("$@")
+  case "$*" in
+    make\ *) command+=("THREADS=$cores") ;;
+    signoff\ run\ *) command+=(-j "$cores") ;;
+  esac
+  [ "$cores" -le "$budget" ] || cores=$budget
+  names+=("$name")
+  declared[$name]=${#names[@]}
+  {
+    flock 9
+    echo "${#names[@]} $name $cores $after" >> "$ci/cores.queue"
+  } 9> "$ci/cores.lock"
+  (
+    log=$ci/$name.log
+    for prerequisite in ${after//,/ }; do
+      [ "$prerequisite" = - ] && continue
+      if [ -z "${declared[$prerequisite]:-}" ]; then
+        echo "not run: $prerequisite is not an earlier step" > "$log"
+        report "$name" FAIL 0 "${command[@]}"
+        exit
+      fi
+      until [ -f "$ci/$prerequisite.status" ]; do sleep 1; done
+      if [ "$(< "$ci/$prerequisite.status")" != pass ]; then
+        echo "not run: $prerequisite failed" > "$log"
+        report "$name" FAIL 0 "${command[@]}"
+        exit
+      fi
+    done
+    take "$name"
+    start=$SECONDS
+    status=pass
+    "${command[@]}" > "$log" 2>&1 || status=FAIL
+    report "$name" "$status" $((SECONDS - start)) "${command[@]}"
+    give "$cores"
+  ) &
+}
+
+echo "ci: $budget cores"
+
+# Builds that other steps wait for, first so that their eight cores go to them: the top's
+# synthesis, the partition through global placement with its checks and equivalence, the top
+# placed on the placed partition's views, and the synthesis with every module kept that the
+# unit counts read. The layout keeps the flow's eight threads, as in make signoff.
+step top_synth 8 - make synth-top
+step part_flow 8 - make ci-flow
+step top_floorplan 8 part_flow,top_synth make check-top
+step top_units 8 top_synth make unit-counts-top
+
+# function from the RTL alone, longest first: bench at both levels, mutants and coverage, the
+# testbench in Verilator and in the four-state simulator, and the proofs for mutants that can't
+# change an output
+step top_function 7 - signoff run signoff/rdm_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function
+step part_function 4 - signoff run signoff/rdm_part.toml --only lock,design,bench,mutants,coverage --out build/ci/part_function
+step bench 4 - make bench
+step formal 1 - make formal
+
+# after the top's synthesis. The bad case never proves, and ends when the equivalence search has
+# used up its share of the budget.
+step top_equiv_bad 2 top_synth make equiv-top-bad
+step top_equiv 4 top_synth make equiv-top
+
+# after the unit counts, whose netlist the bad case cuts short
+step top_units_bad 1 top_units make unit-counts-top-bad
+
+# after the partition's placement: its own checks, scan shift through its chains and early
+# sign-off. part_flow has already proved its equivalence.
+step floorplan_check 4 part_flow make check-part
+step floorplan_check_bad 4 part_flow make check-part-bad
+step part_equiv 1 part_flow make equiv-part
+step scan_shift 4 part_flow make scan-shift-part
+step scan_shift_bad 4 part_flow make scan-shift-bad
+step part_early 2 part_flow signoff run signoff/rdm_part.toml --early build/part/2_2_detail_place.def --out build/part/early
+
+# after the top's placement, which also made the partition views that early sign-off reads
+step top_floorplan_bad 2 top_floorplan make check-top-bad
+step top_early 2 top_floorplan signoff run signoff/rdm_top.toml --early build/top/synth/synth.v --out build/signoff_early_top
+step vt_share 1 top_floorplan make vt-share
+
+# revision 02: its patched sources first, then its sign-off's lock, design and bench groups, its
+# bench in both simulators, and the mutants of its new logic with their bad list
+step eco_src 1 - make eco-src
+step eco_function 4 eco_src signoff run signoff/rdm_top_eco.toml --only lock,design,bench --out build/ci/eco_function
+step eco_bench 4 eco_src make eco-bench
+step eco_mutants 4 eco_src make eco-mutants
+step eco_mutants_bad 4 eco_src make eco-mutants-bad
+
+# the four-state reset check, and checks on bad inputs: nothing to wait for
+step xcheck 2 - make xcheck
+step xcheck_bad 2 - make xcheck-bad
+step vt_share_bad 1 - make vt-share-bad
+step bus_latency_bad 1 - make bus-latency-bad
+step ir_levels_bad 1 - make ir-levels-bad
+step hold_trace_bad 1 - make hold-trace-bad
+step spare_map_bad 1 - make spare-map-bad
+step gds_checksum_bad 1 - make gds-checksum-bad
+step eco_layers_bad 1 - make eco-layers-bad
+
+wait
+
 passed=0
 failed=0
 failures=()
-
-step() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  echo "== $name: $*"
-  if "$@" >"$log" 2>&1; then
+for name in "${names[@]}"; do
+  if [ "$(cat "$ci/$name.status" 2>/dev/null)" = pass ]; then
     passed=$((passed + 1))
-    echo "   pass ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 30 "$log" | sed 's/^/   | /'
   fi
-  grep -E '^(SIGNOFF|FIGURE)|^ *(FAIL|OPEN)' "$log" | tail -n 20 | sed 's/^/   > /' || true
-}
-
-# function: bench at both levels, mutants and coverage
-step part_function signoff run signoff/rdm_part.toml --only lock,design,bench,mutants,coverage --out build/ci/part_function
-step top_function signoff run signoff/rdm_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function
-
-# the testbench in Verilator and in the four-state simulator, with the model's self-test
-step bench make bench
-
-# proofs for mutants that can't change an output, each with a changed copy that must fail
-step formal make formal
-
-# partition flow through global placement, with its own checks
-step part_flow make ci-flow
-step part_equiv make equiv-part
-step floorplan_check make check-part
-step floorplan_check_bad make check-part-bad
-
-# own checks: scan shift through the placed partition's chains, the four-state reset check
-step scan_shift make scan-shift-part
-step scan_shift_bad make scan-shift-bad
-step xcheck make xcheck
-step xcheck_bad make xcheck-bad
-
-# the top placed on its floorplan, with its own check
-step top_floorplan make check-top
-step top_floorplan_bad make check-top-bad
-step top_equiv make equiv-top
-step top_equiv_bad make equiv-top-bad
-
-# cells and registers of each spine unit
-step top_units make unit-counts-top
-step top_units_bad make unit-counts-top-bad
-
-# early sign-off on every level
-step part_early make early-part
-step top_early make early-top
-
-# SLVT share of every level's netlists, once both levels are built
-step vt_share make vt-share
-step vt_share_bad make vt-share-bad
-
-# checks across the levels, on their bad inputs (the real runs need the routed top)
-step bus_latency_bad make bus-latency-bad
-step ir_levels_bad make ir-levels-bad
-step hold_trace_bad make hold-trace-bad
-
-# spare cells and the base layout's checksums, on their bad inputs
-step spare_map_bad make spare-map-bad
-step gds_checksum_bad make gds-checksum-bad
-
+done
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"

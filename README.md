@@ -133,8 +133,13 @@ four-state reset check, the SLVT share per level, the bus-plan and IR-sum checks
 input it must fail on, the hold trace's bad tables, the spare map's bad levels and the GDS
 checksums' changed streams, the proofs behind the mutants that can't change
 an output (`make formal`, each with a changed copy that must give a counterexample), and `signoff
-run --early` on both levels. Routing, GDS and the whole sign-off runs take over an hour and are not
-part of it (`make signoff`). It ends with a line `N passed, N failed`.
+run --early` on both levels. For revision 02 it applies the patches of `eco/` to a copy of the
+sources (`make eco-src`) and runs that revision's sign-off groups `lock`, `design` and `bench`, its
+bench in both simulators (`make eco-bench`), the mutants of its new logic (`make eco-mutants`) and
+the bad inputs of the mutants and GDS-layer checks. The steps run side by side on the machine's
+cores, each with its thread count pinned and after the builds it reads. Routing, GDS and the whole
+sign-off runs take over an hour and are not part of it (`make signoff`). It ends with a line `N
+passed, N failed`.
 
 Where `signoff` cannot judge something, the project's own script stands in: the scan shift
 through every chain (`make scan-shift-part`, `make scan-shift-top`), the four-state check that no
