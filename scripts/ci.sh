@@ -129,6 +129,11 @@ step part_flow 8 - make ci-flow
 step top_floorplan 8 part_flow,top_synth make check-top
 step top_units 8 top_synth make unit-counts-top
 
+# Revision 02's patched sources, and the mutants of its new logic, which take as long as the top's
+# function runs and so start as early
+step eco_src 1 - make eco-src
+step eco_mutants 4 eco_src make eco-mutants
+
 # function from the RTL alone, longest first: bench at both levels, mutants and coverage, the
 # testbench in Verilator and in the four-state simulator, and the proofs for mutants that can't
 # change an output
@@ -159,12 +164,10 @@ step top_floorplan_bad 2 top_floorplan make check-top-bad
 step top_early 2 top_floorplan signoff run signoff/rdm_top.toml --early build/top/synth/synth.v --out build/signoff_early_top
 step vt_share 1 top_floorplan make vt-share
 
-# revision 02: its patched sources first, then its sign-off's lock, design and bench groups, its
-# bench in both simulators, and the mutants of its new logic with their bad list
-step eco_src 1 - make eco-src
+# revision 02: its sign-off's lock, design and bench groups, its bench in both simulators, and the
+# bad list of its mutants check
 step eco_function 4 eco_src signoff run signoff/rdm_top_eco.toml --only lock,design,bench --out build/ci/eco_function
 step eco_bench 4 eco_src make eco-bench
-step eco_mutants 4 eco_src make eco-mutants
 step eco_mutants_bad 4 eco_src make eco-mutants-bad
 
 # the four-state reset check, and checks on bad inputs: nothing to wait for
