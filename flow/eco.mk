@@ -197,3 +197,16 @@ eco-mutants-bad: $(ECO_SRC)/.done
 	grep -q '^does_not_build  *BUILD FAILED' $(ECO)/mutants_bad.txt
 	grep -q '^MUTANTS FAIL' $(ECO)/mutants_bad.txt
 	@echo "eco-mutants-bad: the check failed on each bad mutant"
+
+# The nets whose wiring differs from the base's, with their layers, and a picture of them over the
+# dispatcher and register file for the run records
+.PHONY: eco-nets picture-rev02
+
+eco-nets: $(ECO)/6_rev02.odb
+	scripts/eco_def.py $(TOP)/5_eco.def $(ECO)/6_rev02.def --def-out $(ECO)/6_rev02_changed.def \
+	  | tee $(ECO)/nets.txt
+
+picture-rev02: eco-nets
+	PICTURE_DEF=$(ECO)/6_rev02_changed.def PICTURE_PNG=$(abspath runs/rdm_top_rev02.png) \
+	  PART_LEF=$(TOP)/views/rdm_part.lef $(PICTURE_RUN) flow/top/picture_rev02.tcl > $(ECO)/logs/picture.log 2>&1
+	convert runs/rdm_top_rev02.png -resize 900x -colors 64 PNG8:runs/rdm_top_rev02.png

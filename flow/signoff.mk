@@ -11,7 +11,7 @@
 SIGNOFF_OUT := build/signoff_all
 
 # Revision 02 on the base's routed top, built beside the top's sign-off run
-ECO_STEPS := eco-src eco-synth eco-equiv rev02-top rev02-gds rev02-views eco-handoff eco-layers eco-placement eco-points \
+ECO_STEPS := eco-src eco-synth eco-equiv rev02-top eco-nets rev02-gds rev02-views eco-handoff eco-layers eco-placement eco-points \
              eco-bench eco-mutants
 SIGNOFF_THREADS ?= 6
 FINAL_CHECKS := SCAN_NETLIST=build/part/4_route.v SCAN_TOP_NETLIST=build/top/5_eco.v \
