@@ -10,11 +10,14 @@ plan itself is in the Gyrefalcon-RDM specification, sections "Buses over the par
 "Drain latency".
 
 Every measured figure stands in one of the tables marked "measured", and each names the run that
-made it. The port figures are from the Release 1.2 run (the README's test command, then make
-signoff in one piece on a clean clone of commit 60c833a), which the run record "Release 1.2 run"
-describes: its routed and ECO'd top (``build/top/5_eco``, netlist md5 79849a06037d, DEF md5
-3deb68fc18cb) with its routed partition (DEF md5 353243d159e9). The drain latency is 10 cycles
-for every partition in that run too (``make bus-latency``). The wire lengths and repeaters are from
+made it. The port figures are from the Release 1.2.1 run (the README's test command, then make
+signoff in one piece on a clean clone of commit 9fdc33d), which the run record "Release 1.2.1
+run" describes: its routed and ECO'd top (``build/top/5_eco``, netlist md5 79849a06037d, DEF md5
+3deb68fc18cb) with its routed partition (DEF md5 353243d159e9), the same files as the Release 1.2
+run's, so its figures are those of the Release 1.2 column below. Revision 02 (netlist md5
+05c32d245b24, DEF md5 07c09748921b) changes no bus wire and gave the same port edges, bus stages
+and drain latency of 10 cycles for every partition (``make port-edges`` and ``make bus-latency``
+in ``make eco-checks``). The wire lengths and repeaters are from
 the Release 1.1 run (commit 9038217), as marked, and were not tabulated again. The wire delays
 come from a timing session outside make signoff on the release 1.0 run's extracted top, before the
 port drivers changed, and are marked so.

@@ -8,9 +8,12 @@ ports on its east edge, AHB-Lite with ``hclk`` and ``hresetn`` on its north edge
 Gyrefalcon-RDM interface, and these notes add what the chip must supply and may expect.
 
 Every figure that a later run can change stands in a table marked "measured", with the run that
-made it. The run is the Release 1.2 run (the README's test command and then make signoff on a
-clean clone of commit 60c833a), which rebuilt both levels and which the run record "Release 1.2
-run" describes. Each table names the step of that run that gave the figure.
+made it. The run is the Release 1.2.1 run (the README's test command and then make signoff on a
+clean clone of commit 9fdc33d), which the run record "Release 1.2.1 run" describes. It rebuilt
+release 1.2's base at both levels, whose GDS matched the base checksums, so every figure of
+revision 01 equals the Release 1.2 run's, and then built and signed off revision 02. Each table
+names the step of that run that gave the figure. Revision 02 has the same figures as revision 01
+wherever the notes do not give its own.
 
 Pins
 ----
@@ -38,7 +41,7 @@ pads land.
 Every bus input crosses a partition's band on M6, about 113 um from the pin to one buffer at the
 spine's edge, and its edge is that of the driver that the SDC sets on every input
 (``BUFx4_ASAP7_75t_R``) into that wire. Input loads and edges, measured (``make port-edges`` in the
-Release 1.2 run, the flow's extraction at SS):
+Release 1.2.1 run, the flow's extraction at SS):
 
 =================  ====================================  ======================  =================
 Inputs             First cells, pin capacitance          Net, min / median /     Worst edge, port
@@ -105,7 +108,7 @@ insertion delay, so that the registers on both sides of every spine-to-partition
 arrival. The chip sees only the macro's ``clk`` pin and balances to the latency in the macro's
 timing view.
 
-Clock figures, measured in the Release 1.2 run:
+Clock figures, measured in the Release 1.2.1 run:
 
 ==============================================  ==========  ==========  ===============================
 Figure                                          SS          FF          Step of the run
@@ -207,7 +210,7 @@ ideal source, so any drop in the chip's grid above the pads comes on top and is 
 budget. The memories count 1.8 mW for each bank and 0.4 mW for each descriptor RAM, both
 estimates.
 
-IR drop, measured in the Release 1.2 run:
+IR drop, measured in the Release 1.2.1 run:
 
 ==================  ===========  ===========  =====  ============================================
 Level               VDD          VSS          Share  Step of the run
@@ -227,7 +230,7 @@ table, the context-owner tables, the completion queues with their stamps, the pe
 FIFOs and the descriptor queue. The 36 memory macros are the partitions' nine each, so these
 tables are flops.
 
-Cell counts, measured in the Release 1.2 run. The synthesized count is that of the synthesis
+Cell counts, measured in the Release 1.2.1 run. The synthesized count is that of the synthesis
 netlist's standard cells (``synth/counts.txt`` of each level), the own cells are the whole
 sign-off's count, which leaves buffers and ties aside, and the placed cells are the whole
 sign-off's count of the routed netlist's cells, which takes them in.
@@ -247,7 +250,7 @@ run (``make hold-trace``), against 798 and 96 in release 1.1. The margins that t
 each stage are in the specification's section "Hold repair". The sign-off's worst hold slack at FF
 is +7.4 ps in the partition and +7.2 ps at the top.
 
-The spine's own cells by unit, measured (``make unit-counts-top`` in the Release 1.2 run). The cells
+The spine's own cells by unit, measured (``make unit-counts-top`` in the Release 1.2.1 run). The cells
 of each unit come from a synthesis of the same RTL that keeps every module, and the registers from
 the flow's flat netlist, whose registers keep their RTL names. The kept module boundaries cost 662
 cells (46,510 against 45,848 in the flat netlist), since synthesis cannot optimize across them.
@@ -287,7 +290,7 @@ are 1 and both clocks run at 100 MHz. Each partition has four chains of its own.
 3 each run through one chain of every partition, chains 4 to 6 hold the spine's ``clk`` flops and
 chain 7 its ``hclk`` flops. The two flops of each reset synchronizer are not on a chain.
 
-Flops per chain, measured (``make scan-shift-part`` and ``make scan-shift-top`` in the Release 1.2
+Flops per chain, measured (``make scan-shift-part`` and ``make scan-shift-top`` in the Release 1.2.1
 run, on the routed partition and the ECO'd top). The spine's chains 4 to 7 are reordered by clock
 leaf once the tree stands, so the order of their flops follows the tree, not the place alone:
 
@@ -316,7 +319,7 @@ and ``TIELOx1``, two ``SDFHx1``, and the ``TIELOx1`` that holds all their inputs
 RVT. Spares are named ``spare_c<cluster>_<kind>_<copy>``, and ``build/spares/map.txt`` (``make
 spare-map``) lists every cluster with its place.
 
-Spare cells, measured (``make spare-map`` in the Release 1.2 run, on the routed databases):
+Spare cells, measured (``make spare-map`` in the Release 1.2.1 run, on the routed databases):
 
 =============  ========  =====  ==========  ======================  ===================
 Level          Clusters  Cells  Area, um2   Share of the other      Farthest, any kind
@@ -343,7 +346,8 @@ placements alone (every cell reference but the vias, with its place and orientat
 metal-only change must leave as they are. The flow repeats itself for pinned thread counts: two
 builds of the same commit have given the same DEF and the same GDS but for the dates.
 
-Base layout checksums, measured (``make gds-checksum`` in the Release 1.2 run; the lines of
+Base layout checksums, measured (``make gds-checksum`` in the Release 1.2 run, and matched again
+by the rebuild of the Release 1.2.1 run; the lines of
 ``runs/base_checksums.txt``):
 
 ==========  =========  ==================================================================
@@ -355,12 +359,59 @@ rdm_top     stream     0bb563ef6b5b3a0c414ec36ed368772388e7cd44c66463c8eb830a6da
 rdm_top     placement  e377591583a258a9137e82b6b3717a48282c60fe8463af4dea0bed1af178d56e
 ==========  =========  ==================================================================
 
+Revision 02
+-----------
+
+Revision 02 changes the function of the spine in metal alone, on the base layers of release 1.2.
+``ID`` reads 0x5244_4D02, and a ``STALL_LIMIT`` of 0 turns the stall timer off: a held beat 0
+then waits for its handle to be placed, the hold counter stops and keeps its value, and
+``DROP_TIMER`` does not count it. Every non-zero limit behaves as in revision 01. The interface's
+sections "Stall timer" and "Revisions" give the behaviour of both revisions, and software that
+writes 0 must be able to end the stall that a held beat 0 can cause when its codeblocks find no
+free units. The partition, its views and its GDS are the same in both revisions, and so are the
+top's ports, pins, outline, clock tree, power grid and every cell.
+
+The change is built from 24 spare cells of the spine, already in the base layers: 13 ``NAND2x1``,
+7 ``NOR2x1``, an ``AOI21x1``, an ``INVx2`` and two ``XOR2x2``, of eight clusters next to the
+dispatcher and the register file. Their inputs leave the tie nets, and only the nets whose pins
+changed are routed again, on M1 to M7 and the vias V1 to V6. M8, M9 and the vias V7 and V8, which
+carry the supply straps, are kept, and so is every layer below M1.
+
+Masks, measured (``make eco-layers`` in the Release 1.2.1 run; the GDS layers whose shapes differ between
+the two assembled streams):
+
+=====  ===========  =============================  =====  ===========  =============================
+Layer  GDS          Shapes added, removed          Layer  GDS          Shapes added, removed
+=====  ===========  =============================  =====  ===========  =============================
+M1     19/0         113, 87                        V1     21/0         113, 87
+M2     20/0         492, 345                       V2     25/0         165, 82
+M3     30/0         442, 186                       V3     35/0         96, 13
+M4     40/0         267, 40                        V4     45/0         71, 12
+M5     50/0         208, 36                        V5     55/0         39, 7
+M6     60/0         101, 25                        V6     65/0         27, 9
+M7     70/0         41, 14
+=====  ===========  =============================  =====  ===========  =============================
+
+Revision 02 therefore needs new masks for M1 to M7 and V1 to V6, thirteen in all, and the base
+masks below M1 and above M7 are reused. The placement checksum of revision 02's GDS equals the
+base's (``make eco-placement``).
+
+Each revision is built from the same commit. ``make`` builds revision 01, the base, at both
+levels, as the stages of ``flow/part`` and ``flow/top`` give it, and ``make base-layout
+BASE_COMMIT=60c833a`` rebuilds the base from that release's commit alone and compares its
+checksums. Revision 02 is then ``make eco-src rev02-top rev02-gds rev02-views`` on the routed top:
+the patches of ``eco/`` applied to a copy of the RTL, bench and model, the change made on
+``build/top/5_eco.odb`` by ``flow/top/rev02.tcl``, and its GDS and views in ``build/eco``.
+``make signoff`` builds both and signs off the partition, revision 01 and revision 02, each with
+its own configuration (``signoff/rdm_top.toml`` and ``signoff/rdm_top_eco.toml``), and ``make
+eco-handoff`` puts revision 02's views in ``build/handoff/rdm_top_rev02`` beside revision 01's.
+
 Open items
 ----------
 
-In the Release 1.2 run the partition ends its whole sign-off SIGNOFF
-PASS, and the top ends SIGNOFF OPEN, with the check drc open and every other check passed or not
-applicable. This item stands open in the pending list:
+In the Release 1.2.1 run the partition ends its whole sign-off SIGNOFF PASS. Both revisions of the
+top end SIGNOFF OPEN, each with the check drc open and every other check passed or not applicable.
+These items stand open in the pending list:
 
 ==================================  =========================================================================
 Item                                Cause, and what stands in
@@ -372,6 +423,9 @@ Item                                Cause, and what stands in
                                     stands in and requires every marker of the rule to lie on a memory's
                                     supply rail (392 of 392 in the run, and 374 and 962 with the deck's
                                     seeds 2 and 3 on the Release 1.0.1 layout).
+``rdm_top_eco:drc:rule/M4.W.3``     tool: the same rule on revision 02, whose base layers and memories are
+                                    revision 01's (392 markers in the run); ``make check-memory-pads`` on
+                                    revision 02's run stands in (392 of 392, ``make eco-checks``).
 ==================================  =========================================================================
 
 What was not run
@@ -389,7 +443,8 @@ What was not run
   it added 6,246 buffers on nets into or over the partitions, which no limit asks for. In the
   Release 1.2 run hold repair added 49 cells at the top's clock-tree stage, 36 at its route stage
   and 6 at the ECO.
-- No metal-only change has been made on the base layout, so the spares' use is untried.
+- Revision 02 uses combinational spares only. No spare flop has been used, so moving a spare
+  flop's tied clock pin onto a leaf of the tree is untried.
 - The wire delays of the bus plan come from a timing session that no make target runs, on the
   release 1.0 run's top. No noise analysis runs at either level.
 
@@ -436,12 +491,18 @@ rdm_top   ``rdm_top_SS.spef``, ``_TT``, ``_FF``          ``views-top``   no
 rdm_top   ``rdm_top_func.sdc``, ``rdm_top_shift.sdc``    ``views-top``   no
 both      ``build/handoff``, every view above but the    ``handoff``     as above
           insertion delay, with ``SHA256SUMS``
+rev 02    ``build/eco/handoff``: ``rdm_top.gds``,        ``rev02-gds``,  as for ``rdm_top``
+          ``rdm_top.lef``, ``rdm_top.v``, Liberty and    ``rev02-views``
+          SPEF of SS, TT and FF, SDC of both modes
+rev 02    ``build/handoff/rdm_top_rev02``, the same      ``eco-handoff`` as above
+          beside revision 01's, ``SHA256SUMS`` renewed
 ========  =============================================  ==============  ==========================
 
 ``make handoff`` builds the views of both levels and gathers them in ``build/handoff``, one
-folder a level, with ``SHA256SUMS`` over every file. In the Release 1.2 run it gathered eleven
+folder a level, with ``SHA256SUMS`` over every file. In the Release 1.2.1 run it gathered eleven
 files a level, 22 in all: the LEF, the netlist, the GDS, the Liberty
-and SPEF of SS, TT and FF, and the functional and shift SDC. The insertion delay stays in
+and SPEF of SS, TT and FF, and the functional and shift SDC, and ``make eco-handoff`` added the
+same eleven of revision 02 in ``rdm_top_rev02``, 33 in all. The insertion delay stays in
 ``build/part/views``, since only the top's clock tree reads it.
 
 ``make views-top`` also copies the partition's views into ``build/top/views``, from which the

@@ -670,6 +670,19 @@ balances it best on extracted wires.
 Inside a partition the banks' read and write clock pins hang on the register tree, next to their
 pipelines. ``hclk`` has a small tree of its own at the north end of the spine.
 
+The partition's insertion delay is set by its deepest gated branch. ``u_agu.u_advance_gate``
+stands right behind the root and gates 1,274 registers over the west three fifths of the
+partition, three buffers deep, and the tree builder pads every other branch up to that branch's
+floor to meet its skew bound. In release 1.2 the builder, which names no cells, took RVT for all
+508 tree cells on the new placement, where it had taken LVT and SLVT on release 1.1's. Every stage
+slowed by 10 to 40 ps, the floor rose from 178.4 to 287.3 ps at SS, and the OCV charged to a pair
+of registers that part at the root rose from 22.8 to 34.4 ps (``make clock-trace-part``). The next
+full-layer release names the tree's cells, LVT and SLVT buffers without the kit's smallest, in
+the partition's tree stage. On release 1.2's placement that gave an insertion delay of 179.6 and
+110.1 ps at SS and FF, 684 hold cells (846), 3.42 mW of clock power at TT on the timer (3.81),
+and 5.8 ps more setup on the flow's extraction, on a trial that was not signed off. A metal-only
+release keeps the base's tree.
+
 Spare cells
 -----------
 

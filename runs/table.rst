@@ -35,4 +35,9 @@ rdm_part 1.2 trial         sign-off         +34.0      0          +5.5       0  
 rdm_top 1.2 trial          sign-off         +85.1      0          +5.4       0         392    9,196        ``release_1_2.rst``
 rdm_part 60c833a 1.2       sign-off         +24.9      0          +7.4       0         0      4,460        ``release_1_2.rst``
 rdm_top 60c833a 1.2        sign-off         +79.9      0          +7.2       0         392    9,230        ``release_1_2.rst``
+rdm_top rev 02 trial       ECO (flow)       +16.6      0          +7.2       0         n/a    n/a          ``release_1_2_1.rst``
+rdm_top rev 02 trial       sign-off         +32.0      0          +7.2       0         392    9,230        ``release_1_2_1.rst``
+rdm_part 9fdc33d 1.2.1     sign-off         +24.9      0          +7.4       0         0      4,460        ``release_1_2_1.rst``
+rdm_top 9fdc33d 1.2.1      sign-off         +79.9      0          +7.2       0         392    9,230        ``release_1_2_1.rst``
+rdm_top rev 02 9fdc33d     sign-off         +32.0      0          +7.2       0         392    9,230        ``release_1_2_1.rst``
 =========================  ===============  =========  =========  =========  ========  =====  ===========  =====================================

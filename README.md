@@ -15,6 +15,67 @@ partitions, the ingest bus crossing `u_part_nw` in its south band from the west 
 decoder buses crossing `u_part_ne` and `u_part_se` to the east edge. The routed partition is in
 `runs/rdm_part_routed.png`.
 
+## Release 1.2.1
+
+Release 1.2.1 adds revision 02 of the top, a change of function made in metal alone on release
+1.2's base layers: `ID` reads 0x5244_4D02, and a `STALL_LIMIT` of 0 turns the stall timer off, so
+that a held beat 0 waits for its handle to be placed (the interface's sections "Stall timer" and
+"Revisions"). Revision 01 and the partition are unchanged. Revision 02's RTL, bench and model are
+the patches in `eco/`, applied to a copy of the frozen sources by `make eco-src`, and the change
+is made on the routed top by `flow/top/rev02.tcl` (`make rev02-top`) from 24 spare cells, with only
+the nets whose pins changed routed again. It needs new masks for M1 to M7 and V1 to V6
+(`make eco-layers`), and keeps every cell, the placement checksum, the clock tree and the
+supply layers. The integration notes ("Revision 02") say how each revision is built.
+
+The figures come from one run on a clean clone of commit 9fdc33d with an empty build folder: the
+test command below (34 passed, 0 failed), then `make signoff` in one piece, which rebuilt the base
+of both levels, built revision 02 and signed off all three configurations (the run record
+"Release 1.2.1 run" in `runs/release_1_2_1.rst`). The commits after 9fdc33d hold the run's records,
+documents and picture, an earlier start of revision 02's mutants in CI, and two make targets that
+report the rewired nets and draw them.
+
+The partition signs off (SIGNOFF PASS, 28 passed). Both revisions of the top end SIGNOFF OPEN, so
+**the top is not signed off** in either revision: each has one 'tool:' row of `tb/pending` open,
+`rdm_top:drc:rule/M4.W.3` and `rdm_top_eco:drc:rule/M4.W.3`, the DRC's 392 markers on the memory
+rails that `make check-memory-pads` shows (392 of 392 on each revision's run). Every other check of
+revision 02's sign-off passed (29), `frozen` and `equiv` among them.
+
+<img src="runs/rdm_top_rev02.png" width="360" alt="revision 02's rewired nets">
+
+The picture shows the 59 nets whose wiring revision 02 changed, alone over the cells of the
+dispatcher and the register file.
+
+| Target or figure | Revision 01 (Release 1.2.1 run) | Revision 02 (Release 1.2.1 run) |
+| --- | --- | --- |
+| `frozen`: cells added, removed, moved, resized | n/a | 0, 0, 0, 0 (goals at most 0) |
+| `frozen`: nets rerouted | n/a | 59 (24 new) |
+| spares used | n/a | 24: 13 NAND2x1, 7 NOR2x1, AOI21x1, INVx2, 2 XOR2x2 |
+| `equiv` against the synthesis of the RTL | revision 01 | revision 02: 182 outputs, 14,621 registers |
+| changed GDS layers (`make eco-layers`) | n/a | M1 to M7, V1 to V6; none below M1 |
+| placement checksum (`make eco-placement`) | e3775915...8d56e | e3775915...8d56e |
+| base GDS checksums (`make gds-checksum`) | all four match `runs/base_checksums.txt` | n/a |
+| core clock 941 ps, top, SS | setup +79.9 ps | setup +32.0 ps |
+| hold at SS and FF, top | +19.2 ps, +7.2 ps | +19.3 ps, +7.2 ps |
+| shift mode, setup at SS and hold at FF | +207.3 ps, +7.3 ps | +160.3 ps, +7.3 ps |
+| flat timing with the partitions (`make flat-timing`) | registers setup +24.8 ps at SS, hold +7.3 ps at FF | the same |
+| output edges at most 94.1 ps, SS | 85.2 ps in the sign-off (`dec0_data[51]`), 73.8 ps in `make port-edges` | the same |
+| static IR drop, levels added, at most 3% (`make ir-levels`) | 2.39% VDD, 2.46% VSS | 2.39% VDD, 2.46% VSS |
+| power, top workload | 324.77 mW | 324.77 mW |
+| clocks: slew at most 60 ps, port registers within 5% | 27.7 ps, 10.4 ps | 27.7 ps, 10.4 ps |
+| SLVT at most 32% (`make vt-share`) | 2.4% | 2.4% |
+| scan shift through every chain | 8 chains pass | 8 chains pass |
+| bus stages and drain latency at most 13 (`make bus-latency`) | 10 for every partition | 10 for every partition |
+| sustained ingest at least 6,500 per 1,000 cycles, drain latency | 7,998, 10 | 7,998, 10 |
+| mutants caught (85% and 70%), coverage (90%) | 93.3% and 80%, 99.6% and 99.1% | 93.3% and 80%, 99.6% and 99.1%; 11 of 11 of the new logic (`make eco-mutants`) |
+
+The partition is release 1.2's, rebuilt with the same figures: setup +24.9 ps at SS, hold +7.4 ps
+at FF, 76.36 mW, IR 0.68% and 0.74%. The record also traces the partition's clock tree on the base.
+Its insertion delay of 271.5 ps at SS comes from a tree that the tree builder made all RVT on
+release 1.2's placement, balanced to the gated branch of `u_agu.u_advance_gate`. Naming the LVT
+and SLVT buffers in the partition's tree stage gave 179.6 ps on a trial that was not signed off,
+and is left to the next full-layer release. The test command took 1,303 s in the run, over its
+20-minute aim, because revision 02's mutants waited for cores; they now start with the builds.
+
 ## Release 1.2
 
 The figures of release 1.2 come from one run on a clean clone of commit 60c833a with an empty
@@ -101,6 +162,7 @@ earlier runs, each with its record, are listed in the run table ("Runs") in `run
 | --- | --- |
 | `rtl/` | SystemVerilog: `lib/` wrappers (memories, clock gate, synchronizers), `part/` the partition, `top/` the spine |
 | `model/` | the bit-exact reference model, used by the testbench |
+| `eco/` | revision 02's patches of the RTL, testbench and model, applied to a copy by `make eco-src` |
 | `tb/` | the top-level testbench, the memories' behavioural models, the clock-gate model and the pending list (`tb/pending`) |
 | `tests/` | unit benches, the model's self-test, and the bad inputs on which the own checks fail |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
@@ -167,4 +229,9 @@ the same layout repeats, and `make base-layout BASE_COMMIT=...`, which rebuilds 
 a committed release in `build/base` and compares its checksums with `runs/base_checksums.txt`
 (`make spare-map-bad` and `make gds-checksum-bad` fail on bad inputs). `make signoff` rebuilds both levels from a clean checkout to GDS and hand-off views, runs
 the sign-off of each level with `--record` and the project's own scripts, and fails with the list of
-steps that did (an OPEN verdict is not a failed step).
+steps that did (an OPEN verdict is not a failed step). For revision 02 the targets are `make
+eco-src`, `eco-synth`, `rev02-top`, `rev02-gds`, `rev02-views` and `eco-handoff` for the build,
+`make eco-points` and `eco-nets` for the points and nets that differ, `make eco-layers` and
+`eco-placement` for the GDS, `make eco-bench` and `eco-mutants` for the bench, and `make
+eco-checks` for the top's own checks on revision 02 (`make eco-layers-bad` and `eco-mutants-bad`
+fail on bad inputs). `make clock-trace-part` reports the partition's clock tree.
