@@ -299,8 +299,10 @@ the bad case (a netlist that never proves) at about 270 s instead of 614 s. The 
 netlist takes about 10 s, and a pass is a checked certificate whatever the budget. In this run it
 took 1,303 s for 34 steps, against 1,766 s for 27 in the Release 1.2 run. Revision 02's mutants
 (594 s) were the last to end: they waited eleven minutes for cores behind the function runs of both
-levels, whose longest took 651 s. The commit after the run starts them with the builds. A run of
-the test command on the final commit is in the run table.
+levels, whose longest took 651 s. The commit after the run starts them with the builds. The test
+command on a clean clone of commit 735b78d, which holds that change and this record, with an empty
+HOME as CI runs it, then gave 34 passed, 0 failed in 856 s, on an otherwise idle machine. Its
+longest steps were revision 02's mutants (606 s) and the top's function runs, which ended it.
 
 Tried and dropped
 -----------------

@@ -74,7 +74,8 @@ Its insertion delay of 271.5 ps at SS comes from a tree that the tree builder ma
 release 1.2's placement, balanced to the gated branch of `u_agu.u_advance_gate`. Naming the LVT
 and SLVT buffers in the partition's tree stage gave 179.6 ps on a trial that was not signed off,
 and is left to the next full-layer release. The test command took 1,303 s in the run, over its
-20-minute aim, because revision 02's mutants waited for cores; they now start with the builds.
+20-minute aim, because revision 02's mutants waited for cores. They now start with the builds, and
+the test command on a clean clone of commit 735b78d took 856 s (34 passed, 0 failed).
 
 ## Release 1.2
 
