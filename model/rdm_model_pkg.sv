@@ -479,4 +479,88 @@ package rdm_model_pkg;
     endfunction
   endclass
 
+  // Stall timer of a held beat 0. The hold counter starts at 0 in the cycle that the beat reaches
+  // the check stage and counts every cycle of hold while the limit is not 0, so a limit of 0 stops
+  // it and never drops the beat. The beat is dropped in the first cycle in which the counter has
+  // reached a non-zero limit. Limit writes are listed in order of arrival at the core.
+  class rdm_stall_timer;
+    int unsigned first_limit;
+    int unsigned limit[$];
+    longint arrive_early[$];
+    longint arrive_late[$];
+
+    function new(int unsigned first_limit);
+      this.first_limit = first_limit;
+    endfunction
+
+    // a write whose arrival at the core lies somewhere from early to late
+    function void write(int unsigned value, longint early, longint late);
+      limit.push_back(value & 16'hffff);
+      arrive_early.push_back(early);
+      arrive_late.push_back(late);
+    endfunction
+
+    // Drop cycle of a hold that starts at start, with each write arriving at its given cycle,
+    // or -1 when the beat is never dropped
+    function longint drop_cycle(longint start, longint arrive[$]);
+      longint now = start;
+      longint count = 0;
+      longint next;
+      longint due;
+      int unsigned current = first_limit;
+      int i = 0;
+      while (i < limit.size() && arrive[i] <= start) begin
+        current = limit[i];
+        i++;
+      end
+      forever begin
+        next = i < limit.size() ? arrive[i] : -1;
+        if (current != 0) begin
+          due = count >= current ? now : now + (current - count);
+          if (next < 0 || due < next) begin
+            return due;
+          end
+          count += next - now;
+        end
+        if (next < 0) begin
+          return -1;
+        end
+        now = next;
+        current = limit[i];
+        i++;
+      end
+    endfunction
+
+    // Earliest and latest drop over every start from start_early to start_late and every arrival
+    // in its window. The drop cycle moves one way only with each of them, so the corners give
+    // both ends. latest is -1 when some corner never drops, earliest when none drops.
+    function void drop_window(longint start_early, longint start_late, output longint earliest,
+                              output longint latest);
+      int unsigned corners = 2 << limit.size();
+      earliest = -1;
+      latest = 0;
+      for (int unsigned corner = 0; corner < corners; corner++) begin
+        longint arrive[$];
+        longint start;
+        longint drop;
+        arrive.delete();
+        start = corner[0] ? start_late : start_early;
+        foreach (limit[i]) begin
+          arrive.push_back(corner[i + 1] ? arrive_late[i] : arrive_early[i]);
+        end
+        drop = drop_cycle(start, arrive);
+        if (drop < 0) begin
+          latest = -1;
+        end else begin
+          if (earliest < 0 || drop < earliest) begin
+            earliest = drop;
+          end
+          if (latest >= 0 && drop > latest) begin
+            latest = drop;
+          end
+        end
+      end
+    endfunction
+  endclass
+
 endpackage

@@ -129,11 +129,6 @@ step part_flow 8 - make ci-flow
 step top_floorplan 8 part_flow,top_synth make check-top
 step top_units 8 top_synth make unit-counts-top
 
-# Revision 02's patched sources, and the mutants of its new logic, which take as long as the top's
-# function runs and so start as early
-step eco_src 1 - make eco-src
-step eco_mutants 4 eco_src make eco-mutants
-
 # function from the RTL alone, longest first: bench at both levels, mutants and coverage, the
 # testbench in Verilator and in the four-state simulator, and the proofs for mutants that can't
 # change an output
@@ -146,6 +141,7 @@ step formal 1 - make formal
 # used up its share of the budget.
 step top_equiv_bad 2 top_synth make equiv-top-bad
 step top_equiv 4 top_synth make equiv-top
+step eco_points_bad 2 top_synth make eco-points-bad
 
 # after the unit counts, whose netlist the bad case cuts short
 step top_units_bad 1 top_units make unit-counts-top-bad
@@ -163,12 +159,6 @@ step part_early 2 part_flow signoff run signoff/rdm_part.toml --early build/part
 step top_floorplan_bad 2 top_floorplan make check-top-bad
 step top_early 2 top_floorplan signoff run signoff/rdm_top.toml --early build/top/synth/synth.v --out build/signoff_early_top
 step vt_share 1 top_floorplan make vt-share
-
-# revision 02: its sign-off's lock, design and bench groups, its bench in both simulators, and the
-# bad list of its mutants check
-step eco_function 4 eco_src signoff run signoff/rdm_top_eco.toml --only lock,design,bench --out build/ci/eco_function
-step eco_bench 4 eco_src make eco-bench
-step eco_mutants_bad 4 eco_src make eco-mutants-bad
 
 # the four-state reset check, and checks on bad inputs: nothing to wait for
 step xcheck 2 - make xcheck

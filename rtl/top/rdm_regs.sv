@@ -67,7 +67,7 @@ module rdm_regs #(
   localparam logic [4:0] PLACED_LO       = 5'd17;
   localparam logic [4:0] PLACED_HI       = 5'd18;
 
-  localparam logic [31:0] ID_VALUE = 32'h5244_4D01;
+  localparam logic [31:0] ID_VALUE = 32'h5244_4D02;
 
   logic        transfer;
   logic [4:0]  index;

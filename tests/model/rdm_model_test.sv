@@ -402,6 +402,76 @@ module rdm_model_test;
       expect_equal("head still pending", order.done(), 0);
     end
 
+    // stall timer, each hold starting at cycle 10
+    begin
+      automatic rdm_stall_timer timer = new(2048);
+      automatic longint arrive[$];
+      automatic longint earliest;
+      automatic longint latest;
+      expect_equal("limit 2,048", timer.drop_cycle(10, arrive), 2058);
+      timer = new(0);
+      expect_equal("limit 0 never drops", timer.drop_cycle(10, arrive), -1);
+      timer = new(1);
+      expect_equal("limit 1", timer.drop_cycle(10, arrive), 11);
+
+      // 0 written after 100 cycles of hold: the counter stops at 100
+      timer = new(2048);
+      timer.write(0, 110, 110);
+      arrive = '{110};
+      expect_equal("0 written while held", timer.drop_cycle(10, arrive), -1);
+      timer.write(600, 5000, 5000);
+      arrive = '{110, 5000};
+      expect_equal("600 after the counter stopped at 100", timer.drop_cycle(10, arrive), 5500);
+      timer = new(2048);
+      timer.write(0, 110, 110);
+      timer.write(50, 5000, 5000);
+      expect_equal("50 after the counter stopped at 100", timer.drop_cycle(10, arrive), 5000);
+
+      // held past the 16-bit range with the timer off, then a limit: the counter stood at 0
+      timer = new(0);
+      timer.write(300, 70000, 70000);
+      arrive = '{70000};
+      expect_equal("300 after a hold of 69,990 cycles at 0", timer.drop_cycle(10, arrive), 70300);
+
+      // a limit of 1 with the counter at 0 and at 10
+      timer = new(0);
+      timer.write(1, 500, 500);
+      arrive = '{500};
+      expect_equal("1 written with the counter at 0", timer.drop_cycle(10, arrive), 501);
+      timer = new(2048);
+      timer.write(1, 20, 20);
+      arrive = '{20};
+      expect_equal("1 written with the counter at 10", timer.drop_cycle(10, arrive), 20);
+
+      // lowered limits, and a write that arrives before the hold starts
+      timer = new(2048);
+      timer.write(32, 110, 110);
+      arrive = '{110};
+      expect_equal("32 after 100 cycles", timer.drop_cycle(10, arrive), 110);
+      arrive = '{20};
+      expect_equal("32 after 10 cycles", timer.drop_cycle(10, arrive), 42);
+      arrive = '{5};
+      expect_equal("32 before the hold", timer.drop_cycle(10, arrive), 42);
+
+      // windows: start 10 to 18, 0 arriving at 110 to 142, 600 at 5000 to 5032
+      timer = new(2048);
+      timer.write(0, 110, 142);
+      timer.write(600, 5000, 5032);
+      timer.drop_window(10, 18, earliest, latest);
+      expect_equal("window earliest", earliest, 5000 + 600 - 132);
+      expect_equal("window latest", latest, 5032 + 600 - 92);
+      timer = new(2048);
+      timer.write(0, 110, 142);
+      timer.drop_window(10, 18, earliest, latest);
+      expect_equal("window with the timer left off, earliest", earliest, -1);
+      expect_equal("window with the timer left off, latest", latest, -1);
+      timer = new(2048);
+      timer.write(0, 2000, 2100);
+      timer.drop_window(10, 18, earliest, latest);
+      expect_equal("window that may or may not drop, earliest", earliest, 2058);
+      expect_equal("window that may or may not drop, latest", latest, -1);
+    end
+
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures == 0) begin
       $display("BENCH PASS");
