@@ -17,7 +17,7 @@ run" describes: its routed and ECO'd top (``build/top/5_eco``, netlist md5 79849
 run's, so its figures are those of the Release 1.2 column below. Revision 02 (netlist md5
 05c32d245b24, DEF md5 07c09748921b) changes no bus wire and gave the same port edges, bus stages
 and drain latency of 10 cycles for every partition (``make port-edges`` and ``make bus-latency``
-in ``make eco-checks``). The wire lengths and repeaters are from
+among release 1.2.1's own checks of revision 02). The wire lengths and repeaters are from
 the Release 1.1 run (commit 9038217), as marked, and were not tabulated again. The wire delays
 come from a timing session outside make signoff on the release 1.0 run's extracted top, before the
 port drivers changed, and are marked so.

@@ -170,11 +170,12 @@ landed.
        02's own bench read ID 0x5244_4D02 against 0x5244_4D01 and failed ``test=ahb``, and no run
        wrote a limit of 0, so a mutant such as the timer-off detect held at 0 would survive.
      - high
-     - The bench and model patches (``eco/tb.patch``, ``eco/model.patch``) test the limit-0 cases
-       of the interface's table, the stall that can't be placed and its exits, and the new ID.
-       ``make eco-mutants`` runs ten mutants of the new logic against the runs that must catch them.
+     - Release 1.2.1's bench and model patches tested the limit-0 cases of the interface's table,
+       the stall that can't be placed and its exits, and the new ID, and its mutant list ran ten
+       mutants of the new logic against the runs that must catch them. The head's bench and model
+       carry these tests.
      - ``test=errors``, ``test=force``, ``test=reset_core``, ``test=ahb`` of the revision 02
-       bench: pass; ``make eco-mutants``: 11 of 11 killed (Release 1.2.1 run)
+       bench: pass; the new logic's mutants: 11 of 11 killed (Release 1.2.1 run)
    * - ER-2
      - The stall timer text said that a held beat is only ever forwarded, dropped by the timer or
        lost in a reset. With the limit at 0, a held beat 0 whose descriptor arrives with another
@@ -212,8 +213,8 @@ landed.
      - The plan said that ``net3746`` drives the check move and the drop decode. It drives the
        counter's enable and the command sequencer, and ``_016455_`` drives the others directly.
      - low
-     - The plan gives each load of ``_016455_`` and ``net3746``. The script's list of loads was
-       right, and the equivalence proof of the changed netlist shows it.
+     - Release 1.2.1's plan gave each load of ``_016455_`` and ``net3746``. The script's list of
+       loads was right, and the equivalence proof of the changed netlist shows it.
      - the sign-off's ``equiv`` of revision 02: 14,621 registers and 182 outputs proved (Release
        1.2.1 run)
 

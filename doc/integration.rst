@@ -8,12 +8,14 @@ ports on its east edge, AHB-Lite with ``hclk`` and ``hresetn`` on its north edge
 Gyrefalcon-RDM interface, and these notes add what the chip must supply and may expect.
 
 Every figure that a later run can change stands in a table marked "measured", with the run that
-made it. The run is the Release 1.2.1 run (the README's test command and then make signoff on a
-clean clone of commit 9fdc33d), which the run record "Release 1.2.1 run" describes. It rebuilt
-release 1.2's base at both levels, whose GDS matched the base checksums, so every figure of
-revision 01 equals the Release 1.2 run's, and then built and signed off revision 02. Each table
-names the step of that run that gave the figure. Revision 02 has the same figures as revision 01
-wherever the notes do not give its own.
+made it. The run is the Release 1.2.1 run (the test command and then make signoff on a clean clone
+of commit 9fdc33d), which the run record "Release 1.2.1 run" describes. It rebuilt release 1.2's
+base at both levels, whose GDS matched the base checksums, so every figure of revision 01 equals
+the Release 1.2 run's, and then built revision 02 in metal and ran its sign-off. Each table names
+the step of that run that gave the figure. Revision 02 has the same figures as revision 01
+wherever the notes do not give its own. The head carries revision 02 in the RTL, and release 1.3
+will rebuild every layer from it, so the figures here are those of release 1.2.1's layouts until
+the run of release 1.3 is recorded.
 
 Pins
 ----
@@ -337,13 +339,13 @@ stands. A spare flop that it uses takes its clock from an ungated leaf of the tr
 its clock pin is tied in the base. The change is judged by the sign-off's ``frozen`` check with
 ``keep`` on the base layers and the spares, by name, as its exception.
 
-The base layers are those of the release 1.2 layout, and they are rebuilt from that release's
-commit alone, whatever the RTL has become since: ``make base-layout BASE_COMMIT=60c833a`` exports
-the commit into ``build/base``, builds both levels to GDS there with that commit's frozen RTL,
-constraints and flow, and compares the two GDS with ``runs/base_checksums.txt``. The checksums
-(``make gds-checksum``) are taken over each stream with its dates cleared, and over the cell
-placements alone (every cell reference but the vias, with its place and orientation), which a
-metal-only change must leave as they are. The flow repeats itself for pinned thread counts: two
+Release 1.2.1's base layers are those of the release 1.2 layout, and they are rebuilt from that
+release's commit alone, whatever the RTL has become since: ``make base-layout
+BASE_COMMIT=60c833a`` exports the commit into ``build/base``, builds both levels to GDS there with
+that commit's frozen RTL, constraints and flow, and compares the two GDS with
+``runs/base_checksums.txt``. The checksums (``make gds-checksum``) are taken over each stream with
+its dates cleared, and over the cell placements alone (every cell reference but the vias, with
+its place and orientation), which a metal-only change must leave as they are. The flow repeats itself for pinned thread counts: two
 builds of the same commit have given the same DEF and the same GDS but for the dates.
 
 Base layout checksums, measured (``make gds-checksum`` in the Release 1.2 run, and matched again
@@ -362,23 +364,36 @@ rdm_top     placement  e377591583a258a9137e82b6b3717a48282c60fe8463af4dea0bed1af
 Revision 02
 -----------
 
-Revision 02 changes the function of the spine in metal alone, on the base layers of release 1.2.
-``ID`` reads 0x5244_4D02, and a ``STALL_LIMIT`` of 0 turns the stall timer off: a held beat 0
-then waits for its handle to be placed, the hold counter stops and keeps its value, and
-``DROP_TIMER`` does not count it. Every non-zero limit behaves as in revision 01. The interface's
-sections "Stall timer" and "Revisions" give the behaviour of both revisions, and software that
-writes 0 must be able to end the stall that a held beat 0 can cause when its codeblocks find no
-free units. The partition, its views and its GDS are the same in both revisions, and so are the
-top's ports, pins, outline, clock tree, power grid and every cell.
+Revision 02 changes the function of the spine. ``ID`` reads 0x5244_4D02, and a ``STALL_LIMIT`` of
+0 turns the stall timer off: a held beat 0 then waits for its handle to be placed, the hold
+counter stops and keeps its value, and ``DROP_TIMER`` does not count it. Every non-zero limit
+behaves as in revision 01. The interface's sections "Stall timer" and "Revisions" give the
+behaviour of both revisions, and software that writes 0 must be able to end the stall that a held
+beat 0 can cause when its codeblocks find no free units. Revision 02 changes only the spine's
+dispatcher and register file, and no port.
 
-The change is built from 24 spare cells of the spine, already in the base layers: 13 ``NAND2x1``,
-7 ``NOR2x1``, an ``AOI21x1``, an ``INVx2`` and two ``XOR2x2``, of eight clusters next to the
-dispatcher and the register file. Their inputs leave the tie nets, and only the nets whose pins
-changed are routed again, on M1 to M7 and the vias V1 to V6. M8, M9 and the vias V7 and V8, which
-carry the supply straps, are kept, and so is every layer below M1.
+Two releases carry revision 02, in different ways:
 
-Masks, measured (``make eco-layers`` in the Release 1.2.1 run; the GDS layers whose shapes differ between
-the two assembled streams):
+===============  ================================================  ==================================
+Release          How revision 02 is made                           Masks
+===============  ================================================  ==================================
+1.2.1            in metal on release 1.2's base layers, beside     13 new (M1 to M7, V1 to V6), the
+                 revision 01, built from the tree of commit        rest reused from release 1.2
+                 aae7afe
+1.3 and later    in the RTL, synthesized and laid out with the     every layer
+                 rest of the spine
+===============  ================================================  ==================================
+
+In release 1.2.1 the change was built from 24 spare cells of the spine, already in the base
+layers: 13 ``NAND2x1``, 7 ``NOR2x1``, an ``AOI21x1``, an ``INVx2`` and two ``XOR2x2``, of eight
+clusters next to the dispatcher and the register file. Their inputs left the tie nets, and only
+the nets whose pins changed were routed again, on M1 to M7 and the vias V1 to V6. M8, M9 and the
+vias V7 and V8, which carry the supply straps, were kept, and so was every layer below M1. The
+top's pins, outline, clock tree, power grid and every cell stayed as in revision 01, and so did
+the partition, its views and its GDS.
+
+Masks of release 1.2.1, measured (``make eco-layers`` in the Release 1.2.1 run; the GDS layers whose
+shapes differ between the two assembled streams):
 
 =====  ===========  =============================  =====  ===========  =============================
 Layer  GDS          Shapes added, removed          Layer  GDS          Shapes added, removed
@@ -392,26 +407,26 @@ M6     60/0         101, 25                        V6     65/0         27, 9
 M7     70/0         41, 14
 =====  ===========  =============================  =====  ===========  =============================
 
-Revision 02 therefore needs new masks for M1 to M7 and V1 to V6, thirteen in all, and the base
-masks below M1 and above M7 are reused. The placement checksum of revision 02's GDS equals the
+Release 1.2.1's revision 02 therefore needs new masks for M1 to M7 and V1 to V6, thirteen in all,
+and reuses the base masks below M1 and above M7. The placement checksum of its GDS equals the
 base's (``make eco-placement``).
 
-Each revision is built from the same commit. ``make`` builds revision 01, the base, at both
-levels, as the stages of ``flow/part`` and ``flow/top`` give it, and ``make base-layout
-BASE_COMMIT=60c833a`` rebuilds the base from that release's commit alone and compares its
-checksums. Revision 02 is then ``make eco-src rev02-top rev02-gds rev02-views`` on the routed top:
-the patches of ``eco/`` applied to a copy of the RTL, bench and model, the change made on
-``build/top/5_eco.odb`` by ``flow/top/rev02.tcl``, and its GDS and views in ``build/eco``.
-``make signoff`` builds both and signs off the partition, revision 01 and revision 02, each with
-its own configuration (``signoff/rdm_top.toml`` and ``signoff/rdm_top_eco.toml``), and ``make
-eco-handoff`` puts revision 02's views in ``build/handoff/rdm_top_rev02`` beside revision 01's.
+Release 1.2.1's revision 02 is built from the tree of commit aae7afe, in a worktree or a clean
+clone checked out there, with that commit's make targets as its README gives them. That tree holds
+revision 02's patches of the RTL, bench and model, its layout stage on the routed base and its own
+sign-off configuration, and its ``make signoff`` rebuilds the base, makes revision 02 and runs the
+sign-off of the partition and of both revisions of the top. None of these is in the head. At the
+head the RTL, bench and model are revision 02's, so ``make`` builds the top as revision 02 from
+the RTL, and ``make signoff`` runs the sign-off of ``rdm_part`` and ``rdm_top`` alone. The
+metal-change targets that the README lists stay for a later change on a released base and take
+their inputs by variable.
 
 Open items
 ----------
 
-In the Release 1.2.1 run the partition ends its whole sign-off SIGNOFF PASS. Both revisions of the
-top end SIGNOFF OPEN, each with the check drc open and every other check passed or not applicable.
-These items stand open in the pending list:
+In the Release 1.2.1 run the partition ended its whole sign-off SIGNOFF PASS. Both revisions of the
+top ended SIGNOFF OPEN, each with the check drc open and every other check passed or not
+applicable. This item stands open in the pending list:
 
 ==================================  =========================================================================
 Item                                Cause, and what stands in
@@ -423,10 +438,12 @@ Item                                Cause, and what stands in
                                     stands in and requires every marker of the rule to lie on a memory's
                                     supply rail (392 of 392 in the run, and 374 and 962 with the deck's
                                     seeds 2 and 3 on the Release 1.0.1 layout).
-``rdm_top_eco:drc:rule/M4.W.3``     tool: the same rule on revision 02, whose base layers and memories are
-                                    revision 01's (392 markers in the run); ``make check-memory-pads`` on
-                                    revision 02's run stands in (392 of 392, ``make eco-checks``).
 ==================================  =========================================================================
+
+Release 1.2.1's pending list also had ``rdm_top_eco:drc:rule/M4.W.3``, the same rule on revision
+02, whose base layers and memories are revision 01's (392 markers in the run, and 392 of 392 on a
+memory's supply rail in ``make check-memory-pads`` on revision 02's run). The row left the pending
+list with revision 02's sign-off configuration.
 
 What was not run
 ----------------
@@ -443,8 +460,8 @@ What was not run
   it added 6,246 buffers on nets into or over the partitions, which no limit asks for. In the
   Release 1.2 run hold repair added 49 cells at the top's clock-tree stage, 36 at its route stage
   and 6 at the ECO.
-- Revision 02 uses combinational spares only. No spare flop has been used, so moving a spare
-  flop's tied clock pin onto a leaf of the tree is untried.
+- Release 1.2.1's revision 02 used combinational spares only. No spare flop has been used, so
+  moving a spare flop's tied clock pin onto a leaf of the tree is untried.
 - The wire delays of the bus plan come from a timing session that no make target runs, on the
   release 1.0 run's top. No noise analysis runs at either level.
 
@@ -491,19 +508,14 @@ rdm_top   ``rdm_top_SS.spef``, ``_TT``, ``_FF``          ``views-top``   no
 rdm_top   ``rdm_top_func.sdc``, ``rdm_top_shift.sdc``    ``views-top``   no
 both      ``build/handoff``, every view above but the    ``handoff``     as above
           insertion delay, with ``SHA256SUMS``
-rev 02    ``build/eco/handoff``: ``rdm_top.gds``,        ``rev02-gds``,  as for ``rdm_top``
-          ``rdm_top.lef``, ``rdm_top.v``, Liberty and    ``rev02-views``
-          SPEF of SS, TT and FF, SDC of both modes
-rev 02    ``build/handoff/rdm_top_rev02``, the same      ``eco-handoff`` as above
-          beside revision 01's, ``SHA256SUMS`` renewed
 ========  =============================================  ==============  ==========================
 
 ``make handoff`` builds the views of both levels and gathers them in ``build/handoff``, one
 folder a level, with ``SHA256SUMS`` over every file. In the Release 1.2.1 run it gathered eleven
-files a level, 22 in all: the LEF, the netlist, the GDS, the Liberty
-and SPEF of SS, TT and FF, and the functional and shift SDC, and ``make eco-handoff`` added the
-same eleven of revision 02 in ``rdm_top_rev02``, 33 in all. The insertion delay stays in
-``build/part/views``, since only the top's clock tree reads it.
+files a level, 22 in all: the LEF, the netlist, the GDS, the Liberty and SPEF of SS, TT and FF,
+and the functional and shift SDC. That release's own hand-off target added the same eleven of
+revision 02 in ``rdm_top_rev02``, 33 in all. The insertion delay stays in ``build/part/views``,
+since only the top's clock tree reads it.
 
 ``make views-top`` also copies the partition's views into ``build/top/views``, from which the
 top's stages read them. The top's SPEF covers the top's own wires, with each partition a

@@ -475,8 +475,9 @@ the reset is still being carried out, so a ``CMD`` or ``STALL_LIMIT`` write then
 Revisions
 ---------
 
-Revision 02 is a metal-only change of revision 01. Both read as described above except where
-this table gives revision 01's behaviour.
+Revision 01 is the function of the releases up to 1.2. Release 1.2.1 made revision 02 in metal on
+release 1.2's base layers, beside revision 01, and from release 1.3 revision 02 is in the RTL. Both
+read as described above except where this table gives revision 01's behaviour.
 
 ===========================================  ==================================  ==================================
 Item                                         Revision 01                         Revision 02

@@ -331,7 +331,8 @@ interface's section "Ingest port".
 
 A beat with index 0 whose handle is not yet placed is held in the dispatcher's check stage and
 looks its handle up again every cycle. The port takes up to two more beats into its registers
-behind it and then holds ``ing_ready`` low. If the stall limit runs out first, it is dropped and counted. A beat of an
+behind it and then holds ``ing_ready`` low. If the stall limit runs out first, it is dropped and
+counted, and a limit of 0 turns the timer off (section "Revision 02 change"). A beat of an
 unplaced handle with any other index can never become valid, so it is dropped at once, which keeps
 a core reset in mid-traffic from holding every remaining beat for the full stall time. The stall
 limit in use is the core's own copy of ``STALL_LIMIT``. It is loaded only through the command
@@ -751,12 +752,9 @@ a tie net or the spares are outside 1% to 2% of the level's cell area.
 Revision 02 change
 ------------------
 
-Revision 02 (the interface's sections "Stall timer" and "Revisions") is made in metal on the
-routed spine of release 1.2. The base layers of both levels, the partition and every base script
-stay as they are. The RTL, bench and model of revision 02 are patches in ``eco/`` that
-``make eco-src`` applies to a copy under ``build/eco/src``.
-
-In the dispatcher, revision 02 adds a zero detect of the core's limit and splits the hold term:
+Revision 02 (the interface's sections "Stall timer" and "Revisions") lets software turn the stall
+timer off with a ``STALL_LIMIT`` of 0, and ``ID`` reads 0x5244_4D02. In the dispatcher a zero
+detect of the core's limit splits the hold term:
 
 .. code-block:: systemverilog
 
@@ -765,51 +763,15 @@ In the dispatcher, revision 02 adds a zero detect of the core's limit and splits
    assign hold       = hold_timed || (!now_placed && index_zero && timer_off);
    assign expire     = !now_placed && index_zero && check_timer >= stall_limit && !timer_off;
 
-and the hold counter counts on ``hold_timed``, so it stops while the limit is 0. In the register
-file only the constant of ``ID`` changes. No register is added or removed, so the points that
-differ from revision 01 are registers whose next state changes and two outputs. Synthesis of the
-patched RTL and a comparison with the base netlist give them (``make eco-points``).
+The hold counter counts on ``hold_timed`` alone, so it stops and keeps its value while the limit
+is 0. With the limit at 0 every held beat 0 is held by the second term of ``hold`` and
+``expire`` stays low, so the timer drops nothing and ``DROP_TIMER`` does not count. Every non-zero
+limit gives revision 01's behaviour. In the register file only the constant of ``ID`` changes.
+The change adds and removes no register.
 
-The base netlist already has the terms the change needs. In the routed spine, ``_016421_`` is
-beat 0 of an unplaced handle, and ``_016455_`` is revision 01's hold (that term with the counter
-below the limit, the new ``hold_timed``). It drives the check move and the clock-gate enables of
-the handle table (``remap6537/B``) and the drop decode, ``check_wait`` and ``copy_last``
-(``remap5609/A``) directly, and the counter's enable and the command sequencer through the
-buffer ``net3746``. ``_016453_``, the counter at or above the limit, gates the timer drop. The
-change is built from spares:
-
-=============================  =======================  =====================================================
-Function                       Spares                   Joins
-=============================  =======================  =====================================================
-limit is 0                     8 NAND2, 4 NOR2,         the QN of the 16 ``u_dispatch.stall_limit`` flops
-                               2 NAND2, 1 NOR2          (all 1 for a limit of 0)
-new hold                       AOI21 and INV            limit is 0 and ``_016421_``, or ``_016455_``; drives
-                                                        ``remap6537/B``, ``remap5609/A`` and the command
-                                                        sequencer (``_068747_/A2``), while the counter
-                                                        keeps ``net3746``
-ID read                        3 NAND2, 2 NOR2          ``u_regs.read_phase`` and ``u_regs.read_index`` = 0
-read data bits 0 and 1         2 XOR2                   inverted during an ID read, ahead of the output
-                                                        inverters ``rebuffer6162`` and ``rebuffer4617``
-=============================  =======================  =====================================================
-
-The timer drop needs no gate of its own. With the limit at 0 the new hold is set for every held
-beat 0, which stops the check move and with it the drop. During an ID read the old read data is
-0x5244_4D01, so inverting bits 0 and 1 gives 0x5244_4D02, and every other read passes unchanged.
-
-``flow/top/rev02.tcl`` makes the change on the routed database of the base
-(``build/top/5_eco.odb``). It checks each base net against the cell that drives it, takes for each
-gate the free spare of its kind nearest the pins it joins, takes its inputs off the cluster's tie
-net and connects them, and fails if a cell was added, removed, moved, resized or turned. Only the
-nets whose pins changed are routed again, by incremental global and detailed routing: the new
-nets, the base nets that lost a load and the tie nets that lost an input are routed anew, and the
-flop outputs that gained a load keep their wires and get a branch. Fill stays. The stage then extracts and reports both modes at every corner.
-
-The change is judged by the sign-off of its own configuration ``signoff/rdm_top_eco.toml``: the
-same limits, ``equiv`` against the resynthesized revision 02, the patched bench and model, and a
-``[frozen]`` check on the base's routed DEF that keeps the base layers, ports, pins, pin order,
-outline and clock tree, with the cell figures at 0 as goals. The project's own checks of the top
-run on revision 02 too, and ``make eco-layers`` lists the GDS layers that differ between the two
-assembled streams.
+Release 1.2.1 made this change in metal on release 1.2's routed spine from 24 spare cells, with
+patches, a layout stage and a sign-off configuration that stay in that release's commit (the
+integration notes, section "Revision 02"), and from release 1.3 the RTL carries it.
 
 Timing budgets
 --------------

@@ -20,25 +20,38 @@ decoder buses crossing `u_part_ne` and `u_part_se` to the east edge. The routed 
 Release 1.2.1 adds revision 02 of the top, a change of function made in metal alone on release
 1.2's base layers: `ID` reads 0x5244_4D02, and a `STALL_LIMIT` of 0 turns the stall timer off, so
 that a held beat 0 waits for its handle to be placed (the interface's sections "Stall timer" and
-"Revisions"). Revision 01 and the partition are unchanged. Revision 02's RTL, bench and model are
-the patches in `eco/`, applied to a copy of the frozen sources by `make eco-src`, and the change
-is made on the routed top by `flow/top/rev02.tcl` (`make rev02-top`) from 24 spare cells, with only
-the nets whose pins changed routed again. It needs new masks for M1 to M7 and V1 to V6
-(`make eco-layers`), and keeps every cell, the placement checksum, the clock tree and the
-supply layers. The integration notes ("Revision 02") say how each revision is built.
+"Revisions"). Revision 01 and the partition are unchanged. The change was made on the routed top
+from 24 spare cells, with only the nets whose pins changed routed again. It needs new masks for M1
+to M7 and V1 to V6, and keeps every cell, the placement checksum, the clock tree and the supply
+layers.
+
+Revision 02's patches of the RTL, bench and model, its layout stage and its sign-off configuration
+are release 1.2.1's, and the head no longer holds them. That release's revision 02 is built from
+its commit, in a worktree or a clean clone checked out at aae7afe, as its own README gives it:
+
+    git worktree add ../rel121 aae7afe
+    cd ../rel121
+    make signoff
+
+There `make signoff` rebuilds the base of both levels, makes revision 02 on the routed top (`make
+eco-src rev02-top rev02-gds rev02-views eco-handoff` among its steps) and runs the sign-off of the
+partition and of both revisions of the top, as in the run below. The head carries revision 02 in
+its RTL, bench and model, so `make` at the head builds revision 02 in every layer. The integration
+notes ("Revision 02") say which releases carry each revision and how.
 
 The figures come from one run on a clean clone of commit 9fdc33d with an empty build folder: the
-test command below (34 passed, 0 failed), then `make signoff` in one piece, which rebuilt the base
-of both levels, built revision 02 and signed off all three configurations (the run record
-"Release 1.2.1 run" in `runs/release_1_2_1.rst`). The commits after 9fdc33d hold the run's records,
-documents and picture, an earlier start of revision 02's mutants in CI, and two make targets that
-report the rewired nets and draw them.
+test command of that commit (34 passed, 0 failed), then `make signoff` in one piece, which rebuilt
+the base of both levels, built revision 02 and ran the sign-off of all three configurations (the run
+record "Release 1.2.1 run" in `runs/release_1_2_1.rst`). The commits after 9fdc33d, up to aae7afe,
+hold the run's records, documents and picture, an earlier start of revision 02's mutants in CI, and
+two make targets that report the rewired nets and draw them.
 
-The partition signs off (SIGNOFF PASS, 28 passed). Both revisions of the top end SIGNOFF OPEN, so
-**the top is not signed off** in either revision: each has one 'tool:' row of `tb/pending` open,
-`rdm_top:drc:rule/M4.W.3` and `rdm_top_eco:drc:rule/M4.W.3`, the DRC's 392 markers on the memory
-rails that `make check-memory-pads` shows (392 of 392 on each revision's run). Every other check of
-revision 02's sign-off passed (29), `frozen` and `equiv` among them.
+In that run the partition signed off (SIGNOFF PASS, 28 passed). Both revisions of the top ended
+SIGNOFF OPEN, so **the top is not signed off** in either revision. Each had one 'tool:' row of
+release 1.2.1's pending list open, `rdm_top:drc:rule/M4.W.3` and `rdm_top_eco:drc:rule/M4.W.3`,
+the DRC's 392 markers on the memory rails that `make check-memory-pads` shows (392 of 392 on each
+revision's run). Every other check of revision 02's sign-off passed (29), `frozen` and `equiv`
+among them. The second row left the pending list with revision 02's configuration.
 
 <img src="runs/rdm_top_rev02.png" width="360" alt="revision 02's rewired nets">
 
@@ -66,7 +79,7 @@ dispatcher and the register file.
 | scan shift through every chain | 8 chains pass | 8 chains pass |
 | bus stages and drain latency at most 13 (`make bus-latency`) | 10 for every partition | 10 for every partition |
 | sustained ingest at least 6,500 per 1,000 cycles, drain latency | 7,998, 10 | 7,998, 10 |
-| mutants caught (85% and 70%), coverage (90%) | 93.3% and 80%, 99.6% and 99.1% | 93.3% and 80%, 99.6% and 99.1%; 11 of 11 of the new logic (`make eco-mutants`) |
+| mutants caught (85% and 70%), coverage (90%) | 93.3% and 80%, 99.6% and 99.1% | 93.3% and 80%, 99.6% and 99.1%; 11 of 11 of the new logic (the release's own mutant list) |
 
 The partition is release 1.2's, rebuilt with the same figures: setup +24.9 ps at SS, hold +7.4 ps
 at FF, 76.36 mW, IR 0.68% and 0.74%. The record also traces the partition's clock tree on the base.
@@ -74,8 +87,10 @@ Its insertion delay of 271.5 ps at SS comes from a tree that the tree builder ma
 release 1.2's placement, balanced to the gated branch of `u_agu.u_advance_gate`. Naming the LVT
 and SLVT buffers in the partition's tree stage gave 179.6 ps on a trial that was not signed off,
 and is left to the next full-layer release. The test command took 1,303 s in the run, over its
-20-minute aim, because revision 02's mutants waited for cores. They now start with the builds, and
-the test command on a clean clone of commit 735b78d took 856 s (34 passed, 0 failed).
+20-minute aim, because revision 02's mutants waited for cores. Commit b382d5d started them with the
+builds, and the test command on a clean clone of commit 735b78d took 856 s (34 passed, 0 failed).
+The head's test command runs none of revision 02's own steps, since the top's sign-off groups and
+bench now run revision 02's RTL.
 
 ## Release 1.2
 
@@ -163,7 +178,6 @@ earlier runs, each with its record, are listed in the run table ("Runs") in `run
 | --- | --- |
 | `rtl/` | SystemVerilog: `lib/` wrappers (memories, clock gate, synchronizers), `part/` the partition, `top/` the spine |
 | `model/` | the bit-exact reference model, used by the testbench |
-| `eco/` | revision 02's patches of the RTL, testbench and model, applied to a copy by `make eco-src` |
 | `tb/` | the top-level testbench, the memories' behavioural models, the clock-gate model and the pending list (`tb/pending`) |
 | `tests/` | unit benches, the model's self-test, and the bad inputs on which the own checks fail |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
@@ -194,15 +208,13 @@ floorplan and scan check at both levels, the equivalence proof of the synthesize
 cells and registers by unit, the scan-shift simulation through the partition's chains, the
 four-state reset check, the SLVT share per level, the bus-plan and IR-sum checks, each with the bad
 input it must fail on, the hold trace's bad tables, the spare map's bad levels and the GDS
-checksums' changed streams, the proofs behind the mutants that can't change
-an output (`make formal`, each with a changed copy that must give a counterexample), and `signoff
-run --early` on both levels. For revision 02 it applies the patches of `eco/` to a copy of the
-sources (`make eco-src`) and runs that revision's sign-off groups `lock`, `design` and `bench`, its
-bench in both simulators (`make eco-bench`), the mutants of its new logic (`make eco-mutants`) and
-the bad inputs of the mutants and GDS-layer checks. The steps run side by side on the machine's
-cores, each with its thread count pinned and after the builds it reads. Routing, GDS and the whole
-sign-off runs take over an hour and are not part of it (`make signoff`). It ends with a line `N
-passed, N failed`.
+checksums' changed streams, the bad inputs of the metal-change checks (`make eco-layers-bad` with a
+moved cell and a gate shape, `make eco-points-bad` with unchanged RTL and a missing netlist), the
+proofs behind the mutants that can't change an output (`make formal`, each with a changed copy that
+must give a counterexample), and `signoff run --early` on both levels. The steps run side by side
+on the machine's cores, each with its thread count pinned and after the builds it reads. Routing,
+GDS and the whole sign-off runs take over an hour and are not part of it (`make signoff`). It ends
+with a line `N passed, N failed`.
 
 Where `signoff` cannot judge something, the project's own script stands in: the scan shift
 through every chain (`make scan-shift-part`, `make scan-shift-top`), the four-state check that no
@@ -228,11 +240,21 @@ tables), and `make spare-map`, which lists each level's spare cells by kind and 
 distance from every cell, `make gds-checksum`, which gives checksums of both GDS that a rebuild of
 the same layout repeats, and `make base-layout BASE_COMMIT=...`, which rebuilds the base layout of
 a committed release in `build/base` and compares its checksums with `runs/base_checksums.txt`
-(`make spare-map-bad` and `make gds-checksum-bad` fail on bad inputs). `make signoff` rebuilds both levels from a clean checkout to GDS and hand-off views, runs
-the sign-off of each level with `--record` and the project's own scripts, and fails with the list of
-steps that did (an OPEN verdict is not a failed step). For revision 02 the targets are `make
-eco-src`, `eco-synth`, `rev02-top`, `rev02-gds`, `rev02-views` and `eco-handoff` for the build,
-`make eco-points` and `eco-nets` for the points and nets that differ, `make eco-layers` and
-`eco-placement` for the GDS, `make eco-bench` and `eco-mutants` for the bench, and `make
-eco-checks` for the top's own checks on revision 02 (`make eco-layers-bad` and `eco-mutants-bad`
-fail on bad inputs). `make clock-trace-part` reports the partition's clock tree.
+(`make spare-map-bad` and `make gds-checksum-bad` fail on bad inputs). `make clock-trace-part`
+reports the partition's clock tree. `make signoff` rebuilds both levels from a clean checkout to GDS
+and hand-off views, runs the sign-off of `rdm_part` and `rdm_top` with `--record` and the project's
+own scripts, and fails with the list of steps that did (an OPEN verdict is not a failed step).
+
+A later change made in metal alone is checked with the targets below, which take the base and the
+changed design by variable.
+
+| Target | Variables (default) | Result |
+| --- | --- | --- |
+| `make eco-points` | `ECO_BASE_NETLIST` (`build/top/synth/synth.v`), `ECO_BASE_STAGES` (`build/top/synth/stages`), `ECO_RTL` (the top's RTL) | the registers and outputs where the base netlist differs from the changed RTL, with the suspect cells, from a refuted equivalence proof; a proof or no answer fails |
+| `make eco-cone` | `ECO_NETLIST`, `ECO_NETS` | the registers and outputs that the named new nets reach |
+| `make eco-nets` | `ECO_BASE_DEF` (`build/top/5_eco.def`), `ECO_DEF` | the nets whose wiring differs, with their layers |
+| `make eco-layers` | `ECO_BASE_GDS` (`build/top/rdm_top.gds`), `ECO_GDS` | the GDS layers whose shapes differ; a layer below M1 fails |
+| `make eco-placement` | `ECO_GDS`, `BASE_SUMS` (`runs/base_checksums.txt`) | the placement checksum of the changed GDS against the base's |
+
+`make eco-points-bad` and `make eco-layers-bad` fail on bad inputs, and each target of the table
+fails on a missing input.
