@@ -1,4 +1,4 @@
-# Spare cells for metal-only changes, placed on the rows before global placement
+# Spare cells for metal-only changes, put into the gaps that global placement leaves
 
 # kind, cell and count in every cluster
 set spare_kinds {
@@ -18,34 +18,52 @@ set spare_kinds {
   tielo TIELOx1 1
 }
 
-# Free stretches of every row: the row less the cells already fixed there and the placement
-# blockages. Rows are cut around the macros and their halos by the floorplan.
-proc spare_free_rows {block} {
-  set obstacles {}
+# Free stretches of every row: the row less the placement blockages and the cells placed there,
+# or with "fixed" only the macros, taps and other fixed cells. Rows are cut around the macros and
+# their halos by the floorplan.
+proc spare_free_rows {block {which all}} {
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [$row_height dy]
+  set obstacles [dict create]
+  set boxes [lmap blockage [$block getBlockages] { $blockage getBBox }]
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
-    lappend obstacles [$inst getBBox]
+    set status [$inst getPlacementStatus]
+    if {$status in {NONE UNPLACED}} continue
+    if {$which eq "fixed" && $status ni {FIXED FIRM LOCKED COVER}} continue
+    lappend boxes [$inst getBBox]
   }
-  foreach blockage [$block getBlockages] {
-    lappend obstacles [$blockage getBBox]
+
+  # obstacles by row band, so that each row meets only its own
+  foreach box $boxes {
+    set first [expr {[$box yMin] / $row_height}]
+    set last [expr {([$box yMax] - 1) / $row_height}]
+    for {set band $first} {$band <= $last} {incr band} {
+      dict lappend obstacles $band [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
+
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     set low [$box yMin]
     set high [$box yMax]
     set stretches [list [list [$box xMin] [$box xMax]]]
-    foreach obstacle $obstacles {
-      if {[$obstacle yMin] >= $high || [$obstacle yMax] <= $low} continue
+    set near {}
+    for {set band [expr {$low / $row_height - 1}]} {$band <= $high / $row_height + 1} {incr band} {
+      if {[dict exists $obstacles $band]} { lappend near {*}[dict get $obstacles $band] }
+    }
+    foreach obstacle [lsort -unique $near] {
+      lassign $obstacle x_min y_min x_max y_max
+      if {$y_min >= $high || $y_max <= $low} continue
       set cut {}
       foreach stretch $stretches {
         lassign $stretch left right
-        if {[$obstacle xMax] <= $left || [$obstacle xMin] >= $right} {
+        if {$x_max <= $left || $x_min >= $right} {
           lappend cut $stretch
           continue
         }
-        if {[$obstacle xMin] > $left} { lappend cut [list $left [$obstacle xMin]] }
-        if {[$obstacle xMax] < $right} { lappend cut [list [$obstacle xMax] $right] }
+        if {$x_min > $left} { lappend cut [list $left $x_min] }
+        if {$x_max < $right} { lappend cut [list $x_max $right] }
       }
       set stretches $cut
     }
@@ -88,6 +106,10 @@ proc spare_cluster {block index target_x target_y} {
     set index_free 0
     foreach stretch $free {
       lassign $stretch low high orient site_width left right
+      if {abs(($low + $high) / 2 - $target_y) >= $best_distance} {
+        incr index_free
+        continue
+      }
       if {$right - $left >= $width} {
         set x [expr {min(max($target_x - $width / 2, $left), $right - $width)}]
         set x [expr {$left + (($x - $left) / $site_width) * $site_width}]
@@ -151,17 +173,19 @@ proc spare_centre {insts} {
   list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
 
-# Clusters on a grid of the given pitch over the rows' extent, each at the free place nearest its
-# point, then one more at the free place farthest from every cluster until all are within reach.
-# Grid points with no row within half a pitch get no cluster.
+# Clusters on a grid of the given pitch over the rows' extent, each in the gaps nearest its point,
+# then one more at the row point farthest from every cluster until all are within reach. Grid
+# points with no row within half a pitch get no cluster. The grid and the reach count on the rows
+# less the fixed cells, and the cells go into the gaps between the placed ones.
 proc place_spares {pitch reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pitch [expr {round($pitch * $dbu)}]
   set reach [expr {$reach * $dbu}]
+  set layout [spare_free_rows $block fixed]
   set free [spare_free_rows $block]
   set samples {}
-  foreach stretch $free {
+  foreach stretch $layout {
     lassign $stretch low high orient site_width left right
     for {set x $left} {$x <= $right} {incr x [expr {2 * $dbu}]} {
       lappend samples [list $x [expr {($low + $high) / 2}]]
@@ -169,10 +193,10 @@ proc place_spares {pitch reach} {
     lappend samples [list $right [expr {($low + $high) / 2}]]
   }
 
-  set x_low [tcl::mathfunc::min {*}[lmap stretch $free { lindex $stretch 4 }]]
-  set x_high [tcl::mathfunc::max {*}[lmap stretch $free { lindex $stretch 5 }]]
-  set y_low [tcl::mathfunc::min {*}[lmap stretch $free { lindex $stretch 0 }]]
-  set y_high [tcl::mathfunc::max {*}[lmap stretch $free { lindex $stretch 1 }]]
+  set x_low [tcl::mathfunc::min {*}[lmap stretch $layout { lindex $stretch 4 }]]
+  set x_high [tcl::mathfunc::max {*}[lmap stretch $layout { lindex $stretch 5 }]]
+  set y_low [tcl::mathfunc::min {*}[lmap stretch $layout { lindex $stretch 0 }]]
+  set y_high [tcl::mathfunc::max {*}[lmap stretch $layout { lindex $stretch 1 }]]
   set columns [expr {max(1, int(ceil(double($x_high - $x_low) / $pitch)))}]
   set lines [expr {max(1, int(ceil(double($y_high - $y_low) / $pitch)))}]
   set step_x [expr {double($x_high - $x_low) / $columns}]
@@ -185,7 +209,7 @@ proc place_spares {pitch reach} {
       set x [expr {round($x_low + ($column + 0.5) * $step_x)}]
       set y [expr {round($y_low + ($line + 0.5) * $step_y)}]
       set near 0
-      foreach stretch $free {
+      foreach stretch $layout {
         lassign $stretch low high orient site_width left right
         set dx [expr {$x < $left ? $left - $x : ($x > $right ? $x - $right : 0)}]
         set dy [expr {abs(($low + $high) / 2 - $y)}]
