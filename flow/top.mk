@@ -179,6 +179,28 @@ $(TOP)/5_eco.odb: $(TOP)/eco.hash $(TOP)/4_route.odb
 
 eco-top: $(TOP)/5_eco.odb
 
+# Clock trees of the routed top at the slow, fast and typical corners, each in a session of its
+# own: the branches and the one that sets the insertion delay, the partition branch and its hops,
+# OCV, and at the typical corner the clock power and the supply drop at the tree's cells. The drop
+# takes the sign-off's instance power where a sign-off run has left it. The target makes no stage;
+# a missing database fails.
+.PHONY: clock-trace-top
+
+TOP_CLOCK_TRACE := $(TOP)/clock_trace
+TOP_CLOCK_TRACE_DB ?= $(TOP)/5_eco.odb
+TOP_CLOCK_TRACE_POWER ?= $(wildcard build/signoff/rdm_top/power/instances.tsv)
+
+clock-trace-top:
+	test -f $(TOP_CLOCK_TRACE_DB) || { echo "FAIL clock-trace-top: missing $(TOP_CLOCK_TRACE_DB)"; exit 1; }
+	rm -rf $(TOP_CLOCK_TRACE) && mkdir -p $(TOP_CLOCK_TRACE)
+	for corner in SS FF TT; do \
+	  TRACE_DB=$(TOP_CLOCK_TRACE_DB) TRACE_CORNER=$$corner TRACE_REPORT=$(TOP_CLOCK_TRACE)/$$corner.txt \
+	    TRACE_POWER=$(TOP_CLOCK_TRACE_POWER) PART_LEF=$(TOP)/views/rdm_part.lef PART_VIEWS=$(TOP)/views \
+	    $(PNR_RUN) flow/top/clock_trace.tcl > $(TOP_CLOCK_TRACE)/$$corner.log 2>&1 \
+	    || { tail -n 40 $(TOP_CLOCK_TRACE)/$$corner.log; exit 1; }; \
+	done
+	grep -h '^clock trace:' $(TOP_CLOCK_TRACE)/SS.log $(TOP_CLOCK_TRACE)/FF.log $(TOP_CLOCK_TRACE)/TT.log
+
 # The assembled GDS: the routed top with the partition's own GDS in each of its four places. The
 # memories inside the partition have no layout, so their cells stay empty.
 TOP_GDS_LEFS = $(GDS_LEFS) $(TOP)/views/rdm_part.lef

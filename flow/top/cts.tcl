@@ -84,10 +84,28 @@ foreach name $partitions {
   lappend part_clock_pins $iterm
 }
 
+# Tree cells. Left to pick from every library, the builder took RVT for the whole spine tree (1,165
+# buffers, 349 to 366 ps at SS), so the cells are named: LVT and SLVT buffers without the kit's
+# smallest drives, and the strongest SLVT buffers at the root, which drives the trunk up the spine.
+# Inverters are left out, so every tree net carries the clock uninverted and can feed the
+# partition branch.
+set tree_buffers [lsort -unique [lmap cell [get_lib_cells {*/BUFx*_ASAP7_75t_L */BUFx*_ASAP7_75t_SL}] {
+  set name [get_name $cell]
+  if {[string match *xp* $name]} continue
+  set name
+}]]
+set root_buffers [lsort -unique [lmap cell [get_lib_cells */BUFx*_ASAP7_75t_SL] {
+  set name [get_name $cell]
+  if {![regexp {^BUFx(\d+)} $name -> drive] || $drive < $root_drive} continue
+  set name
+}]]
+puts "cts: tree cells [join $tree_buffers], root [join $root_buffers]"
+
 # Spine trees. The builder aims at four fifths of its limits: 60 ps of slew at the clock pins and
 # 30 ps of skew at the registers of each tree.
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 30 -max_sink_slew 60 -apply_ndr none
+clock_tree_synthesis -max_skew 30 -max_sink_slew 60 -apply_ndr none -buf_list $tree_buffers \
+  -root_buf $root_buffers
 set ::clock_tree_built 1
 read_sdc $sdc_dir/rdm_top_func.sdc
 set_propagated_clock [all_clocks]
@@ -99,12 +117,18 @@ if {[llength $hop_pins] < 100} {
 }
 
 # Partition branch. A trunk buffer at the middle of the spine drives one buffer beside each
-# partition's clock pin, and it is fed straight from the clock port, ahead of the spine's tree,
-# since the partition pins must lead the spine registers by the partition's own insertion delay.
+# partition's clock pin. It hangs on the net of the spine tree's root buffer, which already runs
+# from the clock port at the south edge up to the middle, so the branch and the spine share the
+# root and its wire. Fed straight from the port, the branch took 148 ps to the partition pins at SS
+# on the port's own driver and shared nothing with the spine, which the hops' OCV pays for.
 set clock_net [$block findNet clk]
 set root_loads [lmap iterm [$clock_net getITerms] { set iterm }]
-set root_master [[[lindex $root_loads 0] getInst] getMaster]
-regexp {_ASAP7_75t_(\w+)$} [$root_master getName] -> tag
+if {[llength $root_loads] != 1} {
+  fail "cts: clk drives [llength $root_loads] pins after the tree, not the root buffer alone"
+}
+set root [[lindex $root_loads 0] getInst]
+set root_net [[$root findITerm Y] getNet]
+regexp {_ASAP7_75t_(\w+)$} [[$root getMaster] getName] -> tag
 set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$tag]
 set core [$block getCoreArea]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -112,7 +136,8 @@ set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set trunk [odb::dbInst_create $block $branch_master clkbuf_part_trunk]
 $trunk setLocation $middle_x $middle_y
 $trunk setPlacementStatus PLACED
-[$trunk findITerm A] connect $clock_net
+[$trunk findITerm A] connect $root_net
+puts "cts: partition trunk on [$root_net getName] of [$root getName] ([[$root getMaster] getName])"
 set trunk_net [odb::dbNet_create $block clknet_part_trunk]
 $trunk_net setSigType CLOCK
 [$trunk findITerm Y] connect $trunk_net
@@ -133,10 +158,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # Balance. The partition pins must arrive the partition's insertion delay ahead of the spine's
-# hop registers. Delay buffers go ahead of the spine's tree when the partitions are late, and
-# ahead of the partition buffers when they are early, one at a time until the gap is within half
-# a buffer's delay. The wires are estimates here, and the ECO stage retaps the branch on
-# extracted wires.
+# hop registers. Delay buffers go between the root and the rest of the spine's tree when the
+# partitions are late, and ahead of the partition trunk when they are early, one at a time until
+# the gap is within half a buffer's delay. The wires are estimates here, and the ECO stage retaps
+# the branch on extracted wires.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$tag]
 set part_head clkbuf_part_trunk
 set added 0
@@ -144,16 +169,16 @@ for {set step 1} {$step <= 12} {incr step} {
   lassign [branch_gap $part_insertion $hop_pins] gap part_arrival spine_arrival
   puts [format "cts: partition pins at %.1f ps, spine hop registers at %.1f ps, gap %.1f ps" \
     $part_arrival $spine_arrival $gap]
-  if {abs($gap) < 25.0} break
+  if {abs($gap) < $branch_tolerance} break
   if {$gap > 0} {
-    set loads [lmap iterm [[$block findNet clk] getITerms] {
-      if {[[$iterm getInst] getName] eq $part_head} continue
+    set loads [lmap iterm [$root_net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq $part_head} continue
       get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }]
-    insert_buffer -buffer_cell [$delay_master getName] -net clk -load_pins $loads \
+    insert_buffer -buffer_cell [$delay_master getName] -net [$root_net getName] -load_pins $loads \
       -buffer_name clkbuf_spine_delay_$step -net_name clknet_spine_delay_$step
   } else {
-    insert_buffer -buffer_cell [$delay_master getName] -net clk -load_pins [get_pins $part_head/A] \
+    insert_buffer -buffer_cell [$delay_master getName] -net [$root_net getName] -load_pins [get_pins $part_head/A] \
       -buffer_name clkbuf_part_delay_$step -net_name clknet_part_delay_$step
     # The new buffer's name carries a number that insert_buffer appends, so it is found as the driver.
     set part_head [[[[[$block findInst $part_head] findITerm A] getNet] getFirstOutput] getInst]

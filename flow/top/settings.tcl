@@ -26,6 +26,13 @@ set min_routing_layer M2
 set max_routing_layer M7
 set route_adjustment 0.25
 
+# clock trees
+# The root buffer drives about 115 um of trunk from the south edge to the middle of the spine.
+set root_drive 12
+
+# The partition branch is balanced to within half a delay buffer (BUFx4, 21.7 ps at SS).
+set branch_tolerance 12.0
+
 # placement
 set place_density 0.60
 set top_chains {4 5 6 7}
