@@ -68,10 +68,37 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk"
 
+# Clock gates in SLVT. The wrappers instance ICGx1 in RVT, whose 44 ps at SS right behind the root
+# set the floor that every other branch was padded to. The swap keeps the function and the scan
+# enable.
+set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+if {!$gates} {
+  fail "cts: no clock gate found"
+}
+puts "cts: $gates clock gates in [$gate_master getName]"
+
+# Tree cells: the LVT and SLVT buffers, without the weakest drives that the flow keeps from every
+# step. Left to pick from every library, the builder took RVT for all 508 cells on the Release 1.2
+# placement and LVT and SLVT on Release 1.1's. The root is left to the builder too, because
+# -root_buf also sets the first cell behind every clock gate.
+set tree_buffers [lsort -unique [lmap cell [get_lib_cells {*/BUFx*_ASAP7_75t_L */BUFx*_ASAP7_75t_SL}] {
+  set name [get_name $cell]
+  if {[string match *xp* $name]} continue
+  set name
+}]]
+puts "cts: tree buffers [join $tree_buffers]"
+
 # Tree. The sign-off holds clock pins to 60 ps of slew at the typical corner and registers on
 # port paths to 30 ps of the mean arrival, and the builder aims at four fifths of its limit.
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 30 -max_sink_slew 60 -apply_ndr none
+clock_tree_synthesis -max_skew 30 -max_sink_slew 60 -apply_ndr none -buf_list $tree_buffers
 
 # Leaves of the register tree: nets that drive register clock pins and reach clk through tree
 # buffers alone, with no clock gate on the way.
@@ -109,7 +136,8 @@ puts "cts: [llength $leaves] ungated leaves of the register tree"
 
 # Each macro gets a buffer of its own on the input net of the leaf buffer that drives the register
 # nearest its clock pins. Hung on the leaf itself, the two 25 fF clock pins of a bank slowed that
-# leaf and were reached 120 ps after the registers at SS.
+# leaf and were reached 120 ps after the registers at SS. The buffer is LVT whatever the leaf's Vt,
+# since it stands where the banks' rows have the weakest supply.
 foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
   set pins [lmap iterm $macro_clock_pins { if {[$iterm getInst] eq $inst} { set iterm } else continue }]
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
@@ -127,9 +155,8 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
     }
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
-  regexp {_ASAP7_75t_(\w+)$} [[$leaf_buffer getMaster] getName] -> tag
   set name [string map {. _} [$inst getName]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_$tag] clkbuf_$name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_$name]
   $buffer setLocation [expr {[[$inst getBBox] xMin] - 2000}] $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
