@@ -8,7 +8,7 @@
 CHECKS := build/checks
 
 # scan shift through every chain, at the shift clock, in Verilator with cells from the Liberty
-SCAN_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/fakeram_32x46.sv tb/macros/fakeregfile_128x64.sv
+SCAN_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv tests/models/ICGx1_ASAP7_75t_SL.sv tb/macros/fakeram_32x46.sv tb/macros/fakeregfile_128x64.sv
 SCAN_NETLIST ?= build/part/2_2_detail_place.v
 SCAN_CHAINS ?= 4
 SCAN_TOP_NETLIST ?= build/top/2_2_detail_place.v
@@ -206,3 +206,25 @@ formal:
 	  FORMAL_OUT=$(abspath build/formal/$$name) bash $$dir/run.sh || status=1; \
 	done; \
 	exit $$status
+
+# Clock gates of the routed levels: the partition's tree stage makes every gate SLVT, and every gate
+# keeps its test enable on scan_en, so that shift mode opens them all
+.PHONY: clock-gates clock-gates-bad
+CLOCK_GATES_PART ?= build/part/4_route.v
+CLOCK_GATES_TOP ?= build/top/5_eco.v
+
+clock-gates:
+	scripts/clock_gates.py --cell ICGx1_ASAP7_75t_SL $(CLOCK_GATES_PART)
+	scripts/clock_gates.py --cell ICGx1_ASAP7_75t_R $(CLOCK_GATES_TOP)
+
+# An RVT gate and a gate whose test enable is a logic net must fail, and the good netlist pass
+clock-gates-bad:
+	rm -rf $(CHECKS)/clock_gates && mkdir -p $(CHECKS)/clock_gates
+	for case in rvt_gate logic_enable missing; do \
+	  scripts/clock_gates.py --cell ICGx1_ASAP7_75t_SL tests/cases/clock_gates/$$case.v > $(CHECKS)/clock_gates/$$case.txt \
+	    && { echo "clock-gates-bad: $$case passed"; exit 1; } || true; done
+	grep -q '^FAIL clock-gates: tests/cases/clock_gates/rvt_gate.v gate0 is ICGx1_ASAP7_75t_R, not ICGx1_ASAP7_75t_SL' $(CHECKS)/clock_gates/rvt_gate.txt
+	grep -q '^FAIL clock-gates: tests/cases/clock_gates/logic_enable.v gate0 has SE on enable, not on scan_en' $(CHECKS)/clock_gates/logic_enable.txt
+	grep -q '^FAIL clock-gates: .*missing.v' $(CHECKS)/clock_gates/missing.txt
+	scripts/clock_gates.py --cell ICGx1_ASAP7_75t_SL tests/cases/clock_gates/good.v
+	@echo "clock-gates-bad: the RVT gate, the logic test enable and the missing netlist failed"

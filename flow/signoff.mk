@@ -27,7 +27,7 @@ signoff:
 	  || failed="$$failed check-top-routed"; \
 	wait $$part_run || failed="$$failed signoff-rdm_part"; \
 	signoff run signoff/rdm_top.toml -j $(THREADS) --record > $(SIGNOFF_OUT)/rdm_top.log 2>&1 || failed="$$failed signoff-rdm_top"; \
-	for step in check-memory-pads flat-timing hop-skew ir-levels hold-trace hold-gap spare-map gds-checksum clock-trace-part clock-trace-top; do \
+	for step in check-memory-pads flat-timing hop-skew ir-levels hold-trace hold-gap spare-map gds-checksum clock-gates clock-trace-part clock-trace-top; do \
 	  $(MAKE) $$step GDS_EXPECT=$(BASE_SUMS) > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	done; \
 	tail -n 1 $(SIGNOFF_OUT)/rdm_part.log $(SIGNOFF_OUT)/rdm_top.log; \

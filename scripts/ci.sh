@@ -170,6 +170,7 @@ step hold_trace_bad 1 - make hold-trace-bad
 step spare_map_bad 1 - make spare-map-bad
 step gds_checksum_bad 1 - make gds-checksum-bad
 step eco_layers_bad 1 - make eco-layers-bad
+step clock_gates_bad 1 - make clock-gates-bad
 
 wait
 
