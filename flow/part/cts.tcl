@@ -188,7 +188,7 @@ estimate_parasitics -placement
 # 99.9th percentile of the near-critical endpoints in the Release 1.0.1 run. The route stage
 # repairs hold again on its global routes.
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_hold 6
 detailed_placement
 optimize_mirroring

@@ -36,7 +36,7 @@ puts [exec cat $out/reports/groute_scenes.txt]
 # wires. The 10 ps that covered the largest gap put 215 cells on scan hops that already met hold.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_hold 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt

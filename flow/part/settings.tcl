@@ -25,6 +25,11 @@ set max_routing_layer M6
 set place_density 0.62
 set scan_chains 4
 
+# setup repair
+# Repair aims at the sign-off's setup target at SS, 40 ps, rather than at zero, where it stopped
+# with whatever slack was left. The flow's extraction has read about 9 ps below the sign-off's.
+set setup_margin 40
+
 # spare cells
 # The pitch puts the clusters at 1.2% to 1.4% of the level's cell area, and the reach keeps every
 # row within 20 um of a cluster's centre, so that each kind lies within 25 um of every cell.

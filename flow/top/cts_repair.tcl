@@ -41,7 +41,7 @@ estimate_parasitics -placement
 # 99.9th percentile of the near-critical register endpoints in the Release 1.0.1 run. Input
 # ports can be 30 ps off here and are left to the ECO on extracted wires.
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_hold 6
 detailed_placement
 optimize_mirroring

@@ -49,7 +49,7 @@ puts [exec cat $out/reports/groute_scenes.txt]
 # ECO mends the rest on extracted wires.
 global_route -start_incremental
 repair_design -slew_margin 10
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_hold 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt

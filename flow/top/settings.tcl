@@ -38,6 +38,11 @@ set place_density 0.60
 set top_chains {4 5 6 7}
 set fabric_chain 7
 
+# setup repair
+# Repair aims at the top's setup target at SS, 79.9 ps, rather than at zero, where it stopped with
+# whatever slack was left.
+set setup_margin 80
+
 # spare cells
 # The pitch puts the clusters at 1.2% to 1.4% of the level's cell area, and the reach keeps every
 # row within 20 um of a cluster's centre, so that each kind lies within 25 um of every cell.
