@@ -112,7 +112,9 @@ if {$best ne $head_net} {
 # a neighbour over 20 um may read at most 66.6 ps here and any other port 74.8 ps. A port over its
 # threshold gets twice the spacing on M6 and M7 and is routed again. The reroute is kept to those
 # ports, since a spaced wire routed again in a full band can leave its track for a detour: at 70.9
-# ps with no neighbour, one came back at 94 ps on a trial layout.
+# ps with no neighbour, one came back at 94 ps on a trial layout. A port with no neighbour over 20
+# um is left as routed, since spacing can't lower its coupling and only risks that detour
+# (dec0_data[12], 76.2 to 86.9 ps here and 95.3 ps in the sign-off, on a trial layout of release 1.3).
 proc m6_runs {def_file} {
   set by_track [dict create]
   set by_net [dict create]
@@ -167,16 +169,34 @@ proc next_track_run {net_name} {
 set bus_limit 94.1
 set coupled_threshold [expr {$bus_limit / (1.345 * 1.05)}]
 set single_threshold [expr {$bus_limit / (1.198 * 1.05)}]
-set spaced [dict create]
+set candidates [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(ing|dec[01])_} [$bterm getName]]} continue
   set slew [get_property [get_ports [$bterm getName]] slew_max]
   lassign [next_track_run [[$bterm getNet] getName]] run beside
-  if {$slew > ($run > 20.0 ? $coupled_threshold : $single_threshold)} {
-    dict set spaced [[$bterm getNet] getName] [$bterm getNet]
-    puts [format "eco: %s at %.1f ps, %.1f um beside %s on the next M6 track, gets the spaced rule" \
-      [$bterm getName] $slew $run $beside]
+  if {$run > 20.0 && $slew > $coupled_threshold} {
+    dict set candidates [[$bterm getNet] getName] [list [$bterm getNet] $slew $run $beside]
+  } elseif {$slew > $single_threshold} {
+    puts [format "eco: %s at %.1f ps has no neighbour to part from and keeps its route" [$bterm getName] $slew]
   }
+}
+
+# Two ports over their thresholds on neighbouring tracks are parted by spacing the slower alone.
+# Spaced both, they needed four free tracks in a full band, and one came back by a detour slower
+# than before (dec0_data[54], 85.1 to 92.1 ps here and 94.5 ps in the sign-off, on a trial layout).
+set spaced [dict create]
+dict for {name entry} $candidates {
+  lassign $entry net slew run beside
+  if {[dict exists $candidates $beside]} {
+    lassign [dict get $candidates $beside] other_net other_slew other_run other_beside
+    if {$other_beside eq $name && ($other_slew > $slew || ($other_slew == $slew && $beside < $name))} {
+      puts [format "eco: %s at %.1f ps is parted from %s by that port's rule" $name $slew $beside]
+      continue
+    }
+  }
+  dict set spaced $name $net
+  puts [format "eco: %s at %.1f ps, %.1f um beside %s on the next M6 track, gets the spaced rule" \
+    $name $slew $run $beside]
 }
 if {[dict size $spaced]} {
   create_ndr -name bus_spacing -spacing {M6:M7 *2}
