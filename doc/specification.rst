@@ -658,31 +658,150 @@ partition. The logic's power comes from the workload's activity.
 Clock tree
 ----------
 
-``clk`` enters at the south end of the spine and runs up a trunk to the middle, where it branches
-to the four partition clock pins and the spine's registers. The top's tree makes each partition's
-clock pin early by the partition's own insertion delay, so that the registers on both sides of
-every spine-to-partition hop see the same mean arrival. The insertion delay is the mean clock
-arrival at the partition's port registers after its clock pin, measured on the routed partition's
-extracted wires at SS and FF (271.5 ps and 146.3 ps in the Release 1.2 run), and it is passed
-to the top with the partition's views. The partition branch is fed from the clock port ahead of the spine's tree, with
-a trunk buffer at the middle of the spine and a buffer beside each partition's pin. The tree stage
-balances it on estimated wires, and the ECO stage moves the trunk onto the spine tree's net that
-balances it best on extracted wires.
-Inside a partition the banks' read and write clock pins hang on the register tree, next to their
-pipelines. ``hclk`` has a small tree of its own at the north end of the spine.
+``clk`` enters at the south edge of the spine (114, 0 um), and the tree builder puts the root
+buffer beside the port. The root's net runs up the spine to its middle, where the spine's tree
+hangs on it, and so does the partition branch, a trunk buffer at the middle of the spine (148,
+116 um) that drives one buffer beside each partition's clock pin. The branch shares the root and
+its wire with every spine register, so OCV charges a hop only for the clock after the root. In
+release 1.2 the branch hung on the clock port itself and shared nothing with the spine.
 
-The partition's insertion delay is set by its deepest gated branch. ``u_agu.u_advance_gate``
-stands right behind the root and gates 1,274 registers over the west three fifths of the
-partition, three buffers deep, and the tree builder pads every other branch up to that branch's
-floor to meet its skew bound. In release 1.2 the builder, which names no cells, took RVT for all
-508 tree cells on the new placement, where it had taken LVT and SLVT on release 1.1's. Every stage
-slowed by 10 to 40 ps, the floor rose from 178.4 to 287.3 ps at SS, and the OCV charged to a pair
-of registers that part at the root rose from 22.8 to 34.4 ps (``make clock-trace-part``). The next
-full-layer release names the tree's cells, LVT and SLVT buffers without the kit's smallest, in
-the partition's tree stage. On release 1.2's placement that gave an insertion delay of 179.6 and
-110.1 ps at SS and FF, 684 hold cells (846), 3.42 mW of clock power at TT on the timer (3.81),
-and 5.8 ps more setup on the flow's extraction, on a trial that was not signed off. A metal-only
-release keeps the base's tree.
+Each partition's clock pin must lead the spine's hop registers by the partition's insertion delay,
+so that both registers of a spine-to-partition hop see the same mean arrival. The tree stage adds
+delay buffers one at a time, between the root and the rest of the spine's tree when the partitions
+are late, and ahead of the partition trunk when they are early, until the gap at SS is within
+12 ps, half a delay buffer. The wires are estimates at that stage, so the ECO stage moves the trunk
+onto the tree net that balances best on extracted wires. ``hclk`` has a small tree of its own at
+the north end of the spine.
+
+Inside a partition ``clk`` drives 5,980 registers, 55 clock gates and the nine memories. The
+builder would balance the memories apart from the registers, so their clock pins are hung on the
+register tree after it is built. Each memory gets a BUFx8 of its own, fed from the input net of the
+leaf buffer that drives the register nearest its pins. Hung on the leaf itself, a bank's two 25 fF
+clock pins slowed that leaf and were reached 120 ps after the registers at SS.
+
+Tree cells
+~~~~~~~~~~
+
+Both tree stages find their cells by query and hand the list to the builder. Left to pick, the
+builder took RVT for all 508 tree cells of the partition on release 1.2's placement, and every stage
+was 10 to 40 ps slower at SS than in LVT or SLVT (into 25 fF a BUFx12f takes 29 ps in SLVT and
+46 ps in RVT).
+
+=======================  ============================  ============================================
+Place                    Cells                         Why
+=======================  ============================  ============================================
+partition and top trees  LVT and SLVT ``BUFx*``        The builder sizes them by load. The ``xp``
+                         without the ``xp`` drives     drives are kept from every step of the flow.
+partition root           the builder's pick from the   ``-root_buf`` would also put its cell first
+                         list (BUFx16f or BUFx12f in   behind every clock gate, which cost 0.1 mW
+                         SLVT in trials)               at TT for no gain in trials.
+partition gates          ``ICGx1_ASAP7_75t_SL``        See "Gated branches".
+memory clocks            ``BUFx8_ASAP7_75t_L``         LVT whatever the leaf's Vt, and 12.5 um from
+                                                       the bank's clock pins toward its middle, out
+                                                       of the rows where the supply drops most.
+top root                 SLVT ``BUFx*`` of drive 12    It drives the trunk that the branch shares.
+                         or more (BUFx12f in a trial)  A stronger root with a BUFx24 trunk was
+                                                       5.6 ps slower in a trial.
+top inverters            none                          Every tree net carries the clock uninverted,
+                                                       so any of them can take the branch.
+partition trunk, pins    ``BUFx12f`` of the root's Vt  The trunk drives 257 um four ways, and a
+                                                       BUFx24 was slower.
+delay buffers            ``BUFx4`` of the root's Vt    21.7 ps at SS, twice the 12 ps tolerance.
+=======================  ============================  ============================================
+
+The SLVT limit of 32% of each level's cells holds even with every LVT cell counted as SLVT.
+Routed trials gave 5.2% SLVT and 15.8% LVT and SLVT together in the partition on release 1.2's
+placement, and 4.1% and 8.5% at the top.
+
+The upper levels of both trees keep the default wire rule. In a partition trial, twice the width
+and spacing on the root net and the eight level-1 nets gained 2.3 ps of insertion delay at SS, since
+those stages are bound by their drivers, for 945 hold cells against 760. At the top the same rule
+on the 401 nets above the leaves slowed the partition trunk (86.8 against 79.8 ps at SS), since a
+wider wire on a BUFx12f over 130 to 260 um adds more capacitance than it takes off in resistance.
+It also raised the first global route's overflow from 3,787 to 4,177 tracks and left 59.1 against
+76.9 ps of setup after the ECO.
+
+Gated branches
+~~~~~~~~~~~~~~
+
+The partition's widest gates, with their floors (the root's output plus the time from the gate's
+clock pin to its registers) at SS on a routed trial with SLVT gates on release 1.2's placement:
+
+==============================  =========  =============  ==============  ==========
+Gate                            Registers  Spread (um)    Buffers behind  Floor (ps)
+==============================  =========  =============  ==============  ==========
+``u_agu.u_advance_gate``        1,274      64 x 105       1               171.5
+``u_agu.u_beat_gate``           285        32 x 101       2               141.8
+``u_drain.g_slot[*].u_gate``    72 each    44 x 38        2               under 140
+``u_agu.u_fetch_gate``          58         29 x 44        2               under 140
+``u_agu.g_context[*].u_gate``   29 each    up to 40 x 97  2               136 to 140
+``u_sched.g_entry[*].u_gate``   24 each    about 55 x 60  2               136
+==============================  =========  =============  ==============  ==========
+
+No gate is split, in the RTL or by clones. With SLVT gates the advance branch lands within a few
+picoseconds of the ungated registers (a mean of 149.2 against 147.7 ps at SS in a pre-route trial
+on the new placement), so the ungated tree's own depth sets the insertion delay, and a lower floor
+on a gated branch cannot bring it down. A trial that split the advance gate into 8 clones and the
+beat gate into 2 raised the insertion delay to 153.7 from 147.2 ps at SS on the new placement, and
+on release 1.2's placement it took 62 more hold cells.
+
+The partition's gates must be SLVT. The wrapper ``rdm_clock_gate`` instantiates
+``ICGx1_ASAP7_75t_R``, and the partition's tree stage swaps every gate to ``ICGx1_ASAP7_75t_SL``
+before it builds the tree, which takes the gate stage from 44.0 to 27.3 ps at SS. With RVT gates
+the advance branch's floor is 178.3 ps on the new placement, and the builder pads the ungated
+registers up to it. ``make clock-gates`` fails unless every gate of the routed partition is
+``ICGx1_ASAP7_75t_SL`` and every gate of both levels has its test enable on ``scan_en``.
+
+The top's 276 gates stay RVT as synthesized. Their floors at SS in a pre-route trial lie 90 ps or
+more under the spine's ungated registers (209 to 232 ps from the port before any delay buffer).
+The spine's arrival is set by the partition pins and the partition's insertion delay in any case,
+so faster gates would only add delay buffers.
+
+=========================================================  =====  ==============  ==========
+Gates                                                      Count  Registers each  Floor (ps)
+=========================================================  =====  ==============  ==========
+``u_dispatch.u_handles.g_entry[*].u_field_gate``           64     34              97 to 119
+``u_dispatch.g_queue[*].u_queue.g_entry[*].u_entry_gate``  16     58              103 to 115
+``u_dispatch.g_queue[*].u_queue.u_send_gate``              4      56              100 to 110
+``u_dispatch.u_handles.g_entry[*].u_next_gate``            64     12              88 to 94
+``u_dispatch.u_alloc.g_part[*].g_ctx[*].u_owner_gate``     128    9               82 to 93
+=========================================================  =====  ==============  ==========
+
+Insertion delay, skew and OCV
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's insertion delay is the mean clock arrival at its port registers after its clock
+pin, measured on the routed partition's extracted wires at SS and FF and passed to the top with
+the partition's views. A trial on the new placement gave 148.8 and 94.0 ps at SS and FF. It must be
+at most 180 ps at SS, because the spine's registers wait for it, and the top's port paths pay 5%
+of the top's whole insertion delay each way. The 180 ps is shared out over the stages to a gated
+register:
+
+==============================  ============  ==============================
+Stage                           Target at SS  Routed trial, 1.2's placement
+==============================  ============  ==============================
+root buffer output              45 ps         42.5 ps
+clock gate                      30 ps         27.3 ps
+trunk buffer                    50 ps         44.4 and 50.4 ps
+leaf buffer and clock pin       55 ps         43 to 51 ps
+port registers, mean            180 ps        157.1 ps
+port registers, from the mean   within 30 ps  -4.2 to +11.4 ps
+==============================  ============  ==============================
+
+The 30 ps at the port registers is the sign-off's rule, since every port budget counts from the
+mean arrival. The top balances the partition pins within 12 ps at SS, as above, and not at FF.
+Much of the branch's delay is wire, which is the same at both corners, so the branch speeds up less
+from SS to FF (by 0.72) than the spine's tree (0.65) or the partition's (0.63 in the trial).
+Balanced at SS, the partitions come 7 to 10 ps late at FF (estimate from the trials), which costs
+the spine-to-partition hops hold there. ``make clock-trace-top`` reports the FF gap beside the SS
+gap, and the flat timing across both levels times those hops.
+
+The SDC derates every clock delay by 5% each way, and the timer credits back the part of the clock
+that two registers share, so OCV charges only what lies beyond the point where they part. The
+worst case in the partition is a pair that parts at the root. Release 1.1's tree charged it
+22.8 ps at SS and release 1.2's RVT tree 34.4 ps, and the new tree about 21.5 ps (12.9 ps at FF)
+in the routed trial. At the top the hop pairs part at the root too, and trials of the new top tree
+charged them 40.2 to 48.6 ps at SS, against 52.6 ps with the old tree.
 
 Spare cells
 -----------
@@ -728,8 +847,11 @@ gives 25 clusters in the central band, the west logic area and the bank gaps, wh
 pipelines stand up to 34 um from the central band, and in the spine 48 clusters along its whole
 length, the dispatcher and drain areas included. That is 59.0 um2 in the partition and 113.4 um2
 in the spine, 1.34% and 1.24% of their other cells' area in the Release 1.2 run, where every cell
-lies within 17.8 um and 13.4 um of a spare of each kind. The spares are placed before global placement,
-fixed, and set dont_touch, which keeps them from repair, resizing, buffering and filler.
+lies within 17.8 um and 13.4 um of a spare of each kind. The clusters are placed after global
+placement, in the gaps that it leaves nearest the same grid points, and are fixed there for the
+legaliser and set dont_touch, which keeps them from repair, resizing, buffering and filler. Placed
+on the empty rows before global placement, they moved the whole placement, and in a trial the
+routed partition had 28% more wire than without spares, most of it on the scan hops.
 
 Every input of a spare is on its cluster's own tie net, driven by a ``TIELOx1`` of the cluster
 (``spare_cNN_tie``), and every output is open. A flop's clock pin is tied too, so the spare flops
@@ -808,18 +930,29 @@ is an ECO on the flow's own extraction of the routed database. That gap is the s
 been measured on every release run, so the ECO's margin covers the largest gap seen at either
 level rather than the gap of one layout.
 
-====================  ==================  ======  ===============================================
-Stage                 Parasitics          Margin  Gap it covers
-====================  ==================  ======  ===============================================
-clock tree, both      placement estimate  6 ps    99.9th percentile, 5.6 ps in the partition and
-levels                                            4.5 ps on the top's registers
-partition route       global routes       8 ps    99th percentile in release 1.1, 5.5 ps, with
-                                                  room, since the ECO follows
-top route             global routes       8 ps    99th percentile in release 1.0.1, 7.1 ps
-ECO, both levels      the flow's          7 ps    the largest measured at either level, 5.6 ps
-                      extraction                  in the partition on a trial layout of release
-                                                  1.2 (4.2 ps in release 1.1, 3.7 ps at the top)
-====================  ==================  ======  ===============================================
+=======================  ==================  ======  ===============================================
+Stage                    Parasitics          Margin  Gap it covers
+=======================  ==================  ======  ===============================================
+clock tree, both levels  placement estimate  6 ps    99.9th percentile, 5.6 ps in the partition and
+                                                     4.5 ps on the top's registers
+partition route          global routes       8 ps    99th percentile in release 1.1, 5.5 ps, with
+                                                     room, since the ECO follows
+top route                global routes       8 ps    99th percentile in release 1.0.1, 7.1 ps
+ECO, both levels         the flow's          7 ps    the largest measured at either level, 5.6 ps
+                         extraction                  in the partition on a trial layout of release
+                                                     1.2 (4.2 ps in release 1.1, 3.7 ps at the top)
+setup, partition         placement estimate  40 ps   none. Setup repair at the tree and route stages
+                         and global routes           aims at the partition's setup target at SS
+                                                     instead of stopping at zero, and the flow's
+                                                     extraction reads about 9 ps below the
+                                                     sign-off's. In a trial, setup on the flow's
+                                                     extraction rose from 32.2 to 74.3 ps, at the
+                                                     same cell area
+setup, top               placement estimate  80 ps   none. The top's setup target at SS is the
+                         and global routes           Release 1.2 run's 79.9 ps. In a trial, setup
+                                                     rose from 47.1 to 95.3 ps, at the same cell
+                                                     area
+=======================  ==================  ======  ===============================================
 
 The top's input ports read up to 36 ps too well on estimated wires, so the ECO repairs them on
 extracted wires. Hold repair alone may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which
