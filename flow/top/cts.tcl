@@ -169,8 +169,8 @@ for {set step 1} {$step <= 12} {incr step} {
   lassign [branch_gap $part_insertion $hop_pins] gap part_arrival spine_arrival
   puts [format "cts: partition pins at %.1f ps, spine hop registers at %.1f ps, gap %.1f ps" \
     $part_arrival $spine_arrival $gap]
-  if {abs($gap) < $branch_tolerance} break
-  if {$gap > 0} {
+  if {abs($gap - $branch_target) < $branch_tolerance} break
+  if {$gap > $branch_target} {
     set loads [lmap iterm [$root_net getITerms] {
       if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq $part_head} continue
       get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]

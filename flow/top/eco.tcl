@@ -69,7 +69,9 @@ foreach tap [clock_taps] {
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
   }
-  if {abs($new_gap) < abs($best_gap) - 5.0 || (abs($new_gap) < abs($best_gap) + 5.0 && $distance < $best_distance)} {
+  set off [expr {abs($new_gap - $branch_target)}]
+  set best_off [expr {abs($best_gap - $branch_target)}]
+  if {$off < $best_off - 5.0 || ($off < $best_off + 5.0 && $distance < $best_distance)} {
     set best $net
     set best_gap $new_gap
     set best_distance $distance

@@ -30,8 +30,11 @@ set route_adjustment 0.25
 # The root buffer drives about 115 um of trunk from the south edge to the middle of the spine.
 set root_drive 12
 
-# The partition branch is balanced to within half a delay buffer (BUFx4, 21.7 ps at SS).
+# The partition branch is balanced to within half a delay buffer (BUFx4, 21.7 ps at SS) of a gap
+# 3 ps early at SS. Against the spine's hop registers the partitions came 5 to 6 ps later at FF than
+# at SS on trial layouts, since the branch is mostly wire, so the early SS gap splits that.
 set branch_tolerance 12.0
+set branch_target -3.0
 
 # placement
 set place_density 0.60
