@@ -28,18 +28,3 @@ rdm_top,setup_slack_ns,0.079863
 rdm_top,synth_cells,45848
 rdm_top,timed_endpoints,60250
 rdm_top,wire_length_um,420044
-rdm_top_eco,bench_drain_latency_cycles,10
-rdm_top_eco,bench_ingest_llr_per_kcycle,7998
-rdm_top_eco,cell_area_um2,9230.15
-rdm_top_eco,core_area_um2,17072.8
-rdm_top_eco,die_area_um2,68732.9
-rdm_top_eco,excepted_endpoints,5984
-rdm_top_eco,exceptions,56
-rdm_top_eco,hold_slack_ns,0.007171
-rdm_top_eco,max_delays_ns,0.941
-rdm_top_eco,period_ns,0.941
-rdm_top_eco,power_mw,324.774
-rdm_top_eco,setup_slack_ns,0.032047
-rdm_top_eco,synth_cells,45886
-rdm_top_eco,timed_endpoints,60250
-rdm_top_eco,wire_length_um,420759
