@@ -669,7 +669,7 @@ Each partition's clock pin must lead the spine's hop registers by the partition'
 so that both registers of a spine-to-partition hop see the same mean arrival. The tree stage adds
 delay buffers one at a time, between the root and the rest of the spine's tree when the partitions
 are late, and ahead of the partition trunk when they are early, until the gap at SS is within
-12 ps, half a delay buffer. The wires are estimates at that stage, so the ECO stage moves the trunk
+12 ps, half a delay buffer, of a target 3 ps early (see "Insertion delay and skew"). The wires are estimates at that stage, so the ECO stage moves the trunk
 onto the tree net that balances best on extracted wires. ``hclk`` has a small tree of its own at
 the north end of the spine.
 
@@ -789,12 +789,14 @@ port registers, from the mean   within 30 ps  -4.2 to +11.4 ps
 ==============================  ============  ==============================
 
 The 30 ps at the port registers is the sign-off's rule, since every port budget counts from the
-mean arrival. The top balances the partition pins within 12 ps at SS, as above, and not at FF.
-Much of the branch's delay is wire, which is the same at both corners, so the branch speeds up less
-from SS to FF (by 0.72) than the spine's tree (0.65) or the partition's (0.63 in the trial).
-Balanced at SS, the partitions come 7 to 10 ps late at FF (estimate from the trials), which costs
-the spine-to-partition hops hold there. ``make clock-trace-top`` reports the FF gap beside the SS
-gap, and the flat timing across both levels times those hops.
+mean arrival. The top balances the partition pins at SS alone, since its tree stage loads one
+corner. Much of the branch's delay is wire, which is the same at both corners, so the branch speeds
+up less from SS to FF (by 0.72) than the spine's tree (0.65) or the partition's (0.63 in the
+trial). Balanced to a gap of zero at SS, the partitions came 15 ps late at FF on a trial layout,
+which costs the spine-to-partition hops hold there. The SS gap therefore aims 3 ps early, which
+split the difference on the next trial (-12.0 ps at SS and -2.0 ps at FF, within the 12 ps
+tolerance). ``make clock-trace-top`` reports the FF gap beside the SS gap, and the flat timing
+across both levels times those hops.
 
 The SDC derates every clock delay by 5% each way, and the timer credits back the part of the clock
 that two registers share, so OCV charges only what lies beyond the point where they part. The
