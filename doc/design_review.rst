@@ -224,3 +224,97 @@ the 32-cycle window in which a limit reaches the core. The UCI of a beat dropped
 is forced complete once its ``PLACED`` bit is set, and a fabric reset during the stall is
 covered. The cycles from placement to ``ing_ready`` rising again are not bounded by the
 specification, and the bench does not bound them either.
+
+Clock trees
+-----------
+
+The clock-tree plans of both levels for release 1.3 (the specification's "Clock tree") were
+reviewed before their scripts landed, by a reviewer with no part in them, against the
+requirements. The reviewer worked five cases through the plans with trial layouts: the hop skew
+when the partition's insertion delay moves, hold at FF with a faster tree, the shift clock through
+split gates, the drop at the memory clock buffers and the OCV at the new depth. Rows CT-1 to
+CT-10 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CT-1
+     - The partition plan left ``u_agu.u_advance_gate`` whole, but gave a setup loss and a power
+       cost of the split that the trials don't show. The setup loss of the split trial lay on a
+       drain path outside both split branches, and its clock power was lower, not higher.
+     - ruling
+     - No gate is split. With SLVT gates the advance branch lands within a few picoseconds of
+       the ungated registers, so the ungated tree's own depth sets the insertion delay, and a
+       split of the gate into 8 and 2 groups by clones raised it (153.7 against 147.2 ps at SS on
+       the new placement) and took 62 more hold cells. The same structure built in the RTL would
+       cost the same.
+     - ``make clock-trace-part`` (Release 1.3 run): the advance branch's mean 168.4 ps against the ungated registers' 168.0 ps at SS, insertion 149.1 ps at the port registers
+   * - CT-2
+     - The gates reach SLVT only by a swap in the tree stage, while the clock-gate wrapper names
+       the RVT cell, so a later change to the wrapper or the stage would bring back the 178 ps
+       floor of the advance branch without any check failing.
+     - medium
+     - ``make clock-gates`` requires every gate of the routed partition to be
+       ``ICGx1_ASAP7_75t_SL``, and every gate of both levels to have its test enable on
+       ``scan_en``. The wrapper keeps the RVT cell, whose model the locked bench holds.
+     - ``make clock-gates`` (Release 1.3 run): 55 SLVT gates with the test enable on ``scan_en``, 276 at the top; fails on an RVT gate and a logic test enable in CI
+   * - CT-3
+     - The top plan put the FF hop gap at about +2 ps from a trial whose partition views had
+       release 1.2's FF-to-SS ratio. With the new partition tree the partitions come 7 to 10 ps
+       late at FF when the branch is balanced at SS, so spine-to-partition hops lose hold.
+     - high
+     - The top is balanced on the final partition views, and ``make clock-trace-top`` reports the
+       FF gap beside the SS gap.
+     - ``make clock-trace-top`` (Release 1.3 run): hop gap -12.2 to -11.7 ps at SS and -2.2 to -1.8 ps at FF with the branch aimed 3 ps early; 47 top hold cells; flat hold at FF +6.4 ps
+   * - CT-4
+     - A partition insertion file copied from an older build still read 271.5 ps, and a top built
+       on it would be balanced about 100 ps off.
+     - medium
+     - In the flow the insertion file is remade from the routed partition whenever the partition
+       changes, and the top's tree stage prints the value it balances to. A check that fails on a
+       stale file was not written.
+     - not covered: the top's tree stage log names the insertion it balances to (149.1 ps in the Release 1.3 run)
+   * - CT-5
+     - The partition's hold cells were shown only on release 1.2's placement, and near recipes gave
+       726 to 945 against the limit of 846.
+     - medium
+     - The figures are quoted from the routed release layout.
+     - Release 1.3 run: 797 hold cells in the partition, hold +7.2 ps at FF in the sign-off
+   * - CT-6
+     - The plan had no figure against the 0.5% drop at bank 1's memory clock buffer. The buffer
+       draws about 0.04 mA against the bank's 2.57 mA, so the drop there is the grid's, not the
+       clock cells'.
+     - medium
+     - The drop is read from the sign-off's instance power in ``make clock-trace-part``.
+     - ``make clock-trace-part`` on the sign-off's instance power (Release 1.3 run): 0.41% on VDD and 0.46% on VSS at bank 1's memory clock buffer
+   * - CT-7
+     - The plan read the clock power from the timer (3.47 mW) against a sign-off target. The
+       timer reads 0.23 to 0.28 mW above the sign-off.
+     - low
+     - The figure is quoted from the sign-off's power check.
+     - the sign-off's power check (Release 1.3 run): 3.14 mW of clock power in the partition
+   * - CT-8
+     - Slew inside the tree reached 53 to 60 ps at SS, while the builder bounds only the sink
+       slew.
+     - low
+     - The sign-off's clock checks bound the slew at the tree's pins. No own report over every
+       tree pin was written.
+     - the sign-off's ``clocks`` and ``electrical`` checks pass at both levels (Release 1.3 run); no own report
+   * - CT-9
+     - The equivalence proof of the netlist with swapped gates held ``scan_en`` at 0, so no proof
+       covers the shift path through the gates.
+     - low
+     - The scan shift simulation runs every chain of the routed netlist, through the SLVT gates.
+     - ``make scan-shift-part`` on the routed netlist: 4 chains pass (Release 1.3 run)
+   * - CT-10
+     - The memory clock buffers become a fixed ``BUFx8`` in LVT, which moves the banks' clock
+       against their pipeline registers, and the plan gave no bank path.
+     - low
+     - The sign-off's timing covers the memory paths at SS and FF.
+     - the sign-off's ``slack`` check at both levels, which times every memory path at SS and FF (Release 1.3 run); no separate bank path report
