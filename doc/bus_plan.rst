@@ -10,17 +10,13 @@ plan itself is in the Gyrefalcon-RDM specification, sections "Buses over the par
 "Drain latency".
 
 Every measured figure stands in one of the tables marked "measured", and each names the run that
-made it. The port figures are from the Release 1.2.1 run (the README's test command, then make
-signoff in one piece on a clean clone of commit 9fdc33d), which the run record "Release 1.2.1
-run" describes: its routed and ECO'd top (``build/top/5_eco``, netlist md5 79849a06037d, DEF md5
-3deb68fc18cb) with its routed partition (DEF md5 353243d159e9), the same files as the Release 1.2
-run's, so its figures are those of the Release 1.2 column below. Revision 02 (netlist md5
-05c32d245b24, DEF md5 07c09748921b) changes no bus wire and gave the same port edges, bus stages
-and drain latency of 10 cycles for every partition (``make port-edges`` and ``make bus-latency``
-among release 1.2.1's own checks of revision 02). The wire lengths and repeaters are from
-the Release 1.1 run (commit 9038217), as marked, and were not tabulated again. The wire delays
-come from a timing session outside make signoff on the release 1.0 run's extracted top, before the
-port drivers changed, and are marked so.
+made it. The port figures, wire lengths, repeaters, stations and latencies are from the Release
+1.3 run (the README's test command, then make signoff in one piece on a clean clone of commit
+ea45207), which the run record "Release 1.3 run" describes: its routed and ECO'd top
+(``build/top/5_eco``, netlist md5 f4089670a29a, DEF md5 8ef764b24edf) with its routed partition
+(DEF md5 edefffe43ceb). Release 1.3 rebuilt every layer, with revision 02 in the spine's RTL. The
+wire delays come from a timing session outside make signoff on the release 1.0 run's extracted
+top, before the port drivers changed, and are marked so.
 
 Buses over the partitions
 -------------------------
@@ -69,14 +65,14 @@ since the top's wire passes over the partition without touching it. The check be
 the partition's netlist that no output is reached from an input without a register.
 
 Wire length over the partitions, measured. The lengths add every wire's extent within the crossed
-partition's outline (``make bus-latency`` in the Release 1.1 run).
+partition's outline (``make bus-latency`` in the Release 1.3 run).
 
 =============  =============  ========  ======
 Bus            Crosses        M6, um    M7, um
 =============  =============  ========  ======
-ingest         ``u_part_nw``  5,363.4   15.7
-decoder 0      ``u_part_ne``  6,895.9   2.8
-decoder 1      ``u_part_se``  7,005.3   2.4
+ingest         ``u_part_nw``  5,329.3   44.2
+decoder 0      ``u_part_ne``  6,960.1   27.7
+decoder 1      ``u_part_se``  7,005.3   13.8
 =============  =============  ========  ======
 
 Wire delay over the partitions, measured in release 1.0, before the port drivers changed. A
@@ -117,24 +113,24 @@ that corner's hand-off SPEF. It judges nothing, since the sign-off holds the lim
 
 The 147 bus outputs, measured. Before is the top rebuilt from the release 1.0 scripts (its layout
 reproduces the release 1.0 run's port figures), then the Release 1.0.1 run, which first gave every
-bus output a BUFx24, and the Release 1.1 and 1.2 runs. Slack is the port path's setup slack at SS and hold
-slack at FF. Cells and area are the routed top's, and power is the whole sign-off's figure of the
+bus output a BUFx24, and the Release 1.1, 1.2 and 1.3 runs. Slack is the port path's setup slack
+at SS and hold slack at FF. Cells and area are the routed top's, and power is the whole sign-off's figure of the
 top.
 
-=================================  ===========================  ===========================  ===========================  ===========================
-Figure                             Before                       Release 1.0.1 run            Release 1.1 run              Release 1.2 run
-=================================  ===========================  ===========================  ===========================  ===========================
-worst slew at SS                   192.6 ps (``ing_ready``)     72.1 ps (``dec0_data[11]``)  73.3 ps (``dec1_data[53]``)  73.8 ps (``dec1_data[3]``)
-mean slew at SS                    153.2 ps                     65.4 ps                      65.3 ps                      65.7 ps
-worst and mean slew at FF          117.9 ps, 93.3 ps            66.3 ps, 59.8 ps             67.7 ps, 59.8 ps             68.0 ps, 60.2 ps
-driver cells                       95 BUFx2 SLVT, 52 BUFx3 RVT  147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT
-driver area                        11.47 um2                    64.30 um2                    64.30 um2                    64.30 um2
-worst setup slack at SS            130.4 ps                     118.8 ps                     140.0 ps                     135.1 ps
-worst hold slack at FF             61.1 ps                      72.6 ps                      71.2 ps                      63.9 ps
-routed top, cell area              9,491.6 um2 (release 1.0)    9,676.7 um2                  9,052.1 um2                  9,230.1 um2
-routed top, ECO stage cells added  467                          881                          3                            6
-top's power                        323.41 mW (release 1.0)      323.99 mW                    322.42 mW                    324.77 mW
-=================================  ===========================  ===========================  ===========================  ===========================
+=================================  ===========================  ===========================  ===========================  ===========================  ===========================
+Figure                             Before                       Release 1.0.1 run            Release 1.1 run              Release 1.2 run              Release 1.3 run
+=================================  ===========================  ===========================  ===========================  ===========================  ===========================
+worst slew at SS                   192.6 ps (``ing_ready``)     72.1 ps (``dec0_data[11]``)  73.3 ps (``dec1_data[53]``)  73.8 ps (``dec1_data[3]``)   82.1 ps (``dec0_data[45]``)
+mean slew at SS                    153.2 ps                     65.4 ps                      65.3 ps                      65.7 ps                      65.7 ps
+worst and mean slew at FF          117.9 ps, 93.3 ps            66.3 ps, 59.8 ps             67.7 ps, 59.8 ps             68.0 ps, 60.2 ps             76.7 ps, 60.2 ps
+driver cells                       95 BUFx2 SLVT, 52 BUFx3 RVT  147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT
+driver area                        11.47 um2                    64.30 um2                    64.30 um2                    64.30 um2                    64.30 um2
+worst setup slack at SS            130.4 ps                     118.8 ps                     140.0 ps                     135.1 ps                     166.9 ps
+worst hold slack at FF             61.1 ps                      72.6 ps                      71.2 ps                      63.9 ps                      65.0 ps
+routed top, cell area              9,491.6 um2 (release 1.0)    9,676.7 um2                  9,052.1 um2                  9,230.1 um2                  9,161.5 um2
+routed top, ECO stage cells added  467                          881                          3                            6                            0
+top's power                        323.41 mW (release 1.0)      323.99 mW                    322.42 mW                    324.77 mW                    321.63 mW
+=================================  ===========================  ===========================  ===========================  ===========================  ===========================
 
 In release 1.0.1 the drivers added 52.8 um2 of the 185 um2 that the cell area grew, and most of
 the rest was the ECO stage's hold cells. The Release 1.1 run traced those: 789 of the 881 sat on
@@ -148,28 +144,34 @@ routes again, a bus output with a neighbour on the next M6 track over 20 um that
 ps on the flow's extraction, and any other over 74.8 ps (the specification's section "Port
 edges"): five ports in the Release 1.1 run under the rule of that release, none in the Release 1.2
 run, whose sign-off reads the worst port edge at 85.2 ps (``dec0_data[51]``, 71.7 ps in the
-flow).
+flow). Since release 1.3 a port with no neighbour over 20 um keeps its route, since spacing can't
+lower its coupling and a new route through a full band can detour, and of two neighbouring ports
+over their thresholds only the slower is spaced. In the Release 1.3 run ``dec0_data[12]`` (75.9
+ps) and ``dec0_data[45]`` (82.1 ps) were over 74.8 ps with no neighbour and kept their routes, no
+port was spaced, and the sign-off reads the worst port edge at 83.9 ps (``dec0_data[45]``, 82.1
+ps in the flow).
 
 The inputs keep the outside driver's edge, which the SDC models as a BUFx4 at the pin. In the
-Release 1.2 run their worst edge at SS is 105.7 ps at the port and 118.4 ps at the first cell,
-against 120.2 and 130.4 ps in release 1.1, 98.9 and 107.5 ps in release 1.0.1 and 119.2 and 129.9
-ps before. The difference is the neighbours on the next M6 track, not the wires' length: in release
-1.1 ``ing_llr[15]`` ran between two other ingest wires for 105 um and its capacitance doubled.
-The bands now keep all their M6 tracks for the buses. Their worst setup slack is 109.8 ps at SS and
-their worst hold slack 6.5 ps at FF (58.7 and 3.3 ps in release 1.1).
+Release 1.3 run their worst edge at SS is 99.4 ps at the port (``ing_llr[18]``) and 111.5 ps at the
+first cell (``ing_llr[33]``), against 105.7 and 118.4 ps in release 1.2, 120.2 and 130.4 ps in
+release 1.1, 98.9 and 107.5 ps in release 1.0.1 and 119.2 and 129.9 ps before. The difference is the
+neighbours on the next M6 track, not the wires' length: in release 1.1 ``ing_llr[15]`` ran between
+two other ingest wires for 105 um and its capacitance doubled. The bands now keep all their M6
+tracks for the buses. Their worst setup slack is 134.6 ps at SS and their worst hold slack 19.0 ps
+at FF (109.8 and 6.5 ps in release 1.2, 58.7 and 3.3 ps in release 1.1).
 
 Repeaters in the spine between the last station and the partition pins, or between the drain pins
-and station 1, measured (``make bus-latency`` in the Release 1.1 run). None of them stands over a
+and station 1, measured (``make bus-latency`` in the Release 1.3 run). None of them stands over a
 partition. The inverters behind the QN outputs of the scan flops are counted apart and are not
 repeaters.
 
 =============  =========  ======================  ============
 Instance       Repeaters  Over a partition        Feedthroughs
 =============  =========  ======================  ============
-``u_part_nw``  61         0                       0
-``u_part_ne``  84         0                       0
-``u_part_sw``  66         0                       0
-``u_part_se``  66         0                       0
+``u_part_nw``  62         0                       0
+``u_part_ne``  30         0                       0
+``u_part_sw``  65         0                       0
+``u_part_se``  65         0                       0
 =============  =========  ======================  ============
 
 Stations
@@ -196,23 +198,24 @@ decoder output      ``u_drain.out_data[0]``, ``out_data[1]``              4th
 
 Where the stations stand, measured as the Manhattan distance from each register to the nearest
 partition pin of its path, in um, smallest to largest over the bits (``make bus-latency`` in the
-Release 1.1 run):
+Release 1.3 run):
 
 =============  ============  ==========  =============  =============  =============  ==============
 Instance       beat station  descriptor  drain request  station 1      station 2      decoder output
 =============  ============  ==========  =============  =============  =============  ==============
-``u_part_nw``  2.2 to 6.7    47 to 69    15.1 to 62.8   17.1 to 104.5  39.2 to 118.0  106 to 163
-``u_part_ne``  3.6 to 5.9    11 to 69    11.9 to 16.4   17.7 to 102.7  55.7 to 110.0  84 to 117
-``u_part_sw``  2.3 to 8.4    50 to 171   2.4 to 65.0    2.2 to 32.8    3.3 to 35.1    60 to 92
-``u_part_se``  3.6 to 9.0    74 to 158   32.8 to 48.5   3.6 to 34.1    3.6 to 41.0    14 to 70
+``u_part_nw``  2.2 to 13.6   4 to 83     14.6 to 35.8   17.3 to 101.4  29.6 to 114.2  114 to 171
+``u_part_ne``  3.6 to 13.4   12 to 54    7.0 to 29.4    11.7 to 100.0  44.0 to 138.8  81 to 191
+``u_part_sw``  2.2 to 9.1    74 to 180   22.4 to 63.7   2.2 to 10.1    2.8 to 36.3    17 to 95
+``u_part_se``  3.5 to 11.3   67 to 157   12.9 to 83.9   3.5 to 20.6    3.6 to 49.1    8 to 71
 =============  ============  ==========  =============  =============  =============  ==============
 
-The beat stations of all four copies sit beside their pins, at most 9.0 um away. The drain stations
-of the north pair lie up to 118 um from their pins, since the placer pulled them south towards the
-drain FIFOs (y = 3 to 64 um) and the decoder output registers (y = 59 to 88 um), which stand in the
-south half of the spine. The shared descriptor register is 11 to 171 um from the four partitions.
-Every one of these hops meets the clock in the Release 1.1 run's flat timing, whose worst functional
-setup slack is +43.2 ps at SS and worst hold slack +5.2 ps at FF. A placement region for each
+The beat stations of all four copies sit beside their pins, at most 13.6 um away. The drain
+stations of the north pair lie up to 139 um from their pins, since the placer pulled them south
+towards the drain FIFOs (y = 3 to 64 um) and the decoder output registers (y = 19 to 88 um), which
+stand in the south half of the spine. The shared descriptor register is 4 to 180 um from the four
+partitions. Every one of these hops meets the clock in the Release 1.3 run's flat timing, whose
+worst functional setup slack between registers is over +50 ps at SS (+80.6 ps over all paths) and
+worst hold slack +7.2 ps at FF. A placement region for each
 partition's stations is the fix to try if one of them limits timing.
 
 Latency per partition
@@ -227,8 +230,8 @@ skips the memory cannot shorten it. A stall, such as the descriptor look-up wait
 slot, does not show in a structural count, so the count is a lower bound of what the testbench
 measures.
 
-Register stages between the ports and each partition, measured (``make bus-latency`` in the release
-run):
+Register stages between the ports and each partition, measured (``make bus-latency`` in the Release
+1.3 run):
 
 =============  ======  ==========  ==========  ==========  ==========
 Instance       Beats   Descriptor  Request     To dec0     To dec1
@@ -270,14 +273,15 @@ Instance       Structural, dec0       Structural, dec1       Testbench (``test=d
 ``u_part_se``  10                     10                     not run                     13
 =============  =====================  =====================  ==========================  =====
 
-Every figure in this table is from the Release 1.1 run. The structural
+Every figure in this table is from the Release 1.3 run. The structural
 ones are from its ``make bus-latency``. The testbench figure is ``bench_drain_latency_cycles`` in
 the figures of its whole sign-off, which takes the testbench's ``FIGURE drain_latency_cycles`` of
 ``test=drain`` on the RTL, a drain of partition 0 on port 0 with the port free. The testbench drains
-no other partition alone, so the other rows have no testbench figure. ``u_part_nw`` is the farthest
-partition from the decoder output registers (they stand 125 to 163 um from its pins), so its ten
-cycles are the ones that the limit of 13 is held against. The descriptor look-up can add one cycle
-when it waits for its RAM slot, so the testbench may read eleven.
+no other partition alone, so the other rows have no testbench figure. The decoder output registers
+stand 114 to 171 um from the pins of ``u_part_nw`` and 81 to 191 um from those of ``u_part_ne``, and
+all four partitions count ten cycles, so the limit of 13 holds for the farthest of them. The
+descriptor look-up can add one cycle when it waits for its RAM slot, so the testbench may read
+eleven.
 
 The check fails when a path is missing, a pin is reached with no register between it and a chip
 port, a repeater stands over a partition, a bus wire lies on M1 to M5 over a partition or on M6

@@ -8,14 +8,12 @@ ports on its east edge, AHB-Lite with ``hclk`` and ``hresetn`` on its north edge
 Gyrefalcon-RDM interface, and these notes add what the chip must supply and may expect.
 
 Every figure that a later run can change stands in a table marked "measured", with the run that
-made it. The run is the Release 1.2.1 run (the test command and then make signoff on a clean clone
-of commit 9fdc33d), which the run record "Release 1.2.1 run" describes. It rebuilt release 1.2's
-base at both levels, whose GDS matched the base checksums, so every figure of revision 01 equals
-the Release 1.2 run's, and then built revision 02 in metal and ran its sign-off. Each table names
-the step of that run that gave the figure. Revision 02 has the same figures as revision 01
-wherever the notes do not give its own. The head carries revision 02 in the RTL, and release 1.3
-will rebuild every layer from it, so the figures here are those of release 1.2.1's layouts until
-the run of release 1.3 is recorded.
+made it. The run is the Release 1.3 run (the test command and then make signoff on a clean clone
+of commit ea45207), which the run record "Release 1.3 run" describes. It rebuilt every layer of
+both levels, with revision 02 in the spine's RTL and the clock trees of the specification's section
+"Clock tree", and ran the sign-off of ``rdm_part`` and ``rdm_top``. Each table names the step of
+that run that gave the figure. The section "Revision 02" keeps the figures of release 1.2.1, which
+made revision 02 in metal.
 
 Pins
 ----
@@ -43,20 +41,17 @@ pads land.
 Every bus input crosses a partition's band on M6, about 113 um from the pin to one buffer at the
 spine's edge, and its edge is that of the driver that the SDC sets on every input
 (``BUFx4_ASAP7_75t_R``) into that wire. Input loads and edges, measured (``make port-edges`` in the
-Release 1.2.1 run, the flow's extraction at SS):
+Release 1.3 run, the flow's extraction at SS):
 
 =================  ====================================  ======================  =================
 Inputs             First cells, pin capacitance          Net, min / median /     Worst edge, port
                                                          max                     / cell
 =================  ====================================  ======================  =================
-``ing_llr`` (48)   ``HB2xp67`` x28 (0.45 fF), ``BUFx2``  12.7 / 14.4 / 22.2 fF   100.7 / 118.4 ps
-                   x13 (0.51 fF), ``HB1xp67`` x7 (0.30
-                   fF)
-``ing_tag`` (22)   ``BUFx2`` x15, ``HB2xp67`` x5,        12.8 / 15.7 / 24.2 fF   105.7 / 118.0 ps
-                   ``HB1xp67`` x2
-``ing_valid``      ``BUFx2`` (0.51 fF)                   14.0 fF                 64.4 / 69.1 ps
-``dec0_ready``     ``BUFx6f`` SLVT (1.20 fF)             14.6 fF                 67.0 / 72.8 ps
-``dec1_ready``     ``BUFx6f`` SLVT (1.20 fF)             15.9 fF                 72.7 / 79.8 ps
+``ing_llr`` (48)   ``BUFx2`` x48 (0.51 fF)               12.4 / 14.5 / 22.7 fF   99.4 / 111.5 ps
+``ing_tag`` (22)   ``BUFx2`` x22 (0.51 fF)               13.4 / 15.0 / 21.4 fF   95.6 / 105.5 ps
+``ing_valid``      ``BUFx2`` (0.51 fF)                   13.3 fF                 61.8 / 66.5 ps
+``dec0_ready``     ``INVx6`` SLVT (3.48 fF)              16.4 fF                 75.0 / 82.9 ps
+``dec1_ready``     ``BUFx6f`` SLVT (1.20 fF)             14.8 fF                 68.1 / 73.8 ps
 =================  ====================================  ======================  =================
 
 The edge grows with the wire's capacitance, most of which couples to the neighbouring bus wires.
@@ -102,38 +97,45 @@ edge at the pin. Their nets inside the macro load that driver with up to about 2
 cross a partition, so a weaker outside driver must be agreed, since the input delays assume the
 BUFx4. The measured edges are in the Gyrefalcon-RDM bus plan.
 
-``clk`` feeds two trees inside the macro. The spine's registers hang on the tree that the clock
-port drives. The four partitions get a branch of their own, tapped from the clock port ahead of the
-spine's tree, with a trunk buffer at the middle of the spine and one buffer beside each
-partition's clock pin. The branch makes each partition's clock pin early by the partition's own
-insertion delay, so that the registers on both sides of every spine-to-partition hop see one mean
-arrival. The chip sees only the macro's ``clk`` pin and balances to the latency in the macro's
-timing view.
+``clk`` enters at the south end of the spine, where the root buffer of the top's tree stands, and
+the root's net runs up the spine to its middle. The spine's tree hangs on that net, and so does a
+branch for the four partitions: a trunk buffer at the middle of the spine and one buffer beside
+each partition's clock pin. The branch makes each partition's clock pin early by the partition's
+own insertion delay, so that the registers on both sides of every spine-to-partition hop see about
+one mean arrival, and delay buffers between the root and the spine's tree make up the difference.
+Since the branch shares the root and its wire with the spine, OCV charges a hop only for the clock
+after the root. The chip sees only the macro's ``clk`` pin and balances to the latency in the
+macro's timing view.
 
-Clock figures, measured in the Release 1.2.1 run:
+Clock figures, measured in the Release 1.3 run:
 
 ==============================================  ==========  ==========  ===============================
 Figure                                          SS          FF          Step of the run
 ==============================================  ==========  ==========  ===============================
-partition insertion delay (mean arrival at its  271.5 ps    146.3 ps    ``make views-part``,
+partition insertion delay (mean arrival at its  149.1 ps    93.6 ps     ``make views-part``,
 197 port registers after its clock pin)                                 ``rdm_part_insertion.txt``
-partition clock pins after the ``clk`` port     196.2 ps                top ECO stage, extracted
-spine hop registers after the ``clk`` port      467.8 ps                top ECO stage, extracted
-(645 registers)
-spine and partition hop means, apart            0.3 to      5.7 to      ``make hop-skew``
-                                                3.4 ps      11.8 ps
-port registers' skew, ``clk``                   10.4 ps     7.0 ps      whole sign-off of the top
-port registers' skew, ``hclk``                  5.0 ps      3.0 ps      whole sign-off of the top
+partition clock pins after the ``clk`` port     120.8 to    85.4 to     ``make clock-trace-top``,
+                                                121.3 ps    85.8 ps     extracted
+spine hop registers after the ``clk`` port      282.1 ps    181.2 ps    ``make clock-trace-top``,
+(645 registers, mean)                                                   extracted
+hop gap (partition pin and insertion delay,     -12.2 to    -2.2 to     ``make clock-trace-top``
+less the spine's hop registers)                 -11.7 ps    -1.8 ps
+spine and partition hop means, apart            4.9 to      0.6 to      ``make hop-skew``
+                                                14.5 ps     4.5 ps
+port registers' skew, ``clk``                   10.0 ps     10.4 ps     whole sign-off of the top
+port registers' skew, ``hclk``                  3.4 ps      3.0 ps      whole sign-off of the top
 ==============================================  ==========  ==========  ===============================
 
-At the ECO stage the partitions' port registers see the clock at 196.2 + 271.5 = 467.7 ps, which
-is 0.1 ps before the spine's hop registers. The clock-tree stage balances the branch in steps of
-one delay buffer and stops within 25 ps, half a buffer's delay. The whole sign-off of the top
-reads the clock slew at TT, where the worst of its 14,621 register clock pins sees 27.7 ps against
-the limit of 60 ps. The partition's insertion delay is 109 ps longer at SS than in release 1.1
-(162.8 ps): its tree balances every register to its deepest branch, three buffers behind the
-address generator's clock gate, and the top's branch takes the partition's clock pins that much
-earlier.
+At the ECO stage the partitions' port registers see the clock at 121.0 + 149.1 = 270.1 ps, which
+is 12.0 ps before the spine's hop registers. The clock-tree stage adds delay buffers one at a time
+(two in the run) until the gap is within 12 ps, half a buffer's delay, of 3 ps early at SS. Much
+of the branch is wire, which speeds up less from SS to FF than the trees do, so the partitions
+gain on the spine at FF, and the early gap at SS leaves them 2 ps early there. The whole sign-off
+of the top reads the clock slew at TT, where the worst of its 14,621 register clock pins sees
+31.5 ps against the limit of 60 ps. The partition's insertion delay is 149.1 ps at SS, against
+271.5 ps in releases 1.2 and 1.2.1 and 162.8 ps in release 1.1, since both trees are now built
+from named LVT and SLVT cells and the partition's clock gates are SLVT (the specification's section
+"Clock tree").
 
 Resets
 ------
@@ -212,14 +214,14 @@ ideal source, so any drop in the chip's grid above the pads comes on top and is 
 budget. The memories count 1.8 mW for each bank and 0.4 mW for each descriptor RAM, both
 estimates.
 
-IR drop, measured in the Release 1.2.1 run:
+IR drop, measured in the Release 1.3 run:
 
 ==================  ===========  ===========  =====  ============================================
 Level               VDD          VSS          Share  Step of the run
 ==================  ===========  ===========  =====  ============================================
-``rdm_part``        0.68%        0.74%        1.0%   partition whole sign-off, ``ir``
-``rdm_top``         1.71%        1.72%        2.0%   top whole sign-off, ``ir``, with the 16 um pads
-both added          2.39%        2.46%        3.0%   ``make ir-levels``
+``rdm_part``        0.43%        0.44%        1.0%   partition whole sign-off, ``ir``
+``rdm_top``         1.69%        1.71%        2.0%   top whole sign-off, ``ir``, with the 16 um pads
+both added          2.13%        2.15%        3.0%   ``make ir-levels``
 ==================  ===========  ===========  =====  ============================================
 
 Size
@@ -232,7 +234,7 @@ table, the context-owner tables, the completion queues with their stamps, the pe
 FIFOs and the descriptor queue. The 36 memory macros are the partitions' nine each, so these
 tables are flops.
 
-Cell counts, measured in the Release 1.2.1 run. The synthesized count is that of the synthesis
+Cell counts, measured in the Release 1.3 run. The synthesized count is that of the synthesis
 netlist's standard cells (``synth/counts.txt`` of each level), the own cells are the whole
 sign-off's count, which leaves buffers and ties aside, and the placed cells are the whole
 sign-off's count of the routed netlist's cells, which takes them in.
@@ -240,39 +242,40 @@ sign-off's count of the routed netlist's cells, which takes them in.
 ==============  ===========  =========  =======  =======  =========================================
 Level           Synthesized  Own cells  Placed   Limit    Step of the run
 ==============  ===========  =========  =======  =======  =========================================
-``rdm_part``    22,542       22,530     29,504   44,000   synthesis, partition whole sign-off
-``rdm_top``     45,848       45,829     51,981   92,000   synthesis, top whole sign-off
-all levels                   135,949    169,997           top whole sign-off, four partitions
+``rdm_part``    22,542       22,530     28,137   44,000   synthesis, partition whole sign-off
+``rdm_top``     45,886       45,863     52,080   92,000   synthesis, top whole sign-off
+all levels                   135,983    164,628           top whole sign-off, four partitions
                                                           counted
 ==============  ===========  =========  =======  =======  =========================================
 
 The placed cells include the spare cells, 475 in each partition and 912 in the spine (see "Spare
-cells and later changes"). Hold repair added 846 cells to the partition and 91 to the top in the
-run (``make hold-trace``), against 798 and 96 in release 1.1. The margins that the flow keeps at
+cells and later changes"). Hold repair added 797 cells to the partition and 47 to the top in the
+run (``make hold-trace``), against 846 and 91 in release 1.2. The margins that the flow keeps at
 each stage are in the specification's section "Hold repair". The sign-off's worst hold slack at FF
-is +7.4 ps in the partition and +7.2 ps at the top.
+is +7.2 ps in the partition and +6.1 ps at the top, on a shift path from ``scan_in[4]`` (+7.1 ps
+in functional mode).
 
-The spine's own cells by unit, measured (``make unit-counts-top`` in the Release 1.2.1 run). The cells
+The spine's own cells by unit, measured (``make unit-counts-top`` in the Release 1.3 run). The cells
 of each unit come from a synthesis of the same RTL that keeps every module, and the registers from
-the flow's flat netlist, whose registers keep their RTL names. The kept module boundaries cost 662
-cells (46,510 against 45,848 in the flat netlist), since synthesis cannot optimize across them.
+the flow's flat netlist, whose registers keep their RTL names. The kept module boundaries cost 48
+cells (45,934 against 45,886 in the flat netlist), since synthesis cannot optimize across them.
 
 ==============================================  ======  =========
 Unit                                            Cells   Registers
 ==============================================  ======  =========
 ``u_ingest``                                    432     142
-``u_dispatch.u_handles`` (handle table)         7,369   3,328
-``u_dispatch.u_alloc`` (allocation, owners)     6,239   1,846
-``u_dispatch.u_intake`` (descriptor intake)     802     182
-``u_dispatch.g_queue`` (beat queues)            2,338   1,208
-``u_dispatch``, the rest (checks, commands)     1,843   377
-``u_drain``                                     22,564  6,255
+``u_dispatch.u_handles`` (handle table)         7,176   3,328
+``u_dispatch.u_alloc`` (allocation, owners)     6,086   1,846
+``u_dispatch.u_intake`` (descriptor intake)     792     182
+``u_dispatch.g_queue`` (beat queues)            2,145   1,208
+``u_dispatch``, the rest (checks, commands)     1,801   377
+``u_drain``                                     22,788  6,255
 ``u_regs``                                      331     51
-``u_desc_fifo``, ``u_cmd_sync``,                4,561   1,227
+``u_desc_fifo``, ``u_cmd_sync``,                4,352   1,227
 ``u_status_sync``, reset synchronizers
 ``rdm_top``, its own logic                      31      5
-total, modules kept                             46,510  14,621
-total, flat netlist                             45,848  14,621
+total, modules kept                             45,934  14,621
+total, flat netlist                             45,886  14,621
 ==============================================  ======  =========
 
 Scan
@@ -292,7 +295,7 @@ are 1 and both clocks run at 100 MHz. Each partition has four chains of its own.
 3 each run through one chain of every partition, chains 4 to 6 hold the spine's ``clk`` flops and
 chain 7 its ``hclk`` flops. The two flops of each reset synchronizer are not on a chain.
 
-Flops per chain, measured (``make scan-shift-part`` and ``make scan-shift-top`` in the Release 1.2.1
+Flops per chain, measured (``make scan-shift-part`` and ``make scan-shift-top`` in the Release 1.3
 run, on the routed partition and the ECO'd top). The spine's chains 4 to 7 are reordered by clock
 leaf once the tree stands, so the order of their flops follows the tree, not the place alone:
 
@@ -321,14 +324,14 @@ and ``TIELOx1``, two ``SDFHx1``, and the ``TIELOx1`` that holds all their inputs
 RVT. Spares are named ``spare_c<cluster>_<kind>_<copy>``, and ``build/spares/map.txt`` (``make
 spare-map``) lists every cluster with its place.
 
-Spare cells, measured (``make spare-map`` in the Release 1.2.1 run, on the routed databases):
+Spare cells, measured (``make spare-map`` in the Release 1.3 run, on the routed databases):
 
 =============  ========  =====  ==========  ======================  ===================
 Level          Clusters  Cells  Area, um2   Share of the other      Farthest, any kind
                                             cells' area
 =============  ========  =====  ==========  ======================  ===================
-``rdm_part``   25        475    59.0        1.34% of 4,400.7 um2    17.8 um
-``rdm_top``    48        912    113.4       1.24% of 9,116.3 um2    13.4 um
+``rdm_part``   25        475    59.0        1.37% of 4,305.9 um2    17.6 um
+``rdm_top``    48        912    113.4       1.25% of 9,047.6 um2    14.2 um
 =============  ========  =====  ==========  ======================  ===================
 
 "Farthest" is the largest distance from any standard cell of the level to the nearest spare of a
@@ -339,26 +342,28 @@ stands. A spare flop that it uses takes its clock from an ungated leaf of the tr
 its clock pin is tied in the base. The change is judged by the sign-off's ``frozen`` check with
 ``keep`` on the base layers and the spares, by name, as its exception.
 
-Release 1.2.1's base layers are those of the release 1.2 layout, and they are rebuilt from that
-release's commit alone, whatever the RTL has become since: ``make base-layout
-BASE_COMMIT=60c833a`` exports the commit into ``build/base``, builds both levels to GDS there with
-that commit's frozen RTL, constraints and flow, and compares the two GDS with
-``runs/base_checksums.txt``. The checksums (``make gds-checksum``) are taken over each stream with
-its dates cleared, and over the cell placements alone (every cell reference but the vias, with
-its place and orientation), which a metal-only change must leave as they are. The flow repeats itself for pinned thread counts: two
+The spare clusters are placed after global placement, in the gaps nearest their grid points, so that
+global placement places the logic as it would without them. The base layers of a later metal-only
+change are those of its release's layout, rebuilt from that release's commit alone, whatever the RTL
+has become since: ``make base-layout BASE_COMMIT=...`` exports the commit into ``build/base``,
+builds both levels to GDS there with that commit's RTL, constraints and flow, and compares the two
+GDS with ``runs/base_checksums.txt`` (or the file that ``BASE_SUMS`` names). Release 1.2.1's base is
+release 1.2's layout of commit 60c833a, whose checksums that release's commit holds. The checksums
+(``make gds-checksum``) are taken over each stream with its dates cleared, and over the cell
+placements alone (every cell reference but the vias, with its place and orientation), which a
+metal-only change must leave as they are. The flow repeats itself for pinned thread counts: two
 builds of the same commit have given the same DEF and the same GDS but for the dates.
 
-Base layout checksums, measured (``make gds-checksum`` in the Release 1.2 run, and matched again
-by the rebuild of the Release 1.2.1 run; the lines of
-``runs/base_checksums.txt``):
+Base layout checksums of release 1.3, measured (``make gds-checksum`` on a development build of
+the release's flow, and matched by the Release 1.3 run; the lines of ``runs/base_checksums.txt``):
 
 ==========  =========  ==================================================================
 Level       Checksum   SHA-256
 ==========  =========  ==================================================================
-rdm_part    stream     de2627b2f542b4393f7ea085374f2ac52da28e1d839de1b1b64ae32ebec39931
-rdm_part    placement  84738867126fc1d82a9fbb78f055cec671d12f07ea1f3507f30cf45f89024749
-rdm_top     stream     0bb563ef6b5b3a0c414ec36ed368772388e7cd44c66463c8eb830a6dae4f4da4
-rdm_top     placement  e377591583a258a9137e82b6b3717a48282c60fe8463af4dea0bed1af178d56e
+rdm_part    stream     3ae45ba834e8b39cfda729fe59146f2f48689f79fac8ca186966283e677918d9
+rdm_part    placement  657464315badd0549c7c63c28c24c30ba1abb8a281668eceb933cb6ceaa8e25f
+rdm_top     stream     ff350a9816afb05664235cde25e4a4a0a7385b268d1241e5e52178c1f9942e18
+rdm_top     placement  b4b648c4fbe3c4e3ebcfb492598d296369c1612e025cfd41e95c5095d7ee4126
 ==========  =========  ==================================================================
 
 Revision 02
@@ -424,9 +429,9 @@ their inputs by variable.
 Open items
 ----------
 
-In the Release 1.2.1 run the partition ended its whole sign-off SIGNOFF PASS. Both revisions of the
-top ended SIGNOFF OPEN, each with the check drc open and every other check passed or not
-applicable. This item stands open in the pending list:
+In the Release 1.3 run the partition ended its whole sign-off SIGNOFF PASS. The top ended SIGNOFF
+OPEN with the check drc open and every other check passed or not applicable. This item stands open
+in the pending list:
 
 ==================================  =========================================================================
 Item                                Cause, and what stands in
@@ -440,10 +445,9 @@ Item                                Cause, and what stands in
                                     seeds 2 and 3 on the Release 1.0.1 layout).
 ==================================  =========================================================================
 
-Release 1.2.1's pending list also had ``rdm_top_eco:drc:rule/M4.W.3``, the same rule on revision
-02, whose base layers and memories are revision 01's (392 markers in the run, and 392 of 392 on a
-memory's supply rail in ``make check-memory-pads`` on revision 02's run). The row left the pending
-list with revision 02's sign-off configuration.
+Release 1.2.1's pending list also had ``rdm_top_eco:drc:rule/M4.W.3``, the same rule on its
+revision 02 in metal (392 markers, 392 of 392 on a memory's supply rail). The row left the pending
+list with that sign-off configuration.
 
 What was not run
 ----------------
@@ -458,19 +462,23 @@ What was not run
   the sign-off's timing in the ``shift`` mode.
 - The router's crosstalk repair is off at the top. In the earlier runs on the RTL of commit 5eb3ca8
   it added 6,246 buffers on nets into or over the partitions, which no limit asks for. In the
-  Release 1.2 run hold repair added 49 cells at the top's clock-tree stage, 36 at its route stage
-  and 6 at the ECO.
+  Release 1.3 run hold repair added 24 cells at the top's clock-tree stage, 23 at its route stage
+  and none at the ECO.
 - Release 1.2.1's revision 02 used combinational spares only. No spare flop has been used, so
   moving a spare flop's tied clock pin onto a leaf of the tree is untried.
 - The wire delays of the bus plan come from a timing session that no make target runs, on the
   release 1.0 run's top. No noise analysis runs at either level.
+- No check fails when the partition's insertion file is older than the routed partition that the
+  top reads, no report of the project's own covers the slew at every pin of the clock trees (the
+  sign-off bounds the register clock pins), and ``make clock-trace-top`` reports the hop gap at FF
+  without a bound on which it fails.
 
 Estimates
 ---------
 
 The memories have a typical-only timing view and no layout. Every figure that passes through a
 memory rests on that view and is an estimate: the partition's setup and hold slack on memory paths
-(its critical path is the bank read-to-accumulate path), the partition's timing views and the top's
+(the bank read-to-accumulate path among them), the partition's timing views and the top's
 flat timing through them, the insertion delay as far as the banks' clock pins load the tree, the
 memories' 1.8 mW and 0.4 mW in the IR analysis, and the power of both levels. The assembled GDS
 holds the memories as empty cells.
@@ -511,11 +519,10 @@ both      ``build/handoff``, every view above but the    ``handoff``     as abov
 ========  =============================================  ==============  ==========================
 
 ``make handoff`` builds the views of both levels and gathers them in ``build/handoff``, one
-folder a level, with ``SHA256SUMS`` over every file. In the Release 1.2.1 run it gathered eleven
+folder a level, with ``SHA256SUMS`` over every file. In the Release 1.3 run it gathered eleven
 files a level, 22 in all: the LEF, the netlist, the GDS, the Liberty and SPEF of SS, TT and FF,
-and the functional and shift SDC. That release's own hand-off target added the same eleven of
-revision 02 in ``rdm_top_rev02``, 33 in all. The insertion delay stays in ``build/part/views``,
-since only the top's clock tree reads it.
+and the functional and shift SDC. The insertion delay stays in ``build/part/views``, since only the
+top's clock tree reads it.
 
 ``make views-top`` also copies the partition's views into ``build/top/views``, from which the
 top's stages read them. The top's SPEF covers the top's own wires, with each partition a

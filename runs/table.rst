@@ -40,4 +40,6 @@ rdm_top rev 02 trial       sign-off         +32.0      0          +7.2       0  
 rdm_part 9fdc33d 1.2.1     sign-off         +24.9      0          +7.4       0         0      4,460        ``release_1_2_1.rst``
 rdm_top 9fdc33d 1.2.1      sign-off         +79.9      0          +7.2       0         392    9,230        ``release_1_2_1.rst``
 rdm_top rev 02 9fdc33d     sign-off         +32.0      0          +7.2       0         392    9,230        ``release_1_2_1.rst``
+rdm_part ea45207 1.3       sign-off         +80.5      0          +7.2       0         0      4,365        ``release_1_3.rst``
+rdm_top ea45207 1.3        sign-off         +95.6      0          +6.1       0         392    9,162        ``release_1_3.rst``
 =========================  ===============  =========  =========  =========  ========  =====  ===========  =====================================

@@ -10,10 +10,71 @@ with four copies of one hardened partition (`rdm_part`, eight 128x64 accumulate 
 
 <img src="runs/rdm_top_routed.png" width="360" alt="rdm_top routed">
 
-The picture is the routed top of the Release 1.2 run: the spine between the two pairs of
+The picture is the routed top of the Release 1.3 run: the spine between the two pairs of
 partitions, the ingest bus crossing `u_part_nw` in its south band from the west edge, and the two
 decoder buses crossing `u_part_ne` and `u_part_se` to the east edge. The routed partition is in
 `runs/rdm_part_routed.png`.
+
+## Release 1.3
+
+Release 1.3 rebuilds every layer of both levels. Revision 02 of the spine (`ID` reads 0x5244_4D02,
+and a `STALL_LIMIT` of 0 turns the stall timer off) is now in the RTL, the bench and the model,
+where release 1.2.1 had made it in metal. The clock trees of both levels are built from named LVT
+and SLVT cells to the plan in the specification's section "Clock tree", which was reviewed before
+its scripts landed (rows CT-1 to CT-10 of the design review). The partition's 55 clock gates are
+SLVT, its memory clock buffers stand back from the edge rows, and at the top the partition branch
+shares the root's wire up the spine. The spare cells go into the rows after global placement, at
+both levels. Placed before it, as in release 1.2, they had moved the whole placement and lengthened
+the partition's scan hops. Setup repair now aims at each level's setup target, and the top's ECO
+reroutes fewer bus outputs.
+
+The figures come from one run on a clean clone of commit ea45207 with an empty build folder: the
+test command (31 passed, 0 failed, 516 s), then `make signoff` in one piece (exit 0,
+3,474 s), which rebuilt both levels and ran the sign-off of `rdm_part` and `rdm_top` and the
+project's own checks (the run record "Release 1.3 run" in `runs/release_1_3.rst`). The commits
+after ea45207 hold that run's records and documents and its renewed `runs/signoff.csv`.
+
+In that run the partition signed off (SIGNOFF PASS, 28 passed). The top ended SIGNOFF OPEN, so
+**the design is not signed off**: one 'tool:' row of the pending list stays open,
+`rdm_top:drc:rule/M4.W.3`, the DRC's 392 markers on the memory rails that `make check-memory-pads`
+shows (392 of 392 in the run), as in every release since 1.0.1. Every other check of the top
+passed (28), and `make signoff` listed no failed step.
+
+| Target (the specification's) or figure | Release 1.3 run | Release 1.2.1 run |
+| --- | --- | --- |
+| core clock 941 ps, partition, SS | setup +80.5 ps | +24.9 ps |
+| hold at SS and FF, partition | +21.2 ps at SS, +7.2 ps at FF | +20.2 ps, +7.4 ps |
+| core clock 941 ps, top, SS | setup +95.6 ps (shift +258.1 ps) | +79.9 ps (+207.3 ps) |
+| hold at SS and FF, top | +25.7 ps at SS, +6.1 ps at FF (functional +7.1 ps) | +19.2 ps, +7.2 ps |
+| flat timing with extracted parasitics (`make flat-timing`) | registers setup over +50 ps at SS (+80.6 ps over all paths), hold +7.2 ps at FF, func and shift pass | registers +24.8 ps, +7.3 ps, pass |
+| one mean clock arrival on both sides of each hop (`make hop-skew`) | hop means 4.9 to 14.5 ps apart at SS, 0.6 to 4.5 ps at FF | 0.3 to 3.4 ps, 5.7 to 11.8 ps |
+| hop gap at SS and FF (`make clock-trace-top`) | -12.2 to -11.7 ps, -2.2 to -1.8 ps | -0.8 to +0.6 ps, +9.3 to +10.6 ps |
+| partition insertion delay at most 180 ps at SS | 149.1 ps (93.6 ps at FF) | 271.5 ps (146.3 ps) |
+| output edges at most 94.1 ps at the pin | 83.9 ps at SS (`dec0_data[45]`) in the sign-off, 82.1 ps in `make port-edges` | 85.2 ps, 73.8 ps |
+| partition utilization 52% | 51.8% at the floorplan on the fixed outline | 51.8% |
+| channels between stacked partitions at most 10 um | 9.966 um | 9.966 um |
+| SLVT at most 32% of cells, per level (`make vt-share`) | partition 4.6%, top 4.3% of the routed netlists | 4.4%, 2.4% |
+| static IR drop, partition share 1.0% per rail | 0.43% VDD, 0.44% VSS | 0.68%, 0.74% |
+| static IR drop, top share 2.0% per rail | 1.69% VDD, 1.71% VSS | 1.71%, 1.72% |
+| static IR drop 3% per rail, levels added (`make ir-levels`) | 2.13% VDD, 2.15% VSS | 2.39%, 2.46% |
+| about 22,000 cells per partition | 22,530 own cells (limit 44,000), 28,137 placed | 22,530, 29,504 |
+| about 46,000 cells of the top's own | 45,863 own cells (limit 92,000), 52,080 placed; 135,983 over both levels | 45,829, 51,981; 135,949 |
+| clocks: slew at most 60 ps, port registers within 5% of the period | top 31.5 ps and 10.4 ps, partition 28.0 ps and 11.9 ps | top 27.7 ps and 10.4 ps, partition 29.8 ps and 9.4 ps |
+| sustained ingest at least 6,500 LLRs per 1,000 cycles | 7,998 | 7,998 |
+| drain latency at most 13 cycles | 10 in the bench, 10 structural for every partition (`make bus-latency`) | 10, 10 |
+| mutants caught, bars 85% of all and 70% of control | partition 100% and 80%, top 93.3% and 80% | the same |
+| coverage 90% of lines and branches | partition 100% and 99.6%, top 99.6% and 99.1% | the same |
+| DRC and LVS | partition DRC 0 and LVS pass; top LVS pass, DRC the open row above | the same |
+| scan shift through every chain | 4 partition chains of 1,495 flops, 8 top chains | the same |
+| power, partition and top workload | 75.71 mW and 321.63 mW | 76.36 mW and 324.77 mW |
+| clock power, partition and top (sign-off) | 3.14 mW and 5.65 mW | 3.53 mW and 6.23 mW |
+| hold-repair cells, partition and top (`make hold-trace`) | 797 and 47 | 846 and 91 |
+| test command | 31 passed, 0 failed, 516 s | 34 passed, 0 failed, 1,303 s |
+
+Each figure of the middle column is the Release 1.3 run's, and each of the right column the
+Release 1.2.1 run's, whose revision 01 figures are those of release 1.2's layout. The record gives
+both clock trees before and after, the trace of the data side behind the spare placement, the
+review findings with the run's figure for each, what was tried and dropped, and what was not run.
 
 ## Release 1.2.1
 
@@ -86,7 +147,7 @@ at FF, 76.36 mW, IR 0.68% and 0.74%. The record also traces the partition's cloc
 Its insertion delay of 271.5 ps at SS comes from a tree that the tree builder made all RVT on
 release 1.2's placement, balanced to the gated branch of `u_agu.u_advance_gate`. Naming the LVT
 and SLVT buffers in the partition's tree stage gave 179.6 ps on a trial that was not signed off,
-and is left to the next full-layer release. The test command took 1,303 s in the run, over its
+and release 1.3 does so. The test command took 1,303 s in the run, over its
 20-minute aim, because revision 02's mutants waited for cores. Commit b382d5d started them with the
 builds, and the test command on a clean clone of commit 735b78d took 856 s (34 passed, 0 failed).
 The head's test command runs none of revision 02's own steps, since the top's sign-off groups and
@@ -111,15 +172,17 @@ off**: one row of `tb/pending`, a 'tool:' row, stays open.
 
 This release puts spare cells into the base layers of both levels, so that a later change of
 function can be made in metal alone: clusters of simple gates, XOR and XNOR gates, a buffer, an AND
-for a synchronous reset, two scan flops and tie cells, on a grid over the rows, fixed before
-global placement, with every input tied and the flops unclocked and off the scan chains (the
-specification's section "Spare cells"). `make spare-map` lists them. The base layout is rebuilt
-from commit 60c833a alone by `make base-layout BASE_COMMIT=60c833a`, which compares both GDS with
-the checksums in `runs/base_checksums.txt`. The last hold repair of each level is now an ECO on
-extracted wires with a 7 ps margin, over the largest gap measured so far; the partitions' bands
-keep all their M6 tracks for the buses, which brought the worst input edge down; and the ECO
-reroutes a bus output from thresholds set by the measured ratio of the sign-off's edges to the
-flow's.
+for a synchronous reset, two scan flops and tie cells, on a grid over the rows, with every input
+tied and the flops unclocked and off the scan chains (the specification's section "Spare cells").
+In this release they were fixed on the rows before global placement, which moved the whole
+placement and lengthened the partition's scan hops, and from release 1.3 they go into the gaps
+after it. `make spare-map` lists them. The base layout is rebuilt from commit 60c833a alone by
+`make base-layout BASE_COMMIT=60c833a`, which compares both GDS with the checksums of that commit's
+`runs/base_checksums.txt` (named by `BASE_SUMS`, since the file now holds release 1.3's). The last
+hold repair of each level is now an ECO on extracted wires with a 7 ps margin, over the largest gap
+measured so far; the partitions' bands keep all their M6 tracks for the buses, which brought the
+worst input edge down; and the ECO reroutes a bus output from thresholds set by the measured ratio
+of the sign-off's edges to the flow's.
 
 | Figure | Release 1.1 run | Release 1.2 run |
 | --- | --- | --- |
@@ -223,7 +286,8 @@ the floorplan checks (`make check-part`, `make check-top`), flat timing across b
 clock skew across every spine-to-partition hop (`make flat-timing`, `make hop-skew`), the IR drop of
 both levels added (`make ir-levels`), the bus plan's latency per partition (`make bus-latency`) and
 the equivalence of the synthesized top (`make equiv-top`), and the table of the endpoints that each
-timing exception covers (`make exceptions-top`). While the top's DRC takes the memories
+timing exception covers (`make exceptions-top`), and the clock gates' cells and test enables
+(`make clock-gates`, every partition gate SLVT). While the top's DRC takes the memories
 inside the partition as empty cells, `make check-memory-pads` shows that each of its markers of
 the width rule lies on a memory's supply rail. Each has a `-bad` target or case on which it is seen
 to fail.
@@ -241,9 +305,11 @@ distance from every cell, `make gds-checksum`, which gives checksums of both GDS
 the same layout repeats, and `make base-layout BASE_COMMIT=...`, which rebuilds the base layout of
 a committed release in `build/base` and compares its checksums with `runs/base_checksums.txt`
 (`make spare-map-bad` and `make gds-checksum-bad` fail on bad inputs). `make clock-trace-part`
-reports the partition's clock tree. `make signoff` rebuilds both levels from a clean checkout to GDS
-and hand-off views, runs the sign-off of `rdm_part` and `rdm_top` with `--record` and the project's
-own scripts, and fails with the list of steps that did (an OPEN verdict is not a failed step).
+reports the partition's clock tree and `make clock-trace-top` the top's, with the gap at each hop
+between the partitions and the spine at SS and FF. `make signoff` rebuilds both levels from a clean
+checkout to GDS and hand-off views, runs the sign-off of `rdm_part` and `rdm_top` with `--record`
+and the project's own scripts, and fails with the list of steps that did (an OPEN verdict is not a
+failed step).
 
 A later change made in metal alone is checked with the targets below, which take the base and the
 changed design by variable.
