@@ -19,7 +19,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 PART := build/part
 PART_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv))
-PART_SDC := constraints/rdm_part_func.sdc constraints/rdm_part_shift.sdc
+# The speed grade sets the core period in every SDC (specification, "Speed grades"). The layout is
+# closed at the fast grade and signed off at both.
+export RDM_GRADE ?= fast
+GRADE_SDC := constraints/speed_grade.tcl
+PART_SDC := $(GRADE_SDC) constraints/rdm_part_func.sdc constraints/rdm_part_shift.sdc
 SYNTH_PARAMETERS ?=
 export SYNTH_PARAMETERS
 
@@ -34,7 +38,7 @@ endef
 
 # synthesis
 $(PART)/synth.hash: FORCE
-	@scripts/stamp $@ --text "$(SYNTH_PARAMETERS)" tools/synth.tcl $(PART_RTL) $(PART_SDC)
+	@scripts/stamp $@ --text "$(SYNTH_PARAMETERS) grade=$(RDM_GRADE)" tools/synth.tcl $(PART_RTL) $(PART_SDC)
 
 $(PART)/synth/synth.v: $(PART)/synth.hash
 	rm -rf $(PART)/synth
@@ -205,6 +209,7 @@ VIEW_CORNERS := SS TT FF
 $(PART_VIEWS)/rdm_part.lef: $(PART)/4_route.odb flow/common.tcl flow/top/settings.tcl flow/top/part_lef.tcl \
                             flow/part/timing_view.tcl flow/extract.tcl $(PART_SDC)
 	rm -rf $(PART_VIEWS) && mkdir -p $(PART_VIEWS)
+	cp $(GRADE_SDC) $(PART_VIEWS)/
 	grep -v '^set_driving_cell' constraints/rdm_part_func.sdc > $(PART_VIEWS)/rdm_part_views.sdc
 	$(call logged,views_lef,PART_DEF=$(PART)/4_route.def PART_LEF=$(PART_VIEWS)/rdm_part.lef.tmp \
 	  $(PNR_RUN) flow/top/part_lef.tcl)

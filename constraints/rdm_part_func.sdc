@@ -1,7 +1,8 @@
 # rdm_part, functional mode (ps, fF)
 
-# clock
-set period 941
+# clock: the period is the speed grade's (specification, "Speed grades")
+source [file join [file dirname [file normalize [info script]]] speed_grade.tcl]
+set period $core_period
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

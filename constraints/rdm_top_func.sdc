@@ -1,7 +1,7 @@
 # rdm_top, functional mode (ps, fF)
 
-# clocks
-set core_period 941
+# clocks: the core period is the speed grade's (specification, "Speed grades")
+source [file join [file dirname [file normalize [info script]]] speed_grade.tcl]
 set fabric_period 2500
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period $fabric_period [get_ports hclk]

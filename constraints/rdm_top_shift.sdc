@@ -20,12 +20,13 @@ set_timing_derate -late 1.05
 # drive and load, clocks included
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
-# Outputs keep the functional limit on their edges, a tenth of the 941 ps core period
-# (specification, "Port edges").
-set_max_transition 94.1 [all_outputs]
+# Outputs keep the functional limit on their edges, a tenth of the speed grade's core period
+# (specification, "Port edges" and "Speed grades").
+source [file join [file dirname [file normalize [info script]]] speed_grade.tcl]
+set_max_transition [expr {$core_period / 10.0}] [all_outputs]
 
-# Crossings and asynchronous inputs keep the functional bound of one core period (941 ps).
-set crossing_bound 941
+# Crossings and asynchronous inputs keep the functional bound of one core period.
+set crossing_bound $core_period
 
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -174,6 +174,7 @@ EXCEPTIONS_BAD := $(CHECKS)/exceptions_bad
 
 exceptions-top-bad:
 	rm -rf $(EXCEPTIONS_BAD) && mkdir -p $(EXCEPTIONS_BAD)
+	cp constraints/speed_grade.tcl $(EXCEPTIONS_BAD)/
 	cp constraints/rdm_top_func.sdc $(EXCEPTIONS_BAD)/unmatched.sdc
 	printf '\n%s\n' 'set_max_delay $$crossing_bound -from [get_ports ahb_hsel] -to [get_ports dec0_valid]' >> $(EXCEPTIONS_BAD)/unmatched.sdc
 	cp constraints/rdm_top_func.sdc $(EXCEPTIONS_BAD)/loop.sdc

@@ -60,7 +60,7 @@ flat-timing-bad:
 	sed '0,/^ BUFx2_ASAP7_75t_R /s// NOSUCHCELL_ASAP7_75t_R /' $(FLAT_PART_RUN)/layout/final.v > $(FLAT_BAD)/unknown_cell.v
 	grep -q '^module rdm_part_stale ' $(FLAT_BAD)/renamed_module.v
 	grep -q '^ NOSUCHCELL_ASAP7_75t_R ' $(FLAT_BAD)/unknown_cell.v
-	cp constraints/rdm_top_func.sdc constraints/rdm_part_func.sdc $(FLAT_BAD)/constraints/
+	cp constraints/speed_grade.tcl constraints/rdm_top_func.sdc constraints/rdm_part_func.sdc $(FLAT_BAD)/constraints/
 	cat tests/cases/flat_clock_slew_limit.sdc >> $(FLAT_BAD)/constraints/rdm_top_func.sdc
 	$(call flat_bad,no_top_spef,flow/flat/flat_timing.tcl,missing top SPEF,\
 	  CORNER=SS $(FLAT_INPUTS) TOP_SPEF_DIR=$(FLAT_BAD))

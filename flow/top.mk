@@ -6,7 +6,7 @@
 TOP := build/top
 PART ?= build/part
 TOP_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/part/rdm_part.sv
-TOP_SDC := constraints/rdm_top_func.sdc constraints/rdm_top_shift.sdc
+TOP_SDC := $(GRADE_SDC) constraints/rdm_top_func.sdc constraints/rdm_top_shift.sdc
 PART_CORNERS := SS TT FF
 
 define logged_top
@@ -16,7 +16,7 @@ endef
 
 # synthesis, with rdm_part as a black box
 $(TOP)/synth.hash: FORCE
-	@scripts/stamp $@ tools/synth.tcl $(TOP_RTL) $(TOP_SDC)
+	@scripts/stamp $@ --text "grade=$(RDM_GRADE)" tools/synth.tcl $(TOP_RTL) $(TOP_SDC)
 
 $(TOP)/synth/synth.v: $(TOP)/synth.hash
 	rm -rf $(TOP)/synth
@@ -49,7 +49,7 @@ unit-counts-top-bad: $(TOP)/units/synth.v $(TOP)/synth/synth.v
 PART_VIEW_SOURCE ?= $(if $(wildcard $(PART)/views/rdm_part.lef),$(PART)/views,placed)
 ifeq ($(PART_VIEW_SOURCE),placed)
 VIEW_INPUTS := flow/common.tcl flow/top/settings.tcl flow/top/part_lef.tcl flow/top/part_lib.tcl \
-               constraints/rdm_part_func.sdc $(PART)/2_2_detail_place.odb $(PART)/2_2_detail_place.def
+               $(GRADE_SDC) constraints/rdm_part_func.sdc $(PART)/2_2_detail_place.odb $(PART)/2_2_detail_place.def
 else
 VIEW_INPUTS := $(PART_VIEW_SOURCE)/rdm_part.lef $(foreach corner,$(PART_CORNERS),$(PART_VIEW_SOURCE)/rdm_part_$(corner).lib) \
                $(PART_VIEW_SOURCE)/rdm_part_insertion.txt
@@ -63,6 +63,7 @@ $(TOP)/views/rdm_part.lef: $(TOP)/views.hash
 ifneq ($(PART_VIEW_SOURCE),placed)
 	cp $(VIEW_INPUTS) $(TOP)/views/
 else
+	cp $(GRADE_SDC) $(TOP)/views/
 	grep -v '^set_driving_cell' constraints/rdm_part_func.sdc > $(TOP)/views/rdm_part_views.sdc
 	$(call logged_top,part_lef,PART_DEF=$(PART)/2_2_detail_place.def PART_LEF=$@ $(PNR_RUN) flow/top/part_lef.tcl)
 	for corner in $(PART_CORNERS); do \
@@ -224,6 +225,7 @@ TOP_VIEWS := $(TOP)/handoff
 
 $(TOP_VIEWS)/rdm_top.lef: $(TOP)/5_eco.odb $(TOP)/rdm_top.gds flow/common.tcl flow/extract.tcl flow/top/views.tcl $(TOP_SDC)
 	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
+	cp $(GRADE_SDC) $(TOP_VIEWS)/
 	grep -v '^set_driving_cell' constraints/rdm_top_func.sdc > $(TOP_VIEWS)/rdm_top_views.sdc
 	for corner in SS TT FF; do \
 	  lef=$$([ $$corner = SS ] && echo TOP_LEF=$(TOP_VIEWS)/rdm_top.lef.tmp); \
@@ -279,10 +281,10 @@ handoff: views-part gds-part views-top
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rdm_part $(HANDOFF)/rdm_top
 	cp $(PART)/views/rdm_part.lef $(PART)/views/rdm_part.v $(PART)/rdm_part.gds \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(PART)/views/rdm_part_$(corner).lib $(PART)/views/rdm_part_$(corner).spef) \
-	  $(PART)/views/rdm_part_func.sdc $(PART)/views/rdm_part_shift.sdc $(HANDOFF)/rdm_part/
+	  $(PART)/views/speed_grade.tcl $(PART)/views/rdm_part_func.sdc $(PART)/views/rdm_part_shift.sdc $(HANDOFF)/rdm_part/
 	cp $(TOP_VIEWS)/rdm_top.lef $(TOP_VIEWS)/rdm_top.v $(TOP_VIEWS)/rdm_top.gds \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/rdm_top_$(corner).lib $(TOP_VIEWS)/rdm_top_$(corner).spef) \
-	  $(TOP_VIEWS)/rdm_top_func.sdc $(TOP_VIEWS)/rdm_top_shift.sdc $(HANDOFF)/rdm_top/
+	  $(TOP_VIEWS)/speed_grade.tcl $(TOP_VIEWS)/rdm_top_func.sdc $(TOP_VIEWS)/rdm_top_shift.sdc $(HANDOFF)/rdm_top/
 	cd $(HANDOFF) && sha256sum rdm_part/* rdm_top/* > SHA256SUMS
 	wc -l < $(HANDOFF)/SHA256SUMS
 
