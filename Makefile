@@ -1,6 +1,12 @@
 # Gyrefalcon-RDM implementation flow. The tools and their calls are in tools/tools.mk.
 
 include tools/tools.mk
+
+# The speed grade sets the core period in every SDC (specification, "Speed grades"). The layout is
+# closed at the fast grade and signed off at both.
+export RDM_GRADE ?= fast
+GRADE_SDC := constraints/speed_grade.tcl
+
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/signoff.mk
@@ -19,10 +25,6 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 PART := build/part
 PART_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv))
-# The speed grade sets the core period in every SDC (specification, "Speed grades"). The layout is
-# closed at the fast grade and signed off at both.
-export RDM_GRADE ?= fast
-GRADE_SDC := constraints/speed_grade.tcl
 PART_SDC := $(GRADE_SDC) constraints/rdm_part_func.sdc constraints/rdm_part_shift.sdc
 SYNTH_PARAMETERS ?=
 export SYNTH_PARAMETERS

@@ -134,6 +134,8 @@ step top_units 8 top_synth make unit-counts-top
 # change an output
 step top_function 7 - signoff run signoff/rdm_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function
 step part_function 4 - signoff run signoff/rdm_part.toml --only lock,design,bench,mutants,coverage --out build/ci/part_function
+step part_fast_lock 1 - signoff run signoff/rdm_part_fast.toml --only lock --out build/ci/part_fast_lock
+step top_fast_lock 1 - signoff run signoff/rdm_top_fast.toml --only lock --out build/ci/top_fast_lock
 step bench 4 - make bench
 step formal 1 - make formal
 
@@ -154,10 +156,12 @@ step part_equiv 1 part_flow make equiv-part
 step scan_shift 4 part_flow make scan-shift-part
 step scan_shift_bad 4 part_flow make scan-shift-bad
 step part_early 2 part_flow signoff run signoff/rdm_part.toml --early build/part/2_2_detail_place.def --out build/part/early
+step part_fast_early 2 part_flow signoff run signoff/rdm_part_fast.toml --early build/part/2_2_detail_place.def --out build/part/early_fast
 
 # after the top's placement, which also made the partition views that early sign-off reads
 step top_floorplan_bad 2 top_floorplan make check-top-bad
 step top_early 2 top_floorplan signoff run signoff/rdm_top.toml --early build/top/synth/synth.v --out build/signoff_early_top
+step top_fast_early 2 top_floorplan signoff run signoff/rdm_top_fast.toml --early build/top/synth/synth.v --out build/signoff_early_top_fast
 step vt_share 1 top_floorplan make vt-share
 
 # the four-state reset check, and checks on bad inputs: nothing to wait for

@@ -21,3 +21,7 @@ output_ns = [0.0, 0.421]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+
+# The workload's run, with the core clock at the fast grade's period
+[power]
+workload = "+test=workload +seed=1 +period_ns=0.842"

@@ -16,3 +16,7 @@ vars = { RDM_GRADE = "fast" }
 name = "shift"
 sdc = ["constraints/rdm_top_shift.sdc"]
 vars = { RDM_GRADE = "fast" }
+
+# The workload's run, with the core clock at the fast grade's period
+[power]
+workload = "+test=workload +seed=1 +period_ns=0.842"

@@ -134,9 +134,12 @@ if {![llength $leaves]} {
 }
 puts "cts: [llength $leaves] ungated leaves of the register tree"
 
-# Each macro gets a buffer of its own on the input net of the leaf buffer that drives the register
-# nearest its clock pins. Hung on the leaf itself, the two 25 fF clock pins of a bank slowed that
-# leaf and were reached 120 ps after the registers at SS. The buffer is LVT whatever the leaf's Vt,
+# Each macro gets a buffer of its own, fed one tree level above the leaf buffer that drives the
+# register nearest its clock pins. Hung on the leaf itself, the two 25 fF clock pins of a bank slowed
+# that leaf and were reached 120 ps after the registers at SS. Fed beside the leaf, the buffer's
+# 60 ps into the two pins still put the banks' read clock 65 ps after the registers, and the read
+# through the accumulate step missed the fast grade by 15 ps, while writes into the banks had 74 ps
+# to spare (Release 1.3 layout read at 842 ps). The buffer is LVT whatever the leaf's Vt,
 # and stands up to 12.5 um from the pins toward the macro's middle. The banks' clock pins face the
 # partition's north and south rows, where the M5 straps end and the supply drops most. On trial
 # layouts bank 1's buffer saw 0.64% of drop beside its pins and 0.49% at 12.5 um, and at the
@@ -158,6 +161,11 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
     }
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set upper [$feed getFirstOutput]
+  if {$upper ne "NULL" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+    set feed [[[$upper getInst] findITerm A] getNet]
+  }
   set name [string map {. _} [$inst getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_$name]
   set box [$inst getBBox]
@@ -166,12 +174,13 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
   set buffer_y [expr {$pin_y + ($centre_y > $pin_y ? $shift : -$shift)}]
   $buffer setLocation [expr {[$box xMin] - 2000}] $buffer_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach iterm $pins { $iterm connect $net }
-  puts [format "cts: %s clocked by %s beside its pins, fed like %s" [$inst getName] [$buffer getName] [$leaf_buffer getName]]
+  puts [format "cts: %s clocked by %s beside its pins, fed from %s above %s" [$inst getName] [$buffer getName] \
+    [$feed getName] [$leaf_buffer getName]]
 }
 global_connect
 detailed_placement

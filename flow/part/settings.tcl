@@ -26,8 +26,9 @@ set place_density 0.62
 set scan_chains 4
 
 # setup repair
-# Repair aims at the sign-off's setup target at SS, 40 ps, rather than at zero, where it stopped
-# with whatever slack was left. The flow's extraction has read about 9 ps below the sign-off's.
+# Repair aims 30 ps above the fast grade's setup target of 10 ps at SS, rather than at zero, where
+# it stopped with whatever slack was left. The flow's extraction has read about 9 ps below the
+# sign-off's, and the worst slack has moved 10 to 15 ps between runs of near recipes.
 set setup_margin 40
 
 # spare cells

@@ -42,9 +42,9 @@ set top_chains {4 5 6 7}
 set fabric_chain 7
 
 # setup repair
-# Repair aims at the top's setup target at SS, 79.9 ps, rather than at zero, where it stopped with
-# whatever slack was left.
-set setup_margin 80
+# Repair aims 30 ps above the fast grade's setup target of 10 ps at SS, as in the partition, rather
+# than at zero, where it stopped with whatever slack was left.
+set setup_margin 40
 
 # spare cells
 # The pitch puts the clusters at 1.2% to 1.4% of the level's cell area, and the reach keeps every
