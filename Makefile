@@ -15,6 +15,7 @@ GRADE_SDC := constraints/speed_grade.tcl
 -include flow/hold.mk
 -include flow/spares.mk
 -include flow/eco.mk
+-include flow/paths.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

@@ -175,6 +175,7 @@ step spare_map_bad 1 - make spare-map-bad
 step gds_checksum_bad 1 - make gds-checksum-bad
 step eco_layers_bad 1 - make eco-layers-bad
 step clock_gates_bad 1 - make clock-gates-bad
+step path_classes_bad 1 - make path-classes-bad
 
 wait
 
