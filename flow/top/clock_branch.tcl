@@ -35,17 +35,39 @@ proc mean_arrival {pins} {
   expr {$total / [llength $pins]}
 }
 
-# Clock arrival at the partition's port registers after its clock pin, from the partition's views
+# Clock arrival at the partition's port registers after its clock pin, from the partition's views.
+# The stage that calls it copies every row of the file into its own report
+# (reports/part_insertion_STAGE.txt), so that make insertion-check can compare the figures that
+# the tree was balanced to with those of the routed partition's final views.
 proc part_insertion {views corner} {
+  set file $views/rdm_part_insertion.txt
+  if {![file exists $file]} {
+    fail "clock: missing $file"
+  }
   set insertion ""
-  set input [open $views/rdm_part_insertion.txt]
+  set rows {}
+  set input [open $file]
   while {[gets $input line] >= 0} {
+    lappend rows $line
     if {[lindex $line 0] eq $corner} { set insertion [lindex $line 1] }
   }
   close $input
   if {$insertion eq ""} {
     fail "clock: no $corner insertion delay of the partition in $views"
   }
+
+  if {![info exists ::env(TOP_OUT)] || $::env(TOP_OUT) eq ""} {
+    fail "clock: TOP_OUT is not set, so the insertion delay that the tree takes can't be recorded"
+  }
+  set stage [file rootname [file tail [info script]]]
+  file mkdir $::env(TOP_OUT)/reports
+  set record [open $::env(TOP_OUT)/reports/part_insertion_$stage.txt w]
+  puts $record "balanced $corner $insertion"
+  puts $record "source [file normalize $file]"
+  foreach row $rows {
+    puts $record $row
+  }
+  close $record
   return $insertion
 }
 

@@ -2,7 +2,8 @@
 # Environment: TRACE_DB (routed database), TRACE_CORNER (SS, TT or FF), TRACE_REPORT (file to
 # write), PART_LEF and PART_VIEWS (partition abstract and views); TRACE_POWER (optional, the
 # sign-off's instance power table, for the drop analysis); TRACE_WIRES (optional, "estimated" to
-# trace a database that has no wires yet, on placement estimates)
+# trace a database that has no wires yet, on placement estimates); TRACE_HOP_GAP (optional, "LOW
+# HIGH" in ps, in place of the corner's bound on the hop gap)
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common.tcl
@@ -16,6 +17,18 @@ if {$corner ni {SS TT FF}} {
 }
 if {$wires ni {extracted estimated}} {
   fail "clock trace: TRACE_WIRES is $wires, not extracted or estimated"
+}
+
+# Bounds on the hop gap (partitions' port registers less the spine's hop registers, late mean), from
+# the hold of both kinds of hop (specification, "Insertion delay, skew and OCV"). TT has none.
+set hop_gap_bounds {SS {-70.5 29.5} FF {-22.0 9.0}}
+if {[info exists ::env(TRACE_HOP_GAP)] && $::env(TRACE_HOP_GAP) ne ""} {
+  if {$corner eq "TT" || [llength $::env(TRACE_HOP_GAP)] != 2 ||
+      ![string is double -strict [lindex $::env(TRACE_HOP_GAP) 0]] ||
+      ![string is double -strict [lindex $::env(TRACE_HOP_GAP) 1]]} {
+    fail "clock trace: TRACE_HOP_GAP '$::env(TRACE_HOP_GAP)' is no pair of bounds in ps at SS or FF"
+  }
+  dict set hop_gap_bounds $corner $::env(TRACE_HOP_GAP)
 }
 foreach file [list $::env(TRACE_DB) $::env(PART_LEF) $::env(PART_VIEWS)/rdm_part_$corner.lib] {
   if {![file exists $file]} { fail "clock trace: missing $file" }
@@ -378,14 +391,21 @@ if {[llength $hop_pins] < 100} {
   fail "clock trace: only [llength $hop_pins] spine registers found on the partition hops"
 }
 set insertion ""
-set input [open $::env(PART_VIEWS)/rdm_part_insertion.txt]
+set insertion_file $::env(PART_VIEWS)/rdm_part_insertion.txt
+if {![file exists $insertion_file]} {
+  fail "clock trace: missing $insertion_file"
+}
+set input [open $insertion_file]
 while {[gets $input row] >= 0} {
   if {[lindex $row 0] eq $corner} { set insertion [lindex $row 1] }
 }
 close $input
 lassign [spread $hop_pins max] hop_mean hop_low hop_high hop_count
 line "spine hop registers: %d, mean %.1f, %.1f to %.1f" $hop_count $hop_mean $hop_low $hop_high
-if {$insertion eq ""} {
+set hop_failure ""
+if {$insertion eq "" && [dict exists $hop_gap_bounds $corner]} {
+  fail "clock trace: the partition views give no $corner insertion delay, so the hop gap can't be bounded"
+} elseif {$insertion eq ""} {
   line "hop gap: not measured, since the partition views give no $corner insertion delay"
   set hop_summary "hop gap not measured at $corner (no insertion delay in the views)"
 } else {
@@ -397,8 +417,20 @@ if {$insertion eq ""} {
     lappend gaps $gap
     line "%-14s %8.1f %10.1f %10.1f %+8.1f" [file dirname $pin] [ps $pin max] [expr {[ps $pin max] + $insertion}] $hop_mean $gap
   }
-  set hop_summary [format "hop gap %+.1f to %+.1f ps (insertion %.1f)" [tcl::mathfunc::min {*}$gaps] \
-    [tcl::mathfunc::max {*}$gaps] $insertion]
+  set low_gap [tcl::mathfunc::min {*}$gaps]
+  set high_gap [tcl::mathfunc::max {*}$gaps]
+  set hop_summary [format "hop gap %+.1f to %+.1f ps (insertion %.1f)" $low_gap $high_gap $insertion]
+  if {[dict exists $hop_gap_bounds $corner]} {
+    lassign [dict get $hop_gap_bounds $corner] low_bound high_bound
+    line "hop gap bound at %s: %+.1f to %+.1f ps" $corner $low_bound $high_bound
+    set hop_summary [format "hop gap %+.1f to %+.1f ps (insertion %.1f, bound %+.1f to %+.1f)" $low_gap $high_gap \
+      $insertion $low_bound $high_bound]
+    if {$low_gap < $low_bound || $high_gap > $high_bound} {
+      set hop_failure [format "FAIL clock trace: %s hop gap %+.1f to %+.1f ps is outside %+.1f to %+.1f ps" \
+        $corner $low_gap $high_gap $low_bound $high_bound]
+      line "%s" $hop_failure
+    }
+  }
 }
 
 # OCV. The SDC derates every delay by 5% each way, and the timer credits back the late-early gap
@@ -468,6 +500,12 @@ puts [format "clock trace: %s clk insertion %.1f ps at the port registers (late,
   limiting branch %s, %s, clock pin slew up to %.1f ps, setup %.1f ps (%.1f with the clock underated),\
   hold %.1f ps" $corner $port_mean $clk_mean $limit_gate $hop_summary $worst_slew $setup_slack \
   $flat_setup_slack $hold_slack]
+
+if {$hop_failure ne ""} {
+  close $report
+  puts $hop_failure
+  exit 1
+}
 
 # Power and the supply drop are taken at the typical corner alone, as the sign-off takes them.
 if {$corner ne "TT"} {
