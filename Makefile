@@ -16,6 +16,7 @@ GRADE_SDC := constraints/speed_grade.tcl
 -include flow/spares.mk
 -include flow/eco.mk
 -include flow/paths.mk
+-include flow/clocks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

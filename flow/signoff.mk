@@ -37,7 +37,8 @@ signoff:
 	wait $$part_fast_run || failed="$$failed signoff-rdm_part_fast"; \
 	signoff run signoff/rdm_top.toml -j $(THREADS) --record > $(SIGNOFF_OUT)/rdm_top.log 2>&1 || failed="$$failed signoff-rdm_top"; \
 	signoff run signoff/rdm_top_fast.toml -j $(THREADS) --record > $(SIGNOFF_OUT)/rdm_top_fast.log 2>&1 || failed="$$failed signoff-rdm_top_fast"; \
-	for step in check-memory-pads hop-skew hold-trace hold-gap spare-map gds-checksum clock-gates clock-trace-part clock-trace-top path-classes; do \
+	for step in check-memory-pads hop-skew hold-trace hold-gap spare-map gds-checksum clock-gates clock-trace-part clock-trace-top \
+	            path-classes clock-trace-top-bad insertion-check clock-slew clock-slew-bad scan-hops; do \
 	  $(MAKE) $$step GDS_EXPECT=$(BASE_SUMS) > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	done; \
 	$(MAKE) flat-timing RDM_GRADE=standard > $(SIGNOFF_OUT)/flat-timing.log 2>&1 || failed="$$failed flat-timing"; \

@@ -78,7 +78,8 @@ views-top: $(TOP)/views/rdm_part.lef
 
 # floorplan, power grid, unit regions and scan flops
 TOP_FLOORPLAN_INPUTS := flow/common.tcl flow/top/settings.tcl flow/top/floorplan.tcl flow/top/guides.tcl \
-                        flow/top/power.tcl flow/top/scan_swap.tcl constraints/rdm_top_func.sdc
+                        flow/top/power.tcl flow/top/scan_swap.tcl flow/top/bus_routes.tcl flow/top/bands.tcl \
+                        $(GRADE_SDC) constraints/rdm_top_func.sdc
 
 $(TOP)/floorplan.hash: $(TOP)/synth.hash $(TOP)/views.hash FORCE
 	@scripts/stamp $@ $(TOP)/synth.hash $(TOP)/views.hash $(TOP_FLOORPLAN_INPUTS)
@@ -135,8 +136,8 @@ equiv-top-bad: $(TOP)/synth/synth.v
 
 # Clock trees: the spine's trees and the partition branch at the slow corner, then repair at both
 # corners in both modes. The branch needs the routed partition's insertion delay.
-TOP_CTS_INPUTS := flow/common.tcl flow/top/settings.tcl flow/top/scenes.tcl flow/top/cts.tcl \
-                  flow/top/cts_repair.tcl flow/top/scan_order.tcl $(TOP_SDC)
+TOP_CTS_INPUTS := flow/common.tcl flow/top/settings.tcl flow/top/scenes.tcl flow/top/cts.tcl flow/top/clock_branch.tcl \
+                  flow/top/bus_routes.tcl flow/top/cts_repair.tcl flow/top/scan_order.tcl $(TOP_SDC)
 
 $(TOP)/cts.hash: $(TOP)/place.hash FORCE
 	@scripts/stamp $@ $(TOP)/place.hash $(TOP_CTS_INPUTS)
@@ -242,7 +243,8 @@ $(TOP_VIEWS)/rdm_top.lef: $(TOP)/5_eco.odb $(TOP)/rdm_top.gds flow/common.tcl fl
 views-top: $(TOP_VIEWS)/rdm_top.lef
 
 # Edges, drivers and slack at the bus ports of the routed top, at SS and FF, each in a session of
-# its own on that corner's extracted wires. It reports for the bus plan and judges nothing.
+# its own on that corner's extracted wires. Both corners are reported in full, and the target fails
+# where an output's edge is over a tenth of the core period.
 .PHONY: port-edges port-edges-bad
 EDGES ?= $(TOP)/edges
 EDGES_DB ?= $(TOP)/5_eco.odb
@@ -253,15 +255,18 @@ port-edges port-edges-bad: THREADS = 4
 
 port-edges: $(EDGES_VIEWS)/rdm_top.lef flow/top/port_edges.tcl
 	rm -rf $(EDGES) && mkdir -p $(EDGES)
+	status=0; \
 	for corner in SS FF; do \
 	  CORNER=$$corner TOP_SPEF=$(EDGES_VIEWS)/rdm_top_$$corner.spef PORT_REPORT=$(EDGES)/ports_$$corner.txt \
 	    $(EDGES_INPUTS) $(PNR_RUN) flow/top/port_edges.tcl > $(EDGES)/edges_$$corner.log 2>&1 \
-	    || { tail -n 20 $(EDGES)/edges_$$corner.log; exit 1; }; \
-	done
-	grep -h '^edges:' $(EDGES)/edges_SS.log $(EDGES)/edges_FF.log | tee $(EDGES)/summary.txt
-	test "$$(grep -c '^edges:' $(EDGES)/summary.txt)" -eq 6
+	    || { status=1; grep -q '^FAIL edges:' $(EDGES)/edges_$$corner.log || tail -n 20 $(EDGES)/edges_$$corner.log; }; \
+	done; \
+	grep -h '^edges:' $(EDGES)/edges_SS.log $(EDGES)/edges_FF.log | tee $(EDGES)/summary.txt; \
+	grep -h '^FAIL edges:' $(EDGES)/edges_SS.log $(EDGES)/edges_FF.log | tee -a $(EDGES)/summary.txt; \
+	test "$$(grep -c '^edges:' $(EDGES)/summary.txt)" -eq 6 && test $$status -eq 0
 
-# A pattern that matches no output and a missing SPEF must each stop the report.
+# A pattern that matches no output and a missing SPEF must each stop the report, and a core period
+# cut to 500 ps (tests/cases) must fail every output against its lowered limit.
 port-edges-bad: $(TOP_VIEWS)/rdm_top.lef flow/top/port_edges.tcl
 	mkdir -p $(EDGES)
 	! BUS_OUTPUTS='decoder*' CORNER=SS TOP_SPEF=$(TOP_VIEWS)/rdm_top_SS.spef PORT_REPORT=$(EDGES)/bad.txt \
@@ -270,7 +275,11 @@ port-edges-bad: $(TOP_VIEWS)/rdm_top.lef flow/top/port_edges.tcl
 	! CORNER=SS TOP_SPEF=$(EDGES)/missing.spef PORT_REPORT=$(EDGES)/bad.txt \
 	  $(EDGES_INPUTS) $(PNR_RUN) flow/top/port_edges.tcl > $(EDGES)/bad_spef.log 2>&1
 	grep -h 'edges: no parasitics in' $(EDGES)/bad_spef.log
-	@echo "port-edges-bad: both bad inputs stopped the report"
+	! EDGE_SDC=tests/cases/port_edges_short_period.sdc CORNER=SS TOP_SPEF=$(TOP_VIEWS)/rdm_top_SS.spef \
+	  PORT_REPORT=$(EDGES)/bad.txt $(EDGES_INPUTS) $(PNR_RUN) flow/top/port_edges.tcl > $(EDGES)/bad_limit.log 2>&1
+	grep -h '^edges: SS outputs .* limit 50.0 ps' $(EDGES)/bad_limit.log
+	test "$$(grep -c '^FAIL edges: SS ' $(EDGES)/bad_limit.log)" -eq "$$(grep -c ' out ' $(EDGES)/bad.txt)"
+	@echo "port-edges-bad: all three bad inputs stopped or failed the report"
 
 # Every hand-off view of both levels in one folder, with the checksums of its files
 .PHONY: handoff

@@ -155,6 +155,7 @@ step floorplan_check_bad 4 part_flow make check-part-bad
 step part_equiv 1 part_flow make equiv-part
 step scan_shift 4 part_flow make scan-shift-part
 step scan_shift_bad 4 part_flow make scan-shift-bad
+step scan_hops_bad 1 part_flow make scan-hops-bad
 step part_early 2 part_flow signoff run signoff/rdm_part.toml --early build/part/2_2_detail_place.def --out build/part/early
 step part_fast_early 2 part_flow signoff run signoff/rdm_part_fast.toml --early build/part/2_2_detail_place.def --out build/part/early_fast
 
@@ -176,6 +177,7 @@ step gds_checksum_bad 1 - make gds-checksum-bad
 step eco_layers_bad 1 - make eco-layers-bad
 step clock_gates_bad 1 - make clock-gates-bad
 step path_classes_bad 1 - make path-classes-bad
+step insertion_check_bad 1 - make insertion-check-bad
 
 wait
 

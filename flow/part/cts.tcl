@@ -98,7 +98,8 @@ puts "cts: tree buffers [join $tree_buffers]"
 # Tree. The sign-off holds clock pins to 60 ps of slew at the typical corner and registers on
 # port paths to 30 ps of the mean arrival, and the builder aims at four fifths of its limit.
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 30 -max_sink_slew 60 -apply_ndr none -buf_list $tree_buffers
+clock_tree_synthesis -max_skew 30 -max_sink_slew 60 -distance_between_buffers 50 -apply_ndr none \
+  -buf_list $tree_buffers
 
 # Leaves of the register tree: nets that drive register clock pins and reach clk through tree
 # buffers alone, with no clock gate on the way.
@@ -134,16 +135,17 @@ if {![llength $leaves]} {
 }
 puts "cts: [llength $leaves] ungated leaves of the register tree"
 
-# Each macro gets a buffer of its own, fed one tree level above the leaf buffer that drives the
-# register nearest its clock pins. Hung on the leaf itself, the two 25 fF clock pins of a bank slowed
-# that leaf and were reached 120 ps after the registers at SS. Fed beside the leaf, the buffer's
-# 60 ps into the two pins still put the banks' read clock 65 ps after the registers, and the read
-# through the accumulate step missed the fast grade by 15 ps, while writes into the banks had 74 ps
-# to spare (Release 1.3 layout read at 842 ps). The buffer is LVT whatever the leaf's Vt,
-# and stands up to 12.5 um from the pins toward the macro's middle. The banks' clock pins face the
-# partition's north and south rows, where the M5 straps end and the supply drops most. On trial
-# layouts bank 1's buffer saw 0.64% of drop beside its pins and 0.49% at 12.5 um, and at the
-# macro's middle (15 um) the later memory clock took 64 more hold cells.
+# Each macro gets a buffer of its own on the input net of the leaf buffer that drives the register
+# nearest its clock pins. Hung on the leaf itself, the two 25 fF clock pins of a bank slowed that
+# leaf and were reached 120 ps after the registers at SS. The buffer is a BUFx16f in LVT whatever
+# the leaf's Vt. A BUFx8 took 60 ps into the two pins and gave them 78 ps of slew at SS, over the
+# tree's 60 ps limit, and its late read clock cost the bank read 65 ps against the write register
+# (Release 1.3 layout read at 842 ps). Fed one level higher, the buffers loaded the upper nets of
+# the tree and their inputs reached 99 ps on a trial layout. The buffer stands up to 12.5 um from
+# the pins toward the macro's middle. The banks' clock pins face the partition's north and south
+# rows, where the M5 straps end and the supply drops most. On trial layouts bank 1's buffer saw
+# 0.64% of drop beside its pins and 0.49% at 12.5 um, and at the macro's middle (15 um) the later
+# memory clock took 64 more hold cells.
 foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
   set pins [lmap iterm $macro_clock_pins { if {[$iterm getInst] eq $inst} { set iterm } else continue }]
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
@@ -162,12 +164,8 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
   set feed [[$leaf_buffer findITerm A] getNet]
-  set upper [$feed getFirstOutput]
-  if {$upper ne "NULL" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
-    set feed [[[$upper getInst] findITerm A] getNet]
-  }
   set name [string map {. _} [$inst getName]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_$name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_$name]
   set box [$inst getBBox]
   set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set shift [expr {min(round(12.5 * [$block getDbUnitsPerMicron]), abs($centre_y - $pin_y))}]
@@ -179,10 +177,17 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach iterm $pins { $iterm connect $net }
-  puts [format "cts: %s clocked by %s beside its pins, fed from %s above %s" [$inst getName] [$buffer getName] \
-    [$feed getName] [$leaf_buffer getName]]
+  $buffer setDoNotTouch 1
+  puts [format "cts: %s clocked by %s beside its pins, fed like %s" [$inst getName] [$buffer getName] \
+    [$leaf_buffer getName]]
 }
 global_connect
+detailed_placement
+
+# inner tree pins to the slew limit, with a sixth in hand for the routed wires
+estimate_parasitics -placement
+reread_constraints $sdc_dir
+sharpen_clock_drivers 50 placement
 detailed_placement
 
 # timing against the tree

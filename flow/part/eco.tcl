@@ -35,6 +35,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# The tree's pins on extracted wires, with a tenth in hand for the wires routed again, ahead of the
+# repairs, which time against the clock as it then stands. Placement estimates had left inner pins
+# at 61.5 ps at SS on a trial layout of the partition.
+sharpen_clock_drivers 54 none
+
 # slews on these wires, those behind the test pins included
 lift_test_constants $out/reports $scene_modes
 repair_design -slew_margin 5

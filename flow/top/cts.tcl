@@ -51,13 +51,31 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: [llength [$block getBTerms]] ports, $port_buffers buffered one by one"
 
-# Bus output drivers. Each bus output's buffer stands at the spine's edge and drives about 110 um
-# of M6 over a partition and the 10 fF port load. The wire's resistance sets most of the port's
-# edge, so the buffer is the strongest there is, and it and its net are kept from the later
-# repairs, which size a driver down to the slew they estimate and would buffer a net over a
-# partition. A spacing rule on these wires was tried and made the global router detour them.
-set port_driver [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set sized 0
+# Bus output drivers. Each bus output's buffer drives about 110 um of M6 over a partition and the
+# 10 fF port load, whose edge the wire's resistance sets in the main. The buffer is the strongest
+# LVT buffer of the library, fixed at the spine's edge in the row of its pin's track, and it and
+# its net are kept from the later repairs, which size a driver down to the slew they estimate and
+# would buffer a net over a partition.
+source $flow_dir/top/bus_routes.tcl
+set port_driver ""
+set strongest 0
+foreach cell [get_lib_cells */BUFx*_ASAP7_75t_L] {
+  if {![regexp {^BUFx(\d+)} [get_name $cell] -> drive] || $drive <= $strongest} continue
+  set strongest $drive
+  set port_driver [[ord::get_db] findMaster [get_name $cell]]
+}
+if {$port_driver eq ""} {
+  fail "cts: no LVT buffer in the libraries"
+}
+
+# The nets get no wider rule. The global router charges a rule's width and spacing in gcells of
+# 0.57 um, so one free track a side cost four tracks a wire, and on a trial of this stage half the
+# wires of a band went round by M7 to the band's edge (the whole clearance as a rule sent them onto
+# M2 and M4 round the partitions, and twice the width alone took the worst edge to 176 ps). Each
+# wire is kept clear by its own pin's track and its driver's row instead, since nothing else
+# crosses the bands.
+set bus_rows {}
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(ing|dec[01])_} [$bterm getName]]} continue
   set net [$bterm getNet]
@@ -65,12 +83,16 @@ foreach bterm [$block getBTerms] {
   if {![string match BUF* [[$driver getMaster] getName]]} {
     fail "cts: output [$bterm getName] is driven by [$driver getName], not by a buffer"
   }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set track [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set edge [expr {[$pin_box xMin] < $die_middle ? "west" : "east"}]
   $driver swapMaster $port_driver
+  lappend bus_rows [place_bus_driver $driver $track $edge]
   $driver setDoNotTouch 1
   $net setDoNotTouch 1
-  incr sized
 }
-puts "cts: $sized bus output buffers sized to [$port_driver getName] and kept"
+puts [format "cts: %d bus output buffers %s, fixed in %d rows at the spine's edges" \
+  [llength $bus_rows] [$port_driver getName] [llength [lsort -unique $bus_rows]]]
 detailed_placement
 
 # Partition clock pins off clk. They get a branch of their own once the spine's tree stands.
@@ -109,6 +131,26 @@ clock_tree_synthesis -max_skew 30 -max_sink_slew 60 -apply_ndr none -buf_list $t
 set ::clock_tree_built 1
 read_sdc $sdc_dir/rdm_top_func.sdc
 set_propagated_clock [all_clocks]
+
+# Root buffers beside their clock ports. The builder put hclk's root 60 um or more from its port on
+# the north edge, and the port's own driver then gave it 68 ps of slew at SS.
+foreach port {clk hclk} {
+  set port_net [$block findNet $port]
+  set port_loads [lmap iterm [$port_net getITerms] { set iterm }]
+  if {[llength $port_loads] != 1} {
+    fail "cts: $port drives [llength $port_loads] pins after the tree, not its root buffer alone"
+  }
+  set port_root [[lindex $port_loads 0] getInst]
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [$port_root getLocation] root_x root_y
+  if {abs($root_x - $pin_x) + abs($root_y - $pin_y) > round(10.0 * $dbu)} {
+    $port_root setLocation $pin_x $pin_y
+    puts [format "cts: root %s of %s moved beside its port" [$port_root getName] $port]
+  }
+}
+detailed_placement
 estimate_parasitics -placement
 
 set hop_pins [hop_clock_pins]
@@ -116,11 +158,16 @@ if {[llength $hop_pins] < 100} {
   fail "cts: only [llength $hop_pins] spine registers found on the partition hops"
 }
 
-# Partition branch. A trunk buffer at the middle of the spine drives one buffer beside each
-# partition's clock pin. It hangs on the net of the spine tree's root buffer, which already runs
-# from the clock port at the south edge up to the middle, so the branch and the spine share the
-# root and its wire. Fed straight from the port, the branch took 148 ps to the partition pins at SS
-# on the port's own driver and shared nothing with the spine, which the hops' OCV pays for.
+# Partition branch. A trunk buffer at the middle of the spine drives one buffer for each partition
+# beside it, and each of those drives the wire to its partition's clock pin. The trunk hangs on the
+# net of the spine tree's root buffer, which already runs from the clock port at the south edge up
+# to the middle, so the branch and the spine share the root and its wire. Fed straight from the
+# port, the branch took 148 ps to the partition pins at SS on the port's own driver and shared
+# nothing with the spine, which the hops' OCV pays for. With the partitions' buffers beside their
+# pins, the trunk's one net of 256 um to all four gave them 75 ps of slew at SS, over the tree's
+# 60 ps limit. The root's net, about 115 um up the spine, and the four nets of about 100 um to the
+# partitions are routed on M6 and M7, whose resistance per um is 40% under M5's, since the wires
+# set their slew (68 ps at the trunk's input at SS and 64 ps at FF on M5 and below).
 set clock_net [$block findNet clk]
 set root_loads [lmap iterm [$clock_net getITerms] { set iterm }]
 if {[llength $root_loads] != 1} {
@@ -137,6 +184,7 @@ set trunk [odb::dbInst_create $block $branch_master clkbuf_part_trunk]
 $trunk setLocation $middle_x $middle_y
 $trunk setPlacementStatus PLACED
 [$trunk findITerm A] connect $root_net
+set_net_routing -layers M6-M7 [$root_net getName]
 puts "cts: partition trunk on [$root_net getName] of [$root getName] ([[$root getMaster] getName])"
 set trunk_net [odb::dbNet_create $block clknet_part_trunk]
 $trunk_net setSigType CLOCK
@@ -144,15 +192,17 @@ $trunk_net setSigType CLOCK
 foreach iterm $part_clock_pins {
   set name [[$iterm getInst] getName]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set offset [expr {$pin_x < $middle_x ? round(1.0 * $dbu) : -round(4.0 * $dbu)}]
+  set step_x [expr {$pin_x < $middle_x ? -round(3.0 * $dbu) : round(3.0 * $dbu)}]
+  set step_y [expr {$pin_y < $middle_y ? -round(2.0 * $dbu) : round(2.0 * $dbu)}]
   set buffer [odb::dbInst_create $block $branch_master clkbuf_$name]
-  $buffer setLocation [expr {$pin_x + $offset}] $pin_y
+  $buffer setLocation [expr {$middle_x + $step_x}] [expr {$middle_y + $step_y}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $trunk_net
   set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+  set_net_routing -layers M6-M7 [$net getName]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -188,6 +238,12 @@ for {set step 1} {$step <= 12} {incr step} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# inner tree pins to the slew limit, with a sixth in hand for the routed wires
+sharpen_clock_drivers 50 placement
+detailed_placement
+estimate_parasitics -placement
+
 lassign [branch_gap $part_insertion $hop_pins] gap part_arrival spine_arrival
 puts [format "cts: branch balanced with %d delay buffers, gap %.1f ps (partition insertion %.1f ps)" \
   $added $gap $part_insertion]

@@ -44,6 +44,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# The tree's pins on extracted wires, with a tenth in hand for the wires routed again, ahead of the
+# repairs, which time against the clock as it then stands. Placement estimates had left inner pins
+# at 61.5 ps at SS on a trial layout of the partition.
+sharpen_clock_drivers 54 none
+
 # Partition branch. On extracted wires its trunk is moved onto the net of the spine's tree whose
 # arrival brings the partitions' port registers closest to the spine's hop registers, and the
 # delay buffers that the tree stage put ahead of the trunk go if they are left without loads.
@@ -106,107 +111,6 @@ if {$best ne $head_net} {
   puts "eco: partition trunk stays on [$head_net getName]"
 }
 
-# Bus outputs that could miss their edge limit in the sign-off. Its extraction puts a long run's
-# coupling at the run's far end, where these wires spread it, so it reads a port beside another
-# wire on the next M6 track up to 1.345 times slower than this timer (dec0_data[2], 112 um beside
-# dec0_data[8], on a trial layout of release 1.1), and any other port up to 1.198 times (441 ports
-# of the release 1.0.1 and 1.1 layouts and that trial). With a twentieth in hand, a port with such
-# a neighbour over 20 um may read at most 66.6 ps here and any other port 74.8 ps. A port over its
-# threshold gets twice the spacing on M6 and M7 and is routed again. The reroute is kept to those
-# ports, since a spaced wire routed again in a full band can leave its track for a detour: at 70.9
-# ps with no neighbour, one came back at 94 ps on a trial layout. A port with no neighbour over 20
-# um is left as routed, since spacing can't lower its coupling and only risks that detour
-# (dec0_data[12], 76.2 to 86.9 ps here and 95.3 ps in the sign-off, on a trial layout of release 1.3).
-proc m6_runs {def_file} {
-  set by_track [dict create]
-  set by_net [dict create]
-  set input [open $def_file]
-  set in_nets 0
-  while {[gets $input line] >= 0} {
-    if {!$in_nets} {
-      if {[regexp {^NETS } $line]} { set in_nets 1 }
-      continue
-    }
-    if {[regexp {^END NETS} $line]} break
-    if {[regexp {^\s*- (\S+)} $line -> name]} {
-      set current [string map {\\ {}} $name]
-    }
-    if {![regexp {(?:ROUTED|NEW) M6 \( (\d+) (\d+)(?: \d+)? \) \( (\d+) \*} $line -> x1 y x2]} continue
-    set run [list $current [expr {min($x1, $x2)}] [expr {max($x1, $x2)}]]
-    dict lappend by_track $y $run
-    dict lappend by_net $current [list $y {*}[lrange $run 1 2]]
-  }
-  close $input
-  list $by_track $by_net
-}
-lassign [m6_runs $out/4_route.def] m6_by_track m6_by_net
-set m6_pitch [[[ord::get_db_tech] findLayer M6] getPitch]
-set dbu [$block getDbUnitsPerMicron]
-proc next_track_run {net_name} {
-  set longest 0
-  set beside ""
-  if {![dict exists $::m6_by_net $net_name]} { return [list 0 ""] }
-  set overlap [dict create]
-  foreach run [dict get $::m6_by_net $net_name] {
-    lassign $run y left right
-    foreach track [list [expr {$y - $::m6_pitch}] [expr {$y + $::m6_pitch}]] {
-      if {![dict exists $::m6_by_track $track]} continue
-      foreach other [dict get $::m6_by_track $track] {
-        lassign $other other_net other_left other_right
-        if {$other_net eq $net_name} continue
-        set shared [expr {min($right, $other_right) - max($left, $other_left)}]
-        if {$shared > 0} { dict incr overlap $other_net $shared }
-      }
-    }
-  }
-  dict for {other length} $overlap {
-    if {$length > $longest} {
-      set longest $length
-      set beside $other
-    }
-  }
-  list [expr {$longest / double($::dbu)}] $beside
-}
-
-set bus_limit 94.1
-set coupled_threshold [expr {$bus_limit / (1.345 * 1.05)}]
-set single_threshold [expr {$bus_limit / (1.198 * 1.05)}]
-set candidates [dict create]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(ing|dec[01])_} [$bterm getName]]} continue
-  set slew [get_property [get_ports [$bterm getName]] slew_max]
-  lassign [next_track_run [[$bterm getNet] getName]] run beside
-  if {$run > 20.0 && $slew > $coupled_threshold} {
-    dict set candidates [[$bterm getNet] getName] [list [$bterm getNet] $slew $run $beside]
-  } elseif {$slew > $single_threshold} {
-    puts [format "eco: %s at %.1f ps has no neighbour to part from and keeps its route" [$bterm getName] $slew]
-  }
-}
-
-# Two ports over their thresholds on neighbouring tracks are parted by spacing the slower alone.
-# Spaced both, they needed four free tracks in a full band, and one came back by a detour slower
-# than before (dec0_data[54], 85.1 to 92.1 ps here and 94.5 ps in the sign-off, on a trial layout).
-set spaced [dict create]
-dict for {name entry} $candidates {
-  lassign $entry net slew run beside
-  if {[dict exists $candidates $beside]} {
-    lassign [dict get $candidates $beside] other_net other_slew other_run other_beside
-    if {$other_beside eq $name && ($other_slew > $slew || ($other_slew == $slew && $beside < $name))} {
-      puts [format "eco: %s at %.1f ps is parted from %s by that port's rule" $name $slew $beside]
-      continue
-    }
-  }
-  dict set spaced $name $net
-  puts [format "eco: %s at %.1f ps, %.1f um beside %s on the next M6 track, gets the spaced rule" \
-    $name $slew $run $beside]
-}
-if {[dict size $spaced]} {
-  create_ndr -name bus_spacing -spacing {M6:M7 *2}
-  foreach name [dict keys $spaced] {
-    assign_ndr -ndr bus_spacing -net $name
-  }
-}
-
 # slews on these wires, those behind the test pins included
 lift_test_constants $out/reports $scene_modes
 repair_design -slew_margin 5
@@ -240,7 +144,7 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-foreach net [concat [dict values $clock_nets] [dict values $spaced]] {
+foreach net [dict values $clock_nets] {
   dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {

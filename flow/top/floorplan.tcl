@@ -112,6 +112,7 @@ foreach name $partitions {
 
 # Ports. The west-to-east buses come in on M6 in the partitions' bands: ingest over u_part_nw's
 # south band, decoder 0 over u_part_ne's south band and decoder 1 over u_part_se's north band.
+# They are placed once the grid stands, whose M6 straps in the spine their tracks must clear.
 # The bus, clocks, resets and scan enter the spine from its north and south ends.
 set band [expr {$part_height * $band_share}]
 set band_margin 1.0
@@ -155,20 +156,8 @@ proc port_names {patterns} {
 }
 set spine_pin_low [expr {$spine_x0 + 1.0}]
 set spine_pin_high [expr {$spine_x1 - 1.0}]
-spread_pins [port_names {ing_*}] $bus_pin_layer west \
-  [expr {$north_y + $band_margin}] [expr {$north_y + $band - $band_margin}]
-spread_pins [port_names {dec0_*}] $bus_pin_layer east \
-  [expr {$north_y + $band_margin}] [expr {$north_y + $band - $band_margin}]
-spread_pins [port_names {dec1_*}] $bus_pin_layer east \
-  [expr {$south_y + $part_height - $band + $band_margin}] [expr {$south_y + $part_height - $band_margin}]
 spread_pins [port_names {ahb_* hclk hresetn}] $spine_pin_layer north $spine_pin_low $spine_pin_high
 spread_pins [port_names {clk rst_n scan_* test_mode}] $spine_pin_layer south $spine_pin_low $spine_pin_high
-set unplaced [lmap bterm [$block getBTerms] {
-  if {[$bterm getSigType] eq "SIGNAL" && ![llength [$bterm getBPins]]} { $bterm getName } else continue
-}]
-if {[llength $unplaced]} {
-  fail "pins: no edge for [join $unplaced {, }]"
-}
 
 # taps in the spine
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
@@ -176,6 +165,35 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
 source $flow_dir/top/scan_swap.tcl
 source $flow_dir/top/guides.tcl
 source $flow_dir/top/power.tcl
+
+# Bus ports. Every bus output's wire keeps as much M6 clear on either side as its band allows, up
+# to the reach of the extraction's coupling. A decoder bus of 74 wires fits its band about three
+# tracks apart. The ingest band carries ing_ready alone at its top, clear of the inputs below it.
+source $flow_dir/top/bus_routes.tcl
+set clearance [bus_clearance $platform_dir/rcx_patterns.rules]
+set m6_width [expr {[[[ord::get_db_tech] findLayer M6] getWidth] / double($dbu)}]
+set ingest_low [expr {$north_y + $band_margin}]
+set ingest_high [expr {$north_y + $band - $band_margin}]
+set west_span [list 0 [expr {$spine_x0 + 0.5}]]
+set east_span [list [expr {$spine_x1 - 0.5}] $die_width]
+set ready_track [lindex [clear_tracks $ingest_low $ingest_high $clearance {*}$west_span] end]
+if {$ready_track eq ""} {
+  fail "pins: no clear M6 track for ing_ready"
+}
+place_pin -pin_name ing_ready -layer M6 -location [list 0 [micron $ready_track]] -force_to_die_boundary
+spread_pins [lmap name [port_names {ing_*}] { if {$name eq "ing_ready"} continue; set name }] $bus_pin_layer west \
+  $ingest_low [expr {[micron $ready_track] - $clearance - $m6_width}]
+place_bus_band [port_names {dec0_*}] east [expr {$north_y + $band_margin}] [expr {$north_y + $band - $band_margin}] \
+  $clearance {*}$east_span
+place_bus_band [port_names {dec1_*}] east [expr {$south_y + $part_height - $band + $band_margin}] \
+  [expr {$south_y + $part_height - $band_margin}] $clearance {*}$east_span
+puts [format "pins: bus outputs keep up to %.3f um of M6 clear on either side" $clearance]
+set unplaced [lmap bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && ![llength [$bterm getBPins]]} { $bterm getName } else continue
+}]
+if {[llength $unplaced]} {
+  fail "pins: no edge for [join $unplaced {, }]"
+}
 
 # With the grid in place, the core shrinks to the spine, where the rows are, so that placement
 # sees only the spine's free area.

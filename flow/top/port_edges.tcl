@@ -1,6 +1,7 @@
 # Edges, drivers and slack at the bus ports of the routed rdm_top, one corner per session
 # Environment: TOP_DB, PART_LEF, PART_VIEWS, TOP_SPEF (extracted at CORNER), CORNER (SS or FF),
-# PORT_REPORT (file to write); optional BUS_OUTPUTS and BUS_INPUTS (port patterns)
+# PORT_REPORT (file to write); optional BUS_OUTPUTS and BUS_INPUTS (port patterns) and EDGE_SDC
+# (constraints read after the SDC)
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common.tcl
@@ -21,7 +22,17 @@ if {![file exists $::env(TOP_SPEF)]} {
 read_spef $::env(TOP_SPEF)
 set ::clock_tree_built 1
 read_sdc $flow_dir/../constraints/rdm_top_func.sdc
+if {[info exists ::env(EDGE_SDC)]} {
+  read_sdc $::env(EDGE_SDC)
+}
 read_spef $::env(TOP_SPEF)
+
+# Every output's edge limit is a tenth of the core period.
+set period [get_property [get_clocks clk] period]
+if {![string is double -strict $period] || $period <= 0} {
+  fail "edges: no core period in the SDC ('$period')"
+}
+set limit [expr {$period / 10.0}]
 
 set block [ord::get_db_block]
 set side [expr {$corner eq "FF" ? "min" : "max"}]
@@ -65,6 +76,7 @@ set slew_sum 0.0
 set worst_slack ""
 set cells {}
 set driver_area 0.0
+set over {}
 foreach name $outputs {
   set net [[$block findBTerm $name] getNet]
   set drivers [lmap iterm [$net getITerms] {
@@ -86,11 +98,12 @@ foreach name $outputs {
     set worst_port $name
   }
   if {$worst_slack eq "" || $slack < $worst_slack} { set worst_slack $slack }
+  if {$slew > $limit} { lappend over [list $name $slew] }
   puts $report [format "%s out %s %.1f %.1f - - -" $name [$master getName] $slew $slack]
 }
 set cell_list [join [lmap {cell count} $cells { format "%s %d" $cell $count }] ", "]
-puts [format "edges: %s outputs %d, worst slew %.1f ps at %s, mean %.1f ps, worst %s slack %.1f ps" \
-  $corner [llength $outputs] $worst_slew $worst_port [expr {$slew_sum / [llength $outputs]}] $side $worst_slack]
+puts [format "edges: %s outputs %d, worst slew %.1f ps at %s, mean %.1f ps, limit %.1f ps, worst %s slack %.1f ps" \
+  $corner [llength $outputs] $worst_slew $worst_port [expr {$slew_sum / [llength $outputs]}] $limit $side $worst_slack]
 puts [format "edges: %s output drivers %s, %.3f um2" $corner $cell_list $driver_area]
 
 # inputs: the edge at the port and the slowest at the cells that the port's net reaches
@@ -121,3 +134,13 @@ foreach name $inputs {
 puts [format "edges: %s inputs %d, worst slew %.1f ps at the port, %.1f ps at a cell, worst %s slack %.1f ps" \
   $corner [llength $inputs] $worst_slew $worst_far $side $worst_slack]
 close $report
+
+# outputs over the limit, after the whole report is written
+foreach entry $over {
+  lassign $entry name slew
+  puts [format "FAIL edges: %s %s at %.1f ps, over the limit of %.1f ps (a tenth of the %.0f ps core period)" \
+    $corner $name $slew $limit $period]
+}
+if {[llength $over]} {
+  exit 1
+}

@@ -48,6 +48,9 @@ puts [exec cat $out/reports/groute_scenes.txt]
 # global-route estimate and the sign-off's extraction in the Release 1.0.1 run (7.1 ps), and the
 # ECO mends the rest on extracted wires.
 global_route -start_incremental
+
+# The clock trees' pins on the global routes, with a sixth in hand, before the repairs
+sharpen_clock_drivers 50 global_routing 1
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_hold 8
