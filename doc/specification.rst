@@ -11,8 +11,9 @@ punctured positions read as 0 and shortened positions as +127.
 The work is spread over four copies of one hardened partition, ``rdm_part``, placed around a
 central spine, ``rdm_top``, which owns everything that is shared. The instances are
 ``u_part_nw``, ``u_part_ne``, ``u_part_sw`` and ``u_part_se``, numbered 0 to 3 in that order. The
-core clock ``clk`` runs at 1.0625 GHz (941 ps) and the fabric clock ``hclk`` at 400 MHz. The
-design is on ASAP7.
+core clock ``clk`` runs at 1.0625 GHz (941 ps) in the standard grade and at 1.1875 GHz (842 ps) in
+the fast grade, and the fabric clock ``hclk`` at 400 MHz in both (see "Speed grades"). The design
+is on ASAP7.
 
 What is seen at the ports and registers, with every outcome that a testbench checks, is in the
 Gyrefalcon-RDM interface. This specification refers to its sections by name and does not repeat
@@ -227,23 +228,24 @@ Read-to-accumulate budget
 The path from the memory's clock to the write register is the partition's critical path. At the
 slow corner it has:
 
-==============================================================  =========
-Item                                                            ps
-==============================================================  =========
-clock period                                                    941
-setup uncertainty                                               -30
-memory clock-to-output, 218 ps typical x 1.10 derate x 1.05     -252
-setup of the scan flop at the write register (allowance)        -60
-left for forward select, 8-bit add, clamp and wire              599
-==============================================================  =========
+==============================================================  ========  ========
+Item                                                            Standard  Fast
+                                                                ps        ps
+==============================================================  ========  ========
+clock period                                                    941       842
+setup uncertainty                                               -30       -30
+memory clock-to-output, 218 ps typical x 1.10 derate x 1.05     -252      -252
+setup of the scan flop at the write register (allowance)        -60       -60
+left for forward select, 8-bit add, clamp and wire              599       500
+==============================================================  ========  ========
 
 The memory's 218 ps comes from its typical-only timing view, which has no slow corner, so it is
 derated by 10% before the 5% OCV is applied. The result is an estimate until a characterized slow
 view exists. The setup allowance covers the slow library's setup of the mux-D scan flop (SDFHx1),
 which ranges from about 25 to 86 ps over its slew table. The skew between a bank's clock pins and
-its write register also comes out of the 599 ps, to be measured after clock tree synthesis.
+its write register also comes out of what is left, to be measured after clock tree synthesis.
 
-About 600 ps for a 3:1 word select, an 8-bit add and a clamp is not generous at 0.63 V. Each
+About 600 ps (500 ps in the fast grade) for a 3:1 word select, an 8-bit add and a clamp is not generous at 0.63 V. Each
 bank's pipeline therefore sits at its macro's pin edge, so the read data wire is a few microns,
 and this path may use LVT and SLVT cells within the SLVT limit of 32% of cells for each level.
 
@@ -432,7 +434,7 @@ No configuration crosses as a quasi-static value. ``STALL_LIMIT`` goes through t
 channel, and ``IRQ_ENABLE`` is used on the ``hclk`` side only.
 
 Every path between the two clocks, and every path from ``rst_n``, has a maximum delay of one core
-period (941 ps). A Gray-coded pointer or a held payload tolerates skew of less than one period of
+period (941 ps in the standard grade, 842 ps in the fast one). A Gray-coded pointer or a held payload tolerates skew of less than one period of
 the faster clock between its bits, and this bound keeps the skew inside that.
 
 Resets
@@ -588,36 +590,68 @@ are in the Gyrefalcon-RDM bus plan.
 Port edges
 ~~~~~~~~~~
 
-Every output of the top switches within a tenth of the core period, 94.1 ps, at its pin, at every
-corner, into the 10 fF port load. The receivers of the bus outputs sit beside the block and take
-them with the input delays of this specification, 380 ps for ``ing_ready`` and 420 ps for the
-decoder buses. A slow edge costs the receiver twice. Its first gate switches later, and the edge
-spends longer near the threshold while a neighbour on the same 110 um of M6 can move it. No noise
-analysis is run, so the edge is kept short instead, at the usual bound for data at a block's pins.
-The SDC of both modes sets the limit with ``set_max_transition`` on every output, so the whole
-sign-off holds each port to it.
+Every output of the top switches within a tenth of the core period at its pin, at every corner,
+into the 10 fF port load: 94.1 ps in the standard grade and 84.2 ps in the fast one. The receivers
+of the bus outputs sit beside the block and take them with the input delays of this
+specification, 380 ps for ``ing_ready`` and 420 ps for the decoder buses. A slow edge costs the
+receiver twice. Its first gate switches later, and the edge spends longer near the threshold while
+a neighbour on the same 110 um of M6 can move it. No noise analysis is run, so the edge is kept
+short instead, at the usual bound for data at a block's pins. The SDC of both modes sets the limit
+with ``set_max_transition`` on every output, so the whole sign-off holds each port to it, and
+``make port-edges`` fails where the flow's extraction reads a bus output over it.
 
-The crossing sets most of the edge. The extracted wire of a bus bit has about 1.5 kohm and 16 to
-21 fF, of which 60 to 75% couples to its neighbours, and the 10 fF at its far end alone gives about
-15 ps of Elmore delay. With the BUFx2 and BUFx3 output buffers of release 1.0, the outputs reached
-193 ps at SS. On that layout, rebuilt from the same scripts and extracted, a trial with other
-buffers gave 93 ps with a BUFx12f and 84 ps with a BUFx24, since the wire's resistance stays. The
-flow therefore gives every bus output (``ing_ready``, ``dec0_*`` and ``dec1_*``) a BUFx24 in LVT at
-the clock-tree stage, at the spine's edge, and keeps it and its net from the later repairs, which
-would size it down to the slew they estimate on global routes. Twice the spacing on the bus wires
-would take about half of their coupling, but with that rule on all of them the global router sent
-some round through the channel between the partitions on M2, at three times the resistance, so the
-wires keep the default rule. Where the router lays two bus wires on neighbouring tracks along the
-crossing, the port's edge reads up to 1.345 times slower in the sign-off than in the flow's
-extraction, because the sign-off's extraction puts a long run's coupling at its far end. Without
-such a neighbour the ratio stays at or under 1.198, over the 441 bus outputs of the release 1.0.1
-and 1.1 layouts and a trial layout of release 1.1. With a twentieth in hand, the ECO stage
-therefore gives twice the spacing on M6 and M7, and routes again, every bus output that reads over
-66.6 ps (94.1 / 1.345 / 1.05) in the flow's extraction with a neighbour on the next M6 track for
-over 20 um, and every other one over 74.8 ps (94.1 / 1.198 / 1.05). No other port is routed again,
-because a spaced wire routed again through a full band can leave its track: on a trial layout a
-port at 70.9 ps came back at 94 ps. The bands keep all their M6 tracks for the buses, where the
-rest of the top keeps a quarter of every layer back.
+The crossing sets most of the edge, and its route is fixed by the floorplan and the tree stage
+rather than left to the router:
+
+=============  =========================================================================================
+Part           Design
+=============  =========================================================================================
+driver         the strongest LVT buffer of the library (BUFx24), found by query, fixed at the end of the
+               spine row nearest its pin's track, on the side that faces the pin, and kept from every
+               later repair
+layer, track   M6, straight along its pin's track from the driver to the die edge, over the band of the
+               partition that its bus crosses
+neighbours     the pins of a decoder bus take every third M6 track of their band (0.160 um of M6 clear
+               between wires), skipping the tracks within that of the spine's M6 straps where they reach
+               the wire's span; ``ing_ready`` takes the band's top clear track alone, 0.288 um or more
+               from the ingest inputs below it
+rule           the default width and spacing
+=============  =========================================================================================
+
+Until release 1.3 the drivers stood anywhere along the spine's edge and the router jogged the wires
+between tracks, so a port's neighbours changed with every layout, and the ECO stage rerouted the
+ports that read slow with twice the spacing. Trial layouts read 94.5 and 95.3 ps in the sign-off
+against the 94.1 ps limit, and the Release 1.3 run 83.9 ps. With every wire on its own track,
+the edges of the 147 outputs lie within a few picoseconds of each other. A wider spacing or width
+rule on these nets can't be had: the global router charges a rule in whole tracks of each 0.57 um
+gcell, so on trial layouts twice the spacing sent half the wires of a band round by M7, the
+spacing of 0.288 um sent all of them round the partitions on M2 and M4, and twice the width took
+the worst edge to 176 ps. Both decoder buses keep to their single band, as the floorplan places
+them, so a wire has neighbours three tracks away on both sides.
+
+For the longest run, 113 um from the driver to the pin, the 10-90 edge at SS is about
+2.2 R\ :sub:`d` (C\ :sub:`w` + C\ :sub:`L`) + 0.9 R\ :sub:`w` C\ :sub:`w` + 2.2 R\ :sub:`w` C\ :sub:`L`
+for a step into a distributed line, with the driver's intrinsic edge added in quadrature:
+
+====================================  ===========  ==============================================================
+Term                                  Value        Source
+====================================  ===========  ==============================================================
+driver output resistance R\ :sub:`d`  0.29 kohm    rising edge of BUFx24 (LVT, SS), 0.63 ps per fF from 23 to
+                                                   46 fF, over 2.2
+driver intrinsic edge                 9.7 ps       the same table at zero load
+run resistance R\ :sub:`w`            1.42 kohm    113 um of M6 at 11.9 ohm/um and the vias at both ends
+ground capacitance                    11.2 fF      0.099 fF/um, as extracted with no wire within 0.288 um
+coupling to the two neighbours        8 fF         about 0.036 fF/um a side at 0.160 um
+run capacitance C\ :sub:`w`           19.2 fF      ground and coupling
+port load C\ :sub:`L`                 10 fF        above
+====================================  ===========  ==============================================================
+
+The three terms are 18.6, 24.5 and 31.2 ps, which with the intrinsic edge gives about 75 ps. The
+coupling is counted as if its far end were grounded, as the sign-off's timing counts it, and the
+sign-off's extraction puts more of a long run's coupling at its far end, where each fF costs up to
+2.2 (R\ :sub:`d` + R\ :sub:`w`), about 3.8 ps. A trial layout at the fast grade read 64.6 ps mean
+and 66.1 ps worst at SS on the flow's extraction, and 71.7 ps mean and 73.8 ps worst
+(``dec1_data[1]``) on the sign-off's own, against the 84.2 ps limit.
 
 At its inputs the block expects the edge of a BUFx4 at the pin, which is what the port budgets
 assume and what the SDC models with ``set_driving_cell`` on every input. The load is the input's
@@ -661,9 +695,12 @@ Clock tree
 ``clk`` enters at the south edge of the spine (114, 0 um), and the tree builder puts the root
 buffer beside the port. The root's net runs up the spine to its middle, where the spine's tree
 hangs on it, and so does the partition branch, a trunk buffer at the middle of the spine (148,
-116 um) that drives one buffer beside each partition's clock pin. The branch shares the root and
-its wire with every spine register, so OCV charges a hop only for the clock after the root. In
-release 1.2 the branch hung on the clock port itself and shared nothing with the spine.
+116 um) that drives one buffer for each partition beside it. Each of those drives the wire of
+about 100 um to its partition's clock pin. The branch shares the root and its wire with every
+spine register, so OCV charges a hop only for the clock after the root. In release 1.2 the branch
+hung on the clock port itself and shared nothing with the spine. Until release 1.3 the partitions'
+buffers stood beside their clock pins, and the trunk's single net of 256 um to all four gave them
+75 ps of slew at SS.
 
 Each partition's clock pin must lead the spine's hop registers by the partition's insertion delay,
 so that both registers of a spine-to-partition hop see the same mean arrival. The tree stage adds
@@ -675,9 +712,31 @@ the north end of the spine.
 
 Inside a partition ``clk`` drives 5,980 registers, 55 clock gates and the nine memories. The
 builder would balance the memories apart from the registers, so their clock pins are hung on the
-register tree after it is built. Each memory gets a BUFx8 of its own, fed from the input net of the
-leaf buffer that drives the register nearest its pins. Hung on the leaf itself, a bank's two 25 fF
-clock pins slowed that leaf and were reached 120 ps after the registers at SS.
+register tree after it is built. Each memory gets a BUFx16f of its own, fed from the input net of
+the leaf buffer that drives the register nearest its pins. Hung on the leaf itself, a bank's two
+25 fF clock pins slowed that leaf and were reached 120 ps after the registers at SS. Until release
+1.3 the memory buffer was a BUFx8, which took 60 ps into the two pins, gave them 78 ps of slew at
+SS, and put the banks' read clock 65 ps after their write registers. Fed one tree level higher, to
+win back that read, the buffers loaded the tree's upper nets and their own inputs reached 99 ps on
+a trial layout, so they stay on the leaf's input net.
+
+Every pin of both trees (buffer inputs and outputs, gate pins, register and memory clock pins)
+must switch within 60 ps at SS and FF, the limit that the sign-off holds clock pins to at the
+typical corner. The builder bounds only the register pins, and on the Release 1.3 layout inner
+pins reached 61 to 76 ps at SS. The partition's tree is therefore built with no wire between two
+of its cells longer than 50 um, since its root net spread over 60 x 57 um and read 61 to 90 ps at
+its far pins on routed trials, at SS and FF alike, where the wire's resistance sets the edge. Once
+each tree stands, the flow gives every tree buffer whose output or load pins read over 50 ps at SS
+on the placement estimate the next stronger buffer of its Vt. The top's route stage does the same
+on the global routes, and hands the loads of a net that the strongest buffer can't bring under
+50 ps to a second buffer halfway from its driver to them. That took the roots of ``clk`` and
+``hclk``, about 115 um each, from 64 and 67 ps to under 48 ps at SS on a trial layout. Placement
+estimates read the top's long clock wires far too slow (the partition branch's 100 um nets at
+about 100 ps, against under 54 ps once routed), so no net is split on them. The ``hclk`` root buffer
+stands beside its port, where the builder had left it 60 um away. The ECO stage of each level
+makes buffers stronger on extracted wires against 54 ps, ahead of its repairs. ``make
+clock-slew`` reads every tree pin on both routed levels at SS and FF in both modes, each in a
+session of its own, and fails over 60 ps.
 
 Tree cells
 ~~~~~~~~~~
@@ -696,7 +755,7 @@ partition root           the builder's pick from the   ``-root_buf`` would also 
                          list (BUFx16f or BUFx12f in   behind every clock gate, which cost 0.1 mW
                          SLVT in trials)               at TT for no gain in trials.
 partition gates          ``ICGx1_ASAP7_75t_SL``        See "Gated branches".
-memory clocks            ``BUFx8_ASAP7_75t_L``         LVT whatever the leaf's Vt, and 12.5 um from
+memory clocks            ``BUFx16f_ASAP7_75t_L``       LVT whatever the leaf's Vt, and 12.5 um from
                                                        the bank's clock pins toward its middle, out
                                                        of the rows where the supply drops most.
 top root                 SLVT ``BUFx*`` of drive 12    It drives the trunk that the branch shares.
@@ -704,8 +763,9 @@ top root                 SLVT ``BUFx*`` of drive 12    It drives the trunk that 
                                                        5.6 ps slower in a trial.
 top inverters            none                          Every tree net carries the clock uninverted,
                                                        so any of them can take the branch.
-partition trunk, pins    ``BUFx12f`` of the root's Vt  The trunk drives 257 um four ways, and a
-                                                       BUFx24 was slower.
+partition trunk, pins    ``BUFx12f`` of the root's Vt  The trunk drives the four partition buffers
+                                                       beside it, each of them about 100 um to its
+                                                       pin.
 delay buffers            ``BUFx4`` of the root's Vt    21.7 ps at SS, twice the 12 ps tolerance.
 =======================  ============================  ============================================
 
@@ -797,6 +857,50 @@ which costs the spine-to-partition hops hold there. The SS gap therefore aims 3 
 split the difference on the next trial (-12.0 ps at SS and -2.0 ps at FF, within the 12 ps
 tolerance). ``make clock-trace-top`` reports the FF gap beside the SS gap, and the flat timing
 across both levels times those hops.
+
+Hop gap
+^^^^^^^
+
+The hop gap is the partitions' mean port-register arrival (clock pin plus the partition's
+insertion delay) less the mean arrival at the spine's hop registers, both late. A positive gap
+means the partitions are late. Each level closes its side of a hop against its own mean. The
+partition's inputs are repaired against a minimum input delay of 0 from that mean, and its outputs
+against a minimum output delay of 0. Neither level sees the other's mean, nor the 5% derates on the
+top's clock beyond the root. The gap therefore has to fit in what a hop keeps on its own side. Hold
+binds at both corners, because setup has most of a half period on each side. We bound the gap with
+the Release 1.3 figures (``make clock-trace-top`` and the partition's trace, standard grade).
+
+A late partition takes the gap out of the spine-to-partition hops. Flat timing launches these on
+the spine register's early clock, which is 22.4 ps (FF) and 37.4 ps (SS) before its late clock
+beyond the root. The hop's own delay is at least the register's clock-to-output. For an SDFHx1,
+that is 33.3 ps at FF and 70.9 ps at SS at the smallest load, or 31.6 and 67.4 ps with the 5% early
+derate. The 8 ps hold uncertainty is already inside the partition's own repair. So the gap may be
+at most 31.6 - 22.4 = 9.2 ps at FF and 67.4 - 37.4 = 30.0 ps at SS.
+
+An early partition takes the gap out of the partition-to-spine hops. The partition launches these
+on its early clock, which loses the branch's derate beyond the root (8.7 ps at FF, 11.9 ps at SS)
+and its own (15.4 and 27.3 ps at a register). Every partition output passes its port register and
+an output buffer (BUFx2, 24.0 and 53.4 ps in the run, 22.8 and 50.7 ps early). The spine register
+then needs the 8 ps hold uncertainty, and its own hold time, which we take as zero. So the gap
+must be at least -(31.6 + 22.8 - 15.4 - 8.7 - 8) = -22.3 ps at FF, and
+-(67.4 + 50.7 - 27.3 - 11.9 - 8) = -70.9 ps at SS.
+
+The bounds are rounded toward zero:
+
+======  ========  ========
+Corner  Earliest  Latest
+======  ========  ========
+SS      -70.5 ps  +29.5 ps
+FF      -22.0 ps  +9.0 ps
+======  ========  ========
+
+They do not depend on the period. At the fast grade (842 ps), a gap within them moves at most
+70.5 ps of setup from one side of a hop to the other, out of 421 ps on each side. The Release 1.3 top,
+timed through the partition views with the fast period, still had 139.5 ps of setup on its worst
+spine-to-partition hop (``u_part_sw/desc_ctx[4]``) at an SS gap of -12 ps. That leaves 81 ps at the
+SS bound. The trace fails when a partition's gap at SS or FF lies outside these bounds. The run's
+gaps were -12.2 to -11.7 ps at SS and -2.2 to -1.8 ps at FF. The earlier trial that was balanced to
+zero at SS came 15 ps late at FF, and it would have failed.
 
 The SDC derates every clock delay by 5% each way, and the timer credits back the part of the clock
 that two registers share, so OCV charges only what lies beyond the point where they part. The
@@ -897,6 +1001,90 @@ Release 1.2.1 made this change in metal on release 1.2's routed spine from 24 sp
 patches, a layout stage and a sign-off configuration that stay in that release's commit (the
 integration notes, section "Revision 02"), and from release 1.3 the RTL carries it.
 
+Speed grades
+------------
+
+The block is sold in two speed grades, built from one RTL, one floorplan and one layout. The
+standard grade runs ``clk`` at 1.0625 GHz (941 ps) and the fast grade at 1.1875 GHz (842 ps). The
+layout is closed at the fast grade, and each level is signed off at both grades on the same GDS,
+DEF and netlists. ``hclk`` runs at 400 MHz in both, and scan shifts at 100 MHz.
+
+What follows the period is derived from it the same way in both grades. The external port delays
+are the requirements' and do not change, so in the fast grade the block's own share of an ingest or
+decoder path is smaller.
+
+=================================================  ==========  ==========  ==========================
+Figure                                             Standard    Fast        Rule
+=================================================  ==========  ==========  ==========================
+core period                                        941 ps      842 ps      the grade
+partition port budget, each side of a hop          470.5 ps    421 ps      half the period
+edge at a top output pin                           94.1 ps     84.2 ps     a tenth of the period
+crossings and asynchronous inputs                  941 ps      842 ps      one core period
+read to accumulate, left for the logic             599 ps      500 ps      "Read-to-accumulate budget"
+ingest port, block's share                         561 ps      462 ps      period less 380 ps
+decoder ports, block's share                       521 ps      422 ps      period less 420 ps
+AHB-Lite, block's share                            1.25 ns     1.25 ns     ``hclk`` period less 1.25 ns
+drain latency                                      13 cycles   13 cycles   cycles, so unchanged
+sustained ingest, LLRs per 1,000 cycles            6,500       6,500       cycles, so unchanged
+macro power for IR, regfile and RAM                1.8, 0.4    2.02, 0.45  scaled with the clock, mW
+=================================================  ==========  ==========  ==========================
+
+The uncertainties (30 ps setup, 8 ps hold), the 5% OCV derates, the drivers and loads at the ports
+and the IR-drop shares of each level are the same in both grades. In time, the drain bound is
+12.2 ns in the standard grade and 10.9 ns in the fast one, and the sustained rate is 6.9 and 7.7
+LLRs per ns.
+
+Each SDC sources ``constraints/speed_grade.tcl``, which sets the core period from the environment
+variable ``RDM_GRADE`` (``standard`` or ``fast``), and derives everything in the table above from it.
+An unset or unknown grade stops the SDC. There is one SDC for each level and mode, so the two
+grades can't drift apart. The sign-off configurations ``rdm_part`` and ``rdm_top`` set the standard
+grade in their modes, ``rdm_part_fast`` and ``rdm_top_fast`` the fast one, and the flow runs with
+``RDM_GRADE=fast`` unless told otherwise. The hand-off views are the same for both grades, since
+they hold delays and not the period, and the hand-off folder carries the SDCs with the grade file.
+
+Closing at 842 ps
+~~~~~~~~~~~~~~~~~
+
+The Release 1.3 layout, closed at 941 ps, was read at 842 ps before any change. The sign-off's
+timing group gave the partition -18.5 ps (25 endpoints under zero) and the top -3.4 ps (one
+endpoint), and the partition's timing view put a minimum period of 866.6 ps on the top's four
+partition clock pins. On the flow's extraction (``make path-classes``) the endpoints sort into
+these classes, with the worst of each:
+
+=====================================================  ==========  ==========  =============================================
+Class                                                  Under 0     Worst, ps   Worst path
+=====================================================  ==========  ==========  =============================================
+partition, inside the address generator                7           -23.4       ``u_agu.o0_d`` to ``u_agu.o1_k``, the
+                                                                               multiply-add of the column index
+partition, bank read to the accumulate-and-forward     30          -18.1       ``u_bank_2`` memory to ``write_q_data``
+partition, drain read                                  23          -10.4       ``u_drain.held_word`` to ``override_q``
+partition, context table                               2           -9.1        ``u_ctx.check_ctx``
+partition, writes into the memories                    0           +58.0       ``u_sched.valid`` to the descriptor RAM
+partition, ports                                       0           +31.6       input ports to the drain read
+top, dispatcher allocation                             2           -13.8       ``free_map`` to ``place_ones``
+top, ingest to dispatcher                              0           +17.2       ``u_ingest.head_tag`` to ``copy_ctx``
+top, ingest and decoder ports                          0           +35.6       ``dec0_ready`` to the drain scheduler
+top, hops between spine and partitions                 0           +139.5      into ``u_part_sw``
+=====================================================  ==========  ==========  =============================================
+
+The bus outputs over the partitions met setup by over 100 ps. Their limit is the edge at the pin,
+treated under "Port edges".
+
+Every class closes in the layout, and no RTL changes. The plan for each:
+
+- The address generator's multiply-add and the drain read's override select are short of cells,
+  not of pipeline. Synthesis now maps at the grade's period, so it builds the adder for 842 ps,
+  and setup repair at both levels aims 30 ps above the fast grade's 10 ps target and may swap
+  cells to LVT and SLVT within the limit of 32% of cells per level.
+- In the bank read, the memory's clock came 65 ps after the write register's, because the
+  memory's own clock buffer hung on the same tree level as the leaf buffers and took 60 ps into the
+  two 25 fF clock pins. Feeding that buffer one tree level higher takes about 45 ps off the read,
+  and the writes into the banks, which lose the same 45 ps, had 74 ps to spare in the sign-off.
+  The accumulate-and-forward step stays one cycle behind the read.
+- The context table and the dispatcher's allocation are a few gates each, left to repair.
+- The hops, ports and feedthroughs need no change for setup. The bus outputs' edges are given
+  their own design (see "Port edges").
+
 Timing budgets
 --------------
 
@@ -912,9 +1100,9 @@ partition ports                            50% of the period   50% of the period
 
 Where the requirements give one delay for an interface, it holds in both directions. Every port
 delay counts from the mean clock arrival at the port registers. The ports of a partition are
-registered on both sides, so either side of a hop is a register and a wire. Each side gets 470 ps,
-of which the register and a buffer need a small part, and the rest is margin for the spine's wires
-and for skew at the port registers.
+registered on both sides, so either side of a hop is a register and a wire. Each side gets 470 ps
+in the standard grade and 421 ps in the fast one, of which the register and a buffer need a small
+part, and the rest is margin for the spine's wires and for skew at the port registers.
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps. Setup is timed at SS (0.63 V, 100 C) and hold
 at SS and FF, with 5% OCV, in both modes. Crossings and paths from ``rst_n`` are bounded at one
