@@ -1077,10 +1077,12 @@ Every class closes in the layout, and no RTL changes. The plan for each:
   and setup repair at both levels aims 30 ps above the fast grade's 10 ps target and may swap
   cells to LVT and SLVT within the limit of 32% of cells per level.
 - In the bank read, the memory's clock came 65 ps after the write register's, because the
-  memory's own clock buffer hung on the same tree level as the leaf buffers and took 60 ps into the
-  two 25 fF clock pins. Feeding that buffer one tree level higher takes about 45 ps off the read,
-  and the writes into the banks, which lose the same 45 ps, had 74 ps to spare in the sign-off.
-  The accumulate-and-forward step stays one cycle behind the read.
+  memory's own clock buffer, a BUFx8, took 60 ps into the two 25 fF clock pins. A BUFx16f takes
+  that in about 40 ps and keeps the pins under the tree's 60 ps slew limit. Feeding the buffer one
+  tree level higher would take about 45 ps more off the read, since the writes into the banks had
+  74 ps to spare, but it loaded the tree's upper nets and their pins reached 99 ps of slew on a
+  trial layout, so the buffer stays on the leaf's input net. The accumulate-and-forward step stays
+  one cycle behind the read.
 - The context table and the dispatcher's allocation are a few gates each, left to repair.
 - The hops, ports and feedthroughs need no change for setup. The bus outputs' edges are given
   their own design (see "Port edges").
@@ -1131,17 +1133,15 @@ top route                global routes       8 ps    99th percentile in release 
 ECO, both levels         the flow's          7 ps    the largest measured at either level, 5.6 ps
                          extraction                  in the partition on a trial layout of release
                                                      1.2 (4.2 ps in release 1.1, 3.7 ps at the top)
-setup, partition         placement estimate  40 ps   none. Setup repair at the tree and route stages
-                         and global routes           aims at the partition's setup target at SS
-                                                     instead of stopping at zero, and the flow's
+setup, both levels       placement estimate  40 ps   none. Setup repair at the tree and route stages
+                         and global routes           aims 30 ps above the fast grade's 10 ps target
+                                                     at SS instead of stopping at zero. The flow's
                                                      extraction reads about 9 ps below the
-                                                     sign-off's. In a trial, setup on the flow's
-                                                     extraction rose from 32.2 to 74.3 ps, at the
+                                                     sign-off's, and the worst slack moved 10 to
+                                                     15 ps between runs of near recipes. In a
+                                                     trial at 941 ps, setup on the partition's
+                                                     extraction rose from 32.2 to 74.3 ps at the
                                                      same cell area
-setup, top               placement estimate  80 ps   none. The top's setup target at SS is the
-                         and global routes           Release 1.2 run's 79.9 ps. In a trial, setup
-                                                     rose from 47.1 to 95.3 ps, at the same cell
-                                                     area
 =======================  ==================  ======  ===============================================
 
 The top's input ports read up to 36 ps too well on estimated wires, so the ECO repairs them on
