@@ -151,7 +151,7 @@ exceptions-top:
 	mkdir -p $(EXCEPTIONS_DIR)
 	rm -f $(EXCEPTIONS_DIR)/exceptions.txt $(EXCEPTIONS_DIR)/exceptions_func.txt $(EXCEPTIONS_DIR)/exceptions_shift.txt
 	status=0; \
-	$(call exception_table,func,constraints/rdm_top_func.sdc,signoff/rdm_top.toml,$(EXCEPTIONS_DIR)/exceptions,$(EXCEPTIONS_DB)) \
+	$(call exception_table,func,constraints/rdm_top_func.sdc,signoff/rdm_top_layout.toml,$(EXCEPTIONS_DIR)/exceptions,$(EXCEPTIONS_DB)) \
 	  || status=1; \
 	$(call exception_table,shift,constraints/rdm_top_shift.sdc,,$(EXCEPTIONS_DIR)/exceptions,$(EXCEPTIONS_DB)) \
 	  || status=1; \

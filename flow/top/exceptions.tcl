@@ -126,6 +126,8 @@ set ::clock_tree_built 1
 set lines [split [read [set channel [open $sdc]]] \n]
 close $channel
 set exceptions {}
+# The SDCs find the speed grade's file beside themselves through info script.
+info script $sdc
 foreach {number text} [sdc_commands $sdc] {
   set command [lindex [regexp -inline {^\S+} $text] 0]
   if {$command in $exception_commands} {
