@@ -4,16 +4,87 @@ Gyrefalcon-RDM is the NR uplink polar rate dematcher and deinterleaver of a base
 takes the equalizer's LLRs for every user's polar-coded UCI, undoes the triangular channel
 interleaver, folds repetitions into saturating 8-bit sums at their mother-code positions after
 the inverse sub-block permutation, and hands each rate-recovered codeblock to one of the two
-polar list decoders. It is built on ASAP7 at a 1.0625 GHz core clock, as a spine (`rdm_top`)
+polar list decoders. It is built on ASAP7 in two speed grades, with the core clock at 1.0625 GHz
+or 1.1875 GHz on one layout, as a spine (`rdm_top`)
 with four copies of one hardened partition (`rdm_part`, eight 128x64 accumulate banks and a
 32x46 descriptor RAM each).
 
 <img src="runs/rdm_top_routed.png" width="360" alt="rdm_top routed">
 
-The picture is the routed top of the Release 1.3 run: the spine between the two pairs of
+The picture is the routed top of the Release 1.4 run: the spine between the two pairs of
 partitions, the ingest bus crossing `u_part_nw` in its south band from the west edge, and the two
 decoder buses crossing `u_part_ne` and `u_part_se` to the east edge. The routed partition is in
 `runs/rdm_part_routed.png`.
+
+## Release 1.4
+
+Release 1.4 adds a fast speed grade. The same RTL, outline and floorplan are closed at 1.1875 GHz
+(842 ps) and signed off on one layout at both grades: the standard grade at 1.0625 GHz (941 ps) by
+`signoff/rdm_part.toml` and `signoff/rdm_top.toml`, and the fast grade by
+`signoff/rdm_part_fast.toml` and `signoff/rdm_top_fast.toml`, the fast partition's run feeding the
+fast top's. Every SDC takes the core period from the grade (`RDM_GRADE`, set by each
+configuration's modes and by make, in `constraints/speed_grade.tcl`), so the two grades can't
+drift apart (the specification's "Speed grades"). No RTL changed: the RTL frozen for release 1.3
+is the RTL of this release, at commit 64513e0. Release 1.3 stays the standard grade's
+lower-power layout, built from its own commit (ea45207), as its section below gives it.
+
+The layout differs from release 1.3's in the flow alone. Synthesis and setup repair work at the
+fast grade's period, the partition's memory clock buffers are stronger, both clock trees are built
+to the 60 ps slew limit at every pin at SS and FF, the top's partition branch and ``hclk`` root are
+rearranged for it, and the bus outputs' routes are designed rather than rerouted: each output's
+BUFx24 is fixed at the spine row's end on its pin's M6 track, three tracks from the next wire. New
+own checks fail on a stale partition insertion delay (`make insertion-check`), on a clock-tree pin
+over 60 ps (`make clock-slew`), on a hop gap outside its bounds (`make clock-trace-top`) and on a
+bus output over a tenth of the grade's period (`make port-edges`), and `make scan-hops` and `make
+path-classes` report the scan hops and the setup endpoints by class.
+
+The figures come from one run on a clean clone of commit 64513e0 with an empty build folder:
+the test command (38 passed, 0 failed, 699 s), then `make signoff THREADS=8 SIGNOFF_THREADS=4` in one piece
+(exit 1 after 6,021 s, on its step `exceptions-top` alone), which rebuilt both levels and ran the sign-off of all four configurations and
+the project's own checks (the run record "Release 1.4 run" in `runs/release_1_4.rst`). The commits
+after 64513e0 hold that run's records and documents and its renewed `runs/signoff.csv`.
+
+In that run both partition configurations signed off (SIGNOFF PASS, 28 passed each). Both top
+configurations ended SIGNOFF OPEN, so **the design is not signed off**: the one 'tool:' row of the
+pending list stays open for each, `rdm_top:drc:rule/M4.W.3` and `rdm_top_fast:drc:rule/M4.W.3`, the
+DRC's 184 markers on the memory rails that `make check-memory-pads` shows (184 of 184 for each
+configuration), as in every release since 1.0.1. Every other check of the top passed (28 each).
+`make signoff` failed one step of its own, `exceptions-top`, whose table read the SDCs line by line
+and could not find the grade's file beside them. Commit fec24a4 fixed that script, and `make
+exceptions-top` on the run's routed top then passed (52 exceptions, 5,984 excepted endpoints);
+the run was not repeated. One target is missed: the partition's hold-repair cells are 922 against
+846 (599 on memory inputs and 64 on input ports at the tree stage, 153 on scan hops and 45 on
+input ports at the route stage), and it stands on the pending list.
+
+| Target (the specification's) or figure | Release 1.4 run, standard grade (941 ps) | Release 1.4 run, fast grade (842 ps) | Release 1.3 run (941 ps) |
+| --- | --- | --- | --- |
+| sign-off verdict, partition and top | PASS (28), OPEN on the 'tool:' DRC row alone (28) | PASS (28), OPEN on the same row alone (28) | PASS (28), OPEN on the same row (28) |
+| partition setup at SS (fast grade: at least +10 ps) | +87.3 ps | +37.8 ps | +80.5 ps |
+| partition hold at SS and FF | +24.3 ps, +5.9 ps | +24.3 ps, +5.9 ps | +21.2 ps, +7.2 ps |
+| top setup at SS (fast grade: at least +10 ps) | +162.8 ps (shift +287.8 ps) | +63.8 ps (shift +188.8 ps) | +95.6 ps (shift +258.1 ps) |
+| top hold at SS and FF | +22.8 ps, +6.6 ps | +22.8 ps, +6.6 ps | +25.7 ps, +6.1 ps |
+| flat timing, both levels (`make flat-timing`), func setup at SS and hold at FF | func +153.2 ps at SS (registers over +50 ps), hold +5.8 ps at FF; shift passes | func +54.2 ps at SS (registers over +50 ps), hold +5.8 ps at FF; shift passes | +80.6 ps, +6.4 ps |
+| output edges at the pin, at most a tenth of the period (94.1, 84.2 ps) | 73.8 ps (`dec1_data[1]`, 59.9 to 73.8 ps) in the sign-off, 66.1 ps in `make port-edges` | the same layout | 83.9 ps, 82.1 ps |
+| clock-tree pins at most 60 ps at SS and FF (`make clock-slew`) | partition 56.2 ps at SS, 48.0 ps at FF; top 47.9 ps, 45.1 ps | the same layout | not measured (95.8 ps on its layout) |
+| partition insertion delay at most 180 ps at SS | 157.2 ps (102.7 ps at FF) | the same | 149.1 ps (93.6 ps) |
+| hop gap at SS and FF (`make clock-trace-top`, bounds -70.5 to +29.5, -22.0 to +9.0 ps) | -12.1 to -10.5 ps at SS, +3.6 to +5.3 ps at FF | the same | -12.2 to -11.7 ps, -2.2 to -1.8 ps |
+| hop means apart (`make hop-skew`), SS and FF | 0.5 to 3.2 ps, 7.0 to 11.3 ps | the same | 4.9 to 14.5 ps, 0.6 to 4.5 ps |
+| power on the workload, partition and top (at most 79.50 and 337.71 mW at 941 ps) | 76.02 mW and 323.16 mW | 84.85 mW and 360.61 mW | 75.71 mW and 321.63 mW |
+| clock power, partition and top (sign-off) | 3.38 mW and 5.91 mW | 3.78 mW and 6.57 mW | 3.14 mW and 5.65 mW |
+| static IR drop: partition (1.0%), top (2.0%), added (3.0%) | 0.37%, 1.71%, 2.04% VDD, 2.08% VSS | 0.41%, 1.91%, 2.28% VDD, 2.32% VSS | 0.44%, 1.71%, 2.15% |
+| hold-repair cells, partition and top (at most 846 and 91, `make hold-trace`) | **922 (missed)** and 50 | the same | 797 and 47 |
+| SLVT at most 32% of cells per level (`make vt-share`) | partition 6.9%, top 5.5% of the routed netlists | the same | 4.6%, 4.3% |
+| cells: partition own, top own, both levels | 22,451, 46,819, 136,623 | the same | 22,530, 45,863, 135,983 |
+| sustained ingest at least 6,500 LLRs per 1,000 cycles; drain latency at most 13 | 7,998; 10 in the bench and 10 structural (`make bus-latency`) | the same | 7,998; 10 |
+| mutants and coverage | partition 100% and 80%, 100% and 99.6%; top 93.3% and 80%, 99.6% and 99.1% | the same | the same |
+| DRC and LVS | partition DRC 0 and LVS pass; top LVS pass, DRC the open row (184 markers, 184 of 184 on memory rails) | the same | the same row, 392 markers |
+| base checksums (`make gds-checksum` against `runs/base_checksums.txt`) | matched both levels, stream and placement | | matched |
+| test command | 38 passed, 0 failed, 699 s | | 31 passed, 0 failed, 516 s |
+
+Each figure of the two middle columns is the Release 1.4 run's, on the one layout of both grades,
+and each of the right column the Release 1.3 run's. The record gives the paths by class at 842 ps
+before and after, each fix and what it gained, the bus outputs' design, the review findings of
+release 1.3 with the run's figure for each, what was tried and dropped, and what was not run.
 
 ## Release 1.3
 
@@ -263,7 +334,8 @@ The test command, which CI runs from a clean checkout:
 
     bash scripts/ci.sh
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the testbench in
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels (and the `lock`
+group of the fast grade's configurations), the testbench in
 Verilator and in the four-state simulator (`make bench`), the partition flow through global and
 detailed placement with its checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies) and the equivalence check of that netlist against the RTL, the
@@ -274,7 +346,8 @@ input it must fail on, the hold trace's bad tables, the spare map's bad levels a
 checksums' changed streams, the bad inputs of the metal-change checks (`make eco-layers-bad` with a
 moved cell and a gate shape, `make eco-points-bad` with unchanged RTL and a missing netlist), the
 proofs behind the mutants that can't change an output (`make formal`, each with a changed copy that
-must give a counterexample), and `signoff run --early` on both levels. The steps run side by side
+must give a counterexample), the bad inputs of `make path-classes`, `make insertion-check` and `make
+scan-hops`, and `signoff run --early` on both levels at both grades. The steps run side by side
 on the machine's cores, each with its thread count pinned and after the builds it reads. Routing,
 GDS and the whole sign-off runs take over an hour and are not part of it (`make signoff`). It ends
 with a line `N passed, N failed`.
@@ -287,7 +360,10 @@ clock skew across every spine-to-partition hop (`make flat-timing`, `make hop-sk
 both levels added (`make ir-levels`), the bus plan's latency per partition (`make bus-latency`) and
 the equivalence of the synthesized top (`make equiv-top`), and the table of the endpoints that each
 timing exception covers (`make exceptions-top`), and the clock gates' cells and test enables
-(`make clock-gates`, every partition gate SLVT). While the top's DRC takes the memories
+(`make clock-gates`, every partition gate SLVT), the insertion delay that the top's tree balanced
+to against the routed partition's (`make insertion-check`), the slew at every clock-tree pin of both
+levels at SS and FF (`make clock-slew`), the hop gap's bounds (`make clock-trace-top`) and the bus
+outputs' edges against a tenth of the grade's period (`make port-edges`). While the top's DRC takes the memories
 inside the partition as empty cells, `make check-memory-pads` shows that each of its markers of
 the width rule lies on a memory's supply rail. Each has a `-bad` target or case on which it is seen
 to fail.
@@ -297,7 +373,9 @@ gds-part`, `make views-part` for the partition, and `make synth-top`, `make plac
 cts-top`, `make route-top`, `make eco-top`, `make gds-top`, `make views-top` for the top, and `make
 handoff`, which gathers every hand-off view of both levels in `build/handoff` with their checksums,
 and `make port-edges`, which reports the edge, driver and slack of every bus port of the routed top
-at SS and FF for the bus plan (`make port-edges-bad` stops on a bad input), and `make hold-trace`
+at SS and FF for the bus plan and fails over the grade's limit (`make port-edges-bad` stops on bad
+inputs), `make path-classes`, which sorts the setup endpoints of both routed levels by class at the
+grade that make runs with, `make scan-hops`, which reports each scan chain's hops, and `make hold-trace`
 and `make hold-gap`, which count the hold-repair cells of every stage by class of path and measure
 each stage's hold estimate against the sign-off's extraction (`make hold-trace-bad` fails on broken
 tables), and `make spare-map`, which lists each level's spare cells by kind and cluster and their
@@ -307,8 +385,9 @@ a committed release in `build/base` and compares its checksums with `runs/base_c
 (`make spare-map-bad` and `make gds-checksum-bad` fail on bad inputs). `make clock-trace-part`
 reports the partition's clock tree and `make clock-trace-top` the top's, with the gap at each hop
 between the partitions and the spine at SS and FF. `make signoff` rebuilds both levels from a clean
-checkout to GDS and hand-off views, runs the sign-off of `rdm_part` and `rdm_top` with `--record`
-and the project's own scripts, and fails with the list of steps that did (an OPEN verdict is not a
+checkout to GDS and hand-off views, runs the sign-off of `rdm_part`, `rdm_part_fast`, `rdm_top`
+and `rdm_top_fast` with `--record` and the project's own scripts (flat timing, IR levels and the
+memory pads at both grades), and fails with the list of steps that did (an OPEN verdict is not a
 failed step).
 
 A later change made in metal alone is checked with the targets below, which take the base and the
