@@ -42,4 +42,10 @@ rdm_top 9fdc33d 1.2.1      sign-off         +79.9      0          +7.2       0  
 rdm_top rev 02 9fdc33d     sign-off         +32.0      0          +7.2       0         392    9,230        ``release_1_2_1.rst``
 rdm_part ea45207 1.3       sign-off         +80.5      0          +7.2       0         0      4,365        ``release_1_3.rst``
 rdm_top ea45207 1.3        sign-off         +95.6      0          +6.1       0         392    9,162        ``release_1_3.rst``
+rdm_part 1.3 at 842 ps     sign-off timing  -18.5      -139.5     +7.2       0         n/a    4,365        ``release_1_4.rst``
+rdm_top 1.3 at 842 ps      sign-off timing  -3.4       -3.4       +8.2       0         n/a    9,162        ``release_1_4.rst``
+rdm_part 64513e0 1.4       sign-off         +87.3      0          +5.9       0         0      4,445        ``release_1_4.rst``
+rdm_part_fast 64513e0      sign-off         +37.8      0          +5.9       0         0      4,445        ``release_1_4.rst``
+rdm_top 64513e0 1.4        sign-off         +162.8     0          +6.6       0         184    9,225        ``release_1_4.rst``
+rdm_top_fast 64513e0       sign-off         +63.8      0          +6.6       0         184    9,225        ``release_1_4.rst``
 =========================  ===============  =========  =========  =========  ========  =====  ===========  =====================================
