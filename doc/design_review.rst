@@ -277,9 +277,10 @@ CT-10 are the findings.
        on it would be balanced about 100 ps off.
      - medium
      - In the flow the insertion file is remade from the routed partition whenever the partition
-       changes, and the top's tree stage prints the value it balances to. A check that fails on a
-       stale file was not written.
-     - not covered: the top's tree stage log names the insertion it balances to (149.1 ps in the Release 1.3 run)
+       changes. Since release 1.4 the top's tree and ECO stages record the values they balance to,
+       and ``make insertion-check`` fails where they differ by more than 1 ps from the routed
+       partition's views (row RV-1).
+     - ``make insertion-check`` (Release 1.4 run): 157.2 ps at SS and 102.7 ps at FF balanced, as the views give (+0.0 ps); ``make insertion-check-bad`` in CI
    * - CT-5
      - The partition's hold cells were shown only on release 1.2's placement, and near recipes gave
        726 to 945 against the limit of 846.
@@ -303,9 +304,9 @@ CT-10 are the findings.
      - Slew inside the tree reached 53 to 60 ps at SS, while the builder bounds only the sink
        slew.
      - low
-     - The sign-off's clock checks bound the slew at the tree's pins. No own report over every
-       tree pin was written.
-     - the sign-off's ``clocks`` and ``electrical`` checks pass at both levels (Release 1.3 run); no own report
+     - Since release 1.4 ``make clock-slew`` reads every pin of both trees at SS and FF in both
+       modes and fails over 60 ps, and both trees are built to it (row RV-2).
+     - ``make clock-slew`` (Release 1.4 run): worst 56.2 ps at SS and 48.0 ps at FF in the partition, 47.9 and 45.1 ps at the top
    * - CT-9
      - The equivalence proof of the netlist with swapped gates held ``scan_en`` at 0, so no proof
        covers the shift path through the gates.
@@ -318,3 +319,66 @@ CT-10 are the findings.
      - low
      - The sign-off's timing covers the memory paths at SS and FF.
      - the sign-off's ``slack`` check at both levels, which times every memory path at SS and FF (Release 1.3 run); no separate bank path report
+
+Release 1.3, read as a whole
+----------------------------
+
+Release 1.3 was read after its run as chip integration would read it: the record, both tree
+stages, the clock-tree rows above, README, the pending list and the routed pictures. Rows RV-1 to
+RV-5 are what that reading found, each with the check or run of release 1.4 that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RV-1
+     - A stale partition insertion file balances the top wrongly, and nothing fails (CT-4). Only
+       the order of make's steps holds it.
+     - medium
+     - The top's tree and ECO stages write the insertion delays they balanced to into their
+       reports, and ``make insertion-check`` compares them by content with the routed
+       partition's views, failing over 1 ps. It runs in ``make signoff``, and its bad input (a
+       record 2 ps off, and a missing record) in CI.
+     - ``make insertion-check`` (Release 1.4 run): 157.2 ps at SS and 102.7 ps at FF balanced, as the views give (+0.0 ps)
+   * - RV-2
+     - No own report reads the slew at every pin of either tree (CT-8), while the sign-off bounds
+       the register clock pins at TT only.
+     - medium
+     - ``make clock-slew`` reads every buffer, gate, register and memory clock pin of both levels
+       at SS and FF in both modes and fails over 60 ps. It failed on release 1.3's layout (95.8 ps
+       at the partition's memory clock buffers, 76.1 ps at the top's partition buffers), so both
+       trees were rebuilt to it (the specification's "Clock tree").
+     - ``make clock-slew`` (Release 1.4 run): worst 56.2 ps at SS and 48.0 ps at FF in the partition, 47.9 and 45.1 ps at the top; ``make clock-slew-bad`` in ``make signoff``
+   * - RV-3
+     - ``make clock-trace-top`` reports the FF hop gap with no bound on which it fails.
+     - low
+     - The bounds come from the hold of both kinds of hop (SS -70.5 to +29.5 ps, FF -22.0 to
+       +9.0 ps, the specification's "Hop gap"), and the trace fails outside them.
+     - ``make clock-trace-top`` (Release 1.4 run): -12.1 to -10.5 ps at SS, +3.6 to +5.3 ps at FF; ``make clock-trace-top-bad`` in
+       ``make signoff``
+   * - RV-4
+     - The bus outputs' edges rest on a chaotic reroute. Trial layouts read 94.5 and 95.3 ps
+       against the 94.1 ps limit before the rule change, and the Release 1.3 run's 83.9 ps in the
+       sign-off is within a picosecond of the fast grade's 84.2 ps.
+     - high
+     - Each output's driver, place, layer, track and neighbours are now designed (the
+       specification's "Port edges"), the reroute is gone, and ``make port-edges`` fails over a
+       tenth of the grade's period.
+     - ``make port-edges`` and the sign-off's ``electrical`` check (Release 1.4 run): 61.5 to 66.1 ps at SS in the flow, 73.8 ps worst in the sign-off's extraction, against 84.2 ps
+   * - RV-5
+     - The run's scan hops were not measured, and why the scan reorder gives longer hops on a
+       moved placement was not found.
+     - low
+     - ``make scan-hops`` reports each chain's hops, total and longest. The likely cause, from
+       its figures on release 1.3's layout: the partition's stitch orders each slice's flops by x
+       alone, so a hop crosses its slice's height at random, and the reorder keeps most stitch
+       pairs (4,028 of 5,976 hops, 74,031 of 101,957 um), whose length then depends on how far the
+       placement pulls them together. At the top the reorder orders groups by chain position, not
+       by place. No trial confirms it, and neither script changed.
+     - ``make scan-hops`` (Release 1.4 run): partition chains 18.1 to 45.5 mm, longest hop 118.6 um; top chains 2.6 to 16.3 mm, longest 76.0 um
+

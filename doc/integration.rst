@@ -8,11 +8,11 @@ ports on its east edge, AHB-Lite with ``hclk`` and ``hresetn`` on its north edge
 Gyrefalcon-RDM interface, and these notes add what the chip must supply and may expect.
 
 Every figure that a later run can change stands in a table marked "measured", with the run that
-made it. The run is the Release 1.3 run (the test command and then make signoff on a clean clone
-of commit ea45207), which the run record "Release 1.3 run" describes. It rebuilt every layer of
-both levels, with revision 02 in the spine's RTL and the clock trees of the specification's section
-"Clock tree", and ran the sign-off of ``rdm_part`` and ``rdm_top``. Each table names the step of
-that run that gave the figure. The section "Revision 02" keeps the figures of release 1.2.1, which
+made it. The run is the Release 1.4 run (the test command and then make signoff on a clean clone
+of commit 64513e0), which the run record "Release 1.4 run" describes. It built one layout of both
+levels, closed at the fast grade, and ran the sign-off of ``rdm_part``, ``rdm_part_fast``,
+``rdm_top`` and ``rdm_top_fast``. Each table names the step of that run that gave the figure, and
+the grade where the figure depends on it. The section "Revision 02" keeps the figures of release 1.2.1, which
 made revision 02 in metal.
 
 Pins
@@ -21,12 +21,14 @@ Pins
 =====================================  =====  =====  =============================================
 Pins                                   Edge   Layer  Notes
 =====================================  =====  =====  =============================================
-``ing_*`` (72)                         west   M6     within y = 120.96 to 139.28 um, the south
-                                                     band of ``u_part_nw``
-``dec0_*`` (74)                        east   M6     within y = 120.96 to 139.28 um, the south
-                                                     band of ``u_part_ne``
-``dec1_*`` (74)                        east   M6     within y = 92.68 to 110.99 um, the north band
-                                                     of ``u_part_se``
+``ing_*`` (72)                         west   M6     y = 121.96 to 137.94 um every third track,
+                                                     and ``ing_ready`` alone on the top clear
+                                                     track, in the south band of ``u_part_nw``
+``dec0_*`` (74)                        east   M6     y = 122.00 to 136.02 um, every third M6
+                                                     track clear of the spine's straps, in the
+                                                     south band of ``u_part_ne``
+``dec1_*`` (74)                        east   M6     y = 93.71 to 107.73 um, as ``dec0_*``, in
+                                                     the north band of ``u_part_se``
 ``ahb_*`` (95), ``hclk``, ``hresetn``  north  M5
 ``clk``, ``rst_n``, ``scan_en``,       south  M5
 ``test_mode``, ``scan_in[7:0]``,
@@ -41,17 +43,17 @@ pads land.
 Every bus input crosses a partition's band on M6, about 113 um from the pin to one buffer at the
 spine's edge, and its edge is that of the driver that the SDC sets on every input
 (``BUFx4_ASAP7_75t_R``) into that wire. Input loads and edges, measured (``make port-edges`` in the
-Release 1.3 run, the flow's extraction at SS):
+Release 1.4 run, the flow's extraction at SS):
 
 =================  ====================================  ======================  =================
 Inputs             First cells, pin capacitance          Net, min / median /     Worst edge, port
                                                          max                     / cell
 =================  ====================================  ======================  =================
-``ing_llr`` (48)   ``BUFx2`` x48 (0.51 fF)               12.4 / 14.5 / 22.7 fF   99.4 / 111.5 ps
-``ing_tag`` (22)   ``BUFx2`` x22 (0.51 fF)               13.4 / 15.0 / 21.4 fF   95.6 / 105.5 ps
-``ing_valid``      ``BUFx2`` (0.51 fF)                   13.3 fF                 61.8 / 66.5 ps
-``dec0_ready``     ``INVx6`` SLVT (3.48 fF)              16.4 fF                 75.0 / 82.9 ps
-``dec1_ready``     ``BUFx6f`` SLVT (1.20 fF)             14.8 fF                 68.1 / 73.8 ps
+``ing_llr`` (48)   ``BUFx2`` x48 (0.51 fF)               12.9 / 14.3 / 22.2 fF   98.0 / 106.5 ps
+``ing_tag`` (22)   ``BUFx2`` x22 (0.51 fF)               13.0 / 15.7 / 23.9 fF   103.3 / 111.3 ps
+``ing_valid``      ``BUFx2`` (0.51 fF)                   15.2 fF                 69.2 / 74.5 ps
+``dec0_ready``     ``BUFx12f`` SLVT (2.34 fF)            15.9 fF                 72.8 / 79.7 ps
+``dec1_ready``     ``BUFx6f`` SLVT (1.20 fF)             14.5 fF                 66.8 / 72.3 ps
 =================  ====================================  ======================  =================
 
 The edge grows with the wire's capacitance, most of which couples to the neighbouring bus wires.
@@ -78,12 +80,21 @@ plan gives the stations, repeaters and wires of the buses over the partitions.
 Clocks
 ------
 
-=========  ==========  ================  ========================================================
-Clock      Function    Shift             Enters
-=========  ==========  ================  ========================================================
-``clk``    1.0625 GHz  100 MHz           south end of the spine
-``hclk``   400 MHz     100 MHz           north end of the spine
-=========  ==========  ================  ========================================================
+=========  ==========================================  ================  ==========================
+Clock      Function                                    Shift             Enters
+=========  ==========================================  ================  ==========================
+``clk``    1.0625 GHz (standard grade), 1.1875 GHz     100 MHz           south end of the spine
+           (fast grade)
+``hclk``   400 MHz                                     100 MHz           north end of the spine
+=========  ==========================================  ================  ==========================
+
+The macro is sold in two speed grades, built from one RTL and one layout (the specification's
+"Speed grades"). The layout is closed at the fast grade and signed off at both. The chip picks a
+grade for ``clk`` alone. The constraints are the same for both: each SDC sources
+``speed_grade.tcl``, which sets the core period from the environment variable ``RDM_GRADE``
+(``standard`` or ``fast``), so the chip's timing session sets that variable before it reads the
+macro's SDC, and an unset or unknown grade stops the SDC. The timing views, netlist, SPEF, LEF and
+GDS are the same for both grades, since they hold delays and not the period.
 
 The two clocks are asynchronous, and no phase or frequency relation between them is assumed. Both
 must run during every reset. The port budgets assume a BUFx4-class driver and a 10 fF load at every
@@ -91,8 +102,9 @@ port, and the input and output delays are those of the Gyrefalcon-RDM specificat
 "Timing budgets". The budgets count from the mean clock arrival at the macro's registers, which
 the timing views carry as the clock pin's latency.
 
-Every output of the macro switches within 94.1 ps (a tenth of the core period) at its pin into
-10 fF, at every corner, and the hand-off SDC carries that limit. The inputs expect a BUFx4-class
+Every output of the macro switches within a tenth of the core period at its pin into 10 fF, at
+every corner: 94.1 ps in the standard grade and 84.2 ps in the fast one. The hand-off SDC carries
+that limit. The inputs expect a BUFx4-class
 edge at the pin. Their nets inside the macro load that driver with up to about 28 fF where they
 cross a partition, so a weaker outside driver must be agreed, since the input delays assume the
 BUFx4. The measured edges are in the Gyrefalcon-RDM bus plan.
@@ -107,23 +119,23 @@ Since the branch shares the root and its wire with the spine, OCV charges a hop 
 after the root. The chip sees only the macro's ``clk`` pin and balances to the latency in the
 macro's timing view.
 
-Clock figures, measured in the Release 1.3 run:
+Clock figures, measured in the Release 1.4 run:
 
 ==============================================  ==========  ==========  ===============================
 Figure                                          SS          FF          Step of the run
 ==============================================  ==========  ==========  ===============================
-partition insertion delay (mean arrival at its  149.1 ps    93.6 ps     ``make views-part``,
+partition insertion delay (mean arrival at its  157.2 ps    102.7 ps    ``make views-part``,
 197 port registers after its clock pin)                                 ``rdm_part_insertion.txt``
-partition clock pins after the ``clk`` port     120.8 to    85.4 to     ``make clock-trace-top``,
-                                                121.3 ps    85.8 ps     extracted
-spine hop registers after the ``clk`` port      282.1 ps    181.2 ps    ``make clock-trace-top``,
+partition clock pins after the ``clk`` port     134.0 to    96.2 to     ``make clock-trace-top``,
+                                                135.6 ps    97.9 ps     extracted
+spine hop registers after the ``clk`` port      303.2 ps    195.3 ps    ``make clock-trace-top``,
 (645 registers, mean)                                                   extracted
-hop gap (partition pin and insertion delay,     -12.2 to    -2.2 to     ``make clock-trace-top``
-less the spine's hop registers)                 -11.7 ps    -1.8 ps
-spine and partition hop means, apart            4.9 to      0.6 to      ``make hop-skew``
-                                                14.5 ps     4.5 ps
-port registers' skew, ``clk``                   10.0 ps     10.4 ps     whole sign-off of the top
-port registers' skew, ``hclk``                  3.4 ps      3.0 ps      whole sign-off of the top
+hop gap (partition pin and insertion delay,     -12.1 to    +3.6 to     ``make clock-trace-top``
+less the spine's hop registers)                 -10.5 ps    +5.3 ps
+spine and partition hop means, apart            0.5 to      7.0 to      ``make hop-skew``
+                                                3.2 ps      11.3 ps
+port registers from their mean, worst of        7.9 ps      7.9 ps      whole sign-off of the top,
+``clk`` and ``hclk``                                                    worst of all corners
 ==============================================  ==========  ==========  ===============================
 
 At the ECO stage the partitions' port registers see the clock at 121.0 + 149.1 = 270.1 ps, which
@@ -211,17 +223,20 @@ raised the drop at the partitions' centres above the top's share.
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops add.
 The top has 2.0% (14 mV of 0.7 V) and the partition 1.0% (7 mV). The analysis takes each pad as an
 ideal source, so any drop in the chip's grid above the pads comes on top and is the chip's to
-budget. The memories count 1.8 mW for each bank and 0.4 mW for each descriptor RAM, both
-estimates.
+budget. The memories count 1.8 mW for each bank and 0.4 mW for each descriptor RAM at the
+standard grade, and 2.02 and 0.45 mW at the fast grade, all estimates.
 
-IR drop, measured in the Release 1.3 run:
+IR drop, measured in the Release 1.4 run, with the workload at each grade's clock:
 
 ==================  ===========  ===========  =====  ============================================
-Level               VDD          VSS          Share  Step of the run
+Level and grade     VDD          VSS          Share  Step of the run
 ==================  ===========  ===========  =====  ============================================
-``rdm_part``        0.43%        0.44%        1.0%   partition whole sign-off, ``ir``
-``rdm_top``         1.69%        1.71%        2.0%   top whole sign-off, ``ir``, with the 16 um pads
-both added          2.13%        2.15%        3.0%   ``make ir-levels``
+``rdm_part``, 941   0.34%        0.37%        1.0%   partition whole sign-off, ``ir``
+``rdm_top``, 941    1.70%        1.71%        2.0%   top whole sign-off, ``ir``, with the 16 um pads
+both added, 941     2.04%        2.08%        3.0%   ``make ir-levels``
+``rdm_part``, 842   0.38%        0.41%        1.0%   fast partition whole sign-off, ``ir``
+``rdm_top``, 842    1.90%        1.91%        2.0%   fast top whole sign-off, ``ir``
+both added, 842     2.28%        2.32%        3.0%   ``make ir-levels`` on the fast runs
 ==================  ===========  ===========  =====  ============================================
 
 Size
@@ -234,7 +249,7 @@ table, the context-owner tables, the completion queues with their stamps, the pe
 FIFOs and the descriptor queue. The 36 memory macros are the partitions' nine each, so these
 tables are flops.
 
-Cell counts, measured in the Release 1.3 run. The synthesized count is that of the synthesis
+Cell counts, measured in the Release 1.4 run. The synthesized count is that of the synthesis
 netlist's standard cells (``synth/counts.txt`` of each level), the own cells are the whole
 sign-off's count, which leaves buffers and ties aside, and the placed cells are the whole
 sign-off's count of the routed netlist's cells, which takes them in.
@@ -242,40 +257,41 @@ sign-off's count of the routed netlist's cells, which takes them in.
 ==============  ===========  =========  =======  =======  =========================================
 Level           Synthesized  Own cells  Placed   Limit    Step of the run
 ==============  ===========  =========  =======  =======  =========================================
-``rdm_part``    22,542       22,530     28,137   44,000   synthesis, partition whole sign-off
-``rdm_top``     45,886       45,863     52,080   92,000   synthesis, top whole sign-off
-all levels                   135,983    164,628           top whole sign-off, four partitions
+``rdm_part``    22,460       22,451     29,345   44,000   synthesis, partition whole sign-off
+``rdm_top``     46,853       46,819     53,297   92,000   synthesis, top whole sign-off
+all levels                   136,623    170,677           top whole sign-off, four partitions
                                                           counted
 ==============  ===========  =========  =======  =======  =========================================
 
 The placed cells include the spare cells, 475 in each partition and 912 in the spine (see "Spare
-cells and later changes"). Hold repair added 797 cells to the partition and 47 to the top in the
-run (``make hold-trace``), against 846 and 91 in release 1.2. The margins that the flow keeps at
-each stage are in the specification's section "Hold repair". The sign-off's worst hold slack at FF
-is +7.2 ps in the partition and +6.1 ps at the top, on a shift path from ``scan_in[4]`` (+7.1 ps
-in functional mode).
+cells and later changes"). Hold repair added 922 cells to the partition and 50 to the top in the
+run (``make hold-trace``), against 797 and 47 in release 1.3. The partition's count is over its
+target of 846 and stands on the pending list. The margins that the flow keeps at each stage are in
+the specification's section "Hold repair". The sign-off's worst hold slack at FF is +5.9 ps in the
+partition and +6.6 ps at the top, the same at both grades.
 
-The spine's own cells by unit, measured (``make unit-counts-top`` in the Release 1.3 run). The cells
+The spine's own cells by unit, measured (``make unit-counts-top`` in the Release 1.4 run). The cells
 of each unit come from a synthesis of the same RTL that keeps every module, and the registers from
-the flow's flat netlist, whose registers keep their RTL names. The kept module boundaries cost 48
-cells (45,934 against 45,886 in the flat netlist), since synthesis cannot optimize across them.
+the flow's flat netlist, whose registers keep their RTL names. Both syntheses map at the fast
+grade's period. The kept module boundaries give 342 cells fewer than the flat netlist (46,511
+against 46,853). At 941 ps, in release 1.3, they cost 48 cells.
 
 ==============================================  ======  =========
 Unit                                            Cells   Registers
 ==============================================  ======  =========
-``u_ingest``                                    432     142
-``u_dispatch.u_handles`` (handle table)         7,176   3,328
-``u_dispatch.u_alloc`` (allocation, owners)     6,086   1,846
-``u_dispatch.u_intake`` (descriptor intake)     792     182
-``u_dispatch.g_queue`` (beat queues)            2,145   1,208
-``u_dispatch``, the rest (checks, commands)     1,801   377
-``u_drain``                                     22,788  6,255
-``u_regs``                                      331     51
-``u_desc_fifo``, ``u_cmd_sync``,                4,352   1,227
+``u_ingest``                                    433     142
+``u_dispatch.u_handles`` (handle table)         7,422   3,328
+``u_dispatch.u_alloc`` (allocation, owners)     6,214   1,846
+``u_dispatch.u_intake`` (descriptor intake)     805     182
+``u_dispatch.g_queue`` (beat queues)            2,340   1,208
+``u_dispatch``, the rest (checks, commands)     1,868   377
+``u_drain``                                     22,538  6,255
+``u_regs``                                      339     51
+``u_desc_fifo``, ``u_cmd_sync``,                4,516   1,227
 ``u_status_sync``, reset synchronizers
-``rdm_top``, its own logic                      31      5
-total, modules kept                             45,934  14,621
-total, flat netlist                             45,886  14,621
+``rdm_top``, its own logic                      36      5
+total, modules kept                             46,511  14,621
+total, flat netlist                             46,853  14,621
 ==============================================  ======  =========
 
 Scan
@@ -295,7 +311,7 @@ are 1 and both clocks run at 100 MHz. Each partition has four chains of its own.
 3 each run through one chain of every partition, chains 4 to 6 hold the spine's ``clk`` flops and
 chain 7 its ``hclk`` flops. The two flops of each reset synchronizer are not on a chain.
 
-Flops per chain, measured (``make scan-shift-part`` and ``make scan-shift-top`` in the Release 1.3
+Flops per chain, measured (``make scan-shift-part`` and ``make scan-shift-top`` in the Release 1.4
 run, on the routed partition and the ECO'd top). The spine's chains 4 to 7 are reordered by clock
 leaf once the tree stands, so the order of their flops follows the tree, not the place alone:
 
@@ -324,14 +340,14 @@ and ``TIELOx1``, two ``SDFHx1``, and the ``TIELOx1`` that holds all their inputs
 RVT. Spares are named ``spare_c<cluster>_<kind>_<copy>``, and ``build/spares/map.txt`` (``make
 spare-map``) lists every cluster with its place.
 
-Spare cells, measured (``make spare-map`` in the Release 1.3 run, on the routed databases):
+Spare cells, measured (``make spare-map`` in the Release 1.4 run, on the routed databases):
 
 =============  ========  =====  ==========  ======================  ===================
 Level          Clusters  Cells  Area, um2   Share of the other      Farthest, any kind
                                             cells' area
 =============  ========  =====  ==========  ======================  ===================
-``rdm_part``   25        475    59.0        1.37% of 4,305.9 um2    17.6 um
-``rdm_top``    48        912    113.4       1.25% of 9,047.6 um2    14.2 um
+``rdm_part``   25        475    59.0        1.35% of 4,385.3 um2    18.0 um
+``rdm_top``    48        912    113.4       1.24% of 9,110.6 um2    14.4 um
 =============  ========  =====  ==========  ======================  ===================
 
 "Farthest" is the largest distance from any standard cell of the level to the nearest spare of a
@@ -354,16 +370,17 @@ placements alone (every cell reference but the vias, with its place and orientat
 metal-only change must leave as they are. The flow repeats itself for pinned thread counts: two
 builds of the same commit have given the same DEF and the same GDS but for the dates.
 
-Base layout checksums of release 1.3, measured (``make gds-checksum`` on a development build of
-the release's flow, and matched by the Release 1.3 run; the lines of ``runs/base_checksums.txt``):
+Base layout checksums of release 1.4, measured (``make gds-checksum`` on a development build of
+the release's flow, and matched by the Release 1.4 run; the lines of ``runs/base_checksums.txt``).
+Release 1.3's base is that release's layout of commit ea45207, whose checksums that commit holds:
 
 ==========  =========  ==================================================================
 Level       Checksum   SHA-256
 ==========  =========  ==================================================================
-rdm_part    stream     3ae45ba834e8b39cfda729fe59146f2f48689f79fac8ca186966283e677918d9
-rdm_part    placement  657464315badd0549c7c63c28c24c30ba1abb8a281668eceb933cb6ceaa8e25f
-rdm_top     stream     ff350a9816afb05664235cde25e4a4a0a7385b268d1241e5e52178c1f9942e18
-rdm_top     placement  b4b648c4fbe3c4e3ebcfb492598d296369c1612e025cfd41e95c5095d7ee4126
+rdm_part    stream     eef8f55002f7a6be839a11c9fa7152cc253058008d1df27129974482aedd0017
+rdm_part    placement  c8288f4b4dd2d1ea714673dd853f8a8817980b579ac0747e1190e57f159c04c4
+rdm_top     stream     167a3535badf9525c88f1b9334052eb7fe09902f3e3d8a376a0d752365c2a847
+rdm_top     placement  83ca2e529780a31cd53534c062ed22a2c7541cd5fc56862fd2c126b4fe67217f
 ==========  =========  ==================================================================
 
 Revision 02
@@ -429,20 +446,25 @@ their inputs by variable.
 Open items
 ----------
 
-In the Release 1.3 run the partition ended its whole sign-off SIGNOFF PASS. The top ended SIGNOFF
-OPEN with the check drc open and every other check passed or not applicable. This item stands open
-in the pending list:
+In the Release 1.4 run both partition configurations ended their whole sign-off SIGNOFF PASS. Both
+top configurations ended SIGNOFF OPEN with the check drc open and every other check passed or not
+applicable. These items stand open in the pending list:
 
 ==================================  =========================================================================
 Item                                Cause, and what stands in
 ==================================  =========================================================================
 ``rdm_top:drc:rule/M4.W.3``         tool: the top's DRC takes the memories inside the partition's GDS as empty
                                     cells, so the M4 pads of the vias onto their supply rails stand alone and
-                                    break the width rule (392 markers in the run). The partition's
+                                    break the width rule (184 markers in the run). The partition's
                                     own DRC passes with the rails in place. ``make check-memory-pads``
                                     stands in and requires every marker of the rule to lie on a memory's
-                                    supply rail (392 of 392 in the run, and 374 and 962 with the deck's
+                                    supply rail (184 of 184 in the run, and 374 and 962 with the deck's
                                     seeds 2 and 3 on the Release 1.0.1 layout).
+``rdm_top_fast:drc:rule/M4.W.3``    tool: the same rule on the same GDS, signed off again by the fast
+                                    grade's configuration (184 markers, 184 of 184 on memory rails).
+``rdm_part:hold_cells``             the partition's hold-repair cells, 922 in the run against at most
+                                    846 (599 on memory inputs, 109 on input ports, 153 on scan hops at
+                                    the route stage).
 ==================================  =========================================================================
 
 Release 1.2.1's pending list also had ``rdm_top_eco:drc:rule/M4.W.3``, the same rule on its
@@ -462,16 +484,15 @@ What was not run
   the sign-off's timing in the ``shift`` mode.
 - The router's crosstalk repair is off at the top. In the earlier runs on the RTL of commit 5eb3ca8
   it added 6,246 buffers on nets into or over the partitions, which no limit asks for. In the
-  Release 1.3 run hold repair added 24 cells at the top's clock-tree stage, 23 at its route stage
+  Release 1.4 run hold repair added 30 cells at the top's clock-tree stage, 20 at its route stage
   and none at the ECO.
 - Release 1.2.1's revision 02 used combinational spares only. No spare flop has been used, so
   moving a spare flop's tied clock pin onto a leaf of the tree is untried.
 - The wire delays of the bus plan come from a timing session that no make target runs, on the
   release 1.0 run's top. No noise analysis runs at either level.
-- No check fails when the partition's insertion file is older than the routed partition that the
-  top reads, no report of the project's own covers the slew at every pin of the clock trees (the
-  sign-off bounds the register clock pins), and ``make clock-trace-top`` reports the hop gap at FF
-  without a bound on which it fails.
+- ``make signoff`` failed its ``exceptions-top`` step in the run, on a fault of that script's own
+  reading of the grade's SDCs. The step was run again from the fixed script on the run's routed top
+  and passed; the whole run was not repeated.
 
 Estimates
 ---------
@@ -504,6 +525,7 @@ rdm_part  ``rdm_part_SS.lib``, ``_TT``, ``_FF``, one     ``views-part``  yes, me
           session each
 rdm_part  ``rdm_part_SS.spef``, ``_TT``, ``_FF``         ``views-part``  no
 rdm_part  ``rdm_part_func.sdc``, ``rdm_part_shift.sdc``  ``views-part``  no
+          and ``speed_grade.tcl``, which they source
 rdm_part  ``rdm_part_insertion.txt``, insertion delay    ``views-part``  yes, banks' clock pins
           at SS and FF
 rdm_top   ``build/top/handoff/rdm_top.gds``, the         ``gds-top``,    memories as empty cells
@@ -514,14 +536,15 @@ rdm_top   ``rdm_top_SS.lib``, ``_TT``, ``_FF``, one      ``views-top``   yes, th
           session each                                                   partition's views
 rdm_top   ``rdm_top_SS.spef``, ``_TT``, ``_FF``          ``views-top``   no
 rdm_top   ``rdm_top_func.sdc``, ``rdm_top_shift.sdc``    ``views-top``   no
+          and ``speed_grade.tcl``, which they source
 both      ``build/handoff``, every view above but the    ``handoff``     as above
           insertion delay, with ``SHA256SUMS``
 ========  =============================================  ==============  ==========================
 
 ``make handoff`` builds the views of both levels and gathers them in ``build/handoff``, one
-folder a level, with ``SHA256SUMS`` over every file. In the Release 1.3 run it gathered eleven
-files a level, 22 in all: the LEF, the netlist, the GDS, the Liberty and SPEF of SS, TT and FF,
-and the functional and shift SDC. The insertion delay stays in ``build/part/views``, since only the
+folder a level, with ``SHA256SUMS`` over every file. In the Release 1.4 run it gathered twelve
+files a level, 24 in all: the LEF, the netlist, the GDS, the Liberty and SPEF of SS, TT and FF,
+the functional and shift SDC, and the speed grade's file that both SDCs source. The insertion delay stays in ``build/part/views``, since only the
 top's clock tree reads it.
 
 ``make views-top`` also copies the partition's views into ``build/top/views``, from which the

@@ -649,9 +649,9 @@ port load C\ :sub:`L`                 10 fF        above
 The three terms are 18.6, 24.5 and 31.2 ps, which with the intrinsic edge gives about 75 ps. The
 coupling is counted as if its far end were grounded, as the sign-off's timing counts it, and the
 sign-off's extraction puts more of a long run's coupling at its far end, where each fF costs up to
-2.2 (R\ :sub:`d` + R\ :sub:`w`), about 3.8 ps. A trial layout at the fast grade read 64.6 ps mean
-and 66.1 ps worst at SS on the flow's extraction, and 71.7 ps mean and 73.8 ps worst
-(``dec1_data[1]``) on the sign-off's own, against the 84.2 ps limit.
+2.2 (R\ :sub:`d` + R\ :sub:`w`), about 3.8 ps. The Release 1.4 run read 64.6 ps mean and 66.1 ps
+worst at SS on the flow's extraction, and 71.7 ps mean and 73.8 ps worst (``dec1_data[1]``) on the
+sign-off's own, against the 84.2 ps limit.
 
 At its inputs the block expects the edge of a BUFx4 at the pin, which is what the port budgets
 assume and what the SDC models with ``set_driving_cell`` on every input. The load is the input's
@@ -730,7 +730,8 @@ each tree stands, the flow gives every tree buffer whose output or load pins rea
 on the placement estimate the next stronger buffer of its Vt. The top's route stage does the same
 on the global routes, and hands the loads of a net that the strongest buffer can't bring under
 50 ps to a second buffer halfway from its driver to them. That took the roots of ``clk`` and
-``hclk``, about 115 um each, from 64 and 67 ps to under 48 ps at SS on a trial layout. Placement
+``hclk``, about 115 um each, from 64 and 67 ps on a trial layout to under 48 ps at SS in the
+Release 1.4 run. Placement
 estimates read the top's long clock wires far too slow (the partition branch's 100 um nets at
 about 100 ps, against under 54 ps once routed), so no net is split on them. The ``hclk`` root buffer
 stands beside its port, where the builder had left it 60 um away. The ECO stage of each level
@@ -1004,7 +1005,8 @@ integration notes, section "Revision 02"), and from release 1.3 the RTL carries 
 Speed grades
 ------------
 
-The block is sold in two speed grades, built from one RTL, one floorplan and one layout. The
+The block is sold in two speed grades, built from one RTL, one floorplan and one layout. The RTL
+frozen for release 1.3 is unchanged for release 1.4, whose run was built from commit 64513e0. The
 standard grade runs ``clk`` at 1.0625 GHz (941 ps) and the fast grade at 1.1875 GHz (842 ps). The
 layout is closed at the fast grade, and each level is signed off at both grades on the same GDS,
 DEF and netlists. ``hclk`` runs at 400 MHz in both, and scan shifts at 100 MHz.

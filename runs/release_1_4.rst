@@ -11,7 +11,8 @@ release 1.3 is this release's, at commit 64513e0.
 The run was a clean clone of commit 64513e0 beside the project, with an empty build folder. It
 ran the README's test command (``bash scripts/ci.sh``, 38 passed, 0 failed, 699 s), and then ``make signoff THREADS=8
 SIGNOFF_THREADS=4`` in one piece (exit 1 after 6,021 s, on its own step ``exceptions-top`` alone). ``--record`` renewed ``runs/signoff.csv``
-for all four configurations.
+for all four configurations. Short excerpts of the four reports are in
+``runs/release_1_4_signoff.txt``.
 
 ==============  ===============================================================================
 Configuration   Verdict
