@@ -30,7 +30,7 @@ lower-power layout, built from its own commit (ea45207), as its section below gi
 
 The layout differs from release 1.3's in the flow alone. Synthesis and setup repair work at the
 fast grade's period, the partition's memory clock buffers are stronger, both clock trees are built
-to the 60 ps slew limit at every pin at SS and FF, the top's partition branch and ``hclk`` root are
+to the 60 ps slew limit at every pin at SS and FF, the top's partition branch and `hclk` root are
 rearranged for it, and the bus outputs' routes are designed rather than rerouted: each output's
 BUFx24 is fixed at the spine row's end on its pin's M6 track, three tracks from the next wire. New
 own checks fail on a stale partition insertion delay (`make insertion-check`), on a clock-tree pin
@@ -42,7 +42,8 @@ The figures come from one run on a clean clone of commit 64513e0 with an empty b
 the test command (38 passed, 0 failed, 699 s), then `make signoff THREADS=8 SIGNOFF_THREADS=4` in one piece
 (exit 1 after 6,021 s, on its step `exceptions-top` alone), which rebuilt both levels and ran the sign-off of all four configurations and
 the project's own checks (the run record "Release 1.4 run" in `runs/release_1_4.rst`). The commits
-after 64513e0 hold that run's records and documents and its renewed `runs/signoff.csv`.
+after 64513e0 hold the fix of the `exceptions-top` script (fec24a4), that run's records and
+documents and its renewed `runs/signoff.csv`.
 
 In that run both partition configurations signed off (SIGNOFF PASS, 28 passed each). Both top
 configurations ended SIGNOFF OPEN, so **the design is not signed off**: the one 'tool:' row of the
