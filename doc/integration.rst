@@ -462,7 +462,7 @@ Item                                Cause, and what stands in
                                     seeds 2 and 3 on the Release 1.0.1 layout).
 ``rdm_top_fast:drc:rule/M4.W.3``    tool: the same rule on the same GDS, signed off again by the fast
                                     grade's configuration (184 markers, 184 of 184 on memory rails).
-``rdm_part:hold_cells``             the partition's hold-repair cells, 922 in the run against at most
+``hold-trace:rdm_part``             the partition's hold-repair cells, 922 in the run against at most
                                     846 (599 on memory inputs, 109 on input ports, 153 on scan hops at
                                     the route stage).
 ==================================  =========================================================================

@@ -50,7 +50,7 @@ hold-trace``): 599 on memory inputs and 64 on input ports at the tree stage, 153
 and 45 on input ports at the route stage, and 4 at the ECO, against 692 at the tree stage (646 on
 memory inputs), 104 at the route stage and 1 at the ECO in release 1.3. The input ports have the same minimum delay of 0 from the mean arrival at both
 grades, and the partition's scan hops are longer on this placement (below), so those two classes
-carry the rise. One layout was tried, and the row ``rdm_part:hold_cells`` stands on the pending
+carry the rise. One layout was tried, and the row ``hold-trace:rdm_part`` stands on the pending
 list.
 
 Two grades on one set of constraints
