@@ -65,7 +65,7 @@ $(PART)/1_floorplan.odb: $(PART)/floorplan.hash $(PART)/synth/synth.v
 floorplan-part: $(PART)/1_floorplan.odb
 
 # global placement, scan chains, repair and detailed placement
-PLACE_INPUTS := flow/common.tcl flow/spares.tcl flow/part/settings.tcl flow/part/place.tcl flow/part/scan_stitch.tcl \
+PLACE_INPUTS := flow/common.tcl flow/spares.tcl flow/part/settings.tcl flow/part/place.tcl flow/scan_chains.tcl flow/part/scan_stitch.tcl \
                 constraints/rdm_part_func.sdc
 
 $(PART)/place.hash: $(PART)/floorplan.hash FORCE
@@ -149,7 +149,7 @@ clean-part:
 .PHONY: cts-part route-part gds-part views-part picture-part-routed
 
 # clock tree, then setup and hold repair at the slow and fast corners in both modes
-CTS_INPUTS := flow/common.tcl flow/part/settings.tcl flow/part/scenes.tcl flow/part/cts.tcl flow/top/scan_order.tcl $(PART_SDC)
+CTS_INPUTS := flow/common.tcl flow/part/settings.tcl flow/part/scenes.tcl flow/part/cts.tcl flow/scan_chains.tcl flow/part/scan_stitch.tcl $(PART_SDC)
 
 $(PART)/cts.hash: $(PART)/place.hash FORCE
 	@scripts/stamp $@ $(PART)/place.hash $(CTS_INPUTS)

@@ -511,10 +511,30 @@ asynchronous clear, and the spare flops (see "Spare cells"). In test mode ``rdm_
 tester controls reset. A chain holds flops of one clock domain only, and no chain ends on a
 synchronizer's first stage. Each partition has four chains. The top has eight, chains 0 to 6 on
 ``clk``, which take the partitions' chains and the spine's own ``clk`` flops, and chain 7 on
-``hclk``. The chains are balanced by length at scan insertion. Once the clock tree stands, the
-flow reorders the spine's chains so that neighbouring flops share a clock leaf where they can, and
-each chain keeps its flops, its first flop and its last (see "Hold repair"). Every clock gate has
-its test enable on ``scan_en``, so every gated clock runs in shift.
+``hclk``. Every clock gate has its test enable on ``scan_en``, so every gated clock runs in shift.
+
+The chains are formed by place, not by netlist order. The flops of a level are cut into bands of
+equal count, one chain each: four horizontal bands in the partition and, in the spine, three
+vertical slices of the ``clk`` flops for chains 4 to 6 and all its ``hclk`` flops for chain 7.
+Each band is split again into an outbound and a return lane, so a chain leaves its ports, runs to
+the far edge and comes back. The partition's scan pins are on its west edge and the top's on its
+south edge, so the chains run east and back in the partition and north and back in the spine.
+Within a lane the flops go by clock leaf first and then by place. A leaf's flops form one piece,
+cut into pieces of at most 12 um along the lane where the leaf spreads further, and the pieces are
+visited in a serpentine over the lane. Each piece is walked in a serpentine of its own, whose
+columns are about as wide as the flops' spacing (the square root of three times the area per
+flop, between 1 and 6 um), in the direction and from the corner that give the shortest path
+between its neighbours.
+
+The chains are stitched twice with the same script. After global placement they follow the place
+alone, since every flop still hangs on one clock net, and once the tree stands they are stitched
+again, with their membership and order taken afresh from the leaves and the legal placement.
+Scan inputs that the second stitch moves are disconnected, and the buffers and delay cells left
+without a load on the old hops are removed before any repair. A hop is the launching flop's own
+``QN`` net, so its wire is functional load as well as a routing track, and a short chain saves
+power in function. Leaf order matters for hold (see "Hold repair"). In release 1.4, where the
+chains were cut into slices before placement and only reordered within them after the tree, the
+partition's four chains were 135.4 mm long and the spine's four 48.6 mm (Release 1.4 run).
 
 Floorplan
 ---------

@@ -92,7 +92,7 @@ $(TOP)/1_floorplan.odb: $(TOP)/floorplan.hash $(TOP)/synth/synth.v $(TOP)/views/
 floorplan-top: $(TOP)/1_floorplan.odb
 
 # global placement, scan chains, repair and detailed placement of the spine
-TOP_PLACE_INPUTS := flow/common.tcl flow/spares.tcl flow/top/settings.tcl tools/pnr_settings.tcl flow/top/place.tcl flow/top/scan_stitch.tcl \
+TOP_PLACE_INPUTS := flow/common.tcl flow/spares.tcl flow/top/settings.tcl tools/pnr_settings.tcl flow/top/place.tcl flow/scan_chains.tcl flow/top/scan_stitch.tcl \
                     constraints/rdm_top_func.sdc
 
 $(TOP)/place.hash: $(TOP)/floorplan.hash FORCE
@@ -137,7 +137,7 @@ equiv-top-bad: $(TOP)/synth/synth.v
 # Clock trees: the spine's trees and the partition branch at the slow corner, then repair at both
 # corners in both modes. The branch needs the routed partition's insertion delay.
 TOP_CTS_INPUTS := flow/common.tcl flow/top/settings.tcl flow/top/scenes.tcl flow/top/cts.tcl flow/top/clock_branch.tcl \
-                  flow/top/bus_routes.tcl flow/top/cts_repair.tcl flow/top/scan_order.tcl $(TOP_SDC)
+                  flow/top/bus_routes.tcl flow/top/cts_repair.tcl flow/scan_chains.tcl flow/top/scan_stitch.tcl $(TOP_SDC)
 
 $(TOP)/cts.hash: $(TOP)/place.hash FORCE
 	@scripts/stamp $@ $(TOP)/place.hash $(TOP_CTS_INPUTS)
@@ -149,7 +149,7 @@ $(TOP)/3_cts.odb: $(TOP)/cts.hash $(TOP)/2_2_detail_place.odb
 	grep -E '^cts:' $(TOP)/logs/cts.log
 	$(call logged_top,cts_repair,TOP_OUT=$(TOP) PART_LEF=$(TOP)/views/rdm_part.lef PART_VIEWS=$(TOP)/views \
 	  $(PNR_RUN) flow/top/cts_repair.tcl)
-	grep -E '^scan order:' $(TOP)/logs/cts_repair.log
+	grep -E '^scan: chain .* um' $(TOP)/logs/cts_repair.log
 	cat $(TOP)/reports/cts_scenes.txt
 
 cts-top: $(TOP)/3_cts.odb

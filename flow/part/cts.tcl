@@ -198,10 +198,9 @@ file delete $out/reports/cts_skew.txt
 report_scenes $out/reports/cts_before_repair.txt
 puts [exec cat $out/reports/cts_before_repair.txt]
 
-# Scan chains in clock-leaf order, ahead of any repair, with the spine's script. The spare cells
-# moved the flops enough that hold repair put 413 cells on scan hops without it.
-set top_chains {0 1 2 3}
-source $flow_dir/top/scan_order.tcl
+# Scan chains stitched again by leaf and place, ahead of any repair. A hop between two leaves
+# loses 10 to 20 ps of hold to skew at FF, and a long hop is wire and load in function as well.
+source $flow_dir/part/scan_stitch.tcl
 estimate_parasitics -placement
 
 # Setup and then hold at both corners and in both modes. The hold margin covers the gap between

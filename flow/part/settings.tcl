@@ -25,6 +25,12 @@ set max_routing_layer M6
 set place_density 0.62
 set scan_chains 4
 
+# Scan order: a leaf's flops form one piece of a chain up to this length along its lane, and a
+# piece's serpentine columns are about as wide as the flops' spacing, within these bounds (um)
+set scan_piece_length 12.0
+set scan_column_min 1.0
+set scan_column_max 6.0
+
 # setup repair
 # Repair aims 30 ps above the fast grade's setup target of 10 ps at SS, rather than at zero, where
 # it stopped with whatever slack was left. The flow's extraction has read about 9 ps below the

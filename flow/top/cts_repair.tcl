@@ -31,9 +31,9 @@ file mkdir $out/reports
 report_scenes $out/reports/cts_before_repair.txt
 puts [exec cat $out/reports/cts_before_repair.txt]
 
-# scan chains in clock-leaf order, ahead of any repair
+# scan chains by leaf and place, ahead of any repair
 set block [ord::get_db_block]
-source $flow_dir/top/scan_order.tcl
+source $flow_dir/top/scan_stitch.tcl
 estimate_parasitics -placement
 
 # Setup and then hold at both corners and in both modes. The hold margin covers the gap between

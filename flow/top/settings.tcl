@@ -40,6 +40,9 @@ set branch_target -3.0
 set place_density 0.60
 set top_chains {4 5 6 7}
 set fabric_chain 7
+set scan_piece_length 12.0
+set scan_column_min 1.0
+set scan_column_max 6.0
 
 # setup repair
 # Repair aims 30 ps above the fast grade's setup target of 10 ps at SS, as in the partition, rather
