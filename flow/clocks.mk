@@ -1,7 +1,8 @@
 # Own checks on the clock trees and scan chains of the routed levels, included by the Makefile.
 # None of them makes a stage, and a missing database or report fails.
 
-.PHONY: insertion-check insertion-check-bad clock-slew clock-slew-bad clock-trace-top-bad scan-hops scan-hops-bad
+.PHONY: insertion-check insertion-check-bad clock-slew clock-slew-bad clock-trace-top-bad scan-hops scan-hops-bad \
+  scan-trace
 
 CLOCK_CHECKS := build/clock_checks
 
@@ -76,31 +77,70 @@ clock-trace-top-bad:
 	@echo "clock-trace-top-bad: the tight bound failed the trace"
 
 # Hop lengths of every scan chain on the final databases: chains 0 to 3 of the partition and 4 to 7
-# of the spine
+# of the spine, each level's chains together against its total length
 SCAN_HOPS := $(CLOCK_CHECKS)/scan_hops
 SCAN_HOPS_PART_DB ?= $(PART)/4_route.odb
 SCAN_HOPS_TOP_DB ?= $(TOP)/5_eco.odb
 SCAN_HOPS_PART_CHAINS ?= 0 1 2 3
 SCAN_HOPS_TOP_CHAINS ?= 4 5 6 7
 
+# Release 1.5 targets for each level's chains together: 4.2 um a hop in the partition, 2.7 um at the spine
+SCAN_HOPS_PART_MM ?= 25
+SCAN_HOPS_TOP_MM ?= 40
+
 scan-hops:
 	rm -rf $(SCAN_HOPS) && mkdir -p $(SCAN_HOPS)
-	HOPS_LEVEL=part HOPS_DB=$(SCAN_HOPS_PART_DB) HOPS_CHAINS="$(SCAN_HOPS_PART_CHAINS)" HOPS_REPORT=$(SCAN_HOPS)/part.txt \
-	  $(PNR_RUN) flow/scan_hops.tcl > $(SCAN_HOPS)/part.log 2>&1 || { tail -n 20 $(SCAN_HOPS)/part.log; exit 1; }
-	HOPS_LEVEL=top HOPS_DB=$(SCAN_HOPS_TOP_DB) HOPS_CHAINS="$(SCAN_HOPS_TOP_CHAINS)" HOPS_REPORT=$(SCAN_HOPS)/top.txt \
-	  PART_LEF=$(TOP)/views/rdm_part.lef $(PNR_RUN) flow/scan_hops.tcl > $(SCAN_HOPS)/top.log 2>&1 \
-	  || { tail -n 20 $(SCAN_HOPS)/top.log; exit 1; }
-	grep -h '^scan hops:' $(SCAN_HOPS)/part.log $(SCAN_HOPS)/top.log
-	test "$$(cat $(SCAN_HOPS)/part.log $(SCAN_HOPS)/top.log | grep -c '^scan hops:')" -eq 8
+	HOPS_LEVEL=part HOPS_DB=$(SCAN_HOPS_PART_DB) HOPS_CHAINS="$(SCAN_HOPS_PART_CHAINS)" HOPS_TARGET_MM=$(SCAN_HOPS_PART_MM) \
+	  HOPS_REPORT=$(SCAN_HOPS)/part.txt $(PNR_RUN) flow/scan_hops.tcl > $(SCAN_HOPS)/part.log 2>&1; \
+	  echo $$? > $(SCAN_HOPS)/part.status
+	HOPS_LEVEL=top HOPS_DB=$(SCAN_HOPS_TOP_DB) HOPS_CHAINS="$(SCAN_HOPS_TOP_CHAINS)" HOPS_TARGET_MM=$(SCAN_HOPS_TOP_MM) \
+	  HOPS_REPORT=$(SCAN_HOPS)/top.txt PART_LEF=$(TOP)/views/rdm_part.lef $(PNR_RUN) flow/scan_hops.tcl \
+	  > $(SCAN_HOPS)/top.log 2>&1; echo $$? > $(SCAN_HOPS)/top.status
+	grep -h 'scan hops:\|rror' $(SCAN_HOPS)/part.log $(SCAN_HOPS)/top.log
+	test "$$(cat $(SCAN_HOPS)/part.log $(SCAN_HOPS)/top.log | grep -c '^scan hops: \(part\|top\) chain')" -eq 8
+	test "$$(cat $(SCAN_HOPS)/part.log $(SCAN_HOPS)/top.log | grep -c '^scan hops: \(part\|top\) total .* PASS$$')" -eq 2
+	test "$$(cat $(SCAN_HOPS)/part.status $(SCAN_HOPS)/top.status | grep -c '^0$$')" -eq 2
 
-# A database that doesn't exist, and a chain list that names a chain the placed partition lacks,
-# must each fail. The placed partition is enough, so this runs in CI after the partition flow.
+# A database that doesn't exist, a chain list that names a chain the placed partition lacks, and
+# the placed partition against a total under its own length must each fail. The placed partition
+# is enough, so this runs in CI after the partition flow.
 scan-hops-bad: $(PART)/2_2_detail_place.odb
 	mkdir -p $(SCAN_HOPS)_bad
-	! HOPS_LEVEL=part HOPS_DB=$(SCAN_HOPS)_bad/missing.odb HOPS_CHAINS="0" HOPS_REPORT=$(SCAN_HOPS)_bad/missing.txt \
-	  $(PNR_RUN) flow/scan_hops.tcl > $(SCAN_HOPS)_bad/missing.log 2>&1
+	! HOPS_LEVEL=part HOPS_DB=$(SCAN_HOPS)_bad/missing.odb HOPS_CHAINS="0" HOPS_TARGET_MM=$(SCAN_HOPS_PART_MM) \
+	  HOPS_REPORT=$(SCAN_HOPS)_bad/missing.txt $(PNR_RUN) flow/scan_hops.tcl > $(SCAN_HOPS)_bad/missing.log 2>&1
 	grep -h 'scan hops: missing .*missing.odb' $(SCAN_HOPS)_bad/missing.log
-	! HOPS_LEVEL=part HOPS_DB=$(PART)/2_2_detail_place.odb HOPS_CHAINS="0 1 2 3 9" HOPS_REPORT=$(SCAN_HOPS)_bad/chain9.txt \
-	  $(PNR_RUN) flow/scan_hops.tcl > $(SCAN_HOPS)_bad/chain9.log 2>&1
+	! HOPS_LEVEL=part HOPS_DB=$(PART)/2_2_detail_place.odb HOPS_CHAINS="0 1 2 3 9" HOPS_TARGET_MM=$(SCAN_HOPS_PART_MM) \
+	  HOPS_REPORT=$(SCAN_HOPS)_bad/chain9.txt $(PNR_RUN) flow/scan_hops.tcl > $(SCAN_HOPS)_bad/chain9.log 2>&1
 	grep -h '^FAIL scan hops: part chain 9 has no scan_in or scan_out port' $(SCAN_HOPS)_bad/chain9.log
-	@echo "scan-hops-bad: the missing database and the unknown chain both failed"
+	! HOPS_LEVEL=part HOPS_DB=$(PART)/2_2_detail_place.odb HOPS_CHAINS="$(SCAN_HOPS_PART_CHAINS)" HOPS_TARGET_MM=1 \
+	  HOPS_REPORT=$(SCAN_HOPS)_bad/target_1mm.txt $(PNR_RUN) flow/scan_hops.tcl > $(SCAN_HOPS)_bad/target_1mm.log 2>&1
+	grep -h '^scan hops: part total [0-9.]* mm over 4 of 4 chains against 1 mm, FAIL$$' $(SCAN_HOPS)_bad/target_1mm.log
+	grep -h '^FAIL scan hops: part chains total [0-9.]* mm, over the 1 mm target$$' $(SCAN_HOPS)_bad/target_1mm.log
+	@echo "scan-hops-bad: the missing database, the unknown chain and the 1 mm target all failed"
+
+# Scan chains of each level at the stitch, after the tree and on the final database: hops by kind,
+# spread and clock leaves. It changes nothing and judges nothing. The first database of a level is
+# its stitch, which the later ones are compared with.
+SCAN_TRACE := $(CLOCK_CHECKS)/scan_trace
+SCAN_TRACE_PART_DBS ?= $(PART)/2_2_detail_place.odb $(PART)/3_cts.odb $(PART)/4_route.odb
+SCAN_TRACE_TOP_DBS ?= $(TOP)/2_2_detail_place.odb $(TOP)/3_cts.odb $(TOP)/5_eco.odb
+
+# scan_trace LEVEL CHAINS DATABASES: one session a database, stopping at the first that fails
+define scan_trace
+test -n "$(strip $(3))" || { echo "FAIL scan trace: no database for $(1)"; exit 1; }; \
+stitch=""; for database in $(3); do \
+  name=$(1)_$$(basename $$database .odb); \
+  TRACE_LEVEL=$(1) TRACE_DB=$$database TRACE_CHAINS="$(2)" TRACE_STITCH=$$stitch \
+    TRACE_REPORT=$(SCAN_TRACE)/$$name.txt TRACE_LISTING=$(SCAN_TRACE)/$$name.list \
+    PART_LEF=$(TOP)/views/rdm_part.lef $(PNR_RUN) flow/scan_trace.tcl > $(SCAN_TRACE)/$$name.log 2>&1 \
+    || { tail -n 20 $(SCAN_TRACE)/$$name.log; exit 1; }; \
+  grep -h '^scan trace:' $(SCAN_TRACE)/$$name.log | sed "s|^|$$name: |"; \
+  test -n "$$stitch" || stitch=$(SCAN_TRACE)/$$name.list; \
+done
+endef
+
+scan-trace:
+	rm -rf $(SCAN_TRACE) && mkdir -p $(SCAN_TRACE)
+	$(call scan_trace,part,$(SCAN_HOPS_PART_CHAINS),$(SCAN_TRACE_PART_DBS))
+	$(call scan_trace,top,$(SCAN_HOPS_TOP_CHAINS),$(SCAN_TRACE_TOP_DBS))
+	@echo "scan-trace: reports in $(SCAN_TRACE)"

@@ -1,16 +1,18 @@
 # Hop lengths of a level's scan chains, read from a database without changing it
-# Environment: HOPS_LEVEL (part or top), HOPS_DB (database), HOPS_CHAINS (chain numbers), HOPS_REPORT
-# (file to write); PART_LEF at the top
+# Environment: HOPS_LEVEL (part or top), HOPS_DB (database), HOPS_CHAINS (chain numbers), HOPS_TARGET_MM
+# (most the chains may take together), HOPS_REPORT (file to write); PART_LEF at the top
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/common.tcl
 
-foreach name {HOPS_LEVEL HOPS_DB HOPS_CHAINS HOPS_REPORT} {
+foreach name {HOPS_LEVEL HOPS_DB HOPS_CHAINS HOPS_TARGET_MM HOPS_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { fail "scan hops: $name is not set" }
 }
 set level $::env(HOPS_LEVEL)
 set chains $::env(HOPS_CHAINS)
+set target $::env(HOPS_TARGET_MM)
 if {$level ni {part top}} { fail "scan hops: unknown level $level" }
+if {![string is double -strict $target] || $target <= 0} { fail "scan hops: target '$target' mm is not a length" }
 foreach chain $chains {
   if {![string is integer -strict $chain]} { fail "scan hops: chain '$chain' is not a number" }
 }
@@ -94,6 +96,8 @@ puts $report [format "%5s %6s %6s %9s %8s %8s %6s %7s %8s %9s %9s %9s  %s" chain
   longest buffered "buffered um" crossing "crossing um" "longest hop"]
 set failures {}
 set summary {}
+set level_total 0.0
+set measured 0
 foreach chain $chains {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -161,6 +165,8 @@ foreach chain $chains {
     $buffered_total [llength $crossings] $crossing_total [lindex $longest 3]]
   lappend summary [format "chain %d: %d flops, %d hops, total %.1f um, longest %.1f um" $chain [llength $flops] \
     [llength $hops] $total [lindex $longest 0]]
+  set level_total [expr {$level_total + $total}]
+  incr measured
 
   # length distribution, in bins of 5 um
   set bins [dict create]
@@ -171,11 +177,21 @@ foreach chain $chains {
     format "%s %d" [expr {$bin == 8 ? "40+" : "[expr {$bin * 5}]-[expr {$bin * 5 + 5}]"}] [dict get $bins $bin]
   }] {, }]"
 }
+
+# level total against the target, in mm
+if {$level_total > $target * 1000.0} {
+  lappend failures [format "chains total %.1f mm, over the %s mm target" [expr {$level_total / 1000.0}] $target]
+}
+set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+set total_line [format "total %.1f mm over %d of %d chains against %s mm, %s" [expr {$level_total / 1000.0}] $measured \
+  [llength $chains] $target $verdict]
+puts $report "Level $total_line"
 close $report
 
 foreach line $summary {
   puts "scan hops: $level $line"
 }
+puts "scan hops: $level $total_line"
 if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL scan hops: $level $failure"
