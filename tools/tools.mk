@@ -31,6 +31,15 @@ EQUIV_PART_RUN = EQUIV_THREADS=$(THREADS) tools/equiv_part.sh
 # $(EQUIV_TOP_RUN) WORK_DIR NETLIST STAGES_DIR RTL_FILE...
 EQUIV_TOP_RUN = EQUIV_THREADS=$(THREADS) tools/equiv_top.sh
 
+# equivalence of a routed rdm_top netlist with the RTL in functional mode, rdm_part a black box:
+# $(EQUIV_TOP_ROUTED_RUN) WORK_DIR NETLIST STAGES_DIR RTL_FILE...
+EQUIV_TOP_ROUTED_RUN = EQUIV_THREADS=$(THREADS) tools/equiv_top_routed.sh
+
+# lines of a refuted proof in the equivalence run's log: the verdict, and the first output at
+# which the netlists differ ($(call EQUIV_DIFFERS_AT,PORT))
+EQUIV_REFUTED := Verdict: NOT-EQUIVALENT (exit 1)
+EQUIV_DIFFERS_AT = Found difference for PO: $(1)
+
 # every tool the flow calls, with its version
 TOOLS_CHECK = for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
                 command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; \
