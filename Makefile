@@ -9,6 +9,7 @@ GRADE_SDC := constraints/speed_grade.tcl
 
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/capture.mk
 -include flow/signoff.mk
 -include flow/levels.mk
 -include flow/flat.mk
@@ -17,6 +18,7 @@ GRADE_SDC := constraints/speed_grade.tcl
 -include flow/eco.mk
 -include flow/paths.mk
 -include flow/clocks.mk
+-include flow/equiv.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

@@ -536,6 +536,26 @@ power in function. Leaf order matters for hold (see "Hold repair"). In release 1
 chains were cut into slices before placement and only reordered within them after the tree, the
 partition's four chains were 135.4 mm long and the spine's four 48.6 mm (Release 1.4 run).
 
+``make scan-capture-part`` and ``make scan-capture-top`` check the capture itself on the routed
+netlists. A random state from a fixed seed is shifted in through every chain with ``scan_en`` and
+``test_mode`` at 1, and then one capture edge is applied with ``scan_en`` at 0 and ``test_mode``
+still at 1. At the top that edge pulses ``clk`` and ``hclk`` together, as in shift, so the
+crossings capture from both sides at once. Every other input holds a random value and both
+resets are deasserted. The state is then shifted out and compared, flop by flop, with the RTL
+clocked once from the same state, which the bench writes into the RTL registers through the
+register names that synthesis keeps. The netlist runs in four states, and a flop that captures
+an X fails the check. Each memory is loaded with the same random words and read data in both
+runs just before the capture edge, and its words and read register are compared after it, so
+the write and read ports are checked for that one edge. Note that the contents carry no
+meaning, so the check says nothing about the sweep that clears the banks or about any state
+that only a sequence of accesses reaches. Register bits that nothing reads, which synthesis
+removes, and the reset synchronizer stages are left out. Where the random state indexes past
+the end of an array (a row of ``o0_k_col2`` in one partition of the top run, for example), the RTL gives X and that
+flop is listed but not compared. The simulation has no delays, so the capture is not timed
+here. Capture timing is covered by the functional mode's sign-off. An ATPG tool would add
+fault models and coverage figures, patterns that exercise each clock domain alone and the
+crossings between them, and patterns for the memories' shadow logic, and none of that exists yet.
+
 Floorplan
 ---------
 

@@ -23,12 +23,13 @@ FINAL_CHECKS := SCAN_NETLIST=build/part/4_route.v SCAN_TOP_NETLIST=build/top/5_e
 signoff:
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
 	failed=""; \
-	for step in bench route-part gds-part views-part scan-shift-part xcheck; do \
+	for step in bench route-part gds-part views-part scan-shift-part scan-capture-part equiv-part-routed xcheck; do \
 	  $(MAKE) $$step $(FINAL_CHECKS) > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	done; \
 	signoff run signoff/rdm_part.toml -j $(SIGNOFF_THREADS) --record > $(SIGNOFF_OUT)/rdm_part.log 2>&1 & part_run=$$!; \
 	signoff run signoff/rdm_part_fast.toml -j $(SIGNOFF_THREADS) --record > $(SIGNOFF_OUT)/rdm_part_fast.log 2>&1 & part_fast_run=$$!; \
-	for step in place-top check-top equiv-top route-top eco-top gds-top views-top handoff port-edges scan-shift-top vt-share bus-latency exceptions-top unit-counts-top; do \
+	for step in place-top check-top equiv-top route-top eco-top gds-top views-top handoff port-edges scan-shift-top scan-capture-top \
+	            equiv-top-routed equiv-routed-bad vt-share bus-latency exceptions-top unit-counts-top; do \
 	  $(MAKE) $$step $(FINAL_CHECKS) > $(SIGNOFF_OUT)/$$step.log 2>&1 || failed="$$failed $$step"; \
 	done; \
 	scripts/check_top_floorplan.py build/top/5_eco.def > $(SIGNOFF_OUT)/check-top-routed.log 2>&1 \

@@ -156,6 +156,7 @@ step part_equiv 1 part_flow make equiv-part
 step scan_shift 4 part_flow make scan-shift-part
 step scan_shift_bad 4 part_flow make scan-shift-bad
 step scan_hops_bad 1 part_flow make scan-hops-bad
+step scan_capture_bad 4 part_flow make scan-capture-bad
 step part_early 2 part_flow signoff run signoff/rdm_part.toml --early build/part/2_2_detail_place.def --out build/part/early
 step part_fast_early 2 part_flow signoff run signoff/rdm_part_fast.toml --early build/part/2_2_detail_place.def --out build/part/early_fast
 
