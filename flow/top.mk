@@ -155,7 +155,8 @@ $(TOP)/3_cts.odb: $(TOP)/cts.hash $(TOP)/2_2_detail_place.odb
 cts-top: $(TOP)/3_cts.odb
 
 # global route, repair on its wires, detailed route to M7 and fill
-TOP_ROUTE_INPUTS := flow/common.tcl flow/top/settings.tcl flow/top/scenes.tcl flow/top/bands.tcl flow/top/route.tcl flow/extract.tcl $(TOP_SDC)
+TOP_ROUTE_INPUTS := flow/common.tcl flow/top/settings.tcl flow/top/scenes.tcl flow/top/bands.tcl flow/top/route.tcl flow/top/hop_hold_off.sdc flow/top/hop_hold_on.sdc \
+                    flow/extract.tcl $(TOP_SDC)
 
 $(TOP)/route.hash: $(TOP)/cts.hash FORCE
 	@scripts/stamp $@ $(TOP)/cts.hash $(TOP_ROUTE_INPUTS)

@@ -53,7 +53,20 @@ global_route -start_incremental
 sharpen_clock_drivers 50 global_routing 1
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
+
+# The partition-to-spine hops are left to the ECO's hold repair. Their hold rests on the partition
+# branch's gap, which the global routes misjudge (-14.5 ps at SS on a trial layout, where the
+# extracted wires of the same layout gave -29.7 ps), and the ECO retaps the branch on extracted
+# wires before it repairs hold. Repaired here, they took 48 hold cells, and after the retap every
+# such hop had 28 ps or more at FF with those cells in. The exception is lifted straight after the
+# repair, so the ECO and the sign-off time these hops in full.
+foreach mode $scene_modes {
+  read_sdc -mode $mode $flow_dir/top/hop_hold_off.sdc
+}
 repair_hold 8
+foreach mode $scene_modes {
+  read_sdc -mode $mode $flow_dir/top/hop_hold_on.sdc
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
