@@ -1193,14 +1193,26 @@ give the most delay for their area, and it pads no endpoint that already meets i
 The hold of a spine-to-partition hop is repaired in one place, inside the partition, against the
 minimum input delay of 0 from the mean clock arrival at its port registers. The top reads the hop
 through the partition's timing view and adds nothing to it. A partition-to-spine hop is the top's
-to repair. In the Release 1.2 run the top put no hold cell on either kind of hop.
+to repair, and only its ECO repairs it. Its hold rests on the gap between the partition branch and
+the spine's hop registers, which the top's tree balances on placement estimates and the ECO
+balances again on extracted wires by moving the branch's trunk to another tap. The estimates of
+the tree and route stages misjudge that gap by 15 to 35 ps. On a trial layout of release 1.5 the
+tree stage read +5.5 ps, the global routes -14.5 ps and the extracted wires -29.7 ps, so the route
+stage put 48 hold cells on partition outputs that the ECO's retap then left with 28 ps or more at
+FF. The route stage therefore takes these hops out of its hold repair (a hold false path through
+the partitions' outputs, read before the repair and lifted straight after it), and the ECO and
+the sign-off time them in full. In the Release 1.2 run the top put no hold cell on either kind of
+hop.
 
 The scan hops need no repair where both flops share a clock leaf. On one leaf a ``QN`` to ``SI`` hop
 has about 20 ps at FF, and a hop between two leaves behind two clock gates loses 10 to 20 ps of
-that to skew. The chains of both levels are therefore reordered by leaf once the tree stands. In
-the Release 1.2 run the spine's leaf crossings fell from 10,954 to 1,545 and the partition's from
-5,203 to 4,599. A hop through a buffer that repair put on a flop's output stays as it is, and in
-the partition, where there are many such hops, the reorder gains less.
+that to skew. The chains are therefore stitched again by leaf once the tree stands (see "Modes and
+scan"), which also removes the buffers that repair had put on the old hops. On the trial build of
+release 1.5 the partition's leaf crossings fell to 539 and the spine's to 1,629, and the
+partition's hold cells on scan hops fell from 164 to 17 (Release 1.4 run against the trial build).
+A short hop loads the launching flop less, so its output is faster. The partition's clock to
+``drain_data`` at FF fell by up to 37 ps in its timing view, 11 ps of it from a shorter insertion
+delay, and that is what shortened the partition-to-spine hops' hold above.
 
 Sizes
 -----
