@@ -311,9 +311,12 @@ are 1 and both clocks run at 100 MHz. Each partition has four chains of its own.
 3 each run through one chain of every partition, chains 4 to 6 hold the spine's ``clk`` flops and
 chain 7 its ``hclk`` flops. The two flops of each reset synchronizer are not on a chain.
 
-Flops per chain, measured (``make scan-shift-part`` and ``make scan-shift-top`` in the Release 1.4
-run, on the routed partition and the ECO'd top). The spine's chains 4 to 7 are reordered by clock
-leaf once the tree stands, so the order of their flops follows the tree, not the place alone:
+Flops per chain, measured (``make scan-shift-part`` and ``make scan-shift-top`` in the Release 1.5
+run, on the routed partition and the ECO'd top). The ports and the chain lengths are release 1.4's.
+The chains of both levels are formed by place: each takes a band of its level, runs out from its
+ports and back, and within that goes by clock leaf and then by place (the specification's "Modes
+and scan"). The order of the flops in a chain therefore changes with the layout, and a tester
+program must take it from the netlist of the release it tests:
 
 =================  ===============================  ==========  ===========
 Chains             Hold                             Flops each  Shift
@@ -327,7 +330,12 @@ top, 7             the spine's ``hclk`` flops       960         passed
 
 The shift simulation walks a one through every chain of the netlist. The partition's 5,980 scan
 flops and the spine's 14,615 are all on a chain, and the spare flops (50 in the partition, 96 in
-the spine) on none. Capture was not simulated.
+the spine) on none. The capture simulation (``make scan-capture-part`` and ``make
+scan-capture-top``) shifts a random state in, applies one capture edge with ``scan_en`` at 0 and
+``test_mode`` at 1, with ``clk`` and ``hclk`` pulsed together at the top, and compares the state
+shifted out with the RTL clocked once from the same state. In the Release 1.5 run it compared
+5,980 flops in the partition and 38,525 at the top with no mismatch and no X captured. It does not
+judge the memories' contents, the capture's timing or fault coverage, and no ATPG patterns exist.
 
 Spare cells and later changes
 -----------------------------
