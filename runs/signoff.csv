@@ -1,59 +1,59 @@
 name,figure,value
 rdm_part,bench_drain_latency_cycles,10
 rdm_part,bench_ingest_llr_per_kcycle,7998
-rdm_part,cell_area_um2,4444.58
+rdm_part,cell_area_um2,4222.03
 rdm_part,core_area_um2,12028.3
 rdm_part,die_area_um2,12028.3
 rdm_part,excepted_endpoints,0
 rdm_part,exceptions,4
-rdm_part,hold_slack_ns,0.005852
+rdm_part,hold_slack_ns,0.006
 rdm_part,period_ns,0.941
-rdm_part,power_mw,76.024
-rdm_part,setup_slack_ns,0.087254
+rdm_part,power_mw,74.9391
+rdm_part,setup_slack_ns,0.153558
 rdm_part,synth_cells,22460
 rdm_part,timed_endpoints,25526
-rdm_part,wire_length_um,378066
+rdm_part,wire_length_um,172066
 rdm_part_fast,bench_drain_latency_cycles,10
 rdm_part_fast,bench_ingest_llr_per_kcycle,7998
-rdm_part_fast,cell_area_um2,4444.58
+rdm_part_fast,cell_area_um2,4222.03
 rdm_part_fast,core_area_um2,12028.3
 rdm_part_fast,die_area_um2,12028.3
 rdm_part_fast,excepted_endpoints,0
 rdm_part_fast,exceptions,4
-rdm_part_fast,hold_slack_ns,0.005852
+rdm_part_fast,hold_slack_ns,0.006
 rdm_part_fast,period_ns,0.842
-rdm_part_fast,power_mw,84.8521
-rdm_part_fast,setup_slack_ns,0.037754
+rdm_part_fast,power_mw,83.6506
+rdm_part_fast,setup_slack_ns,0.063431
 rdm_part_fast,synth_cells,22460
 rdm_part_fast,timed_endpoints,25526
-rdm_part_fast,wire_length_um,378066
+rdm_part_fast,wire_length_um,172066
 rdm_top,bench_drain_latency_cycles,10
 rdm_top,bench_ingest_llr_per_kcycle,7998
-rdm_top,cell_area_um2,9224.52
+rdm_top,cell_area_um2,9201.58
 rdm_top,core_area_um2,17072.8
 rdm_top,die_area_um2,68732.9
 rdm_top,excepted_endpoints,5984
 rdm_top,exceptions,56
-rdm_top,hold_slack_ns,0.006582
+rdm_top,hold_slack_ns,0.006363
 rdm_top,max_delays_ns,0.941
 rdm_top,period_ns,0.941
-rdm_top,power_mw,323.164
-rdm_top,setup_slack_ns,0.162795
+rdm_top,power_mw,318.82
+rdm_top,setup_slack_ns,0.160405
 rdm_top,synth_cells,46853
 rdm_top,timed_endpoints,60250
-rdm_top,wire_length_um,419380
+rdm_top,wire_length_um,400003
 rdm_top_fast,bench_drain_latency_cycles,10
 rdm_top_fast,bench_ingest_llr_per_kcycle,7998
-rdm_top_fast,cell_area_um2,9224.52
+rdm_top_fast,cell_area_um2,9201.58
 rdm_top_fast,core_area_um2,17072.8
 rdm_top_fast,die_area_um2,68732.9
 rdm_top_fast,excepted_endpoints,5984
 rdm_top_fast,exceptions,56
-rdm_top_fast,hold_slack_ns,0.006582
+rdm_top_fast,hold_slack_ns,0.006363
 rdm_top_fast,max_delays_ns,0.842
 rdm_top_fast,period_ns,0.842
-rdm_top_fast,power_mw,360.606
-rdm_top_fast,setup_slack_ns,0.063795
+rdm_top_fast,power_mw,355.797
+rdm_top_fast,setup_slack_ns,0.061405
 rdm_top_fast,synth_cells,46853
 rdm_top_fast,timed_endpoints,60250
-rdm_top_fast,wire_length_um,419380
+rdm_top_fast,wire_length_um,400003
