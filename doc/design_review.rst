@@ -382,3 +382,72 @@ RV-5 are what that reading found, each with the check or run of release 1.4 that
        by place. No trial confirms it, and neither script changed.
      - ``make scan-hops`` (Release 1.4 run): partition chains 18.1 to 45.5 mm, longest hop 118.6 um; top chains 2.6 to 16.3 mm, longest 76.0 um
 
+
+Release 1.4, read as a whole
+----------------------------
+
+Release 1.4 was read after its run as chip integration would read it: the record, the grade file
+and the SDCs built on it, the four configurations, the own checks and their bad inputs, the bus
+outputs' design, README, the pending list and both routed pictures. Rows RV-6 to RV-11 are what
+that reading found, and RV-12 is what the work on them found, each with the check or run of
+release 1.5 that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RV-6
+     - The partition's scan wire is a third of its routed wire: 135.4 mm over four chains against
+       378 mm of routed signal wire. Each chain kept the flops of a slice cut before placement,
+       and within the slice the stitch sorted by x alone.
+     - high
+     - The chains are cut by place into bands and lanes, and ordered by clock leaf and then by
+       place, once after placement and again once the tree stands (the specification's "Modes
+       and scan"). ``make scan-hops`` fails over 25 mm in the partition and 40 mm at the top.
+     - ``make scan-hops`` and ``make scan-trace`` (Release 1.5 run): partition 12.4 mm against 135.4 mm, 539 leaf crossings against 4,125, 52 buffered hops against 1,891, routed signal wire 172.1 mm against 378.1 mm
+   * - RV-7
+     - The partition's hold-repair cells missed their target, 922 against 846, 153 of them on
+       scan hops at the route stage.
+     - medium
+     - The chains by leaf leave few hops between leaves, and the buffers on the old hops go
+       before any repair.
+     - ``make hold-trace`` (Release 1.5 run): partition 685 (17 on scan hops) against 922, target 846
+   * - RV-8
+     - The top's reorder placed its leaf groups by their place in the chain, not on the die, and
+       kept the stitch order inside each group (48.6 mm, 3.3 um a hop).
+     - low
+     - The spine's chains follow the same stitch as the partition's (row RV-6).
+     - ``make scan-hops`` (Release 1.5 run): top 30.0 mm against 48.6 mm, 2.05 um a hop
+   * - RV-9
+     - The Release 1.4 run did not pass in one piece: ``make signoff`` failed its own
+       ``exceptions-top`` step, fixed after the run and not rerun.
+     - medium
+     - The release names a run that passed in one piece.
+     - the Release 1.5 run: the test command (39 passed, 0 failed, 741 s) and ``make signoff`` in one piece, exit 0 after 6,719 s
+   * - RV-10
+     - The README was 33,000 characters, with a section for each release since 1.0.
+     - low
+     - The README is a short page with one table of targets against the latest release, and the
+       history of releases moved to the release history.
+     - the README of release 1.5: under 10,000 characters, with the history in "Releases"
+   * - RV-11
+     - Scan capture had never been simulated at either level, only shift.
+     - medium
+     - ``make scan-capture-part`` and ``make scan-capture-top`` shift a random state in through
+       every chain of the routed netlists, apply one capture edge in test mode and compare the
+       state shifted out with the RTL clocked once from the same state, and no flop may capture
+       an X. Its bad inputs run in CI.
+     - ``make scan-capture-part`` and ``make scan-capture-top`` (Release 1.5 run): 5,980 flops in the partition and 38,525 at the top, no mismatch and no X; ``make scan-capture-bad`` in CI
+   * - RV-12
+     - With the short chains the partitions' outputs came out up to 37 ps faster at FF, and the
+       top's route stage, which read the partition branch's gap 15 ps better than the extracted
+       wires did, put 48 hold cells on partition outputs (112 top hold cells against at most 91).
+     - medium
+     - The route stage leaves the partition-to-spine hops to the ECO, which retaps the branch on
+       extracted wires before its own hold repair (the specification's "Hold repair").
+     - ``make hold-trace`` and ``make clock-trace-top`` (Release 1.5 run): top 70 hold cells against at most 91, 5 of them on partition outputs; hop gap -3.0 to -2.0 ps at SS and +4.6 to +5.6 ps at FF

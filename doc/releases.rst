@@ -14,7 +14,37 @@ in).
 Release 1.5
 -----------
 
-Release 1.5 is being run. Its commit, run and figures will be added here from its run record.
+Release 1.5 forms the scan chains of both levels by place. A level's flops are cut into bands of
+equal count, one chain each, and within a band the chain goes by clock leaf and then by place. The
+chains are stitched after placement and again once the tree stands, in place of the reorder that
+kept each chain's flops. Scan capture is simulated at both levels on the routed netlists, and the
+routed netlists are proved equivalent to the RTL with shift off. The top's route stage leaves the
+partition-to-spine hops to the ECO's hold repair. The RTL, outline, floorplan and limits are
+release 1.4's, and the README became a short page with this history beside it.
+
+The run is the run record "Release 1.5 run", on commit 21f07f2. The test command gave 39 passed and
+0 failed in 741 s, and ``make signoff THREADS=8 SIGNOFF_THREADS=4`` passed every step in one piece
+(exit 0 after 6,719 s). Both partition configurations ended SIGNOFF PASS (28 passed each) and both
+top configurations SIGNOFF OPEN on the DRC row alone (28 passed each, 184 markers, all on memory
+rails). The partition's hold-repair cells met their target, and their pending row was removed.
+
+========================================  ======================  ======================
+Figure                                    Standard (941 ps)       Fast (842 ps)
+========================================  ======================  ======================
+setup, partition and top                  +153.6, +160.4 ps       +63.4, +61.4 ps
+top shift setup at SS                     +235.7 ps               +136.7 ps
+hold, partition and top                   +6.0, +6.4 ps           +6.0, +6.4 ps
+flat timing, setup at SS and hold at FF   +160.4, +6.0 ps         +61.4, +6.0 ps
+IR drop, partition, top and added         0.39%, 1.69%, 2.08%     0.44%, 1.89%, 2.32%
+workload power, partition and top         74.94, 318.82 mW        83.65, 355.80 mW
+worst output edge, flow's extraction      68.3 ps (limit 94.1)    68.3 ps (limit 84.2)
+worst clock-tree pin, partition and top   54.8, 50.7 ps           54.8, 50.7 ps
+synthesized cells, partition and top      22,460, 46,853          22,460, 46,853
+hold-repair cells, partition and top      685, 70                 685, 70
+scan chains, partition and top            12.4, 30.0 mm           12.4, 30.0 mm
+partition routed signal wire              172.1 mm                172.1 mm
+SLVT, routed partition and top            7.4%, 3.8%              7.4%, 3.8%
+========================================  ======================  ======================
 
 Release 1.4
 -----------

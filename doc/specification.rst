@@ -534,7 +534,9 @@ without a load on the old hops are removed before any repair. A hop is the launc
 ``QN`` net, so its wire is functional load as well as a routing track, and a short chain saves
 power in function. Leaf order matters for hold (see "Hold repair"). In release 1.4, where the
 chains were cut into slices before placement and only reordered within them after the tree, the
-partition's four chains were 135.4 mm long and the spine's four 48.6 mm (Release 1.4 run).
+partition's four chains were 135.4 mm long and the spine's four 48.6 mm (Release 1.4 run). In the
+Release 1.5 run they were 12.4 mm and 30.0 mm, and ``make scan-hops`` fails over 25 mm in the
+partition and 40 mm at the top, about 4 um and 2.7 um a hop.
 
 ``make scan-capture-part`` and ``make scan-capture-top`` check the capture itself on the routed
 netlists. A random state from a fixed seed is shifted in through every chain with ``scan_en`` and
@@ -689,9 +691,10 @@ port load C\ :sub:`L`                 10 fF        above
 The three terms are 18.6, 24.5 and 31.2 ps, which with the intrinsic edge gives about 75 ps. The
 coupling is counted as if its far end were grounded, as the sign-off's timing counts it, and the
 sign-off's extraction puts more of a long run's coupling at its far end, where each fF costs up to
-2.2 (R\ :sub:`d` + R\ :sub:`w`), about 3.8 ps. The Release 1.4 run read 64.6 ps mean and 66.1 ps
-worst at SS on the flow's extraction, and 71.7 ps mean and 73.8 ps worst (``dec1_data[1]``) on the
-sign-off's own, against the 84.2 ps limit.
+2.2 (R\ :sub:`d` + R\ :sub:`w`), about 3.8 ps. The Release 1.5 run read 64.8 ps mean and 68.3 ps
+worst (``dec0_data[3]``) at SS on the flow's extraction, against the 84.2 ps limit. The Release 1.4
+run read 71.7 ps mean and 73.8 ps worst (``dec1_data[1]``) on the sign-off's own extraction, which
+was not read again in release 1.5.
 
 At its inputs the block expects the edge of a BUFx4 at the pin, which is what the port budgets
 assume and what the SDC models with ``set_driving_cell`` on every input. The load is the input's
@@ -1201,15 +1204,16 @@ tree stage read +5.5 ps, the global routes -14.5 ps and the extracted wires -29.
 stage put 48 hold cells on partition outputs that the ECO's retap then left with 28 ps or more at
 FF. The route stage therefore takes these hops out of its hold repair (a hold false path through
 the partitions' outputs, read before the repair and lifted straight after it), and the ECO and
-the sign-off time them in full. In the Release 1.2 run the top put no hold cell on either kind of
-hop.
+the sign-off time them in full. In the Release 1.5 run five hold cells from the route stage still
+sit on such hops, and why the repair reached them was not traced. The top's hold cells were 70
+against at most 91.
 
 The scan hops need no repair where both flops share a clock leaf. On one leaf a ``QN`` to ``SI`` hop
 has about 20 ps at FF, and a hop between two leaves behind two clock gates loses 10 to 20 ps of
 that to skew. The chains are therefore stitched again by leaf once the tree stands (see "Modes and
-scan"), which also removes the buffers that repair had put on the old hops. On the trial build of
-release 1.5 the partition's leaf crossings fell to 539 and the spine's to 1,629, and the
-partition's hold cells on scan hops fell from 164 to 17 (Release 1.4 run against the trial build).
+scan"), which also removes the buffers that repair had put on the old hops. In the Release 1.5 run
+the partition's leaf crossings were 539 against 4,125 in the Release 1.4 run and the spine's 1,629
+against 1,659, and the partition's hold cells on scan hops were 17 against 164.
 A short hop loads the launching flop less, so its output is faster. The partition's clock to
 ``drain_data`` at FF fell by up to 37 ps in its timing view, 11 ps of it from a shorter insertion
 delay, and that is what shortened the partition-to-spine hops' hold above.
