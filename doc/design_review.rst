@@ -450,4 +450,4 @@ release 1.5 that covers it.
      - medium
      - The route stage leaves the partition-to-spine hops to the ECO, which retaps the branch on
        extracted wires before its own hold repair (the specification's "Hold repair").
-     - ``make hold-trace`` and ``make clock-trace-top`` (Release 1.5 run): top 70 hold cells against at most 91, 5 of them on partition outputs; hop gap -3.0 to -2.0 ps at SS and +4.6 to +5.6 ps at FF
+     - ``make hold-trace`` and ``make clock-trace-top`` (Release 1.5 run): top 70 hold cells against at most 91, 5 of them on partition outputs from the setup repair's own hold pass, which runs before the exception; hop gap -3.0 to -2.0 ps at SS and +4.6 to +5.6 ps at FF

@@ -8,8 +8,8 @@ ports on its east edge, AHB-Lite with ``hclk`` and ``hresetn`` on its north edge
 Gyrefalcon-RDM interface, and these notes add what the chip must supply and may expect.
 
 Every figure that a later run can change stands in a table marked "measured", with the run that
-made it. The run is the Release 1.4 run (the test command and then make signoff on a clean clone
-of commit 64513e0), which the run record "Release 1.4 run" describes. It built one layout of both
+made it. The run is the Release 1.5 run (the test command and then make signoff on a clean clone
+of commit 21f07f2), which the run record "Release 1.5 run" describes. It built one layout of both
 levels, closed at the fast grade, and ran the sign-off of ``rdm_part``, ``rdm_part_fast``,
 ``rdm_top`` and ``rdm_top_fast``. Each table names the step of that run that gave the figure, and
 the grade where the figure depends on it. The section "Revision 02" keeps the figures of release 1.2.1, which
@@ -43,17 +43,18 @@ pads land.
 Every bus input crosses a partition's band on M6, about 113 um from the pin to one buffer at the
 spine's edge, and its edge is that of the driver that the SDC sets on every input
 (``BUFx4_ASAP7_75t_R``) into that wire. Input loads and edges, measured (``make port-edges`` in the
-Release 1.4 run, the flow's extraction at SS):
+Release 1.5 run, the flow's extraction at SS):
 
 =================  ====================================  ======================  =================
 Inputs             First cells, pin capacitance          Net, min / median /     Worst edge, port
                                                          max                     / cell
 =================  ====================================  ======================  =================
-``ing_llr`` (48)   ``BUFx2`` x48 (0.51 fF)               12.9 / 14.3 / 22.2 fF   98.0 / 106.5 ps
-``ing_tag`` (22)   ``BUFx2`` x22 (0.51 fF)               13.0 / 15.7 / 23.9 fF   103.3 / 111.3 ps
-``ing_valid``      ``BUFx2`` (0.51 fF)                   15.2 fF                 69.2 / 74.5 ps
-``dec0_ready``     ``BUFx12f`` SLVT (2.34 fF)            15.9 fF                 72.8 / 79.7 ps
-``dec1_ready``     ``BUFx6f`` SLVT (1.20 fF)             14.5 fF                 66.8 / 72.3 ps
+``ing_llr`` (48)   ``BUFx2`` x47 (0.51 or 0.52 fF),      12.4 / 14.3 / 22.7 fF   99.4 / 108.2 ps
+                   ``HB2xp67`` x1 (0.45 fF)
+``ing_tag`` (22)   ``BUFx2`` x22 (0.51 or 0.52 fF)       12.7 / 14.2 / 22.1 fF   97.6 / 106.0 ps
+``ing_valid``      ``BUFx2`` (0.51 fF)                   12.7 fF                 59.4 / 63.8 ps
+``dec0_ready``     ``BUFx6f`` SLVT (1.20 fF)             15.2 fF                 69.6 / 75.7 ps
+``dec1_ready``     ``BUFx6f`` SLVT (1.20 fF)             14.7 fF                 67.7 / 73.5 ps
 =================  ====================================  ======================  =================
 
 The edge grows with the wire's capacitance, most of which couples to the neighbouring bus wires.
@@ -115,36 +116,40 @@ branch for the four partitions: a trunk buffer at the middle of the spine and on
 each partition's clock pin. The branch makes each partition's clock pin early by the partition's
 own insertion delay, so that the registers on both sides of every spine-to-partition hop see about
 one mean arrival, and delay buffers between the root and the spine's tree make up the difference.
-Since the branch shares the root and its wire with the spine, OCV charges a hop only for the clock
-after the root. The chip sees only the macro's ``clk`` pin and balances to the latency in the
-macro's timing view.
+The ECO can move the trunk onto the output of one of those buffers (see below). Since the branch
+shares the root and its wire with the spine, OCV charges a hop only for the clock after the root.
+The chip sees only the macro's ``clk`` pin and balances to the latency in the macro's timing view.
 
-Clock figures, measured in the Release 1.4 run:
+Clock figures, measured in the Release 1.5 run:
 
 ==============================================  ==========  ==========  ===============================
 Figure                                          SS          FF          Step of the run
 ==============================================  ==========  ==========  ===============================
-partition insertion delay (mean arrival at its  157.2 ps    102.7 ps    ``make views-part``,
+partition insertion delay (mean arrival at its  143.5 ps    91.5 ps     ``make views-part``,
 197 port registers after its clock pin)                                 ``rdm_part_insertion.txt``
-partition clock pins after the ``clk`` port     134.0 to    96.2 to     ``make clock-trace-top``,
-                                                135.6 ps    97.9 ps     extracted
-spine hop registers after the ``clk`` port      303.2 ps    195.3 ps    ``make clock-trace-top``,
+partition clock pins after the ``clk`` port     167.7 to    114.7 to    ``make clock-trace-top``,
+                                                168.7 ps    115.7 ps    extracted
+spine hop registers after the ``clk`` port      314.2 ps    201.6 ps    ``make clock-trace-top``,
 (645 registers, mean)                                                   extracted
-hop gap (partition pin and insertion delay,     -12.1 to    +3.6 to     ``make clock-trace-top``
-less the spine's hop registers)                 -10.5 ps    +5.3 ps
-spine and partition hop means, apart            0.5 to      7.0 to      ``make hop-skew``
-                                                3.2 ps      11.3 ps
-port registers from their mean, worst of        7.9 ps      7.9 ps      whole sign-off of the top,
-``clk`` and ``hclk``                                                    worst of all corners
+hop gap (partition pin and insertion delay,     -3.0 to     +4.6 to     ``make clock-trace-top``
+less the spine's hop registers)                 -2.0 ps     +5.6 ps
+spine and partition hop means, apart            3.5 to      7.4 to      ``make hop-skew``
+                                                10.4 ps     13.4 ps
+port registers from their mean, worst of        6.0 ps      4.3 ps      whole sign-off of the top,
+``clk`` and ``hclk``                                                    both modes
 ==============================================  ==========  ==========  ===============================
 
-At the ECO stage the partitions' port registers see the clock at 121.0 + 149.1 = 270.1 ps, which
-is 12.0 ps before the spine's hop registers. The clock-tree stage adds delay buffers one at a time
-(two in the run) until the gap is within 12 ps, half a buffer's delay, of 3 ps early at SS. Much
-of the branch is wire, which speeds up less from SS to FF than the trees do, so the partitions
-gain on the spine at FF, and the early gap at SS leaves them 2 ps early there. The whole sign-off
-of the top reads the clock slew at TT, where the worst of its 14,621 register clock pins sees
-31.5 ps against the limit of 60 ps. The partition's insertion delay is 149.1 ps at SS, against
+The clock-tree stage balances the branch on placement estimates. It adds delay buffers one at a
+time until the gap is within 12 ps, half a buffer's delay, of 3 ps early at SS, and in the run it
+added one and read +5.5 ps. Those estimates can misjudge the gap by 15 to 35 ps, so the ECO
+measures it again on extracted wires and moves the branch's trunk to another tap of the spine's
+tree. In the run the ECO read -29.5 ps and moved the trunk onto the delay buffer's output. The
+partitions' port registers then see the clock at 168.2 + 143.5 = 311.7 ps, which is 2.5 ps before
+the spine's hop registers. Much of the branch is wire, which speeds up less from SS to FF than the
+trees do, so the partitions fall behind the spine at FF, and the small early gap at SS leaves them
+about 5 ps late there, inside the bound of +9.0 ps. The whole sign-off of the top reads the clock
+slew at TT, where the worst of its 14,621 register clock pins sees 29.9 ps against the limit of
+60 ps. The partition's insertion delay is 143.5 ps at SS (157.2 ps in release 1.4), against
 271.5 ps in releases 1.2 and 1.2.1 and 162.8 ps in release 1.1, since both trees are now built
 from named LVT and SLVT cells and the partition's clock gates are SLVT (the specification's section
 "Clock tree").
@@ -226,17 +231,17 @@ ideal source, so any drop in the chip's grid above the pads comes on top and is 
 budget. The memories count 1.8 mW for each bank and 0.4 mW for each descriptor RAM at the
 standard grade, and 2.02 and 0.45 mW at the fast grade, all estimates.
 
-IR drop, measured in the Release 1.4 run, with the workload at each grade's clock:
+IR drop, measured in the Release 1.5 run, with the workload at each grade's clock:
 
 ==================  ===========  ===========  =====  ============================================
 Level and grade     VDD          VSS          Share  Step of the run
 ==================  ===========  ===========  =====  ============================================
-``rdm_part``, 941   0.34%        0.37%        1.0%   partition whole sign-off, ``ir``
-``rdm_top``, 941    1.70%        1.71%        2.0%   top whole sign-off, ``ir``, with the 16 um pads
-both added, 941     2.04%        2.08%        3.0%   ``make ir-levels``
-``rdm_part``, 842   0.38%        0.41%        1.0%   fast partition whole sign-off, ``ir``
-``rdm_top``, 842    1.90%        1.91%        2.0%   fast top whole sign-off, ``ir``
-both added, 842     2.28%        2.32%        3.0%   ``make ir-levels`` on the fast runs
+``rdm_part``, 941   0.34%        0.39%        1.0%   partition whole sign-off, ``ir``
+``rdm_top``, 941    1.68%        1.69%        2.0%   top whole sign-off, ``ir``, with the 16 um pads
+both added, 941     2.02%        2.08%        3.0%   ``make ir-levels``
+``rdm_part``, 842   0.38%        0.44%        1.0%   fast partition whole sign-off, ``ir``
+``rdm_top``, 842    1.87%        1.89%        2.0%   fast top whole sign-off, ``ir``
+both added, 842     2.25%        2.32%        3.0%   ``make ir-levels`` on the fast runs
 ==================  ===========  ===========  =====  ============================================
 
 Size
@@ -249,7 +254,7 @@ table, the context-owner tables, the completion queues with their stamps, the pe
 FIFOs and the descriptor queue. The 36 memory macros are the partitions' nine each, so these
 tables are flops.
 
-Cell counts, measured in the Release 1.4 run. The synthesized count is that of the synthesis
+Cell counts, measured in the Release 1.5 run. The synthesized count is that of the synthesis
 netlist's standard cells (``synth/counts.txt`` of each level), the own cells are the whole
 sign-off's count, which leaves buffers and ties aside, and the placed cells are the whole
 sign-off's count of the routed netlist's cells, which takes them in.
@@ -257,20 +262,46 @@ sign-off's count of the routed netlist's cells, which takes them in.
 ==============  ===========  =========  =======  =======  =========================================
 Level           Synthesized  Own cells  Placed   Limit    Step of the run
 ==============  ===========  =========  =======  =======  =========================================
-``rdm_part``    22,460       22,451     29,345   44,000   synthesis, partition whole sign-off
-``rdm_top``     46,853       46,819     53,297   92,000   synthesis, top whole sign-off
-all levels                   136,623    170,677           top whole sign-off, four partitions
+``rdm_part``    22,460       22,451     25,795   44,000   synthesis, partition whole sign-off
+``rdm_top``     46,853       46,819     52,905   92,000   synthesis, top whole sign-off
+all levels                   136,623    156,085           top whole sign-off, four partitions
                                                           counted
 ==============  ===========  =========  =======  =======  =========================================
 
 The placed cells include the spare cells, 475 in each partition and 912 in the spine (see "Spare
-cells and later changes"). Hold repair added 922 cells to the partition and 50 to the top in the
-run (``make hold-trace``), against 797 and 47 in release 1.3. The partition's count is over its
-target of 846 and stands on the pending list. The margins that the flow keeps at each stage are in
-the specification's section "Hold repair". The sign-off's worst hold slack at FF is +5.9 ps in the
-partition and +6.6 ps at the top, the same at both grades.
+cells and later changes"). Hold repair added 685 cells to the partition and 70 to the top in the
+run (``make hold-trace``), against 922 and 50 in release 1.4, so both levels meet their targets of
+at most 846 and 91 cells. The margins that the flow keeps at each stage are in the specification's
+section "Hold repair". The sign-off's worst hold slack at FF is +6.0 ps in the partition and
++6.4 ps at the top, the same at both grades.
 
-The spine's own cells by unit, measured (``make unit-counts-top`` in the Release 1.4 run). The cells
+Hold-repair cells by class, measured (``make hold-trace`` in the Release 1.5 run, over the tree,
+route and ECO stages of each level):
+
+==========  ===========================================  =====  =====  =====  =====
+Level       Class                                        Tree   Route  ECO    Total
+==========  ===========================================  =====  =====  =====  =====
+rdm_part    memory inputs                                622    18     2      642
+rdm_part    input ports                                  5      18     0      23
+rdm_part    scan hops within the level                   6      11     0      17
+rdm_part    scan paths from an input port                2      1      0      3
+rdm_part    all                                          635    48     2      685
+rdm_top     scan hops within the level                   20     17     2      39
+rdm_top     ``hclk`` paths, crossings and ports          11     12     0      23
+rdm_top     scan paths from an input port                3      0      0      3
+rdm_top     partition-to-spine hops                      0      5      0      5
+rdm_top     all                                          34     34     2      70
+==========  ===========================================  =====  =====  =====  =====
+
+The partition's cells on scan hops fell from 164 in release 1.4 to 17, since the chains are now
+formed by place and stitched again after the tree (see "Scan"). The top's route stage leaves the
+partition-to-spine hops out of its hold repair, yet 5 cells sit on them, on ``u_drain.station1_*``
+behind ``u_part_se`` and ``u_part_sw``. They are the stage's only BUFx2 hold cells, from one
+batch, and the route log shows the setup repair's own hold pass inserting 7 hold buffers before
+those hops are taken out. Reading the exception ahead of the setup repair is the fix, which this
+release does not make.
+
+The spine's own cells by unit, measured (``make unit-counts-top`` in the Release 1.5 run). The cells
 of each unit come from a synthesis of the same RTL that keeps every module, and the registers from
 the flow's flat netlist, whose registers keep their RTL names. Both syntheses map at the fast
 grade's period. The kept module boundaries give 342 cells fewer than the flat netlist (46,511
@@ -334,8 +365,9 @@ the spine) on none. The capture simulation (``make scan-capture-part`` and ``mak
 scan-capture-top``) shifts a random state in, applies one capture edge with ``scan_en`` at 0 and
 ``test_mode`` at 1, with ``clk`` and ``hclk`` pulsed together at the top, and compares the state
 shifted out with the RTL clocked once from the same state. In the Release 1.5 run it compared
-5,980 flops in the partition and 38,525 at the top with no mismatch and no X captured. It does not
-judge the memories' contents, the capture's timing or fault coverage, and no ATPG patterns exist.
+5,980 flops in the partition and 38,525 at the top with no mismatch and no X captured. The memories hold
+random words, so the check says nothing about their clearing sweep, and it gives no capture
+timing or fault coverage, and no ATPG patterns exist.
 
 Spare cells and later changes
 -----------------------------
@@ -348,14 +380,14 @@ and ``TIELOx1``, two ``SDFHx1``, and the ``TIELOx1`` that holds all their inputs
 RVT. Spares are named ``spare_c<cluster>_<kind>_<copy>``, and ``build/spares/map.txt`` (``make
 spare-map``) lists every cluster with its place.
 
-Spare cells, measured (``make spare-map`` in the Release 1.4 run, on the routed databases):
+Spare cells, measured (``make spare-map`` in the Release 1.5 run, on the routed databases):
 
 =============  ========  =====  ==========  ======================  ===================
 Level          Clusters  Cells  Area, um2   Share of the other      Farthest, any kind
                                             cells' area
 =============  ========  =====  ==========  ======================  ===================
-``rdm_part``   25        475    59.0        1.35% of 4,385.3 um2    18.0 um
-``rdm_top``    48        912    113.4       1.24% of 9,110.6 um2    14.4 um
+``rdm_part``   25        475    59.0        1.42% of 4,162.8 um2    18.0 um
+``rdm_top``    48        912    113.4       1.25% of 9,087.6 um2    14.7 um
 =============  ========  =====  ==========  ======================  ===================
 
 "Farthest" is the largest distance from any standard cell of the level to the nearest spare of a
@@ -378,17 +410,18 @@ placements alone (every cell reference but the vias, with its place and orientat
 metal-only change must leave as they are. The flow repeats itself for pinned thread counts: two
 builds of the same commit have given the same DEF and the same GDS but for the dates.
 
-Base layout checksums of release 1.4, measured (``make gds-checksum`` on a development build of
-the release's flow, and matched by the Release 1.4 run; the lines of ``runs/base_checksums.txt``).
-Release 1.3's base is that release's layout of commit ea45207, whose checksums that commit holds:
+Base layout checksums of release 1.5, measured (``make gds-checksum`` on an earlier build of
+the release's flow with make signoff's thread counts, and matched by the Release 1.5 run; the lines
+of ``runs/base_checksums.txt``). Release 1.4's base is that release's layout of commit 64513e0,
+whose checksums that commit holds:
 
 ==========  =========  ==================================================================
 Level       Checksum   SHA-256
 ==========  =========  ==================================================================
-rdm_part    stream     eef8f55002f7a6be839a11c9fa7152cc253058008d1df27129974482aedd0017
-rdm_part    placement  c8288f4b4dd2d1ea714673dd853f8a8817980b579ac0747e1190e57f159c04c4
-rdm_top     stream     167a3535badf9525c88f1b9334052eb7fe09902f3e3d8a376a0d752365c2a847
-rdm_top     placement  83ca2e529780a31cd53534c062ed22a2c7541cd5fc56862fd2c126b4fe67217f
+rdm_part    stream     3ee554287a354ad286ebccd5cc41d9d111a13dffbabfe00027b8e80dd29cd5e4
+rdm_part    placement  43230067aa995e5971bffe0628bdba33c96765eac98db016dba39af85548daa4
+rdm_top     stream     509f4475f6ac43cc1a36d92a5fc6cfdc554741f6cad58608288e201ad64a3c5f
+rdm_top     placement  027ac58b47417bbcf0f483e52df0a77ffa6fb5817c0424689b6764a8f2b742d8
 ==========  =========  ==================================================================
 
 Revision 02
@@ -454,9 +487,10 @@ their inputs by variable.
 Open items
 ----------
 
-In the Release 1.4 run both partition configurations ended their whole sign-off SIGNOFF PASS. Both
+In the Release 1.5 run both partition configurations ended their whole sign-off SIGNOFF PASS. Both
 top configurations ended SIGNOFF OPEN with the check drc open and every other check passed or not
-applicable. These items stand open in the pending list:
+applicable. Every other step of make signoff passed, and the command ended with exit status 0
+after 6,719 s. These items stand open in the pending list:
 
 ==================================  =========================================================================
 Item                                Cause, and what stands in
@@ -470,14 +504,13 @@ Item                                Cause, and what stands in
                                     seeds 2 and 3 on the Release 1.0.1 layout).
 ``rdm_top_fast:drc:rule/M4.W.3``    tool: the same rule on the same GDS, signed off again by the fast
                                     grade's configuration (184 markers, 184 of 184 on memory rails).
-``hold-trace:rdm_part``             the partition's hold-repair cells, 922 in the run against at most
-                                    846 (599 on memory inputs, 109 on input ports, 153 on scan hops at
-                                    the route stage).
 ==================================  =========================================================================
 
-Release 1.2.1's pending list also had ``rdm_top_eco:drc:rule/M4.W.3``, the same rule on its
-revision 02 in metal (392 markers, 392 of 392 on a memory's supply rail). The row left the pending
-list with that sign-off configuration.
+Release 1.4's pending list also had ``hold-trace:rdm_part``, the partition's 922 hold-repair cells
+against at most 846. With 685 in this run the target is met, and the row is gone. Release 1.2.1's
+pending list had ``rdm_top_eco:drc:rule/M4.W.3``, the same rule on its revision 02 in metal (392
+markers, 392 of 392 on a memory's supply rail). The row left the pending list with that sign-off
+configuration.
 
 What was not run
 ----------------
@@ -488,19 +521,19 @@ What was not run
   command reports its antenna check as not applicable here, so no antenna check was run at either
   level.
 - The top's gate-level runs simulate the partitions as RTL behind the top's netlist.
-- Scan capture and the timing of scan shift in simulation were not run. Shift timing is part of
-  the sign-off's timing in the ``shift`` mode.
+- The scan shift and capture simulations run the netlists without delays. Shift timing is part of
+  the sign-off's timing in the ``shift`` mode, and no ATPG patterns exist.
+- The routed netlists of both levels are proved equivalent to the RTL with ``scan_en`` at 0 only
+  (``make equiv-part-routed`` and ``make equiv-top-routed``, the top's with the partition as a
+  black box). The scan paths are covered by the shift and capture simulations, not by a proof.
 - The router's crosstalk repair is off at the top. In the earlier runs on the RTL of commit 5eb3ca8
   it added 6,246 buffers on nets into or over the partitions, which no limit asks for. In the
-  Release 1.4 run hold repair added 30 cells at the top's clock-tree stage, 20 at its route stage
-  and none at the ECO.
+  Release 1.5 run hold repair added 34 cells at the top's clock-tree stage, 34 at its route stage
+  and 2 at the ECO.
 - Release 1.2.1's revision 02 used combinational spares only. No spare flop has been used, so
   moving a spare flop's tied clock pin onto a leaf of the tree is untried.
 - The wire delays of the bus plan come from a timing session that no make target runs, on the
   release 1.0 run's top. No noise analysis runs at either level.
-- ``make signoff`` failed its ``exceptions-top`` step in the run, on a fault of that script's own
-  reading of the grade's SDCs. The step was run again from the fixed script on the run's routed top
-  and passed; the whole run was not repeated.
 
 Estimates
 ---------
@@ -550,7 +583,7 @@ both      ``build/handoff``, every view above but the    ``handoff``     as abov
 ========  =============================================  ==============  ==========================
 
 ``make handoff`` builds the views of both levels and gathers them in ``build/handoff``, one
-folder a level, with ``SHA256SUMS`` over every file. In the Release 1.4 run it gathered twelve
+folder a level, with ``SHA256SUMS`` over every file. In the Release 1.5 run it gathered twelve
 files a level, 24 in all: the LEF, the netlist, the GDS, the Liberty and SPEF of SS, TT and FF,
 the functional and shift SDC, and the speed grade's file that both SDCs source. The insertion delay stays in ``build/part/views``, since only the
 top's clock tree reads it.

@@ -692,9 +692,8 @@ The three terms are 18.6, 24.5 and 31.2 ps, which with the intrinsic edge gives 
 coupling is counted as if its far end were grounded, as the sign-off's timing counts it, and the
 sign-off's extraction puts more of a long run's coupling at its far end, where each fF costs up to
 2.2 (R\ :sub:`d` + R\ :sub:`w`), about 3.8 ps. The Release 1.5 run read 64.8 ps mean and 68.3 ps
-worst (``dec0_data[3]``) at SS on the flow's extraction, against the 84.2 ps limit. The Release 1.4
-run read 71.7 ps mean and 73.8 ps worst (``dec1_data[1]``) on the sign-off's own extraction, which
-was not read again in release 1.5.
+worst (``dec0_data[3]``) at SS on the flow's extraction, and 76.9 ps worst on the sign-off's own,
+against the 84.2 ps limit.
 
 At its inputs the block expects the edge of a BUFx4 at the pin, which is what the port budgets
 assume and what the SDC models with ``set_driving_cell`` on every input. The load is the input's
@@ -1205,7 +1204,8 @@ stage put 48 hold cells on partition outputs that the ECO's retap then left with
 FF. The route stage therefore takes these hops out of its hold repair (a hold false path through
 the partitions' outputs, read before the repair and lifted straight after it), and the ECO and
 the sign-off time them in full. In the Release 1.5 run five hold cells from the route stage still
-sit on such hops, and why the repair reached them was not traced. The top's hold cells were 70
+sit on such hops. The setup repair's own hold pass put them there, before the exception is read,
+and moving the exception ahead of the setup repair is left for a later release. The top's hold cells were 70
 against at most 91.
 
 The scan hops need no repair where both flops share a clock leaf. On one leaf a ``QN`` to ``SI`` hop

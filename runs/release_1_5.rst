@@ -150,7 +150,7 @@ on the global routes left the layout as it was (below). The route stage now take
 partition-to-spine hops out of its hold repair with a hold false path through the partitions'
 outputs, read before the repair and lifted straight after it, and the ECO and the sign-off time
 them in full. Five hold cells still sit on partition-to-spine hops from the route stage (-2.2 to
-+0.2 ps before them), and why the repair reached them through the exception was not traced. In the run the ECO's retap moved the trunk as on the trial,
++0.2 ps before them). The five are BUFx2 cells from one batch: the setup repair's own hold pass inserted 7 hold buffers before the exception was read, and reading it ahead of the setup repair is the fix, not made in this release. In the run the ECO's retap moved the trunk as on the trial,
 the hop gap came out at -3.0 to -2.0 ps at SS and +4.6 to +5.6 ps at FF (bounds -70.5 to +29.5
 and -22.0 to +9.0), and the top's hold at FF is +6.4 ps in the sign-off.
 
@@ -190,8 +190,8 @@ IR drop, VSS, partition + top = sum             0.37 + 1.71 =      0.39 + 1.69 =
 ==============================================  =================  =================  =================  =================
 
 The figures that do not depend on the period are one layout's: output edges at SS 68.3 ps worst
-(``dec0_data[3]``) and 64.8 ps mean on the flow's extraction, against 84.2 ps (release 1.4: 66.1
-ps worst); every tree pin within 54.8 ps at SS and 39.7 ps at FF in the partition, and 50.7 and
+(``dec0_data[3]``) and 64.8 ps mean on the flow's extraction, and 76.9 ps worst on the fast top's
+sign-off extraction, against 84.2 ps (release 1.4: 66.1 and 73.8 ps); every tree pin within 54.8 ps at SS and 39.7 ps at FF in the partition, and 50.7 and
 39.0 ps at the top (``make clock-slew``); partition insertion 143.5 ps at SS and 91.5 ps at FF
 (157.2 and 102.7 ps); SLVT 7.4% of the routed partition's cells and 3.8% of the top's (6.9% and
 5.5%); drain latency 10 cycles and 7,998 LLRs sustained per 1,000 cycles. The outline,
@@ -209,8 +209,8 @@ Tried and dropped
 Not run or not checked
 ----------------------
 
-- The output edges were read on the flow's extraction only, not again on the sign-off's
-  parasitics as in release 1.4. The sign-off's own ``electrical`` check passed at both grades.
+- On the sign-off's extraction only the worst output edge was read (76.9 ps, from its
+  ``electrical`` check), not the spread of all 147 as in release 1.4.
 - The DRC deck ran on the windows that the sign-off command samples (144 of the top's 720 and
   36 of the partition's 121).
 - No noise analysis ran at either level.
@@ -219,5 +219,6 @@ Not run or not checked
   contents, or give fault coverage, and no ATPG patterns exist.
 - The memories have typical-only timing views and no layout, so figures through a memory, and
   the power, are estimates.
-- The route stage's retap of the partition branch and its exclusion of the partition-to-spine
-  hops rest on one layout's gap (-14.5 ps on global routes, -29.7 ps extracted).
+- The route stage's exclusion of the partition-to-spine hops rests on one layout's gap (-14.5
+  ps on global routes, -29.7 ps extracted), and the setup repair's hold pass still runs before
+  it (five cells).

@@ -33,7 +33,7 @@ sign-off command itself gets wrong (see "Open items"). Every other target is met
 | hold at SS and FF, partition | +22.8 ps, +6.0 ps | +22.8 ps, +6.0 ps |
 | hold at SS and FF, top | +25.1 ps, +6.4 ps | +25.1 ps, +6.4 ps |
 | flat timing over both levels, setup at SS and hold at FF | +160.4 ps, +6.0 ps | +61.4 ps, +6.0 ps |
-| output edge at a top pin, a tenth of the period (94.1 and 84.2 ps) | 68.3 ps | 68.3 ps |
+| output edge at a top pin, a tenth of the period (94.1 and 84.2 ps), sign-off | 76.9 ps | 76.9 ps |
 | clock-tree pins at most 60 ps at SS, partition and top | 54.8 ps, 50.7 ps | 54.8 ps, 50.7 ps |
 | partition insertion delay at most 180 ps at SS | 143.5 ps | 143.5 ps |
 | static IR drop (VSS), partition 1.0%, top 2.0%, added 3.0% | 0.39%, 1.69%, 2.08% | 0.44%, 1.89%, 2.32% |
@@ -114,14 +114,14 @@ tried again in the run and are unchanged:
 Not run or not checked in the Release 1.5 run:
 
 - The DRC deck runs on sampled windows (144 of the top's 720 and 36 of the partition's 121).
-- No noise analysis runs at either level. The output edges are held short instead, and were read
-  on the flow's extraction only.
+- No noise analysis runs at either level. The output edges are held short instead.
 - The capture simulation covers one capture edge from one random state a level. It does not time
   the capture or give fault coverage, and no ATPG patterns exist.
 - The memories have typical-only timing views and no layout, so every figure through a memory,
   and the power, are estimates.
 - Five hold cells from the top's route stage sit on partition-to-spine hops, which that stage
-  leaves to the ECO, and why the repair reached them was not traced.
+  leaves to the ECO. The setup repair's own hold pass put them there before the stage reads its
+  exception, and that order is not yet changed.
 
 ## Documents
 
