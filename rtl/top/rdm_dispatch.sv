@@ -17,6 +17,10 @@ module rdm_dispatch (
   input  logic [47:0]      beat_llr,
   input  logic [21:0]      beat_tag,
   output logic             beat_ready,
+  input  logic             beat_stale,
+  input  logic             skid_full,
+  output logic             purge_valid,
+  output logic [5:0]       purge_handle,
 
   // descriptor queue, whose read side the fabric reset also clears
   input  logic             fabric_rst_n,
@@ -46,6 +50,11 @@ module rdm_dispatch (
   input  logic [3:0][4:0]  part_done_ctx,
   input  logic [3:0]       part_free_valid,
   input  logic [3:0][4:0]  part_free_ctx,
+
+  // last words taken at the decoder ports
+  input  logic [1:0]       left_valid,
+  input  logic [1:0][5:0]  left_handle,
+  input  logic [1:0]       left_segment,
 
   // tag look-up for the drain
   input  logic [3:0][4:0]  tag_ctx,
@@ -138,10 +147,13 @@ module rdm_dispatch (
   logic [1:0]       marker_q;
   logic [1:0]       marker_gen_q;
   logic [1:0]       command_ahead;
+  logic [1:0]       beats_ahead;
+  logic             command_hold;
   logic [5:0]       command_handle;
 
   // check stage
   logic             check_valid;
+  logic             check_stale;
   logic [47:0]      check_llr;
   logic [4:0]       check_slot;
   logic [5:0]       check_handle;
@@ -217,6 +229,9 @@ module rdm_dispatch (
     .freed_valid       (freed_valid),
     .freed_handle      (freed_handle),
     .freed_segment     (freed_segment),
+    .left_valid        (left_valid),
+    .left_handle       (left_handle),
+    .left_segment      (left_segment),
     .in_use            (in_use),
     .placed            (placed),
     .forced            (forced),
@@ -367,14 +382,16 @@ module rdm_dispatch (
   // A limit of 0 turns the stall timer off: the beat is held until its handle is placed, and the
   // timer keeps its value, since it counts only while the limit is running.
   assign timer_off   = stall_limit == '0;
-  assign hold_timed  = !now_placed && index_zero && check_timer < stall_limit;
-  assign hold        = hold_timed || (!now_placed && index_zero && timer_off);
-  assign expire      = !now_placed && index_zero && check_timer >= stall_limit && !timer_off;
-  assign unassigned  = (!now_placed && !index_zero) || (now_placed && now_forced);
-  assign slot_error  = now_placed && !now_forced && check_slot != copy_slot;
-  assign index_error = now_placed && !now_forced && check_slot == copy_slot
+  // A stale beat was taken before its handle was forced complete. It belongs to the forced
+  // codeblock whatever the table says now, because the handle can be placed again meanwhile.
+  assign hold_timed  = !check_stale && !now_placed && index_zero && check_timer < stall_limit;
+  assign hold        = hold_timed || (!check_stale && !now_placed && index_zero && timer_off);
+  assign expire      = !check_stale && !now_placed && index_zero && check_timer >= stall_limit && !timer_off;
+  assign unassigned  = check_stale || (!now_placed && !index_zero) || (now_placed && now_forced);
+  assign slot_error  = !check_stale && now_placed && !now_forced && check_slot != copy_slot;
+  assign index_error = !check_stale && now_placed && !now_forced && check_slot == copy_slot
                        && (check_index != now_next || now_all_taken);
-  assign accepted    = now_placed && !now_forced && check_slot == copy_slot
+  assign accepted    = !check_stale && now_placed && !now_forced && check_slot == copy_slot
                        && check_index == now_next && !now_all_taken;
 
   // the table holds E as the index of the last beat, (E - 1) / 8, and E mod 8
@@ -394,7 +411,7 @@ module rdm_dispatch (
   assign forward     = accepted && !surplus;
   assign commit_last = last_beat;
 
-  assign check_move   = check_valid && !command_execute && !hold && (!forward || forward_ready);
+  assign check_move   = check_valid && !command_hold && !hold && (!forward || forward_ready);
   assign commit       = check_move && accepted;
   assign check_take   = !command_read && !check_wait && (!check_valid || check_move);
   assign check_reload = check_wait && !command_read;
@@ -405,14 +422,18 @@ module rdm_dispatch (
     if (!rst_n) begin
       check_valid <= 1'b0;
       check_wait  <= 1'b0;
+      check_stale <= 1'b0;
     end else if (check_take) begin
       check_valid <= beat_valid;
       check_wait  <= 1'b0;
+      check_stale <= beat_valid && (beat_stale || (purge_valid && beat_tag[16:11] == purge_handle));
     end else if (check_move) begin
       check_valid <= 1'b0;
       check_wait  <= 1'b0;
+      check_stale <= 1'b0;
     end else begin
       check_wait  <= check_valid && !now_placed;
+      check_stale <= check_stale || (purge_valid && check_handle == purge_handle);
     end
   end
 
@@ -521,7 +542,13 @@ module rdm_dispatch (
   end
 
   // command sequence
+  // A force lets pass only the beats that were in the ingest head, the skid and the check register
+  // when it arrived, then holds the check stage until it has been executed.
   assign command_execute = command_state == COMMAND_EXECUTE;
+  assign command_hold    = (command_state == COMMAND_ORDER && command_ahead == '0)
+                           || command_state == COMMAND_READ || command_state == COMMAND_CHECK
+                           || command_execute;
+  assign beats_ahead     = 2'(check_valid) + 2'(beat_valid) + 2'(skid_full) - 2'(check_move);
   assign command_now     = command_execute && forward_ready;
   assign command_active  = placed[command_handle] && !forced[command_handle];
   assign lookup_part     = command_part;
@@ -530,6 +557,8 @@ module rdm_dispatch (
   assign marker[1]       = command_active && command_segmented && live[1][command_handle]
                            && !lookup_done[1];
   assign force_event     = command_now && command_active_q;
+  assign purge_valid     = force_event;
+  assign purge_handle    = command_handle;
 
   always_ff @(posedge clk) begin
     if (command_state == COMMAND_IDLE) begin
@@ -564,7 +593,7 @@ module rdm_dispatch (
           if (cmd_valid) begin
             if (cmd_opcode == 2'd1) begin
               command_state <= COMMAND_ORDER;
-              command_ahead <= 2'd3;
+              command_ahead <= beats_ahead;
             end else begin
               if (cmd_opcode == 2'd3) begin
                 stall_limit <= cmd_value;
@@ -574,14 +603,13 @@ module rdm_dispatch (
             end
           end
         end
-        // Let the beats that were taken before the command arrived pass their checks first.
-        // At most three wait (ingest head and skid, check register), and a held beat 0 ends
-        // the wait, so a force can still free the queue that the held beat waits for.
+        // The beats taken before the command arrived pass their checks first. A held beat 0
+        // ends the wait, so a force can still free the units that the held beat waits for.
         COMMAND_ORDER: begin
           if (check_move) begin
             command_ahead <= command_ahead - 2'd1;
           end
-          if (command_ahead == '0 || (!check_valid && !beat_valid) || (check_valid && hold)) begin
+          if (command_ahead == '0 || (check_valid && hold)) begin
             command_state <= COMMAND_READ;
             command_read  <= 1'b1;
           end

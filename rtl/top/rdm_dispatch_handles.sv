@@ -3,8 +3,8 @@
 // codeblock has been placed, and it becomes placed two cycles later. The beat index and the
 // last-beat flag have their own write, and a fresh flag stands for index 0 until the first beat, so
 // both banks of fields are clock-gated per entry and need no data select. A handle is released, all at
-// once for every handle that qualifies, when both codeblocks are freed and either its last beat was
-// taken or it was forced complete.
+// once for every handle that qualifies, when both codeblocks are freed and their last words taken at
+// a decoder port, and either its last beat was taken or it was forced complete.
 module rdm_dispatch_handles (
   input  logic             clk,
   input  logic             rst_n,
@@ -50,6 +50,11 @@ module rdm_dispatch_handles (
   input  logic [3:0][5:0]  freed_handle,
   input  logic [3:0]       freed_segment,
 
+  // last word of a codeblock taken at a decoder port
+  input  logic [1:0]       left_valid,
+  input  logic [1:0][5:0]  left_handle,
+  input  logic [1:0]       left_segment,
+
   output logic [63:0]      in_use,
   output logic [63:0]      placed,
   output logic [63:0]      forced,
@@ -65,6 +70,7 @@ module rdm_dispatch_handles (
   logic [63:0]                 last_taken;
   logic [63:0]                 all_taken;
   logic [63:0]                 releasable;
+  logic [1:0][63:0]            leaving;
   logic [FIELD_BITS-1:0]       entry_bus;
   logic [FIELD_BITS-1:0]       read_field;
 
@@ -138,7 +144,8 @@ module rdm_dispatch_handles (
   assign {read_slot, read_e_code, read_part, read_ctx} = read_field;
 
   assign all_taken  = ~fresh & last_taken;
-  assign releasable = in_use & placed & ~live[0] & ~live[1] & (all_taken | forced);
+  assign releasable = in_use & placed & ~live[0] & ~live[1] & ~leaving[0] & ~leaving[1]
+                      & (all_taken | forced);
 
   // handle state
   always_ff @(posedge clk) begin
@@ -148,13 +155,21 @@ module rdm_dispatch_handles (
       forced   <= '0;
       fresh    <= '0;
       live     <= '0;
+      leaving  <= '0;
     end else begin
       for (int h = 0; h < 64; h++) begin
         logic [1:0] freed_now;
+        logic [1:0] left_now;
         freed_now = '0;
+        left_now  = '0;
         for (int p = 0; p < 4; p++) begin
           if (freed_valid[p] && freed_handle[p] == 6'(h)) begin
             freed_now[freed_segment[p]] = 1'b1;
+          end
+        end
+        for (int n = 0; n < 2; n++) begin
+          if (left_valid[n] && left_handle[n] == 6'(h)) begin
+            left_now[left_segment[n]] = 1'b1;
           end
         end
         if (claim_valid && claim_handle == 6'(h)) begin
@@ -168,6 +183,8 @@ module rdm_dispatch_handles (
           fresh[h]   <= 1'b1;
           live[0][h] <= 1'b1;
           live[1][h] <= segmented[h];
+          leaving[0][h] <= 1'b1;
+          leaving[1][h] <= segmented[h];
         end else begin
           if (force_valid && force_handle == 6'(h)) begin
             forced[h] <= 1'b1;
@@ -178,6 +195,9 @@ module rdm_dispatch_handles (
           for (int s = 0; s < 2; s++) begin
             if (freed_now[s]) begin
               live[s][h] <= 1'b0;
+            end
+            if (left_now[s]) begin
+              leaving[s][h] <= 1'b0;
             end
           end
         end

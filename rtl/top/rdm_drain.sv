@@ -29,6 +29,11 @@ module rdm_drain (
   output logic [63:0]      dec1_data,
   output logic [7:0]       dec1_tag,
 
+  // last word of a codeblock taken at a port, for the handle table
+  output logic [1:0]       left_valid,
+  output logic [1:0][5:0]  left_handle,
+  output logic [1:0]       left_segment,
+
   output logic [7:0]       drain_latency
 );
 
@@ -361,6 +366,20 @@ module rdm_drain (
 
     // Every drain starts on a free port, so its first word is never held by the decoder.
     assert property (@(posedge clk) disable iff (!rst_n) waiting[n] |-> waited[n] < LATENCY_BOUND);
+  end
+
+  // Registered, because the ready inputs arrive late and the handle table compares all 64 entries.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left_valid <= '0;
+    end else begin
+      left_valid <= {taken[1] && out_last[1], taken[0] && out_last[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    left_handle  <= {port_handle[1], port_handle[0]};
+    left_segment <= {port_segment[1], port_segment[0]};
   end
 
   // partition busy from its grant until its last word is taken

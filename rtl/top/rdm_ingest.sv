@@ -2,7 +2,8 @@
 // The port feeds a two-entry buffer (head and skid) so that ing_ready comes straight from a flop
 // and the port still takes a beat every cycle while the dispatcher takes one. The core reset, as
 // it asserts asynchronously, gates ing_ready as the last gate before the pin, so no beat is taken
-// at the edge where the reset arrives.
+// at the edge where the reset arrives. When a handle is forced complete, its beats in the head and
+// the skid are marked stale, and the dispatcher drops them as unassigned.
 module rdm_ingest (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,13 +17,22 @@ module rdm_ingest (
   output logic        beat_valid,
   output logic [47:0] beat_llr,
   output logic [21:0] beat_tag,
-  input  logic        beat_ready
+  output logic        beat_stale,
+  input  logic        beat_ready,
+  output logic        skid_full,
+
+  input  logic        purge_valid,
+  input  logic [5:0]  purge_handle
 );
 
   logic        head_valid;
   logic [47:0] head_llr;
   logic [21:0] head_tag;
+  logic        head_stale;
   logic        skid_valid;
+  logic        skid_stale;
+  logic        purge_head;
+  logic        purge_skid;
   logic [47:0] skid_llr;
   logic [21:0] skid_tag;
   logic        take;
@@ -32,12 +42,19 @@ module rdm_ingest (
   assign take      = ing_valid & ing_ready;
   assign pop       = head_valid & beat_ready;
 
+  assign purge_head = purge_valid && head_valid && head_tag[16:11] == purge_handle;
+  assign purge_skid = purge_valid && skid_valid && skid_tag[16:11] == purge_handle;
+
   // head register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
+      head_stale <= 1'b0;
     end else if (pop || !head_valid) begin
       head_valid <= skid_valid | take;
+      head_stale <= skid_valid && (skid_stale || purge_skid);
+    end else begin
+      head_stale <= head_stale || purge_head;
     end
   end
 
@@ -65,6 +82,14 @@ module rdm_ingest (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_stale <= 1'b0;
+    end else begin
+      skid_stale <= skid_valid && !pop && (skid_stale || purge_skid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!skid_valid) begin
       skid_llr <= ing_llr;
       skid_tag <= ing_tag;
@@ -74,5 +99,7 @@ module rdm_ingest (
   assign beat_valid = head_valid;
   assign beat_llr   = head_llr;
   assign beat_tag   = head_tag;
+  assign beat_stale = head_stale;
+  assign skid_full  = skid_valid;
 
 endmodule

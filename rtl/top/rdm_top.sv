@@ -110,6 +110,10 @@ module rdm_top (
   logic [47:0]           beat_llr;
   logic [21:0]           beat_tag;
   logic                  beat_ready;
+  logic                  beat_stale;
+  logic                  skid_full;
+  logic                  purge_valid;
+  logic [5:0]            purge_handle;
   logic                  desc_fifo_valid;
   logic [DESC_BITS-1:0]  desc_fifo_data;
   logic                  desc_fifo_pop;
@@ -142,6 +146,9 @@ module rdm_top (
   logic [3:0][4:0]       tag_ctx;
   logic [3:0][5:0]       tag_handle;
   logic [3:0]            tag_segment;
+  logic [1:0]            left_valid;
+  logic [1:0][5:0]       left_handle;
+  logic [1:0]            left_segment;
 
   logic [15:0]           drop_slot;
   logic [15:0]           drop_index;
@@ -166,7 +173,11 @@ module rdm_top (
     .beat_valid       (beat_valid),
     .beat_llr         (beat_llr),
     .beat_tag         (beat_tag),
-    .beat_ready       (beat_ready)
+    .beat_stale       (beat_stale),
+    .beat_ready       (beat_ready),
+    .skid_full        (skid_full),
+    .purge_valid      (purge_valid),
+    .purge_handle     (purge_handle)
   );
 
   rdm_dispatch u_dispatch (
@@ -176,6 +187,10 @@ module rdm_top (
     .beat_valid       (beat_valid),
     .beat_llr         (beat_llr),
     .beat_tag         (beat_tag),
+    .beat_stale       (beat_stale),
+    .skid_full        (skid_full),
+    .purge_valid      (purge_valid),
+    .purge_handle     (purge_handle),
     .beat_ready       (beat_ready),
     .fabric_rst_n     (fabric_rst_clk_n),
     .desc_fifo_valid  (desc_fifo_valid),
@@ -200,6 +215,9 @@ module rdm_top (
     .part_done_ctx    (part_done_ctx),
     .part_free_valid  (part_free_valid),
     .part_free_ctx    (part_free_ctx),
+    .left_valid       (left_valid),
+    .left_handle      (left_handle),
+    .left_segment     (left_segment),
     .tag_ctx          (tag_ctx),
     .tag_handle       (tag_handle),
     .tag_segment      (tag_segment),
@@ -238,6 +256,9 @@ module rdm_top (
     .dec1_ready       (dec1_ready),
     .dec1_data        (dec1_data),
     .dec1_tag         (dec1_tag),
+    .left_valid       (left_valid),
+    .left_handle      (left_handle),
+    .left_segment     (left_segment),
     .drain_latency    (drain_latency)
   );
 

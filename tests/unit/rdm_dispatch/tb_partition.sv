@@ -75,6 +75,7 @@ module tb_partition #(
   longint         free_due [$];
   int             free_queue [$];
   int             tag_pending;
+  int             owner [32];
 
   // allocation rule against the stand-ins' own free maps
   task automatic check_choice(int c, int units);
@@ -234,6 +235,7 @@ module tb_partition #(
         record.segment = int'(tag_segment);
         record.forced  = forced[tag_pending];
         record.llrs    = llrs[tag_pending];
+        owner[tag_pending] = 2 * int'(tag_handle) + int'(tag_segment);
         completions.push_back(record);
         tag_pending = -1;
       end
@@ -255,6 +257,7 @@ module tb_partition #(
         c = free_queue.pop_front();
         void'(free_due.pop_front());
         state[c]   = IDLE;
+        words_left.push_back(owner[c]);
         free_valid <= 1'b1;
         free_ctx   <= 5'(c);
         free_map[ID] |= ((32'h1 << size[c]) - 1) << c;

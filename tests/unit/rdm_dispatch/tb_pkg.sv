@@ -32,6 +32,9 @@ package tb_pkg;
   endclass
 
   completion completions[$];
+
+  // last words taken at the stand-in decoder ports, as handle * 2 + segment
+  int        words_left[$];
   load       loads[$];
   int        markers_ignored = 0;
   int        markers_taken   = 0;

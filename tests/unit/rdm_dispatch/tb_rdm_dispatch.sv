@@ -53,6 +53,13 @@ module tb_rdm_dispatch;
   logic [3:0][4:0]  tag_ctx;
   logic [3:0][5:0]  tag_handle;
   logic [3:0]       tag_segment;
+  logic [1:0]       left_valid;
+  logic [1:0][5:0]  left_handle;
+  logic [1:0]       left_segment;
+  logic             beat_stale;
+  logic             skid_full;
+  logic             purge_valid;
+  logic [5:0]       purge_handle;
 
   // status
   logic [15:0]      drop_slot;
@@ -80,7 +87,11 @@ module tb_rdm_dispatch;
     .beat_valid       (beat_valid),
     .beat_llr         (beat_llr),
     .beat_tag         (beat_tag),
-    .beat_ready       (beat_ready)
+    .beat_stale       (beat_stale),
+    .beat_ready       (beat_ready),
+    .skid_full        (skid_full),
+    .purge_valid      (purge_valid),
+    .purge_handle     (purge_handle)
   );
 
   rdm_dispatch u_dispatch (
@@ -90,7 +101,12 @@ module tb_rdm_dispatch;
     .beat_valid       (beat_valid),
     .beat_llr         (beat_llr),
     .beat_tag         (beat_tag),
+    .beat_stale       (beat_stale),
+    .skid_full        (skid_full),
+    .purge_valid      (purge_valid),
+    .purge_handle     (purge_handle),
     .beat_ready       (beat_ready),
+    .fabric_rst_n     (rst_n),
     .desc_fifo_valid  (desc_fifo_valid),
     .desc_fifo_data   (desc_fifo_data[39:0]),
     .desc_fifo_pop    (desc_fifo_pop),
@@ -113,6 +129,9 @@ module tb_rdm_dispatch;
     .part_done_ctx    (part_done_ctx),
     .part_free_valid  (part_free_valid),
     .part_free_ctx    (part_free_ctx),
+    .left_valid       (left_valid),
+    .left_handle      (left_handle),
+    .left_segment     (left_segment),
     .tag_ctx          (tag_ctx),
     .tag_handle       (tag_handle),
     .tag_segment      (tag_segment),
@@ -152,6 +171,25 @@ module tb_rdm_dispatch;
       .tag_handle  (tag_handle[p]),
       .tag_segment (tag_segment[p])
     );
+  end
+
+  // stand-in decoder ports: the last word of a freed codeblock is taken a few cycles later, at
+  // most two a cycle
+  always @(posedge clk) begin
+    left_valid <= '0;
+    if (!rst_n) begin
+      words_left.delete();
+    end else begin
+      for (int n = 0; n < 2; n++) begin
+        if (words_left.size() > 0 && $urandom_range(3) == 0) begin
+          int word;
+          word = words_left.pop_front();
+          left_valid[n]   <= 1'b1;
+          left_handle[n]  <= 6'(word / 2);
+          left_segment[n] <= 1'(word % 2);
+        end
+      end
+    end
   end
 
   // no unknown control output after reset (four-state runs)

@@ -349,6 +349,8 @@ task automatic test_recover();
   while (again.sent < again.beats) send_next(again);
   wait_sent();
   finish_all('{y, again, x});
-  // the three late beats of 40 reach the checks after its next descriptor (slot 6) is placed
-  check_counters(3, 0, 0, 0);
+  // Beats 10 and 11 of 40 were taken before the force, so they are dropped as unassigned although
+  // its next descriptor (slot 6) is placed by the time they reach the checks. Beat 12 waited at
+  // the port, so it is taken after the force and fails the slot check of the new descriptor.
+  check_counters(1, 0, 2, 0);
 endtask
