@@ -98,7 +98,8 @@ macro's SDC, and an unset or unknown grade stops the SDC. The timing views, netl
 GDS are the same for both grades, since they hold delays and not the period.
 
 The two clocks are asynchronous, and no phase or frequency relation between them is assumed. Both
-must run during every reset. The port budgets assume a BUFx4-class driver and a 10 fF load at every
+must run during every reset. Between AHB transfers ``hclk`` may stop, and ``ahb_irq`` and the
+snapshot registers change only while it runs. The port budgets assume a BUFx4-class driver and a 10 fF load at every
 port, and the input and output delays are those of the Gyrefalcon-RDM specification, section
 "Timing budgets". The budgets count from the mean clock arrival at the macro's registers, which
 the timing views carry as the clock pin's latency.
@@ -202,8 +203,8 @@ Software rules
 - ``STALL_LIMIT`` and ``CMD`` writes share one command channel, and a write answers ERROR while
   ``STATUS`` bit 9 shows a command busy. The limit survives a fabric reset.
 - An equalizer beat with index 0 for a handle that is not yet placed is held in the dispatcher,
-  and after two more beats ``ing_ready`` stays low for every UCI, for up to ``STALL_LIMIT`` + 8
-  cycles. This is a safety net, not a way of working.
+  and after two more beats ``ing_ready`` stays low for every UCI, for up to ``STALL_LIMIT`` cycles
+  after the beat reaches the check stage. This is a safety net, not a way of working.
 
 Decoder ports
 -------------

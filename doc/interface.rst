@@ -110,7 +110,7 @@ Ingest port
 -----------
 
 A beat is taken at a rising edge of ``clk`` with ``ing_valid`` and ``ing_ready`` both high.
-``ing_valid`` may rise at any edge and may fall before the beat is taken. Beat index b holds LLRs
+``ing_valid`` may rise at any edge, and it may fall, or the beat change, before the beat is taken. Beat index b holds LLRs
 8b to 8b + 7 of its UCI, lane 0 first. The last beat of a UCI holds ceil(E/8) - 1 as its index,
 and its lanes past LLR E - 1 are ignored.
 
@@ -141,8 +141,10 @@ wait at the port for a partition's beat queue. The port takes at most one beat e
 Behind a held beat the port takes at most two more beats into its input registers, and then
 ``ing_ready`` stays low until the held beat is placed or dropped. Those beats are checked in
 order afterwards, and nothing behind a held beat is lost. The hold is counted from the cycle the
-beat reaches the dispatcher's check stage, at most eight cycles after the port took it, so with a
-non-zero limit a held beat is dropped at most ``STALL_LIMIT`` + 8 cycles after it was taken. A new
+beat reaches the dispatcher's check stage. That is at most eight cycles after the port took it,
+unless the beats ahead of it wait for a partition's beat queue (as during the clearing sweep after
+a core reset). With a non-zero limit a held beat is dropped ``STALL_LIMIT`` cycles after it reaches
+the check stage. A new
 ``STALL_LIMIT`` applies from the cycle it reaches the core, at most 32 ``clk`` cycles after the
 data phase of its write.
 ``ing_ready`` is low while the core reset is asserted and from the reset's assertion edge on, so
@@ -240,7 +242,9 @@ beyond that point are ranked as if they had completed together, in order of part
 ``DRAIN_LATENCY`` holds, for the latest codeblock, the cycles from the edge that loaded the drain
 request register to the edge that loaded its first word into the decoder output register. A drain
 starts only on a free port, so ``decN_ready`` does not enter it, and it is at most 13 for every
-drain. When both ports load a first word in one cycle, it holds the smaller of the two.
+drain. When both ports load a first word in one cycle, it holds the smaller of the two. With a port
+free and nothing else in its partition, a codeblock's drain request comes at most 64 cycles after
+its last beat is taken.
 
 Registers
 ---------
@@ -283,7 +287,8 @@ counters live in the core domain, set by the events above and cleared by the cor
 command 2. The counters saturate at 65,535. Every RO register but ID, STATUS and IRQ_ENABLE is a
 snapshot of core-domain state, refreshed at least once every 16 ``hclk`` cycles, and a read
 returns a value that the state held at one instant within the last 16 ``hclk`` cycles, never a
-mix of two. ``STALL_LIMIT`` reads back the limit that the core is using.
+mix of two. This bound, and the 32 ``clk`` cycles in which a command or a limit reaches the core,
+hold at the functional clocks. ``STALL_LIMIT`` reads back the limit that the core is using.
 
 A write to ``STALL_LIMIT`` is sent to the core over the command channel, like a command. The
 core copy changes only through this channel or by the core reset, which returns it to 2,048.
@@ -306,7 +311,8 @@ synchronizer. It reads 1 from the first ``hclk`` rising edge after ``rst_n`` is 
 from the third ``hclk`` rising edge after ``rst_n`` is released. A ``DESC_HI`` or ``CMD`` write
 whose address phase ends at the edge where the bit rises still answers OKAY, and its descriptor or
 command is lost, because the core reset empties the queue and ends the command in any case. The
-descriptor count in STATUS reads 0 from the same edge.
+descriptor count in STATUS reads 0 from the same edge. A write whose address phase ends at the
+edge where the bit falls still answers ERROR.
 
 Allocation and placement
 ------------------------
@@ -333,7 +339,8 @@ Force complete
 Command 1 ends every codeblock of the handle that has not completed. The marker travels behind
 the codeblock's accepted beats, so every LLR taken before the command reaches the core is summed
 before the drain. Later beats of the handle are dropped as unassigned. A command for a handle that
-is not assigned has no effect.
+is not assigned has no effect. A command reaches the dispatcher at most 32 ``clk`` cycles after the
+data phase of its write, as a ``STALL_LIMIT`` write does.
 
 A held beat 0 is the exception. The dispatcher waits for the beats taken ahead of a command only
 until one of them is a held beat 0, so that a force can free the units the held beat waits for.
@@ -503,7 +510,8 @@ order of events as described here, and the partition relies on it.
 Port                     Dir   Width  Meaning
 =======================  ====  =====  ==========================================================
 ``clk``                  in    1      core clock
-``rst_n``                in    1      synchronous reset, active low, from the spine's reset register
+``rst_n``                in    1      synchronous reset, active low, from the spine's reset
+                                       register, low for at least 32 cycles
 ``scan_en``              in    1      scan shift enable, also the clock gates' test enable
 ``test_mode``            in    1      test mode
 ``scan_in``              in    4      scan chain inputs
@@ -549,7 +557,8 @@ Rules at the partition ports:
 - ``done_valid`` pulses once a context's E_r LLRs, or all LLRs before its force marker, are
   written to the banks.
 - The spine sends ``drain_req_valid`` only for a context that has completed and only while the
-  partition streams no other context. The partition starts with 12 drain credits, spends one
+  partition streams no other context. A partition streams a context from its drain request until
+  it has sent ``drain_last``. The partition starts with 12 drain credits, spends one
   when it issues the read of a word and gets one back with each ``drain_credit`` pulse. ``drain_last`` marks word
   N/8 - 1.
 - ``free_valid`` pulses once the last word of the context is cleared. The context is then idle.

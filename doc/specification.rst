@@ -448,11 +448,11 @@ after it. Each domain gets a copy of the other's reset through a two-flop synchr
 and the port keeps the AHB input delays of the other AHB inputs. Every flop
 outside the reset synchronizers has a synchronous reset, so that it can be scanned with SDFHx1.
 
-The partitions get the core reset from the spine's reset register through their own reset
-register, two registers in all, the same depth as every spine-to-partition port. A partition
-therefore enters and leaves reset two cycles after the spine. No transfer is lost in those two
-cycles, because the spine can only send a descriptor load or a beat once it holds a descriptor or a
-credit, and it holds neither so soon after a reset.
+The partitions get the core reset through one register in the spine, ``part_rst_n`` beside each
+partition's pins, and each partition uses its ``rst_n`` port directly as the synchronous reset of
+its units. A partition therefore enters and leaves reset one cycle after the spine. No transfer is
+lost in that cycle, because the spine can only send a descriptor load or a beat once it holds a
+descriptor or a credit, and it holds neither so soon after a reset.
 
 The effect of each reset at the ports is given in the interface's section "Resets". Inside, a core
 reset alone clears the dispatcher, the handle table, the drain scheduler and FIFOs, the counters,
@@ -475,17 +475,17 @@ latest (the first edge may miss it, then two flops), and the ``hclk`` registers 
 fourth. The ``clk`` side's synchronizers of ``hclk`` state are reset with the ``clk`` side and
 sample again when it is released, so the ``hclk`` side must have reset its pointers and request by
 then, or the core would read a stale write pointer as queued descriptors. In the ``clk`` domain the
-reset reaches the spine's flops at the first edge, the spine's reset register at the first, the
-partition's at the second, and the partition's flops, the sweep counter among them, at the third,
+reset reaches the spine's flops and the spine's reset register at the first edge, and the
+partition's flops, the sweep counter among them, at the second,
 so the clearing sweep starts again from word 0 when the reset ends. The fabric reset has the same
 needs with the clocks swapped, and its own domain needs only one edge.
 
 =========  ===================================  ==================================  ============
 Reset      Need in clk                          Need in hclk                        Specified
 =========  ===================================  ==================================  ============
-rst_n      3 cycles: spine, reset pipeline of   4 cycles: 3 through the two-flop    32 clk and
-           two registers, partition flops and   synchronizer, 1 for the registers   8 hclk
-           sweep counter                        behind it
+rst_n      2 cycles: the spine and its reset    4 cycles: 3 through the two-flop    32 clk and
+           register, then the partition flops   synchronizer, 1 for the registers   8 hclk
+           and sweep counter                    behind it
 hresetn    4 cycles: 3 through the two-flop     2 cycles: the register file and     32 clk and
            synchronizer, 1 for the FIFO read    the ``hclk`` sides of the           8 hclk
            side, after the ``hclk`` register    crossings, and the register ahead
@@ -1279,7 +1279,9 @@ Run                      What it shows
 =======================  ============================================================================
 ``test=workload``        64 interleaved codeblocks (N = 512, E = 2,048) with random interleaving and
                          every word checked. Prints ``FIGURE ingest_llr_per_kcycle`` (target at
-                         least 6,500) and writes the activity for power.
+                         least 6,500), which counts the LLRs taken from the first to the last beat
+                         of the 64 UCIs with both decoders ready throughout, and writes the
+                         activity for power.
 ``test=drain``           directed drains from the farthest partition, printing
                          ``FIGURE drain_latency_cycles`` (limit 13). Port order, same-cycle
                          completions, decoder back-pressure on both ports with several partitions

@@ -48,9 +48,8 @@ rdm_part 64513e0 1.4       sign-off         +87.3      0          +5.9       0  
 rdm_part_fast 64513e0      sign-off         +37.8      0          +5.9       0         0      4,445        ``release_1_4.rst``
 rdm_top 64513e0 1.4        sign-off         +162.8     0          +6.6       0         184    9,225        ``release_1_4.rst``
 rdm_top_fast 64513e0       sign-off         +63.8      0          +6.6       0         184    9,225        ``release_1_4.rst``
-
-
-
-
-
+rdm_part 21f07f2 1.5       sign-off         +153.6     0          +6.0       0         0      4,222        ``release_1_5.rst``
+rdm_part_fast 21f07f2      sign-off         +63.4      0          +6.0       0         0      4,222        ``release_1_5.rst``
+rdm_top 21f07f2 1.5        sign-off         +160.4     0          +6.4       0         184    9,202        ``release_1_5.rst``
+rdm_top_fast 21f07f2       sign-off         +61.4      0          +6.4       0         184    9,202        ``release_1_5.rst``
 =========================  ===============  =========  =========  =========  ========  =====  ===========  =====================================
