@@ -1626,6 +1626,118 @@ module rdm_tb;
         note("both codeblocks used one port, the second after the first");
       end
       check_counters("after the drains");
+
+      // release waits for the decoder ports
+      placed_until_taken(0);
+      placed_until_taken(1);
+      check_counters("after the held ports");
+    endtask
+
+    // Both decoder ports are held, so every word of the handle's codeblocks fits in the spine's
+    // drain FIFOs and the partitions free their contexts while no word has been taken. The
+    // handle must stay placed until the last word of each codeblock has been taken, and read as
+    // released within one snapshot period (16 hclk cycles) and 16 clk cycles after that.
+    task placed_until_taken(input bit segmented);
+      tb_uci u;
+      int unsigned first_segment;
+      string what = segmented ? "segmented UCI held at both decoder ports"
+                              : "codeblock held at a decoder port";
+
+      wait_released(5);
+      ready_low = '{1, 1};
+      if (segmented) begin
+        u = new(5, 3, 64, 32, 16, 1, 0);
+      end else begin
+        u = new(5, 3, 32, 32, 16, 0, 0);
+      end
+      push_uci(u);
+      wait_placed(u);
+      send_uci(u, 0, u.beats(), 30);
+      wait_streams_empty(1000);
+
+      // first word of each codeblock offered
+      for (int i = 0; i < 400; i++) begin
+        if (dec0_valid === 1'b1 && (!segmented || dec1_valid === 1'b1)) begin
+          break;
+        end
+        wait_clk(1);
+      end
+      if (dec0_valid !== 1'b1 || (segmented && dec1_valid !== 1'b1)) begin
+        fail($sformatf("%s: first words not offered, dec0_valid %b dec1_valid %b", what,
+                       dec0_valid, dec1_valid));
+      end else if (dec0_tag[5:0] !== 6'd5 || (segmented && dec1_tag[5:0] !== 6'd5)) begin
+        fail($sformatf("%s: words offered with tags %h and %h", what, dec0_tag, dec1_tag));
+      end
+      first_segment = dec0_tag[6];
+      wait_clk(100);
+      expect_placed_held(u, {what, ", no word taken"});
+
+      // one codeblock taken, the other still waiting
+      if (segmented) begin
+        ready_low[0] = 0;
+        for (int i = 0; i < 400 && u.drained[first_segment] == 0; i++) begin
+          wait_clk(1);
+        end
+        if (u.drained[first_segment] == 0) begin
+          fail($sformatf("%s: segment %0d not taken on port 0", what, first_segment));
+        end
+        expect_placed_held(u, $sformatf("%s, segment %0d taken and segment %0d waiting", what,
+                                        first_segment, 1 - first_segment));
+      end
+
+      ready_low = '{0, 0};
+      for (int i = 0; i < 400 && u.outstanding() > 0; i++) begin
+        wait_clk(1);
+      end
+      expect_released_after(u, what);
+    endtask
+
+    // PLACED read over more than one snapshot period while words of the handle wait
+    task expect_placed_held(input tb_uci u, input string what);
+      bit value;
+      for (int i = 0; i < 8; i++) begin
+        placed_bit(u.handle, value);
+        if (!value) begin
+          fail($sformatf("%s: PLACED bit %0d reads 0 while %0d codeblock(s) of the handle wait at the decoder ports",
+                         what, u.handle, u.outstanding()));
+          return;
+        end
+      end
+      if (u.outstanding() == 0) begin
+        fail($sformatf("%s: every codeblock was taken before PLACED had been read", what));
+      end
+    endtask
+
+    // PLACED bit clear, at the latest by the first read that starts 16 hclk and 16 clk cycles
+    // after the last word was taken
+    task expect_released_after(input tb_uci u, input string what);
+      realtime taken_time;
+      realtime deadline;
+      realtime start;
+      longint last_cycle;
+      bit value = 1;
+      if (u.outstanding() > 0) begin
+        fail($sformatf("%s: %0d codeblock(s) never taken", what, u.outstanding()));
+        return;
+      end
+      last_cycle = port_last_taken[u.drain_port[0]];
+      if (u.blocks == 2 && port_last_taken[u.drain_port[1]] > last_cycle) begin
+        last_cycle = port_last_taken[u.drain_port[1]];
+      end
+      taken_time = $realtime - real'(cycle - last_cycle) * clk_period;
+      deadline = taken_time + 16.0 * clk_period + 16.0 * HCLK_PERIOD;
+      for (int i = 0; i < 40 && value; i++) begin
+        start = $realtime;
+        placed_bit(u.handle, value);
+        if (value && start > deadline) begin
+          fail($sformatf("%s: PLACED bit %0d still reads 1 at a read started %0.1f ns after the last word was taken",
+                         what, u.handle, start - taken_time));
+          return;
+        end
+      end
+      if (value) begin
+        fail($sformatf("%s: PLACED bit %0d never cleared", what, u.handle));
+      end
     endtask
 
     task test_modes();
@@ -2957,6 +3069,194 @@ module rdm_tb;
       stall_without_room(1);
       stall_after_small_force();
       force_behind_held();
+      force_releases_held_room();
+      force_during_sweep();
+    endtask
+
+    // Handles 0 to 31 take every unit with codeblocks of N = 1,024, and handle 40 waits at the
+    // queue head for room. Its beat 0 is held, the port takes beats 0 and 1 of handle 5 behind it,
+    // and handle 5 is forced complete, which frees the room. Handle 5 drains and is released while
+    // its two beats still wait behind the held beat, and they must still be dropped as unassigned,
+    // so the port goes on once handle 40 is placed. Three cases share the placed handles: the limit at 0, the
+    // limit at 3,000, and a handle 40 of N = 512 that leaves room for a new UCI of handle 5, which
+    // must be built from its own beats alone.
+    task force_releases_held_room();
+      tb_uci full[$];
+      tb_uci target;
+      tb_uci blocked;
+      tb_uci again;
+      tb_stream stream;
+      tb_beat held;
+      tb_beat behind[$];
+      longint placed_cycle;
+      localparam int unsigned LIMITS[3] = '{0, 3000, 0};
+      localparam int unsigned BLOCKED_N[3] = '{1024, 1024, 512};
+
+      expect_free("forced handle behind a held beat, before");
+      forget_finished();
+      model_alloc = 1;
+      alloc.clear();
+      for (int unsigned h = 0; h < 32; h++) begin
+        tb_uci u = new(h, 1, 64, 1024, 20, 0, 0);
+        full.push_back(u);
+      end
+      place_all(full);
+      check_place_counts("forced handle behind a held beat: every unit taken");
+      target = full[5];
+
+      for (int c = 0; c < 3; c++) begin
+        string what = $sformatf("forced handle behind a held beat, STALL_LIMIT %0d, handle 40 N = %0d",
+                                LIMITS[c], BLOCKED_N[c]);
+        set_stall_limit(LIMITS[c]);
+        clear_errors();
+        if (c == 2) begin
+          foreach (target.llr[i]) begin
+            target.llr[i] = 31;
+          end
+        end
+        wait_released(40);
+        blocked = new(40, 2, 64, BLOCKED_N[c], 20, 0, 0);
+        push_uci(blocked);
+
+        stream = new_stream();
+        held = make_beat(blocked, 0, 14);
+        held.keep_offered = 1;
+        stream.beats.push_back(held);
+        add_beats(stream, target, 0, 2, 14);
+        stream.beats[1].kind = BEAT_DROP_UNASSIGNED;
+        stream.beats[2].kind = BEAT_DROP_UNASSIGNED;
+        add_beats(stream, blocked, 1, blocked.beats(), 14);
+        behind = stream.beats[1:$];
+        streams.push_back(stream);
+        wait_accepted(held, 2000, what);
+        wait_clk(40);
+        if (taken_behind(behind) != 2 || !behind[0].accepted || !behind[1].accepted) begin
+          fail($sformatf("%s: %0d beats taken behind the held beat, expected beats 0 and 1 of handle 5",
+                         what, taken_behind(behind)));
+        end
+
+        // the force frees the group that handle 40 waits for
+        force_uci(target);
+        wait_all_drained(4000);
+        if (target.drained[0] != 1) begin
+          fail($sformatf("%s: forced codeblock of handle 5 not drained", what));
+        end
+        wait_placed(blocked, 2000);
+        placed_cycle = cycle;
+        while (!behind[$].accepted && cycle - placed_cycle < 400) begin
+          wait_clk(4);
+        end
+        if (!behind[$].accepted) begin
+          fail($sformatf("%s: ing_ready still low 400 cycles after handle 40 was seen placed, handle 5's beats were not dropped as unassigned",
+                         what));
+          if (c == 0) begin
+            // Ends the stall so that the run goes on to its other checks, and takes the drops
+            // that follow out of the count.
+            set_stall_limit(1);
+            wait_streams_empty(4000);
+            clear_errors();
+          end
+        end
+        if (c == 2) begin
+          wait_released(5);
+          again = new(5, 1, 64, 32, 20, 0, 0);
+          foreach (again.llr[i]) begin
+            again.llr[i] = -32;
+          end
+          push_uci(again);
+          wait_placed(again);
+          send_uci(again, 0, again.beats(), 14);
+        end
+        wait_streams_empty(4000);
+        wait_all_drained(4000);
+        if (blocked.drained[0] != 1) begin
+          fail($sformatf("%s: codeblock of handle 40 not drained", what));
+        end
+        check_counters(what);
+
+        // a new handle 5 of N = 1,024 takes the group back, so every unit is taken again
+        if (c < 2) begin
+          wait_released(5);
+          wait_released(40);
+          target = new(5, 1, 64, 1024, 20, 0, 0);
+          push_uci(target);
+          wait_placed(target);
+          full[5] = target;
+          check_place_counts({what, ": every unit taken again"});
+        end
+      end
+
+      // The other 31 handles stay placed without beats. The core reset that starts the next case
+      // clears them, which keeps their 31 drains of 128 words out of the run time.
+      model_alloc = 0;
+      alloc.clear();
+    endtask
+
+    // After a core reset the partitions' clearing sweep keeps the beat queues shut. Beats 0 to 7
+    // of handle 9 fill its partition's queue and the forward, check, ingest head and skid registers,
+    // so ing_ready falls, and a force complete arrives while the port is stalled. Every beat that
+    // the port takes after that is later than the command: the codeblock drains with beats 0 to 7
+    // alone, and beats 8 to 49 are dropped as unassigned.
+    task force_during_sweep();
+      tb_uci u;
+      tb_stream stream;
+      tb_beat beats[$];
+      bit error;
+      bit value = 0;
+      longint command_cycle;
+      string what = "force complete while the clearing sweep holds the beats";
+
+      core_reset();
+      reg_poll(REG_STATUS, 32'h100, 32'h0, 40, {what, ": STATUS bit 8 after the core reset"});
+      u = new(9, 4, 400, 32, 1, 0, 0);
+      push_descriptor(u, error);
+      if (error) begin
+        fail($sformatf("%s: push answered ERROR", what));
+        return;
+      end
+      for (int i = 0; i < 40 && !value; i++) begin
+        placed_bit(9, value);
+      end
+      if (!value) begin
+        fail($sformatf("%s: handle 9 not placed", what));
+        return;
+      end
+      u.placed = 1;
+      push_order.delete();
+      note($sformatf("%s: handle 9 seen placed %0d cycles after the core reset", what,
+                     cycle - core_release_cycle));
+
+      stream = new_stream();
+      add_beats(stream, u, 0, u.beats(), 15);
+      for (int b = 8; b < 50; b++) begin
+        stream.beats[b].kind = BEAT_DROP_UNASSIGNED;
+      end
+      beats = stream.beats;
+      streams.push_back(stream);
+      wait_accepted(beats[7], 200, what);
+      wait_clk(2);
+      if (beats[8].accepted || cycle - core_release_cycle >= SWEEP_CYCLES) begin
+        fail($sformatf("%s: beat 8 taken or the sweep over %0d cycles after the reset, before the command was written",
+                       what, cycle - core_release_cycle));
+      end
+      u.forced = 1;
+      reg_write(REG_CMD, (OP_FORCE << 8) | 9);
+      command_cycle = cycle;
+      wait_command_idle();
+      wait_streams_empty(2000);
+      note($sformatf("%s: beat 8 taken %0d cycles after the command's data phase", what,
+                     beats[8].accept_cycle - command_cycle));
+      // A command reaches the core at most 32 cycles after its data phase, like a limit.
+      if (!beats[8].accepted || beats[8].accept_cycle < command_cycle + 32) begin
+        fail($sformatf("%s: beat 8 taken %0d cycles after the command's data phase, before the command surely reached the core",
+                       what, beats[8].accept_cycle - command_cycle));
+      end
+      wait_all_drained(2000);
+      if (u.drained[0] != 1) begin
+        fail($sformatf("%s: forced codeblock not drained", what));
+      end
+      check_counters(what);
+      expect_free({what, ", after"});
     endtask
 
     // every handle and context unit free
