@@ -195,8 +195,11 @@ Software rules
   are queued, and the descriptor is then not taken.
 - Start a UCI's beats only after its bit in ``PLACED_LO`` or ``PLACED_HI`` is set. The placement
   counts are a guide to how much fits, never a promise that a given descriptor will be placed.
-- Reuse a handle only after its ``PLACED`` bit has cleared, which happens once its codeblocks have
-  drained and all ceil(E/8) beats have arrived. A descriptor for a handle still in use waits at the
+- Reuse a handle only after its ``PLACED`` bit has cleared. The handle is released when the last
+  word of each of its codeblocks has been taken at a decoder port and either ceil(E/8) beats have
+  been taken or it was forced complete, 2 ``clk`` cycles after the last word when that comes last
+  and at most 11 cycles after the later event otherwise (the interface, "Allocation and
+  placement"), and ``PLACED`` reads 0 within 16 ``hclk`` cycles after that. A descriptor for a handle still in use waits at the
   head of the queue and holds up every descriptor behind it.
 - Force complete (``CMD`` opcode 1) acts only on a placed handle. A push and a force travel on
   separate channels, so a force written right after a push can arrive first and do nothing.

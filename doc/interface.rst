@@ -48,7 +48,7 @@ equalizer then sends the UCI's beats in order of beat index, interleaved freely 
 beats. The block finds each LLR's position in the codeblock, accumulates repetitions, and, once
 every LLR of a codeblock has been received, streams the codeblock out on a free decoder port as
 N/8 words in natural order. The last word carries ``last``. The handle is free for a new
-descriptor once its codeblocks have left and all of its beats have arrived.
+descriptor once it has been released (see Allocation and placement).
 
 Descriptor
 ----------
@@ -330,8 +330,13 @@ four. Placement counts don't promise that a later descriptor will fit, because t
 chooses the partition. Software therefore must start a UCI's beats only after its ``PLACED`` bit
 is set.
 
-A handle is released, and its ``PLACED`` bit cleared, once all its codeblocks have been drained
-and either ceil(E/8) beats have been taken or it was forced complete.
+A handle is released, and its ``PLACED`` bit cleared, when the last word of each of its codeblocks
+has been taken at a decoder port and either ceil(E/8) beats have been taken or it was forced
+complete. When the last word is the later event, the release comes 2 ``clk`` cycles after the edge
+that takes it. Otherwise it comes at most 11 cycles after the later event, counting the last beat
+from the cycle it reaches the dispatcher's check stage and a force from the cycle its command
+reaches the dispatcher, unless beats wait for a partition's beat queue. ``PLACED`` then reads 0
+within the snapshot's 16 ``hclk`` cycles.
 
 Force complete
 ~~~~~~~~~~~~~~
@@ -370,7 +375,7 @@ force complete and a beat of that handle together   the beat is taken if the com
                                                     reached the dispatcher, else dropped; behind a
                                                     held beat 0, see Force complete
 force complete of a codeblock that has completed    no effect on its sums; the handle is released
-                                                    once its codeblocks have drained
+                                                    as given under Allocation and placement
 descriptor push and force complete for one handle   not ordered: they cross on separate channels.
                                                     The force acts only if the handle is placed
                                                     when the command reaches the core

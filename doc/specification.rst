@@ -342,8 +342,15 @@ channel, cleared to 2,048 only by the core reset, and read back by the register 
 reset never changes it under running codeblocks.
 
 A handle is in use from the cycle the dispatcher takes its descriptor until it is released. It is
-released once both codeblocks have been drained and either ceil(E/8) beats have been taken or it
-was forced complete. Holding the entry until the last beat matters for a segmented UCI with odd E.
+released when the last word of each of its codeblocks has been taken at a decoder port and either
+ceil(E/8) beats have been taken or it was forced complete. The release comes 2 ``clk`` cycles after
+the edge that takes the last word, when that is the later event, and otherwise 1 cycle after the
+check stage accepts the last beat or the force is executed, which is at most 11 cycles after the
+command reaches the dispatcher unless beats wait for a partition's beat queue. The drain reports every last word taken at a port, with
+its handle and segment, one cycle after the take, and the handle table keeps a bit for each
+codeblock that clears on that report. A second bit for each codeblock clears at the partition's
+free pulse, which comes earlier, and the release waits for both, so a report for the handle can
+never arrive after it is placed again. The context units are freed at the free pulse. Holding the entry until the last beat matters for a segmented UCI with odd E.
 With E = 1,089, E_r = 544 and the two codeblocks fill up with the 1,088 LLRs of beats 0 to 135.
 Beat 136 holds only the surplus LLR and can arrive after the second codeblock has drained. The
 dispatcher takes it while the handle is still in use and discards it, as it discards every LLR at
@@ -360,10 +367,17 @@ Force complete
 
 Command 1 reaches the dispatcher through the command channel. A handle counts as assigned from the
 cycle its ``PLACED`` bit is set until it is released, and a command for a handle that is not
-assigned has no effect. For every codeblock of the handle that has not completed, the dispatcher
+assigned has no effect. The dispatcher first lets the beats that the check register, the ingest
+head and the skid held when the command arrived pass their checks, at most three, and then holds
+the check stage until the force has been executed, so a beat that the port takes later waits. A
+held beat 0 among the waiting beats ends the wait at once (see the interface, "Force complete").
+For every codeblock of the handle that has not completed, the dispatcher
 pushes a force marker into that partition's beat FIFO, with the context and its generation, behind
 every beat already accepted. From the same cycle it drops the handle's beats as unassigned, and
-the ceil(E/8) condition for release no longer applies. The partition completes the context as
+the ceil(E/8) condition for release no longer applies. The handle's beats that wait in the ingest
+head, the skid or the check register at that cycle are marked stale, and the check stage drops a
+stale beat as unassigned whatever the table holds when it gets there, because the handle can have
+been released and placed again by then. The partition completes the context as
 described under "Context table and completion", and the codeblock drains with the LLRs that never
 arrived taken as absent. A marker can overtake nothing and can't be overtaken, so every LLR
 accepted before the command is summed before the drain, and none after it.
