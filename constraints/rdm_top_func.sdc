@@ -14,6 +14,12 @@ set_case_analysis 0 [get_ports scan_en]
 # Test mode off selects the synchronized resets.
 set_case_analysis 0 [get_ports test_mode]
 
+# clear arcs
+# The timer follows the clear-to-output arcs of the reset synchronizers' flops, which it skips by
+# default. The asserted core reset reaches ing_ready, the decoder valids and every register only
+# through these arcs, and the bounds below must see those paths.
+set ::sta_preset_clear_arcs_enabled 1
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -73,15 +79,19 @@ set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports scan_out*]
 # rst_n asserts asynchronously at the clear pins of its synchronizers and is released through
 # their two flops, so it has no budget. It is bounded to one core period at the synchronizers
 # and hold is dropped, as for a crossing. Past them the released reset is timed as a path of its
-# own clock from the second flop. The assertion reaches the other registers through the clear arc
-# and is left untimed, because the reset lasts at least 32 core cycles and a register that misses
-# the first edge takes it at the next.
+# own clock from the second flop.
 set core_reset_flops [get_cells {u_core_reset.meta* u_core_reset.held* u_core_reset_hclk.meta* u_core_reset_hclk.held*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_flops
-# ing_ready and the decoder valids fall with the asserted reset through the same clear arc of the
-# synchronizer, so that no handshake completes at the edge where it is seen, and they get no
-# bound of their own.
 set_false_path -hold -from [get_ports rst_n]
+# The assertion reaches the registers of both clocks through the clear arc of each synchronizer's
+# second flop. Every path from rst_n has the one-period bound, so these paths get it too, although
+# the reset lasts at least 32 core cycles and a register that misses the first edge takes it at
+# the next.
+set core_reset_outputs [get_pins {u_core_reset.held*/QN u_core_reset_hclk.held*/QN}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -through $core_reset_outputs
+# ing_ready and the decoder valids fall with the asserted reset through the same clear arc, so that
+# no handshake completes at the edge where it is seen. They keep the one-period bound at the pins.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {ing_ready dec0_valid dec1_valid}]
 
 # fabric reset
 # hresetn_q, the hclk register of hresetn, clears the clk-domain reset synchronizer asynchronously,
@@ -91,6 +101,12 @@ set_false_path -hold -from [get_ports rst_n]
 set fabric_reset_clears [get_pins {u_fabric_reset_clk.meta*/RESETN u_fabric_reset_clk.held*/RESETN}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells hresetn_q*] -to $fabric_reset_clears
 set_false_path -hold -from [get_cells hresetn_q*] -to $fabric_reset_clears
+# The assertion goes on through the clear arcs of both flops, to the second flop and to every clk
+# register that the fabric reset clears. These paths cross from hclk to clk as well, so they get
+# the same bound and no hold check.
+set fabric_reset_outputs [get_pins {u_fabric_reset_clk.meta*/QN u_fabric_reset_clk.held*/QN}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells hresetn_q*] -through $fabric_reset_outputs
+set_false_path -hold -from [get_cells hresetn_q*] -through $fabric_reset_outputs
 
 # crossings from hclk to clk
 # Gray-coded write pointer of the descriptor queue: one bit changes per push.

@@ -13,6 +13,11 @@ set_case_analysis 1 [get_ports scan_en]
 # Test mode hands both resets to the tester past their synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
+# clear arcs
+# The timer follows the clear-to-output arcs of the reset synchronizers' flops, as in functional
+# mode, so that a session that reads this file alone times the same paths from the resets.
+set ::sta_preset_clear_arcs_enabled 1
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
