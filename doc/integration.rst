@@ -94,7 +94,10 @@ The macro is sold in two speed grades, built from one RTL and one layout (the sp
 grade for ``clk`` alone. The constraints are the same for both: each SDC sources
 ``speed_grade.tcl``, which sets the core period from the environment variable ``RDM_GRADE``
 (``standard`` or ``fast``), so the chip's timing session sets that variable before it reads the
-macro's SDC, and an unset or unknown grade stops the SDC. The timing views, netlist, SPEF, LEF and
+macro's SDC, and an unset or unknown grade stops the SDC. The top's SDC also sets the timer's
+variable ``sta_preset_clear_arcs_enabled``, so that the asserted core reset is timed through the
+clear arcs of the synchronizers to ``ing_ready`` and the decoder valids. The variable holds for the
+whole session that reads the SDC. The timing views, netlist, SPEF, LEF and
 GDS are the same for both grades, since they hold delays and not the period.
 
 The two clocks are asynchronous, and no phase or frequency relation between them is assumed. Both

@@ -448,8 +448,11 @@ No configuration crosses as a quasi-static value. ``STALL_LIMIT`` goes through t
 channel, and ``IRQ_ENABLE`` is used on the ``hclk`` side only.
 
 Every path between the two clocks, and every path from ``rst_n``, has a maximum delay of one core
-period (941 ps in the standard grade, 842 ps in the fast one). A Gray-coded pointer or a held payload tolerates skew of less than one period of
-the faster clock between its bits, and this bound keeps the skew inside that.
+period (941 ps in the standard grade, 842 ps in the fast one). A Gray-coded pointer or a held
+payload tolerates skew of less than one period of the faster clock between its bits, and this
+bound keeps the skew inside that. The asserted resets reach the registers, ``ing_ready`` and the
+decoder valids only through the clear-to-output arcs of the reset synchronizers' flops, so the
+top's SDC has the timer follow those arcs, and the bound covers these paths too.
 
 Resets
 ~~~~~~
