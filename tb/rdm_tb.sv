@@ -507,6 +507,8 @@ module rdm_tb;
   // Decoder port monitors
   int ready_percent[2] = '{100, 100};
   bit ready_low[2] = '{0, 0};
+  // ready_low is set at the edge that takes a stream's last word, so the next stream waits
+  bit stop_after_stream[2] = '{0, 0};
   bit port_active[2];
   tb_uci port_uci[2];
   int unsigned port_segment[2];
@@ -607,6 +609,9 @@ module rdm_tb;
       end
       port_active[p] = 0;
       port_last_taken[p] = cycle;
+      if (stop_after_stream[p]) begin
+        ready_low[p] = 1;
+      end
     end
   endfunction
 
@@ -1631,6 +1636,182 @@ module rdm_tb;
       placed_until_taken(0);
       placed_until_taken(1);
       check_counters("after the held ports");
+      release_every_handle();
+    endtask
+
+    // Every handle in turn has its codeblock wait at a held decoder port after the partition has
+    // freed its context. Each port is let go for one codeblock at a time, and a second round then
+    // reuses every handle, so a release rule that goes wrong for a single handle shows.
+    task release_every_handle();
+      tb_uci first_round[$];
+      tb_uci second_round[$];
+      tb_uci taken[$];
+      int taken_port[$];
+      bit checked[64];
+      int unsigned count = 0;
+      int unsigned steps = 0;
+      string what = "every handle held at a decoder port";
+
+      ready_low = '{1, 1};
+      stop_after_stream = '{1, 1};
+      for (int unsigned h = 0; h < 64; h++) begin
+        tb_uci u = new(h, $urandom_range(0, 31), 32, 32, 16, 0, $urandom_range(0, 1));
+        first_round.push_back(u);
+      end
+      push_batch(first_round);
+      wait_all_placed();
+      reg_expect(REG_PLACED_LO, '1, '1, {what, ": PLACED_LO with 64 handles placed"});
+      reg_expect(REG_PLACED_HI, '1, '1, {what, ": PLACED_HI with 64 handles placed"});
+      foreach (first_round[h]) begin
+        send_uci(first_round[h], 0, first_round[h].beats(), 40);
+      end
+      wait_streams_empty(4000);
+
+      while (count < 64) begin
+        tb_uci held[$];
+        int held_port[$];
+        longint offered_cycle;
+
+        // first words offered, sampled at the falling edge, after the outputs have settled
+        @(negedge clk);
+        for (int i = 0; i < 64 && !(dec0_valid === 1'b1 && dec1_valid === 1'b1); i++) begin
+          @(negedge clk);
+        end
+        for (int i = 0; i < 400 && dec0_valid !== 1'b1 && dec1_valid !== 1'b1; i++) begin
+          @(negedge clk);
+        end
+        offered_cycle = cycle;
+        for (int p = 0; p < 2; p++) begin
+          logic valid = p == 0 ? dec0_valid : dec1_valid;
+          logic [7:0] tag = p == 0 ? dec0_tag : dec1_tag;
+          if (valid !== 1'b1) begin
+            continue;
+          end
+          if ($isunknown(tag) || tag[6] !== 1'b0 || checked[tag[5:0]]) begin
+            fail($sformatf("%s: port %0d offers tag %h after %0d handles", what, p, tag, count));
+            continue;
+          end
+          held.push_back(first_round[tag[5:0]]);
+          held_port.push_back(p);
+          checked[tag[5:0]] = 1;
+        end
+        if (held.size() == 0) begin
+          fail($sformatf("%s: no word offered with %0d of 64 handles taken", what, count));
+          break;
+        end
+
+        // the previous pair released while the new pair's contexts are freed
+        foreach (taken[i]) begin
+          expect_released_after(taken[i], $sformatf("%s, handle %0d taken on port %0d", what,
+                                                    taken[i].handle, taken_port[i]));
+        end
+        if (cycle - offered_cycle < 40) begin
+          wait_clk(40 - int'(cycle - offered_cycle));
+        end
+        expect_all_held(held, held_port, what);
+
+        // one codeblock taken on each port
+        foreach (held_port[i]) begin
+          ready_low[held_port[i]] = 0;
+        end
+        for (int i = 0; i < 200; i++) begin
+          bit waiting = 0;
+          foreach (held[j]) begin
+            waiting |= held[j].outstanding() > 0;
+          end
+          if (!waiting) begin
+            break;
+          end
+          wait_clk(1);
+        end
+        taken = held;
+        taken_port = held_port;
+        count += held.size();
+        steps++;
+      end
+      foreach (taken[i]) begin
+        expect_released_after(taken[i], $sformatf("%s, handle %0d taken on port %0d", what,
+                                                  taken[i].handle, taken_port[i]));
+      end
+      note($sformatf("%s: %0d handles released in %0d steps", what, count, steps));
+      stop_after_stream = '{0, 0};
+      ready_low = '{0, 0};
+      wait_all_drained(2000);
+
+      // every handle reused once
+      for (int unsigned h = 0; h < 64; h++) begin
+        tb_uci u = new(h, $urandom_range(0, 31), 48, 32, 20, 0, $urandom_range(0, 1));
+        second_round.push_back(u);
+      end
+      push_batch(second_round);
+      wait_all_placed();
+      foreach (second_round[h]) begin
+        send_uci(second_round[h], 0, second_round[h].beats(), 41);
+      end
+      wait_streams_empty(4000);
+      wait_all_drained(2000);
+      reg_poll(REG_PLACED_LO, '1, '0, 200, "PLACED_LO after every handle was reused");
+      reg_poll(REG_PLACED_HI, '1, '0, 200, "PLACED_HI after every handle was reused");
+      check_counters("after every handle was reused");
+      check_place_counts("after every handle was reused");
+    endtask
+
+    // STATUS is read only when the pushes made since its last read may have filled the queue
+    task push_batch(input tb_uci batch[$]);
+      logic [31:0] status;
+      int room = 0;
+      bit error;
+      foreach (batch[i]) begin
+        for (int attempt = 0; room <= 0; attempt++) begin
+          if (attempt > 1000) begin
+            fail($sformatf("descriptor queue stays full (STATUS %h)", status));
+            return;
+          end
+          reg_read(REG_STATUS, status);
+          room = status[8] ? 0 : 16 - int'(status[4:0]);
+        end
+        push_descriptor(batch[i], error);
+        if (error) begin
+          fail($sformatf("push of handle %0d answered ERROR", batch[i].handle));
+        end
+        room--;
+      end
+    endtask
+
+    // PLACED read for every held handle over more than one snapshot period (16 hclk cycles)
+    task expect_all_held(input tb_uci held[$], input int held_port[$], input string what);
+      longint first_edge = hclk_edges;
+      bit need_low = 0;
+      bit need_high = 0;
+      foreach (held[i]) begin
+        need_low |= held[i].handle < 32;
+        need_high |= held[i].handle >= 32;
+      end
+      while (hclk_edges - first_edge < 20) begin
+        logic [31:0] low = '1;
+        logic [31:0] high = '1;
+        logic [63:0] bits;
+        if (need_low) begin
+          reg_read(REG_PLACED_LO, low);
+        end
+        if (need_high) begin
+          reg_read(REG_PLACED_HI, high);
+        end
+        bits = {high, low};
+        foreach (held[i]) begin
+          if (bits[held[i].handle] !== 1'b1) begin
+            fail($sformatf("%s: PLACED bit %0d reads %b while its codeblock waits at port %0d",
+                           what, held[i].handle, bits[held[i].handle], held_port[i]));
+            return;
+          end
+        end
+      end
+      foreach (held[i]) begin
+        if (held[i].outstanding() == 0) begin
+          fail($sformatf("%s: handle %0d was taken before PLACED had been read", what,
+                         held[i].handle));
+        end
+      end
     endtask
 
     // Both decoder ports are held, so every word of the handle's codeblocks fits in the spine's
