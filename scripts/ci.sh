@@ -120,6 +120,10 @@ step() {
 
 echo "ci: $budget cores"
 
+# The testbench first, with half the machine to itself: its Verilator runs must finish within 40 s
+# of wall time together, and other work on the machine slows them.
+step bench 8 - make bench
+
 # Builds that other steps wait for, first so that their eight cores go to them: the top's
 # synthesis, the partition through global placement with its checks and equivalence, the top
 # placed on the placed partition's views, and the synthesis with every module kept that the
@@ -136,7 +140,6 @@ step top_function 7 - signoff run signoff/rdm_top.toml --only lock,design,bench,
 step part_function 4 - signoff run signoff/rdm_part.toml --only lock,design,bench,mutants,coverage --out build/ci/part_function
 step part_fast_lock 1 - signoff run signoff/rdm_part_fast.toml --only lock --out build/ci/part_fast_lock
 step top_fast_lock 1 - signoff run signoff/rdm_top_fast.toml --only lock --out build/ci/top_fast_lock
-step bench 4 - make bench
 step formal 1 - make formal
 
 # after the top's synthesis. The bad case never proves, and ends when the equivalence search has
