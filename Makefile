@@ -271,5 +271,7 @@ picture-part-routed: $(PART)/4_route.odb
 	convert runs/rdm_part_routed.png -colors 32 PNG8:runs/rdm_part_routed.png
 
 # the testbench's runs in Verilator and in the four-state simulator, and the model's self-test
+# The Verilated model is compiled at -O2 instead of Verilator's -Os, which runs it about a third
+# faster, since the Verilator runs must finish within 40 s of wall time together.
 bench:
-	BENCH_OUT=build/tb/bench bash tb/run_bench.sh
+	CXXFLAGS=-O2 BENCH_OUT=build/tb/bench bash tb/run_bench.sh

@@ -120,9 +120,9 @@ step() {
 
 echo "ci: $budget cores"
 
-# The testbench first, with half the machine to itself: its Verilator runs must finish within 40 s
-# of wall time together, and other work on the machine slows them.
-step bench 8 - make bench
+# The testbench first, with the machine to itself: its Verilator runs must finish within 40 s of
+# wall time together, and took 43 s beside the top's function group.
+step bench "$budget" - make bench
 
 # Builds that other steps wait for, first so that their eight cores go to them: the top's
 # synthesis, the partition through global placement with its checks and equivalence, the top
