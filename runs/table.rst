@@ -52,4 +52,8 @@ rdm_part 21f07f2 1.5       sign-off         +153.6     0          +6.0       0  
 rdm_part_fast 21f07f2      sign-off         +63.4      0          +6.0       0         0      4,222        ``release_1_5.rst``
 rdm_top 21f07f2 1.5        sign-off         +160.4     0          +6.4       0         184    9,202        ``release_1_5.rst``
 rdm_top_fast 21f07f2       sign-off         +61.4      0          +6.4       0         184    9,202        ``release_1_5.rst``
+rdm_part 57f0d7b 1.6       sign-off         +153.6     0          +6.0       0         0      4,222        ``release_1_6.rst``
+rdm_part_fast 57f0d7b      sign-off         +63.4      0          +6.0       0         0      4,222        ``release_1_6.rst``
+rdm_top 57f0d7b 1.6        sign-off         +176.3     0          +7.2       0         392    9,330        ``release_1_6.rst``
+rdm_top_fast 57f0d7b       timing (trial)   +77.3      0          +7.2       0         n/a    9,330        ``release_1_6.rst``
 =========================  ===============  =========  =========  =========  ========  =====  ===========  =====================================
