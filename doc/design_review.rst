@@ -451,3 +451,57 @@ release 1.5 that covers it.
      - The route stage leaves the partition-to-spine hops to the ECO, which retaps the branch on
        extracted wires before its own hold repair (the specification's "Hold repair").
      - ``make hold-trace`` and ``make clock-trace-top`` (Release 1.5 run): top 70 hold cells against at most 91, 5 of them on partition outputs from the setup repair's own hold pass, which runs before the exception; hop gap -3.0 to -2.0 ps at SS and +4.6 to +5.6 ps at FF
+
+
+Release 1.5, at the ports
+-------------------------
+
+The RTL of release 1.5, frozen since release 1.3, was checked against the rules of the
+interface at the ports. Rows RV-13 to RV-15 are three faults of the dispatcher that this found,
+and RV-16 a bound of the specification that no constraint checked any longer, each with the test
+or run of release 1.6 that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-13
+     - Beats of a forced handle that waited behind a held beat 0 reached the check stage after
+       the handle was released, so a beat 0 among them was held again (the port stalled for good
+       with ``STALL_LIMIT`` at 0), and after a reuse of the handle they were taken as the new
+       UCI's beats.
+     - high
+     - The force marks the handle's beats in the ingest head, the skid and the check register as
+       stale, and the check stage drops a stale beat as unassigned.
+     - ``test=force``, ``force_releases_held_room``: fails on release 1.5's RTL and passes on
+       release 1.6's, in both simulators
+   * - RV-14
+     - While a partition's beat queue was backed up, beats taken after a force had reached the
+       dispatcher passed the check stage before the force and were summed (beats 8 to 10 of 50
+       after a core reset).
+     - high
+     - The force lets pass only the beats present at its arrival and then holds the check stage
+       until it has been executed. A held beat 0 still ends the wait.
+     - ``test=force``, ``force_during_sweep``: as RV-13
+   * - RV-15
+     - A handle was released at the partition's free pulse while its words still waited in the
+       spine's drain FIFO or at the decoder port, so a reused handle could put two codeblocks
+       with one tag on the ports at once.
+     - high
+     - The release waits for the last word of each codeblock taken at a decoder port, reported
+       by the drain with its handle and segment.
+     - ``test=drain``, ``placed_until_taken`` and ``release_every_handle`` (every handle): as
+       RV-13
+   * - RV-16
+     - The bound of one core period from ``rst_n`` to ``ing_ready`` and the decoder valids
+       matched no path, because the timer did not follow the synchronizer's clear arc, and had
+       been taken out of the top's SDC.
+     - medium
+     - The top's SDC has the timer follow the clear arcs and bounds the three outputs again.
+     - sign-off of ``rdm_top`` (Release 1.6 run): slack to the three outputs +244.0 ps and more at SS
+       at 941 ps, and +145.0 ps at 842 ps, on its netlist and parasitics

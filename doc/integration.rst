@@ -8,12 +8,13 @@ ports on its east edge, AHB-Lite with ``hclk`` and ``hresetn`` on its north edge
 Gyrefalcon-RDM interface, and these notes add what the chip must supply and may expect.
 
 Every figure that a later run can change stands in a table marked "measured", with the run that
-made it. The run is the Release 1.5 run (the test command and then make signoff on a clean clone
-of commit 21f07f2), which the run record "Release 1.5 run" describes. It built one layout of both
+made it. The run is the Release 1.6 run (the test command and then make signoff on a clean clone
+of commit 57f0d7b), which the run record "Release 1.6 run" describes. It built one layout of both
 levels, closed at the fast grade, and ran the sign-off of ``rdm_part``, ``rdm_part_fast``,
 ``rdm_top`` and ``rdm_top_fast``. Each table names the step of that run that gave the figure, and
-the grade where the figure depends on it. The section "Revision 02" keeps the figures of release 1.2.1, which
-made revision 02 in metal.
+the grade where the figure depends on it. A table or row whose step of the Release 1.6 run is not
+yet in these notes names the Release 1.5 run and keeps its figure. The section "Revision 02" keeps
+the figures of release 1.2.1, which made revision 02 in metal.
 
 Pins
 ----
@@ -43,18 +44,21 @@ pads land.
 Every bus input crosses a partition's band on M6, about 113 um from the pin to one buffer at the
 spine's edge, and its edge is that of the driver that the SDC sets on every input
 (``BUFx4_ASAP7_75t_R``) into that wire. Input loads and edges, measured (``make port-edges`` in the
-Release 1.5 run, the flow's extraction at SS):
+Release 1.6 run, the flow's extraction at SS):
 
 =================  ====================================  ======================  =================
 Inputs             First cells, pin capacitance          Net, min / median /     Worst edge, port
                                                          max                     / cell
 =================  ====================================  ======================  =================
-``ing_llr`` (48)   ``BUFx2`` x47 (0.51 or 0.52 fF),      12.4 / 14.3 / 22.7 fF   99.4 / 108.2 ps
-                   ``HB2xp67`` x1 (0.45 fF)
-``ing_tag`` (22)   ``BUFx2`` x22 (0.51 or 0.52 fF)       12.7 / 14.2 / 22.1 fF   97.6 / 106.0 ps
-``ing_valid``      ``BUFx2`` (0.51 fF)                   12.7 fF                 59.4 / 63.8 ps
-``dec0_ready``     ``BUFx6f`` SLVT (1.20 fF)             15.2 fF                 69.6 / 75.7 ps
-``dec1_ready``     ``BUFx6f`` SLVT (1.20 fF)             14.7 fF                 67.7 / 73.5 ps
+``ing_llr`` (48)   ``HB1xp67`` x23 (0.30 fF),            12.4 / 14.0 / 22.7 fF   99.7 / 109.1 ps
+                   ``HB2xp67`` x18 (0.45 fF),
+                   ``BUFx2`` x7 (0.51 or 0.52 fF)
+``ing_tag`` (22)   ``HB1xp67`` x11 (0.30 fF),            13.2 / 16.3 / 26.5 fF   113.5 / 122.3 ps
+                   ``BUFx2`` x11 (0.51 to 0.53 fF,
+                   two of them SLVT)
+``ing_valid``      ``BUFx2`` (0.52 fF)                   12.5 fF                 58.5 / 63.1 ps
+``dec0_ready``     ``INVx6`` SLVT (3.48 fF)              17.1 fF                 77.8 / 86.1 ps
+``dec1_ready``     ``BUFx6f`` SLVT (1.20 fF)             15.3 fF                 70.1 / 76.5 ps
 =================  ====================================  ======================  =================
 
 The edge grows with the wire's capacitance, most of which couples to the neighbouring bus wires.
@@ -124,39 +128,43 @@ The ECO can move the trunk onto the output of one of those buffers (see below). 
 shares the root and its wire with the spine, OCV charges a hop only for the clock after the root.
 The chip sees only the macro's ``clk`` pin and balances to the latency in the macro's timing view.
 
-Clock figures, measured in the Release 1.5 run:
+Clock figures, measured. Each row names its run, since the trace and skew steps of the Release
+1.6 run are not yet in this table:
 
 ==============================================  ==========  ==========  ===============================
-Figure                                          SS          FF          Step of the run
+Figure                                          SS          FF          Step and run
 ==============================================  ==========  ==========  ===============================
 partition insertion delay (mean arrival at its  143.5 ps    91.5 ps     ``make views-part``,
-197 port registers after its clock pin)                                 ``rdm_part_insertion.txt``
+197 port registers after its clock pin)                                 ``rdm_part_insertion.txt``,
+                                                                        Release 1.6 run
 partition clock pins after the ``clk`` port     167.7 to    114.7 to    ``make clock-trace-top``,
-                                                168.7 ps    115.7 ps    extracted
+                                                168.7 ps    115.7 ps    extracted, Release 1.5 run
 spine hop registers after the ``clk`` port      314.2 ps    201.6 ps    ``make clock-trace-top``,
-(645 registers, mean)                                                   extracted
-hop gap (partition pin and insertion delay,     -3.0 to     +4.6 to     ``make clock-trace-top``
-less the spine's hop registers)                 -2.0 ps     +5.6 ps
-spine and partition hop means, apart            3.5 to      7.4 to      ``make hop-skew``
-                                                10.4 ps     13.4 ps
-port registers from their mean, worst of        6.0 ps      4.3 ps      whole sign-off of the top,
-``clk`` and ``hclk``                                                    both modes
+(645 registers, mean)                                                   extracted, Release 1.5 run
+hop gap (partition pin and insertion delay,     -3.0 to     +4.6 to     ``make clock-trace-top``,
+less the spine's hop registers)                 -2.0 ps     +5.6 ps     Release 1.5 run
+spine and partition hop means, apart            3.5 to      7.4 to      ``make hop-skew``,
+                                                10.4 ps     13.4 ps     Release 1.5 run
+port registers from their mean, worst of        25.7 ps     20.0 ps     whole sign-off of the top,
+``clk`` and ``hclk``                                                    both modes, Release 1.6 run
 ==============================================  ==========  ==========  ===============================
 
 The clock-tree stage balances the branch on placement estimates. It adds delay buffers one at a
-time until the gap is within 12 ps, half a buffer's delay, of 3 ps early at SS, and in the run it
-added one and read +5.5 ps. Those estimates can misjudge the gap by 15 to 35 ps, so the ECO
-measures it again on extracted wires and moves the branch's trunk to another tap of the spine's
-tree. In the run the ECO read -29.5 ps and moved the trunk onto the delay buffer's output. The
-partitions' port registers then see the clock at 168.2 + 143.5 = 311.7 ps, which is 2.5 ps before
-the spine's hop registers. Much of the branch is wire, which speeds up less from SS to FF than the
-trees do, so the partitions fall behind the spine at FF, and the small early gap at SS leaves them
-about 5 ps late there, inside the bound of +9.0 ps. The whole sign-off of the top reads the clock
-slew at TT, where the worst of its 14,621 register clock pins sees 29.9 ps against the limit of
-60 ps. The partition's insertion delay is 143.5 ps at SS (157.2 ps in release 1.4), against
-271.5 ps in releases 1.2 and 1.2.1 and 162.8 ps in release 1.1, since both trees are now built
-from named LVT and SLVT cells and the partition's clock gates are SLVT (the specification's section
-"Clock tree").
+time until the gap is within 12 ps, half a buffer's delay, of 3 ps early at SS, and in the Release
+1.6 run it added three and read -9.9 ps. Those estimates can misjudge the gap by 15 to 35 ps, and
+by 56 ps in that run, so the ECO measures it again on extracted wires and moves the branch's trunk
+to another tap of the spine's tree. In that run the ECO read -66.2 ps, moved the trunk onto a tap
+of the spine's tree (``clknet_2_0_0_clk``) and dropped one of the delay buffers. The partitions'
+port registers then see the clock at 225.9 + 143.5 = 369.4 ps, which is 7.8 ps after the spine's
+hop registers (``make eco-top``, the mean of each). Much of the branch is wire, which speeds up
+less from SS to FF than the trees do, so the partitions fall further behind the spine at FF, where
+the bound is +9.0 ps. In the Release 1.5 run the ECO read -29.5 ps, moved the trunk onto the delay
+buffer's output and left the partitions 2.5 ps early at SS and about 5 ps late at FF. The whole
+sign-off of the top reads the clock slew at TT, where the worst of its 14,768 register clock pins
+sees 28.6 ps against the limit of 60 ps. The partition's insertion delay is 143.5 ps at SS (157.2
+ps in release 1.4), against 271.5 ps in releases 1.2 and 1.2.1 and 162.8 ps in release 1.1, since
+both trees are now built from named LVT and SLVT cells and the partition's clock gates are SLVT
+(the specification's section "Clock tree").
 
 Resets
 ------
@@ -238,30 +246,32 @@ ideal source, so any drop in the chip's grid above the pads comes on top and is 
 budget. The memories count 1.8 mW for each bank and 0.4 mW for each descriptor RAM at the
 standard grade, and 2.02 and 0.45 mW at the fast grade, all estimates.
 
-IR drop, measured in the Release 1.5 run, with the workload at each grade's clock:
+IR drop, measured with the workload at each grade's clock. The rows marked Release 1.5 are from
+steps of the Release 1.6 run that are not yet in this table, and every other row is the Release
+1.6 run's:
 
-==================  ===========  ===========  =====  ============================================
+==================  ===========  ===========  =====  =================================================
 Level and grade     VDD          VSS          Share  Step of the run
-==================  ===========  ===========  =====  ============================================
+==================  ===========  ===========  =====  =================================================
 ``rdm_part``, 941   0.34%        0.39%        1.0%   partition whole sign-off, ``ir``
 ``rdm_top``, 941    1.68%        1.69%        2.0%   top whole sign-off, ``ir``, with the 16 um pads
-both added, 941     2.02%        2.08%        3.0%   ``make ir-levels``
+both added, 941     2.02%        2.08%        3.0%   ``make ir-levels``, Release 1.5
 ``rdm_part``, 842   0.38%        0.44%        1.0%   fast partition whole sign-off, ``ir``
-``rdm_top``, 842    1.87%        1.89%        2.0%   fast top whole sign-off, ``ir``
-both added, 842     2.25%        2.32%        3.0%   ``make ir-levels`` on the fast runs
-==================  ===========  ===========  =====  ============================================
+``rdm_top``, 842    1.87%        1.89%        2.0%   fast top whole sign-off, ``ir``, Release 1.5
+both added, 842     2.25%        2.32%        3.0%   ``make ir-levels`` on the fast runs, Release 1.5
+==================  ===========  ===========  =====  =================================================
 
 Size
 ----
 
 The plan's estimates are 22,000 own cells for the partition (limit 44,000) and 46,000 own cells for
 the spine (limit 92,000). The spine's first estimate of 12,000 was corrected after its first
-synthesis, because the function needs about 14,600 registers in the spine: the 64-entry handle
+synthesis, because the function needs about 14,800 registers in the spine: the 64-entry handle
 table, the context-owner tables, the completion queues with their stamps, the per-partition drain
 FIFOs and the descriptor queue. The 36 memory macros are the partitions' nine each, so these
 tables are flops.
 
-Cell counts, measured in the Release 1.5 run. The synthesized count is that of the synthesis
+Cell counts, measured in the Release 1.6 run. The synthesized count is that of the synthesis
 netlist's standard cells (``synth/counts.txt`` of each level), the own cells are the whole
 sign-off's count, which leaves buffers and ties aside, and the placed cells are the whole
 sign-off's count of the routed netlist's cells, which takes them in.
@@ -270,20 +280,21 @@ sign-off's count of the routed netlist's cells, which takes them in.
 Level           Synthesized  Own cells  Placed   Limit    Step of the run
 ==============  ===========  =========  =======  =======  =========================================
 ``rdm_part``    22,460       22,451     25,795   44,000   synthesis, partition whole sign-off
-``rdm_top``     46,853       46,819     52,905   92,000   synthesis, top whole sign-off
-all levels                   136,623    156,085           top whole sign-off, four partitions
+``rdm_top``     46,266       46,215     52,566   92,000   synthesis, top whole sign-off
+all levels                   136,019    155,746           top whole sign-off, four partitions
                                                           counted
 ==============  ===========  =========  =======  =======  =========================================
 
 The placed cells include the spare cells, 475 in each partition and 912 in the spine (see "Spare
-cells and later changes"). Hold repair added 685 cells to the partition and 70 to the top in the
-run (``make hold-trace``), against 922 and 50 in release 1.4, so both levels meet their targets of
-at most 846 and 91 cells. The margins that the flow keeps at each stage are in the specification's
-section "Hold repair". The sign-off's worst hold slack at FF is +6.0 ps in the partition and
-+6.4 ps at the top, the same at both grades.
+cells and later changes"). Hold repair added 685 cells to the partition and 96 to the top in the
+Release 1.6 run (the hold cells of its netlists), against 685 and 70 in release 1.5. The partition
+meets its target of at most 846 cells, and the top misses its target of at most 91 (see "Open
+items"). The margins that the flow keeps at each stage are in the specification's section "Hold
+repair". The sign-off's worst hold slack at FF is +6.0 ps in the partition at both grades and +7.2
+ps at the top in the standard grade's sign-off.
 
-Hold-repair cells by class, measured (``make hold-trace`` in the Release 1.5 run, over the tree,
-route and ECO stages of each level):
+Hold-repair cells by class, measured (``make hold-trace`` over the tree, route and ECO stages of
+each level, on the Release 1.6 run's build):
 
 ==========  ===========================================  =====  =====  =====  =====
 Level       Class                                        Tree   Route  ECO    Total
@@ -293,43 +304,49 @@ rdm_part    input ports                                  5      18     0      23
 rdm_part    scan hops within the level                   6      11     0      17
 rdm_part    scan paths from an input port                2      1      0      3
 rdm_part    all                                          635    48     2      685
-rdm_top     scan hops within the level                   20     17     2      39
-rdm_top     ``hclk`` paths, crossings and ports          11     12     0      23
-rdm_top     scan paths from an input port                3      0      0      3
-rdm_top     partition-to-spine hops                      0      5      0      5
-rdm_top     all                                          34     34     2      70
+rdm_top     scan hops within the level                   10     39     1      50
+rdm_top     ``hclk`` paths, crossings and ports          3      34     0      37
+rdm_top     scan paths from an input port                3      4      0      7
+rdm_top     input ports                                  0      1      1      2
+rdm_top     partition-to-spine hops                      0      0      0      0
+rdm_top     all                                          16     78     2      96
 ==========  ===========================================  =====  =====  =====  =====
 
 The partition's cells on scan hops fell from 164 in release 1.4 to 17, since the chains are now
 formed by place and stitched again after the tree (see "Scan"). The top's route stage leaves the
-partition-to-spine hops out of its hold repair, yet 5 cells sit on them, on ``u_drain.station1_*``
-behind ``u_part_se`` and ``u_part_sw``. They are the stage's only BUFx2 hold cells, from one
-batch, and the route log shows the setup repair's own hold pass inserting 7 hold buffers before
-those hops are taken out. Reading the exception ahead of the setup repair is the fix, which this
-release does not make.
+partition-to-spine hops out of its hold repair, and no hold cell sits on them. The setup repair's
+own hold pass still runs before those hops are taken out. In the Release 1.6 run's route log it
+inserted 40 hold buffers, its worst endpoint on ``u_drain.station1_data``, and they were removed
+when the setup repair was taken back as a whole. In the Release 1.5 run five of them stayed.
 
-The spine's own cells by unit, measured (``make unit-counts-top`` in the Release 1.5 run). The cells
+The route stage's 78 cells take the top over its target. Against the stage's margin of 8 ps, 32 sit
+on ``ahb_hwdata`` paths into ``u_regs``, ``u_cmd_sync`` and ``u_desc_fifo`` (48 endpoints with 3.8
+to 12.4 ps of hold slack before the repair), 39 on scan hops, 24 of them in the handle table, and
+7 on reset, scan-input and ingest-input paths.
+
+The spine's own cells by unit, measured (``make unit-counts-top`` in the Release 1.6 run). The cells
 of each unit come from a synthesis of the same RTL that keeps every module, and the registers from
 the flow's flat netlist, whose registers keep their RTL names. Both syntheses map at the fast
-grade's period. The kept module boundaries give 342 cells fewer than the flat netlist (46,511
-against 46,853). At 941 ps, in release 1.3, they cost 48 cells.
+grade's period. The kept module boundaries cost 699 cells over the flat netlist (46,965 against
+46,266). In the Release 1.5 run they gave 342 cells fewer, and at 941 ps, in release 1.3, they
+cost 48 cells.
 
 ==============================================  ======  =========
 Unit                                            Cells   Registers
 ==============================================  ======  =========
-``u_ingest``                                    433     142
-``u_dispatch.u_handles`` (handle table)         7,422   3,328
-``u_dispatch.u_alloc`` (allocation, owners)     6,214   1,846
-``u_dispatch.u_intake`` (descriptor intake)     805     182
-``u_dispatch.g_queue`` (beat queues)            2,340   1,208
-``u_dispatch``, the rest (checks, commands)     1,868   377
-``u_drain``                                     22,538  6,255
-``u_regs``                                      339     51
-``u_desc_fifo``, ``u_cmd_sync``,                4,516   1,227
+``u_ingest``                                    457     144
+``u_dispatch.u_handles`` (handle table)         8,039   3,456
+``u_dispatch.u_alloc`` (allocation, owners)     6,206   1,846
+``u_dispatch.u_intake`` (descriptor intake)     808     182
+``u_dispatch.g_queue`` (beat queues)            2,339   1,208
+``u_dispatch``, the rest (checks, commands)     1,986   378
+``u_drain``                                     22,452  6,271
+``u_regs``                                      338     51
+``u_desc_fifo``, ``u_cmd_sync``,                4,318   1,227
 ``u_status_sync``, reset synchronizers
-``rdm_top``, its own logic                      36      5
-total, modules kept                             46,511  14,621
-total, flat netlist                             46,853  14,621
+``rdm_top``, its own logic                      22      5
+total, modules kept                             46,965  14,768
+total, flat netlist                             46,266  14,768
 ==============================================  ======  =========
 
 Scan
@@ -349,9 +366,10 @@ are 1 and both clocks run at 100 MHz. Each partition has four chains of its own.
 3 each run through one chain of every partition, chains 4 to 6 hold the spine's ``clk`` flops and
 chain 7 its ``hclk`` flops. The two flops of each reset synchronizer are not on a chain.
 
-Flops per chain, measured (``make scan-shift-part`` and ``make scan-shift-top`` in the Release 1.5
-run, on the routed partition and the ECO'd top). The ports and the chain lengths are release 1.4's.
-The chains of both levels are formed by place: each takes a band of its level, runs out from its
+Flops per chain, measured (``make scan-shift-part`` and ``make scan-shift-top`` in the Release 1.6
+run, on the routed partition and the ECO'd top). The ports and the partition's chain lengths are
+release 1.4's. The spine's ``clk`` chains are longer than in release 1.5 (4,551 and 4,552 flops),
+since the spine has 147 more registers. The chains of both levels are formed by place: each takes a band of its level, runs out from its
 ports and back, and within that goes by clock leaf and then by place (the specification's "Modes
 and scan"). The order of the flops in a chain therefore changes with the layout, and a tester
 program must take it from the netlist of the release it tests:
@@ -361,18 +379,18 @@ Chains             Hold                             Flops each  Shift
 =================  ===============================  ==========  ===========
 partition, 0 to 3  the partition's flops            1,495       passed
 top, 0 to 3        one chain of every partition     5,980       passed
-top, 4             the spine's ``clk`` flops        4,551       passed
-top, 5 and 6       the spine's ``clk`` flops        4,552       passed
+top, 4             the spine's ``clk`` flops        4,600       passed
+top, 5 and 6       the spine's ``clk`` flops        4,601       passed
 top, 7             the spine's ``hclk`` flops       960         passed
 =================  ===============================  ==========  ===========
 
 The shift simulation walks a one through every chain of the netlist. The partition's 5,980 scan
-flops and the spine's 14,615 are all on a chain, and the spare flops (50 in the partition, 96 in
+flops and the spine's 14,762 are all on a chain, and the spare flops (50 in the partition, 96 in
 the spine) on none. The capture simulation (``make scan-capture-part`` and ``make
 scan-capture-top``) shifts a random state in, applies one capture edge with ``scan_en`` at 0 and
 ``test_mode`` at 1, with ``clk`` and ``hclk`` pulsed together at the top, and compares the state
-shifted out with the RTL clocked once from the same state. In the Release 1.5 run it compared
-5,980 flops in the partition and 38,525 at the top with no mismatch and no X captured. The memories hold
+shifted out with the RTL clocked once from the same state. In the Release 1.6 run it compared
+5,980 flops in the partition and 38,672 at the top with no mismatch and no X captured. The memories hold
 random words, so the check says nothing about their clearing sweep, and it gives no capture
 timing or fault coverage, and no ATPG patterns exist.
 
@@ -387,7 +405,10 @@ and ``TIELOx1``, two ``SDFHx1``, and the ``TIELOx1`` that holds all their inputs
 RVT. Spares are named ``spare_c<cluster>_<kind>_<copy>``, and ``build/spares/map.txt`` (``make
 spare-map``) lists every cluster with its place.
 
-Spare cells, measured (``make spare-map`` in the Release 1.5 run, on the routed databases):
+Spare cells, measured (``make spare-map`` in the Release 1.5 run, on the routed databases). The
+partition's layout is unchanged since, and the Release 1.6 run's netlists hold the same clusters and
+cells in both levels (25 and 475 in the partition, 48 and 912 in the spine), but its spare map is
+not yet in this table:
 
 =============  ========  =====  ==========  ======================  ===================
 Level          Clusters  Cells  Area, um2   Share of the other      Farthest, any kind
@@ -417,18 +438,18 @@ placements alone (every cell reference but the vias, with its place and orientat
 metal-only change must leave as they are. The flow repeats itself for pinned thread counts: two
 builds of the same commit have given the same DEF and the same GDS but for the dates.
 
-Base layout checksums of release 1.5, measured (``make gds-checksum`` on an earlier build of
-the release's flow with make signoff's thread counts, and matched by the Release 1.5 run; the lines
-of ``runs/base_checksums.txt``). Release 1.4's base is that release's layout of commit 64513e0,
-whose checksums that commit holds:
+Base layout checksums of release 1.6, measured (``make gds-checksum`` on an earlier build of
+the release's flow with make signoff's thread counts, and matched by the Release 1.6 run; the lines
+of ``runs/base_checksums.txt``). The partition's lines are release 1.5's. Release 1.5's base is
+that release's layout of commit 21f07f2, whose checksums that commit holds:
 
 ==========  =========  ==================================================================
 Level       Checksum   SHA-256
 ==========  =========  ==================================================================
 rdm_part    stream     3ee554287a354ad286ebccd5cc41d9d111a13dffbabfe00027b8e80dd29cd5e4
 rdm_part    placement  43230067aa995e5971bffe0628bdba33c96765eac98db016dba39af85548daa4
-rdm_top     stream     509f4475f6ac43cc1a36d92a5fc6cfdc554741f6cad58608288e201ad64a3c5f
-rdm_top     placement  027ac58b47417bbcf0f483e52df0a77ffa6fb5817c0424689b6764a8f2b742d8
+rdm_top     stream     4de963f56560df1ae8460decca346accf9f0c6d48695db7ab60ac350064d31d5
+rdm_top     placement  8631d953b3aab455c756c81f8163bf13d59039b07ef759ae5c0993166541ce1d
 ==========  =========  ==================================================================
 
 Revision 02
@@ -494,36 +515,47 @@ their inputs by variable.
 Open items
 ----------
 
-In the Release 1.5 run both partition configurations ended their whole sign-off SIGNOFF PASS. Both
-top configurations ended SIGNOFF OPEN with the check drc open and every other check passed or not
-applicable. Every other step of make signoff passed, and the command ended with exit status 0
-after 6,719 s. These items stand open in the pending list:
+In the Release 1.6 run both partition configurations ended their whole sign-off SIGNOFF PASS. The
+top's standard configuration ended SIGNOFF OPEN with the check drc open and every other check
+passed or not applicable. The fast top's sign-off and the steps of make signoff that follow it had
+not ended when these figures were taken, so their results and the command's exit status are not
+given here. These items stand open in the pending list:
 
 ==================================  =========================================================================
 Item                                Cause, and what stands in
 ==================================  =========================================================================
 ``rdm_top:drc:rule/M4.W.3``         tool: the top's DRC takes the memories inside the partition's GDS as empty
                                     cells, so the M4 pads of the vias onto their supply rails stand alone and
-                                    break the width rule (184 markers in the run). The partition's
-                                    own DRC passes with the rails in place. ``make check-memory-pads``
-                                    stands in and requires every marker of the rule to lie on a memory's
-                                    supply rail (184 of 184 in the run, and 374 and 962 with the deck's
-                                    seeds 2 and 3 on the Release 1.0.1 layout).
+                                    break the width rule (392 markers in the Release 1.6 run, 184 in the
+                                    Release 1.5 run). The partition's own DRC passes with the rails in
+                                    place. ``make check-memory-pads`` stands in and requires every marker
+                                    of the rule to lie on a memory's supply rail (392 of 392 in the Release
+                                    1.6 run, and 374 and 962 with the deck's seeds 2 and 3 on the Release
+                                    1.0.1 layout).
 ``rdm_top_fast:drc:rule/M4.W.3``    tool: the same rule on the same GDS, signed off again by the fast
-                                    grade's configuration (184 markers, 184 of 184 on memory rails).
+                                    grade's configuration (184 markers, 184 of 184 on memory rails, in the
+                                    Release 1.5 run).
 ==================================  =========================================================================
 
+These items of the Release 1.6 run are open outside the pending list:
+
+- The top's hold-repair cells missed their target, 96 against at most 91 (see "Size").
+- ``make equiv-routed-bad`` failed. Its changed partition netlist was refuted at ``drain_data[0]``,
+  but the prover stopped on its 300 s budget for the changed top netlist with 20,456 compare
+  points undecided, so the top's bad case was not refuted. The proofs of the routed netlists
+  themselves (``make equiv-part-routed`` and ``make equiv-top-routed``) passed.
+
 Release 1.4's pending list also had ``hold-trace:rdm_part``, the partition's 922 hold-repair cells
-against at most 846. With 685 in this run the target is met, and the row is gone. Release 1.2.1's
-pending list had ``rdm_top_eco:drc:rule/M4.W.3``, the same rule on its revision 02 in metal (392
-markers, 392 of 392 on a memory's supply rail). The row left the pending list with that sign-off
-configuration.
+against at most 846. The partition has had 685 since the Release 1.5 run, and the row is gone.
+Release 1.2.1's pending list had ``rdm_top_eco:drc:rule/M4.W.3``, the same rule on its revision 02
+in metal (392 markers, 392 of 392 on a memory's supply rail). The row left the pending list with
+that sign-off configuration.
 
 What was not run
 ----------------
 
-- The DRC deck ran on the windows that the sign-off command samples. In the run these were 144 of
-  the top's 720 and 36 of the partition's 121. Two more seeds drew as many again on the Release
+- The DRC deck ran on the windows that the sign-off command samples. In the Release 1.6 run these
+  were 144 of the top's 720 and 36 of the partition's 121. Two more seeds drew as many again on the Release
   1.0.1 layouts, with no marker outside M4.W.3, and were not run on this release's. The sign-off
   command reports its antenna check as not applicable here, so no antenna check was run at either
   level.
@@ -535,7 +567,7 @@ What was not run
   black box). The scan paths are covered by the shift and capture simulations, not by a proof.
 - The router's crosstalk repair is off at the top. In the earlier runs on the RTL of commit 5eb3ca8
   it added 6,246 buffers on nets into or over the partitions, which no limit asks for. In the
-  Release 1.5 run hold repair added 34 cells at the top's clock-tree stage, 34 at its route stage
+  Release 1.6 run hold repair added 16 cells at the top's clock-tree stage, 78 at its route stage
   and 2 at the ECO.
 - Release 1.2.1's revision 02 used combinational spares only. No spare flop has been used, so
   moving a spare flop's tied clock pin onto a leaf of the tree is untried.
@@ -590,7 +622,7 @@ both      ``build/handoff``, every view above but the    ``handoff``     as abov
 ========  =============================================  ==============  ==========================
 
 ``make handoff`` builds the views of both levels and gathers them in ``build/handoff``, one
-folder a level, with ``SHA256SUMS`` over every file. In the Release 1.5 run it gathered twelve
+folder a level, with ``SHA256SUMS`` over every file. In the Release 1.6 run it gathered twelve
 files a level, 24 in all: the LEF, the netlist, the GDS, the Liberty and SPEF of SS, TT and FF,
 the functional and shift SDC, and the speed grade's file that both SDCs source. The insertion delay stays in ``build/part/views``, since only the
 top's clock tree reads it.

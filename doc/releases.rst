@@ -11,6 +11,42 @@ been signed off in any release, because its DRC reads the memories inside the pa
 empty cells (the pending row ``rdm_top:drc:rule/M4.W.3``, with ``make check-memory-pads`` standing
 in).
 
+Release 1.6
+-----------
+
+Release 1.6 repairs three faults of the dispatcher against the interface: a forced handle's beats
+that waited behind a held beat 0 are now dropped as unassigned, a force lets pass only the beats
+present at its arrival, and a handle is released only once the last word of each of its codeblocks
+has been taken at a decoder port. The top's SDC has the timer follow the reset synchronizers'
+clear arcs and bounds ``rst_n`` to ``ing_ready`` and the decoder valids to one core period again.
+The top was laid out again. The partition's layout is release 1.5's, checksum for checksum.
+
+The run is the run record "Release 1.6 run", on commit 57f0d7b. The test command gave 39 passed and
+0 failed in 1,219 s on a clean clone of the same commit, and ``make signoff THREADS=8
+SIGNOFF_THREADS=4`` had not finished when the release landed: the fast top's sign-off and the
+own checks after it were still running, and ``equiv-routed-bad`` had failed on its top case, whose
+prover ran out of its budget. Both partition configurations ended SIGNOFF PASS (28 passed each),
+and the standard top configuration SIGNOFF OPEN on the DRC row alone (28 passed, 392 markers, all
+on memory rails). The top's hold-repair cells missed their target (96 against 91).
+
+========================================  ======================  ======================
+Figure                                    Standard (941 ps)       Fast (842 ps)
+========================================  ======================  ======================
+setup, partition and top                  +153.6, +176.3 ps       +63.4, +77.3 ps (a)
+top shift setup at SS                     +274.6 ps               +175.6 ps (a)
+hold, partition and top                   +6.0, +7.2 ps           +6.0, +7.2 ps (a)
+``rst_n`` to the outputs, worst at SS     +244.0 ps               +145.0 ps
+workload power, partition and top         74.94, 319.32 mW        83.65 mW, not finished
+worst output edge, sign-off               78.8 ps (limit 94.1)    78.8 ps (limit 84.2) (a)
+synthesized cells, partition and top      22,460, 46,266          22,460, 46,266
+hold-repair cells, partition and top      685, 96 (target 91)     685, 96 (target 91)
+scan chains, partition and top            12.4, 29.8 mm           12.4, 29.8 mm
+SLVT, routed partition and top            7.4%, 6.6%              7.4%, 6.6%
+========================================  ======================  ======================
+
+(a) The fast top configuration's timing groups on a build of the same commit with the same GDS
+and placement checksums, since its whole sign-off had not finished in the run.
+
 Release 1.5
 -----------
 

@@ -551,8 +551,9 @@ without a load on the old hops are removed before any repair. A hop is the launc
 ``QN`` net, so its wire is functional load as well as a routing track, and a short chain saves
 power in function. Leaf order matters for hold (see "Hold repair"). In release 1.4, where the
 chains were cut into slices before placement and only reordered within them after the tree, the
-partition's four chains were 135.4 mm long and the spine's four 48.6 mm (Release 1.4 run). In the
-Release 1.5 run they were 12.4 mm and 30.0 mm, and ``make scan-hops`` fails over 25 mm in the
+partition's four chains were 135.4 mm long and the spine's four 48.6 mm (Release 1.4 run). On the
+Release 1.6 run's build ``make scan-hops`` measured 12.4 mm and 29.8 mm (30.0 mm for the spine in
+the Release 1.5 run). It fails over 25 mm in the
 partition and 40 mm at the top, about 4 um and 2.7 um a hop.
 
 ``make scan-capture-part`` and ``make scan-capture-top`` check the capture itself on the routed
@@ -708,9 +709,9 @@ port load C\ :sub:`L`                 10 fF        above
 The three terms are 18.6, 24.5 and 31.2 ps, which with the intrinsic edge gives about 75 ps. The
 coupling is counted as if its far end were grounded, as the sign-off's timing counts it, and the
 sign-off's extraction puts more of a long run's coupling at its far end, where each fF costs up to
-2.2 (R\ :sub:`d` + R\ :sub:`w`), about 3.8 ps. The Release 1.5 run read 64.8 ps mean and 68.3 ps
-worst (``dec0_data[3]``) at SS on the flow's extraction, and 76.9 ps worst on the sign-off's own,
-against the 84.2 ps limit.
+2.2 (R\ :sub:`d` + R\ :sub:`w`), about 3.8 ps. The Release 1.6 run read 64.7 ps mean and 67.9 ps
+worst at SS on the flow's extraction, and 78.8 ps worst on the sign-off's own, both at
+``dec1_data[1]``, against the 84.2 ps limit.
 
 At its inputs the block expects the edge of a BUFx4 at the pin, which is what the port budgets
 assume and what the SDC models with ``set_driving_cell`` on every input. The load is the input's
@@ -1215,22 +1216,26 @@ through the partition's timing view and adds nothing to it. A partition-to-spine
 to repair, and only its ECO repairs it. Its hold rests on the gap between the partition branch and
 the spine's hop registers, which the top's tree balances on placement estimates and the ECO
 balances again on extracted wires by moving the branch's trunk to another tap. The estimates of
-the tree and route stages misjudge that gap by 15 to 35 ps. On a trial layout of release 1.5 the
+the tree and route stages misjudge that gap by 15 to 35 ps, and the tree stage's by 56 ps in the
+Release 1.6 run (-9.9 ps against -66.2 ps extracted). On a trial layout of release 1.5 the
 tree stage read +5.5 ps, the global routes -14.5 ps and the extracted wires -29.7 ps, so the route
 stage put 48 hold cells on partition outputs that the ECO's retap then left with 28 ps or more at
 FF. The route stage therefore takes these hops out of its hold repair (a hold false path through
 the partitions' outputs, read before the repair and lifted straight after it), and the ECO and
-the sign-off time them in full. In the Release 1.5 run five hold cells from the route stage still
-sit on such hops. The setup repair's own hold pass put them there, before the exception is read,
-and moving the exception ahead of the setup repair is left for a later release. The top's hold cells were 70
-against at most 91.
+the sign-off time them in full. In the Release 1.6 run no hold cell sits on such a hop. The setup
+repair's own hold pass still runs before the exception is read, and in the Release 1.5 run it left
+five cells on these hops. The top's hold cells were 96 in the Release 1.6 run against at most 91,
+so that target is missed. The route stage added 78 of them against its 8 ps margin, 32 on the AHB
+write data (``ahb_hwdata`` into ``u_regs``, ``u_cmd_sync`` and ``u_desc_fifo``) and 39 on scan
+hops, 24 of those in the handle table (``make hold-trace`` on the Release 1.6 run's build).
 
 The scan hops need no repair where both flops share a clock leaf. On one leaf a ``QN`` to ``SI`` hop
 has about 20 ps at FF, and a hop between two leaves behind two clock gates loses 10 to 20 ps of
 that to skew. The chains are therefore stitched again by leaf once the tree stands (see "Modes and
-scan"), which also removes the buffers that repair had put on the old hops. In the Release 1.5 run
-the partition's leaf crossings were 539 against 4,125 in the Release 1.4 run and the spine's 1,629
-against 1,659, and the partition's hold cells on scan hops were 17 against 164.
+scan"), which also removes the buffers that repair had put on the old hops. On the Release 1.6
+run's build, the partition's leaf crossings are 539 against 4,125 in the Release
+1.4 run and the spine's 1,578 against 1,659, and the partition's hold cells on scan hops are 17
+against 164.
 A short hop loads the launching flop less, so its output is faster. The partition's clock to
 ``drain_data`` at FF fell by up to 37 ps in its timing view, 11 ps of it from a shorter insertion
 delay, and that is what shortened the partition-to-spine hops' hold above.
