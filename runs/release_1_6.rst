@@ -209,8 +209,9 @@ Not run or not checked
   grade's own checks ran on a copy of the run's build, not as steps of ``make signoff``.
 - ``equiv-routed-bad`` failed on its top case (budget exhausted), as above.
 - The top's hold-repair cells missed their target, 96 against 91. The route stage's 8 ps margin
-  took the AHB write-data input paths and scan hops in the handle table, which the new placement
-  of the spine left with 3.8 to 12.4 ps of hold slack before repair. No fix was tried in this run.
+  put 32 cells on the AHB write-data inputs (48 endpoints with 3.8 to 12.4 ps of hold slack before
+  repair) and 39 on scan hops, 24 of them in the handle table, in the spine's new placement. No
+  fix was tried in this run.
 - The DRC deck ran on the windows that the sign-off command samples (144 of the top's 720 and 36
   of the partition's 121).
 - No noise analysis ran at either level. The capture simulation covers one capture edge from one

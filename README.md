@@ -115,8 +115,9 @@ for the proofs behind the mutants.
 
 ## Open items
 
-These rows of the pending list (`tb/pending`) stand open after the Release 1.6 run. Both were
-tried again in the run and are unchanged:
+These rows of the pending list (`tb/pending`) stand open after the Release 1.6 run. The standard
+grade's was tried again in the run with the same cause, and the fast grade's run had not reached
+its DRC when the release landed:
 
 | Row | Cause, and what stands in |
 | --- | --- |
@@ -126,8 +127,9 @@ tried again in the run and are unchanged:
 Misses that the pending list, which is locked, can't hold:
 
 - The top's hold repair added 96 cells against at most 91 (16 at the tree stage, 78 at the route
-  stage, 2 in the ECO). The route stage's 8 ps margin took 48 AHB write-data input paths, with
-  3.8 to 9.8 ps of hold slack before repair, and 30 scan hops in the handle table.
+  stage, 2 in the ECO). Within its 8 ps margin the route stage put 32 cells on the AHB write-data
+  inputs (48 endpoints with 3.8 to 12.4 ps of hold slack before repair) and 39 on scan hops, 24 of
+  them in the handle table.
 - CI takes about 20 minutes (1,219 s) against its aim of 20, since the testbench runs alone.
 - `make equiv-routed-bad` failed in the run: the changed partition netlist was refuted, but the
   prover spent its 300 s budget on the changed top netlist with 20,456 compare points undecided,
