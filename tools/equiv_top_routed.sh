@@ -40,6 +40,9 @@ cp -r "$stages" "$work/in/stages"
 # Job
 # The two clocks are asynchronous, so the clock rule is off and the crossings are left to the
 # sign-off's own check.
+# A refuted top needs a trace from reset to the differing port. The bad case of equiv-routed-bad
+# took between 180 and 240 s on an idle machine and ran out of a 300 s budget beside the
+# partitions' sign-offs, so the budget is 900 s. A proof takes under a minute.
 lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -56,7 +59,7 @@ control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: ${EQUIV_THREADS:-8}
-budget_wall_s: 300
+budget_wall_s: 900
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
