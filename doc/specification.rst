@@ -767,7 +767,7 @@ so that both registers of a spine-to-partition hop see the same mean arrival. Th
 delay buffers one at a time, between the root and the rest of the spine's tree when the partitions
 are late, and ahead of the partition trunk when they are early, until the gap at SS is within
 12 ps, half a delay buffer, of a target 3 ps early (see "Insertion delay and skew"). The wires are estimates at that stage, so the ECO stage moves the trunk
-onto the tree net that balances best on extracted wires. ``hclk`` has a small tree of its own at
+onto the tree net that balances best on extracted wires, directly or through one delay buffer. ``hclk`` has a small tree of its own at
 the north end of the spine.
 
 Inside a partition ``clk`` drives 5,980 registers, 55 clock gates and the nine memories. The
@@ -1209,6 +1209,12 @@ setup, both levels       placement estimate  40 ps   none. Setup repair at the t
 The top's input ports read up to 36 ps too well on estimated wires, so the ECO repairs them on
 extracted wires. Hold repair alone may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which
 give the most delay for their area, and it pads no endpoint that already meets its margin.
+
+At the top's route stage each bus input (the AHB inputs and ``hresetn``) that is short of the
+margin gets one ``HB1xp67`` between its port and its input buffer, ahead of the repair, so that its
+whole fan-out shares the cell. The bus has over a nanosecond of setup slack there. Repaired at
+the loads, the ``hclk`` paths took 34 cells at that stage in the Release 1.6 run, and
+``ahb_hwdata[6]`` alone reached 18 short endpoints, among them the 16 descriptor FIFO entries.
 
 The hold of a spine-to-partition hop is repaired in one place, inside the partition, against the
 minimum input delay of 0 from the mean clock arrival at its port registers. The top reads the hop

@@ -50,8 +50,12 @@ global_route -start_incremental
 sharpen_clock_drivers 54 none
 
 # Partition branch. On extracted wires its trunk is moved onto the net of the spine's tree whose
-# arrival brings the partitions' port registers closest to the spine's hop registers, and the
-# delay buffers that the tree stage put ahead of the trunk go if they are left without loads.
+# arrival, alone or through one delay buffer, brings the partitions' port registers closest to the
+# spine's hop registers, and the delay buffers that the tree stage put ahead of the trunk go if
+# they are left without loads. The taps alone lie about 35 ps apart near the target, and the
+# nearest left the gap at +8.2 to +10.0 ps at FF on a trial layout of release 1.6, over the +9.0
+# ps bound, so a tap one delay buffer earlier is also weighed. The buffer's delay is the one that
+# the tree stage put ahead of the trunk, measured here, and without it only bare taps are weighed.
 set insertion [part_insertion $::env(PART_VIEWS) SS]
 set hop_pins [hop_clock_pins]
 lassign [branch_gap $insertion $hop_pins] gap part_arrival spine_arrival
@@ -62,24 +66,39 @@ set trunk_input [$trunk findITerm A]
 set head_net [$trunk_input getNet]
 set head_arrival [get_property [get_pins clkbuf_part_trunk/A] arrival_max_rise]
 lassign [$trunk getLocation] trunk_x trunk_y
+set delay_master NULL
+set buffer_delay 0.0
+set head_driver [$head_net getFirstOutput]
+if {$head_driver ne "NULL" && [string match clkbuf_part_delay* [[$head_driver getInst] getName]]} {
+  set head_buffer [$head_driver getInst]
+  set delay_master [$head_buffer getMaster]
+  set buffer_delay [expr {$head_arrival - [get_property [get_pins [$head_buffer getName]/A] arrival_max_rise]}]
+  puts [format "eco: delay buffer %s, %.1f ps to the trunk" [$delay_master getName] $buffer_delay]
+}
+set buffer_choices [expr {$delay_master eq "NULL" ? {0} : {0 1}}]
+
 set best $head_net
 set best_gap $gap
+set best_buffers 0
 set best_distance 0
 foreach tap [clock_taps] {
   lassign $tap net arrival
-  set new_gap [expr {$gap - $head_arrival + $arrival}]
   set driver [$net getFirstOutput]
   set distance 0
   if {$driver ne "NULL"} {
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
   }
-  set off [expr {abs($new_gap - $branch_target)}]
-  set best_off [expr {abs($best_gap - $branch_target)}]
-  if {$off < $best_off - 5.0 || ($off < $best_off + 5.0 && $distance < $best_distance)} {
-    set best $net
-    set best_gap $new_gap
-    set best_distance $distance
+  foreach buffers $buffer_choices {
+    set new_gap [expr {$gap - $head_arrival + $arrival + $buffers * $buffer_delay}]
+    set off [expr {abs($new_gap - $branch_target)}]
+    set best_off [expr {abs($best_gap - $branch_target)}]
+    if {$off < $best_off - 1.0 || ($off < $best_off + 1.0 && $distance < $best_distance)} {
+      set best $net
+      set best_gap $new_gap
+      set best_buffers $buffers
+      set best_distance $distance
+    }
   }
 }
 set clock_nets [dict create]
@@ -105,8 +124,17 @@ if {$best ne $head_net} {
   if {$loose ne "NULL"} {
     dict set clock_nets [$loose getName] $loose
   }
-  puts [format "eco: partition trunk moved onto %s, %d delay buffers dropped, gap %.1f ps expected" \
-    [$best getName] $dropped $best_gap]
+  if {$best_buffers} {
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell [$delay_master getName] -load_pins [get_pins clkbuf_part_trunk/A] \
+      -buffer_name clkbuf_part_delay_eco -net_name clknet_part_delay_eco \
+      -location [list [expr {double($trunk_x) / $dbu}] [expr {double($trunk_y) / $dbu}]]
+    set delay_net [$trunk_input getNet]
+    $delay_net setSigType CLOCK
+    dict set clock_nets [$delay_net getName] $delay_net
+  }
+  puts [format "eco: partition trunk moved onto %s behind %d delay buffers, %d dropped, gap %.1f ps expected" \
+    [$best getName] $best_buffers $dropped $best_gap]
 } else {
   puts "eco: partition trunk stays on [$head_net getName]"
 }

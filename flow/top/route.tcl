@@ -54,6 +54,26 @@ sharpen_clock_drivers 50 global_routing 1
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
 
+# Bus inputs short of the hold margin get one delay cell each, between the port and its input
+# buffer, so that the whole fan-out shares it. Left to the repair below, the cells went in at the
+# loads, 34 on hclk paths at this stage in the Release 1.6 run, where ahb_hwdata[6] alone reached
+# 18 short endpoints (the 16 descriptor FIFO entries among them). The bus has over a nanosecond of
+# setup slack at these ports.
+set bus_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot*
+  ahb_hmastlock ahb_hready ahb_hwdata* hresetn}]
+set hold_margin 8
+set hold_scenes [lmap mode $scene_modes { string cat $mode _FF }]
+set port_hold_cells 0
+unset_dont_use HB1xp67_ASAP7_75t_R
+foreach port $bus_inputs {
+  set paths [find_timing_paths -path_delay min -from $port -scenes $hold_scenes -group_path_count 1]
+  if {$paths eq "" || [get_property [lindex $paths 0] slack] >= $hold_margin} continue
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_nets -of_objects $port] -buffer_name hold
+  incr port_hold_cells
+}
+set_dont_use $flow_dont_use
+puts "route: $port_hold_cells hold cells at bus inputs"
+
 # The partition-to-spine hops are left to the ECO's hold repair. Their hold rests on the partition
 # branch's gap, which the global routes misjudge (-14.5 ps at SS on a trial layout, where the
 # extracted wires of the same layout gave -29.7 ps), and the ECO retaps the branch on extracted
@@ -63,7 +83,7 @@ repair_timing -setup -setup_margin $setup_margin
 foreach mode $scene_modes {
   read_sdc -mode $mode $flow_dir/top/hop_hold_off.sdc
 }
-repair_hold 8
+repair_hold $hold_margin
 foreach mode $scene_modes {
   read_sdc -mode $mode $flow_dir/top/hop_hold_on.sdc
 }
