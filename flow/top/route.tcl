@@ -56,9 +56,9 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Bus inputs short of the hold margin get one delay cell each, between the port and its input
 # buffer, so that the whole fan-out shares it. Left to the repair below, the cells went in at the
-# loads, 34 on hclk paths at this stage in the Release 1.6 run, where ahb_hwdata[6] alone reached
-# 18 short endpoints (the 16 descriptor FIFO entries among them). The bus has over a nanosecond of
-# setup slack at these ports.
+# loads, 34 on hclk paths at this stage on release 1.6's first layout, where ahb_hwdata[6] alone
+# reached 18 short endpoints (the 16 descriptor FIFO entries among them). The bus has over a
+# nanosecond of setup slack at these ports.
 set bus_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot*
   ahb_hmastlock ahb_hready ahb_hwdata* hresetn}]
 set hold_margin 8
