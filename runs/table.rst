@@ -56,4 +56,10 @@ rdm_part 57f0d7b 1.6       sign-off         +153.6     0          +6.0       0  
 rdm_part_fast 57f0d7b      sign-off         +63.4      0          +6.0       0         0      4,222        ``release_1_6.rst``
 rdm_top 57f0d7b 1.6        sign-off         +176.3     0          +7.2       0         392    9,330        ``release_1_6.rst``
 rdm_top_fast 57f0d7b       timing (trial)   +77.3      0          +7.2       0         n/a    9,330        ``release_1_6.rst``
+rdm_top bus-in trial       ECO              +71.2      0          +7.5       0         n/a    n/a          ``release_1_6.rst``
+rdm_top 07112f4 trial      sign-off timing  +176.2     0          +7.0       0         n/a    9,330        ``release_1_6.rst``
+rdm_part 972d6b0 1.6       sign-off         +153.6     0          +6.0       0         0      4,222        ``release_1_6.rst``
+rdm_part_fast 972d6b0      sign-off         +63.4      0          +6.0       0         0      4,222        ``release_1_6.rst``
+rdm_top 972d6b0 1.6        sign-off         +176.2     0          +7.0       0         392    9,330        ``release_1_6.rst``
+rdm_top_fast 972d6b0       sign-off         +77.2      0          +7.0       0         392    9,330        ``release_1_6.rst``
 =========================  ===============  =========  =========  =========  ========  =====  ===========  =====================================
