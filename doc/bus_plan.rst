@@ -11,11 +11,11 @@ plan itself is in the Gyrefalcon-RDM specification, sections "Buses over the par
 
 Every measured figure stands in one of the tables marked "measured", and each names the run that
 made it. The port figures, wire lengths, repeaters, stations and latencies are from the Release
-1.6 run (the README's test command, then make signoff in one piece on a clean clone of commit
-57f0d7b), which the run record "Release 1.6 run" describes: its routed and ECO'd top
-(``build/top/5_eco``, netlist md5 46c229c76966, DEF md5 9dcf6e6cb72e) with its routed partition
-(DEF md5 a916ca3eb5d7, as in the Release 1.5 run). That layout is closed at the fast grade
-(842 ps) and went through the sign-off at both grades. The wire delays come from a timing session
+1.6 run (make signoff in one piece on a clean clone of commit 972d6b0), which the run record
+"Release 1.6 run" describes: its routed and ECO'd top (``build/top/5_eco``, netlist md5
+170f49d7b178, DEF md5 fffa7968115c) with its routed partition (DEF md5 a916ca3eb5d7, as in the
+Release 1.5 run). That layout is closed at the fast grade (842 ps) and went through the sign-off
+at both grades. The wire delays come from a timing session
 outside make signoff on the release 1.0 run's extracted top, before the port drivers changed, and
 are marked so.
 
@@ -72,9 +72,9 @@ partition's outline (``make bus-latency`` in the Release 1.6 run).
 =============  =============  ========  ======
 Bus            Crosses        M6, um    M7, um
 =============  =============  ========  ======
-ingest         ``u_part_nw``  5,363.4   10.2
+ingest         ``u_part_nw``  5,363.4   9.6
 decoder 0      ``u_part_ne``  7,005.3   0
-decoder 1      ``u_part_se``  7,005.3   0
+decoder 1      ``u_part_se``  7,005.3   0.1
 =============  =============  ========  ======
 
 Wire delay over the partitions, measured in release 1.0, before the port drivers changed. A
@@ -129,14 +129,14 @@ Figure                             Before                       Release 1.0.1 ru
 =================================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================
 worst slew at SS                   192.6 ps (``ing_ready``)     72.1 ps (``dec0_data[11]``)  73.3 ps (``dec1_data[53]``)  73.8 ps (``dec1_data[3]``)   82.1 ps (``dec0_data[45]``)  66.1 ps (``dec1_valid``)     68.3 ps (``dec0_data[3]``)   67.9 ps (``dec1_data[1]``)
 mean slew at SS                    153.2 ps                     65.4 ps                      65.3 ps                      65.7 ps                      65.7 ps                      64.6 ps                      64.8 ps                      64.7 ps
-worst and mean slew at FF          117.9 ps, 93.3 ps            66.3 ps, 59.8 ps             67.7 ps, 59.8 ps             68.0 ps, 60.2 ps             76.7 ps, 60.2 ps             60.7 ps, 59.1 ps             62.6 ps, 59.2 ps             61.9 ps, 59.1 ps
+worst and mean slew at FF          117.9 ps, 93.3 ps            66.3 ps, 59.8 ps             67.7 ps, 59.8 ps             68.0 ps, 60.2 ps             76.7 ps, 60.2 ps             60.7 ps, 59.1 ps             62.6 ps, 59.2 ps             62.2 ps, 59.1 ps
 driver cells                       95 BUFx2 SLVT, 52 BUFx3 RVT  147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT
 driver area                        11.47 um2                    64.30 um2                    64.30 um2                    64.30 um2                    64.30 um2                    64.30 um2                    64.30 um2                    64.30 um2
-worst setup slack at SS            130.4 ps                     118.8 ps                     140.0 ps                     135.1 ps                     166.9 ps                     116.8 ps                     98.1 ps                      113.1 ps
-worst hold slack at FF             61.1 ps                      72.6 ps                      71.2 ps                      63.9 ps                      65.0 ps                      58.4 ps                      58.8 ps                      75.3 ps
-routed top, cell area              9,491.6 um2 (release 1.0)    9,676.7 um2                  9,052.1 um2                  9,230.1 um2                  9,161.5 um2                  9,224.5 um2                  9,201.6 um2                  9,330.3 um2
-routed top, ECO stage cells added  467                          881                          3                            6                            0                            0                            3                            2
-top's power                        323.41 mW (release 1.0)      323.99 mW                    322.42 mW                    324.77 mW                    321.63 mW                    323.16 mW                    318.82 mW                    319.32 mW
+worst setup slack at SS            130.4 ps                     118.8 ps                     140.0 ps                     135.1 ps                     166.9 ps                     116.8 ps                     98.1 ps                      111.7 ps
+worst hold slack at FF             61.1 ps                      72.6 ps                      71.2 ps                      63.9 ps                      65.0 ps                      58.4 ps                      58.8 ps                      76.5 ps
+routed top, cell area              9,491.6 um2 (release 1.0)    9,676.7 um2                  9,052.1 um2                  9,230.1 um2                  9,161.5 um2                  9,224.5 um2                  9,201.6 um2                  9,330.0 um2
+routed top, ECO stage cells added  467                          881                          3                            6                            0                            0                            3                            3
+top's power                        323.41 mW (release 1.0)      323.99 mW                    322.42 mW                    324.77 mW                    321.63 mW                    323.16 mW                    318.82 mW                    319.33 mW
 =================================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================
 
 In release 1.0.1 the drivers added 52.8 um2 of the 185 um2 that the cell area grew, and most of
@@ -157,7 +157,7 @@ over their thresholds only the slower is spaced. In the Release 1.3 run ``dec0_d
 ps) and ``dec0_data[45]`` (82.1 ps) were over 74.8 ps with no neighbour and kept their routes, no
 port was spaced, and the sign-off reads the worst port edge at 83.9 ps (``dec0_data[45]``, 82.1
 ps in the flow). Release 1.4 drops that reroute. With every output straight on its own track,
-three tracks from its neighbours, the 147 edges of the Release 1.6 run lie between 61.6 and
+three tracks from its neighbours, the 147 edges of the Release 1.6 run lie between 62.1 and
 67.9 ps at SS in the flow. The sign-off's own extraction reads the worst at 78.8 ps
 (``dec1_data[1]``), under the fast grade's 84.2 ps, against 76.9 ps in the Release 1.5 run and
 73.8 ps in the Release 1.4 run. The spread of the other edges on the sign-off's extraction was not
@@ -171,7 +171,7 @@ release 1.5, 103.3 and 111.3 ps in release 1.4, 99.4 and 111.5 ps in release 1.3
 and 119.2 and 129.9 ps before. The difference is the neighbours on the next M6 track, not the
 wires' length: in release 1.1 ``ing_llr[15]`` ran between two other ingest wires for 105 um and
 its capacitance doubled. The bands now keep all their M6 tracks for the buses. Their worst setup
-slack is 75.1 ps at SS at the fast grade, at ``dec1_ready``, and their worst hold slack 6.5 ps at
+slack is 73.5 ps at SS at the fast grade, at ``dec1_ready``, and their worst hold slack 7.4 ps at
 FF, at ``ing_tag[1]`` (87.7 and 6.3 ps in release 1.5, 82.3 and 9.9 ps in release 1.4, 134.6 and
 19.0 ps in release 1.3 at 941 ps, 109.8 and 6.5 ps in release 1.2, 58.7 and 3.3 ps in release
 1.1).
@@ -229,11 +229,11 @@ The beat stations lie within 17 um of their pins (``u_part_nw``'s up to 61 um in
 run). The drain stations of the north pair lie up to 181 um from their pins, since the placer
 pulled them south towards the drain FIFOs and the decoder output registers, which stand in the
 south half of the spine. The shared descriptor register is 11 to 172 um from the four partitions.
-In the Release 1.5 run's flat timing every one of these hops met the clock at both grades (worst
-functional setup +61.4 ps at SS at 842 ps and +160.4 ps at 941 ps, hold +6.0 ps at FF). The
+In the Release 1.6 run's flat timing every one of these hops met the clock at both grades (worst
+functional setup +63.3 ps at SS at 842 ps and +162.3 ps at 941 ps, hold +6.0 ps at FF). The
 standard grade's whole sign-off of the top in the Release 1.6 run, which times the hops through
-the partition's timing view, reads a worst functional setup of +176.3 ps at SS and a worst hold of
-+7.2 ps at FF over the whole top. A placement region for each partition's stations is the fix to
+the partition's timing view, reads a worst functional setup of +176.2 ps at SS and a worst hold of
++7.0 ps at FF over the whole top. A placement region for each partition's stations is the fix to
 try if one of them limits timing.
 
 Latency per partition

@@ -8,13 +8,13 @@ ports on its east edge, AHB-Lite with ``hclk`` and ``hresetn`` on its north edge
 Gyrefalcon-RDM interface, and these notes add what the chip must supply and may expect.
 
 Every figure that a later run can change stands in a table marked "measured", with the run that
-made it. The run is the Release 1.6 run (the test command and then make signoff on a clean clone
-of commit 57f0d7b), which the run record "Release 1.6 run" describes. It built one layout of both
-levels, closed at the fast grade, and ran the sign-off of ``rdm_part``, ``rdm_part_fast``,
-``rdm_top`` and ``rdm_top_fast``. Each table names the step of that run that gave the figure, and
-the grade where the figure depends on it. A table or row whose step of the Release 1.6 run is not
-yet in these notes names the Release 1.5 run and keeps its figure. The section "Revision 02" keeps
-the figures of release 1.2.1, which made revision 02 in metal.
+made it. The run is the Release 1.6 run (make signoff in one piece on a clean clone of commit
+972d6b0), which the run record "Release 1.6 run" describes. It built one layout of both levels,
+closed at the fast grade, and ran the sign-off of ``rdm_part``, ``rdm_part_fast``, ``rdm_top`` and
+``rdm_top_fast``. Each table names the step of that run that gave the figure, and the grade where
+the figure depends on it. A table or row whose step of the Release 1.6 run is not yet in these
+notes names the Release 1.5 run and keeps its figure. The section "Revision 02" keeps the figures
+of release 1.2.1, which made revision 02 in metal.
 
 Pins
 ----
@@ -50,15 +50,15 @@ Release 1.6 run, the flow's extraction at SS):
 Inputs             First cells, pin capacitance          Net, min / median /     Worst edge, port
                                                          max                     / cell
 =================  ====================================  ======================  =================
-``ing_llr`` (48)   ``HB1xp67`` x23 (0.30 fF),            12.4 / 14.0 / 22.7 fF   99.7 / 109.1 ps
-                   ``HB2xp67`` x18 (0.45 fF),
+``ing_llr`` (48)   ``HB1xp67`` x22 (0.30 fF),            12.4 / 14.0 / 22.7 fF   99.8 / 109.2 ps
+                   ``HB2xp67`` x19 (0.45 fF),
                    ``BUFx2`` x7 (0.51 or 0.52 fF)
-``ing_tag`` (22)   ``HB1xp67`` x11 (0.30 fF),            13.2 / 16.3 / 26.5 fF   113.5 / 122.3 ps
+``ing_tag`` (22)   ``HB1xp67`` x11 (0.30 fF),            13.1 / 16.1 / 26.5 fF   113.5 / 122.3 ps
                    ``BUFx2`` x11 (0.51 to 0.53 fF,
                    two of them SLVT)
 ``ing_valid``      ``BUFx2`` (0.52 fF)                   12.5 fF                 58.5 / 63.1 ps
-``dec0_ready``     ``INVx6`` SLVT (3.48 fF)              17.1 fF                 77.8 / 86.1 ps
-``dec1_ready``     ``BUFx6f`` SLVT (1.20 fF)             15.3 fF                 70.1 / 76.5 ps
+``dec0_ready``     ``INVx6`` SLVT (3.48 fF)              17.1 fF                 77.8 / 86.0 ps
+``dec1_ready``     ``BUFx6f`` SLVT (1.20 fF)             15.3 fF                 70.2 / 76.7 ps
 =================  ====================================  ======================  =================
 
 The edge grows with the wire's capacitance, most of which couples to the neighbouring bus wires.
@@ -124,12 +124,13 @@ branch for the four partitions: a trunk buffer at the middle of the spine and on
 each partition's clock pin. The branch makes each partition's clock pin early by the partition's
 own insertion delay, so that the registers on both sides of every spine-to-partition hop see about
 one mean arrival, and delay buffers between the root and the spine's tree make up the difference.
-The ECO can move the trunk onto the output of one of those buffers (see below). Since the branch
-shares the root and its wire with the spine, OCV charges a hop only for the clock after the root.
+The ECO can move the trunk onto another tap of the spine's tree, directly or through one delay
+buffer of its own (see below). Since the branch shares the root and its wire with the spine, OCV
+charges a hop only for the clock after the root.
 The chip sees only the macro's ``clk`` pin and balances to the latency in the macro's timing view.
 
-Clock figures, measured. Each row names its run, since the trace and skew steps of the Release
-1.6 run are not yet in this table:
+Clock figures, measured. Each row names its run, since the skew step of the Release 1.6 run is
+not yet in this table:
 
 ==============================================  ==========  ==========  ===============================
 Figure                                          SS          FF          Step and run
@@ -137,15 +138,15 @@ Figure                                          SS          FF          Step and
 partition insertion delay (mean arrival at its  143.5 ps    91.5 ps     ``make views-part``,
 197 port registers after its clock pin)                                 ``rdm_part_insertion.txt``,
                                                                         Release 1.6 run
-partition clock pins after the ``clk`` port     167.7 to    114.7 to    ``make clock-trace-top``,
-                                                168.7 ps    115.7 ps    extracted, Release 1.5 run
-spine hop registers after the ``clk`` port      314.2 ps    201.6 ps    ``make clock-trace-top``,
-(645 registers, mean)                                                   extracted, Release 1.5 run
-hop gap (partition pin and insertion delay,     -3.0 to     +4.6 to     ``make clock-trace-top``,
-less the spine's hop registers)                 -2.0 ps     +5.6 ps     Release 1.5 run
+partition clock pins after the ``clk`` port     221.3 to    150.0 to    ``make clock-trace-top``,
+                                                223.1 ps    151.8 ps    extracted, Release 1.6 run
+spine hop registers after the ``clk`` port      360.2 ps    239.1 ps    ``make clock-trace-top``,
+(645 registers, mean)                                                   extracted, Release 1.6 run
+hop gap (partition pin and insertion delay,     +4.6 to     +2.4 to     ``make clock-trace-top``,
+less the spine's hop registers)                 +6.4 ps     +4.2 ps     Release 1.6 run
 spine and partition hop means, apart            3.5 to      7.4 to      ``make hop-skew``,
                                                 10.4 ps     13.4 ps     Release 1.5 run
-port registers from their mean, worst of        25.7 ps     20.0 ps     whole sign-off of the top,
+port registers from their mean, worst of        27.3 ps     20.9 ps     whole sign-off of the top,
 ``clk`` and ``hclk``                                                    both modes, Release 1.6 run
 ==============================================  ==========  ==========  ===============================
 
@@ -153,16 +154,17 @@ The clock-tree stage balances the branch on placement estimates. It adds delay b
 time until the gap is within 12 ps, half a buffer's delay, of 3 ps early at SS, and in the Release
 1.6 run it added three and read -9.9 ps. Those estimates can misjudge the gap by 15 to 35 ps, and
 by 56 ps in that run, so the ECO measures it again on extracted wires and moves the branch's trunk
-to another tap of the spine's tree. In that run the ECO read -66.2 ps, moved the trunk onto a tap
-of the spine's tree (``clknet_2_0_0_clk``) and dropped one of the delay buffers. The partitions'
-port registers then see the clock at 225.9 + 143.5 = 369.4 ps, which is 7.8 ps after the spine's
-hop registers (``make eco-top``, the mean of each). Much of the branch is wire, which speeds up
-less from SS to FF than the trees do, so the partitions fall further behind the spine at FF, where
-the bound is +9.0 ps. In the Release 1.5 run the ECO read -29.5 ps, moved the trunk onto the delay
-buffer's output and left the partitions 2.5 ps early at SS and about 5 ps late at FF. The whole
-sign-off of the top reads the clock slew at TT, where the worst of its 14,768 register clock pins
-sees 28.6 ps against the limit of 60 ps. The partition's insertion delay is 143.5 ps at SS (157.2
-ps in release 1.4), against 271.5 ps in releases 1.2 and 1.2.1 and 162.8 ps in release 1.1, since
+to the tap of the spine's tree, taken directly or through one delay buffer, that lands closest to
+the target. In that run the ECO read -65.7 ps, moved the trunk onto ``clknet_1_0_0_clk`` behind
+one ``BUFx4_ASAP7_75t_SL`` of 28.7 ps, for an expected gap of -1.3 ps, and dropped one of the tree
+stage's delay buffers. The partitions' port registers then see the clock at 222.5 + 143.5 = 366.0
+ps, which is 5.8 ps after the spine's hop registers (``make eco-top``, the mean of each). Hold on
+the hops binds at FF, where the bound on the gap is +9.0 ps (the specification's section "Hop
+gap"). In the Release 1.5 run the ECO read -29.5 ps, moved the trunk onto the delay buffer's output
+and left the partitions 2.5 ps early at SS and about 5 ps late at FF. The whole sign-off of the
+top reads the clock slew at TT, where the worst of its 14,768 register clock pins sees 28.5 ps
+against the limit of 60 ps. The partition's insertion delay is 143.5 ps at SS (157.2 ps in release
+1.4), against 271.5 ps in releases 1.2 and 1.2.1 and 162.8 ps in release 1.1, since
 both trees are now built from named LVT and SLVT cells and the partition's clock gates are SLVT
 (the specification's section "Clock tree").
 
@@ -246,19 +248,17 @@ ideal source, so any drop in the chip's grid above the pads comes on top and is 
 budget. The memories count 1.8 mW for each bank and 0.4 mW for each descriptor RAM at the
 standard grade, and 2.02 and 0.45 mW at the fast grade, all estimates.
 
-IR drop, measured with the workload at each grade's clock. The rows marked Release 1.5 are from
-steps of the Release 1.6 run that are not yet in this table, and every other row is the Release
-1.6 run's:
+IR drop, measured in the Release 1.6 run with the workload at each grade's clock:
 
 ==================  ===========  ===========  =====  =================================================
 Level and grade     VDD          VSS          Share  Step of the run
 ==================  ===========  ===========  =====  =================================================
 ``rdm_part``, 941   0.34%        0.39%        1.0%   partition whole sign-off, ``ir``
 ``rdm_top``, 941    1.68%        1.69%        2.0%   top whole sign-off, ``ir``, with the 16 um pads
-both added, 941     2.02%        2.08%        3.0%   ``make ir-levels``, Release 1.5
+both added, 941     2.02%        2.08%        3.0%   ``make ir-levels``
 ``rdm_part``, 842   0.38%        0.44%        1.0%   fast partition whole sign-off, ``ir``
-``rdm_top``, 842    1.87%        1.89%        2.0%   fast top whole sign-off, ``ir``, Release 1.5
-both added, 842     2.25%        2.32%        3.0%   ``make ir-levels`` on the fast runs, Release 1.5
+``rdm_top``, 842    1.87%        1.89%        2.0%   fast top whole sign-off, ``ir``
+both added, 842     2.25%        2.32%        3.0%   ``make ir-levels`` on the fast runs
 ==================  ===========  ===========  =====  =================================================
 
 Size
@@ -280,21 +280,22 @@ sign-off's count of the routed netlist's cells, which takes them in.
 Level           Synthesized  Own cells  Placed   Limit    Step of the run
 ==============  ===========  =========  =======  =======  =========================================
 ``rdm_part``    22,460       22,451     25,795   44,000   synthesis, partition whole sign-off
-``rdm_top``     46,266       46,215     52,566   92,000   synthesis, top whole sign-off
-all levels                   136,019    155,746           top whole sign-off, four partitions
+``rdm_top``     46,266       46,215     52,559   92,000   synthesis, top whole sign-off
+all levels                   136,019    155,739           top whole sign-off, four partitions
                                                           counted
 ==============  ===========  =========  =======  =======  =========================================
 
 The placed cells include the spare cells, 475 in each partition and 912 in the spine (see "Spare
-cells and later changes"). Hold repair added 685 cells to the partition and 96 to the top in the
-Release 1.6 run (the hold cells of its netlists), against 685 and 70 in release 1.5. The partition
-meets its target of at most 846 cells, and the top misses its target of at most 91 (see "Open
-items"). The margins that the flow keeps at each stage are in the specification's section "Hold
-repair". The sign-off's worst hold slack at FF is +6.0 ps in the partition at both grades and +7.2
-ps at the top in the standard grade's sign-off.
+cells and later changes"). Hold repair added 685 cells to the partition and 88 to the top in the
+Release 1.6 run (the hold cells of its netlists), against 685 and 70 in release 1.5. Both levels
+meet their targets, at most 846 cells in the partition and at most 91 at the top. The margins that
+the flow keeps at each stage are in the specification's section "Hold repair". The sign-off's
+worst hold slack at FF is +6.0 ps in the partition and +7.0 ps at the top, at both grades.
 
 Hold-repair cells by class, measured (``make hold-trace`` over the tree, route and ECO stages of
-each level, on the Release 1.6 run's build):
+each level, on the Release 1.6 run's build). The trace puts each cell in the class of the worst
+endpoint behind it, so it counts the top's cells at the bus inputs among the ``hclk`` paths. The
+table shows them apart, as the route log counts them (``route: 25 hold cells at bus inputs``):
 
 ==========  ===========================================  =====  =====  =====  =====
 Level       Class                                        Tree   Route  ECO    Total
@@ -305,11 +306,12 @@ rdm_part    scan hops within the level                   6      11     0      17
 rdm_part    scan paths from an input port                2      1      0      3
 rdm_part    all                                          635    48     2      685
 rdm_top     scan hops within the level                   10     39     1      50
-rdm_top     ``hclk`` paths, crossings and ports          3      34     0      37
+rdm_top     bus inputs, ahead of their input buffers     0      25     0      25
+rdm_top     ``hclk`` paths, crossings and ports          3      1      0      4
 rdm_top     scan paths from an input port                3      4      0      7
 rdm_top     input ports                                  0      1      1      2
 rdm_top     partition-to-spine hops                      0      0      0      0
-rdm_top     all                                          16     78     2      96
+rdm_top     all                                          16     70     2      88
 ==========  ===========================================  =====  =====  =====  =====
 
 The partition's cells on scan hops fell from 164 in release 1.4 to 17, since the chains are now
@@ -319,10 +321,11 @@ own hold pass still runs before those hops are taken out. In the Release 1.6 run
 inserted 40 hold buffers, its worst endpoint on ``u_drain.station1_data``, and they were removed
 when the setup repair was taken back as a whole. In the Release 1.5 run five of them stayed.
 
-The route stage's 78 cells take the top over its target. Against the stage's margin of 8 ps, 32 sit
-on ``ahb_hwdata`` paths into ``u_regs``, ``u_cmd_sync`` and ``u_desc_fifo`` (48 endpoints with 3.8
-to 12.4 ps of hold slack before the repair), 39 on scan hops, 24 of them in the handle table, and
-7 on reset, scan-input and ingest-input paths.
+The route stage's 70 cells are of two kinds. Ahead of its repair the stage puts one ``HB1xp67``
+between each bus input that is short of its 8 ps margin and that input's buffer, 25 cells in the
+Release 1.6 run (24 bits of ``ahb_hwdata`` and ``hresetn``). The repair then added 45 cells at the
+loads: 39 on scan hops, 24 of them in the handle table, 4 on paths from ``scan_in``, one on
+``ahb_hwdata[7]`` into ``u_regs`` and one on ``ing_valid``.
 
 The spine's own cells by unit, measured (``make unit-counts-top`` in the Release 1.6 run). The cells
 of each unit come from a synthesis of the same RTL that keeps every module, and the registers from
@@ -405,17 +408,14 @@ and ``TIELOx1``, two ``SDFHx1``, and the ``TIELOx1`` that holds all their inputs
 RVT. Spares are named ``spare_c<cluster>_<kind>_<copy>``, and ``build/spares/map.txt`` (``make
 spare-map``) lists every cluster with its place.
 
-Spare cells, measured (``make spare-map`` in the Release 1.5 run, on the routed databases). The
-partition's layout is unchanged since, and the Release 1.6 run's netlists hold the same clusters and
-cells in both levels (25 and 475 in the partition, 48 and 912 in the spine), but its spare map is
-not yet in this table:
+Spare cells, measured (``make spare-map`` in the Release 1.6 run, on the routed databases):
 
 =============  ========  =====  ==========  ======================  ===================
 Level          Clusters  Cells  Area, um2   Share of the other      Farthest, any kind
                                             cells' area
 =============  ========  =====  ==========  ======================  ===================
 ``rdm_part``   25        475    59.0        1.42% of 4,162.8 um2    18.0 um
-``rdm_top``    48        912    113.4       1.25% of 9,087.6 um2    14.7 um
+``rdm_top``    48        912    113.4       1.23% of 9,216.2 um2    14.6 um
 =============  ========  =====  ==========  ======================  ===================
 
 "Farthest" is the largest distance from any standard cell of the level to the nearest spare of a
@@ -439,17 +439,17 @@ metal-only change must leave as they are. The flow repeats itself for pinned thr
 builds of the same commit have given the same DEF and the same GDS but for the dates.
 
 Base layout checksums of release 1.6, measured (``make gds-checksum`` on an earlier build of
-the release's flow with make signoff's thread counts, and matched by the Release 1.6 run; the lines
-of ``runs/base_checksums.txt``). The partition's lines are release 1.5's. Release 1.5's base is
-that release's layout of commit 21f07f2, whose checksums that commit holds:
+commit 972d6b0's flow with make signoff's thread counts, and matched by the Release 1.6 run; the
+lines of ``runs/base_checksums.txt``). The partition's lines are release 1.5's. Release 1.5's base
+is that release's layout of commit 21f07f2, whose checksums that commit holds:
 
 ==========  =========  ==================================================================
 Level       Checksum   SHA-256
 ==========  =========  ==================================================================
 rdm_part    stream     3ee554287a354ad286ebccd5cc41d9d111a13dffbabfe00027b8e80dd29cd5e4
 rdm_part    placement  43230067aa995e5971bffe0628bdba33c96765eac98db016dba39af85548daa4
-rdm_top     stream     4de963f56560df1ae8460decca346accf9f0c6d48695db7ab60ac350064d31d5
-rdm_top     placement  8631d953b3aab455c756c81f8163bf13d59039b07ef759ae5c0993166541ce1d
+rdm_top     stream     79fc424fe33826293a96fd428a78c08761cca719c2b165a74df9718eb03bdf8d
+rdm_top     placement  f8b73e37e4c7fe81678b7483dba2255748c0ca9bd0ed8415744a86a1e2c6d037
 ==========  =========  ==================================================================
 
 Revision 02
@@ -516,10 +516,9 @@ Open items
 ----------
 
 In the Release 1.6 run both partition configurations ended their whole sign-off SIGNOFF PASS. The
-top's standard configuration ended SIGNOFF OPEN with the check drc open and every other check
-passed or not applicable. The fast top's sign-off and the steps of make signoff that follow it had
-not ended when these figures were taken, so their results and the command's exit status are not
-given here. These items stand open in the pending list:
+top's two configurations ended SIGNOFF OPEN with the check drc open and every other check passed
+or not applicable. Every other step of make signoff passed, and the command exited with status 0.
+These items stand open in the pending list:
 
 ==================================  =========================================================================
 Item                                Cause, and what stands in
@@ -533,17 +532,17 @@ Item                                Cause, and what stands in
                                     1.6 run, and 374 and 962 with the deck's seeds 2 and 3 on the Release
                                     1.0.1 layout).
 ``rdm_top_fast:drc:rule/M4.W.3``    tool: the same rule on the same GDS, signed off again by the fast
-                                    grade's configuration (184 markers, 184 of 184 on memory rails, in the
-                                    Release 1.5 run).
+                                    grade's configuration (392 markers, 392 of 392 on memory rails, in the
+                                    Release 1.6 run).
 ==================================  =========================================================================
 
-These items of the Release 1.6 run are open outside the pending list:
-
-- The top's hold-repair cells missed their target, 96 against at most 91 (see "Size").
-- ``make equiv-routed-bad`` failed. Its changed partition netlist was refuted at ``drain_data[0]``,
-  but the prover stopped on its 300 s budget for the changed top netlist with 20,456 compare
-  points undecided, so the top's bad case was not refuted. The proofs of the routed netlists
-  themselves (``make equiv-part-routed`` and ``make equiv-top-routed``) passed.
+The first run of release 1.6 (commit 57f0d7b) had two more items open outside the pending list.
+Its top took 96 hold-repair cells against at most 91, and ``make equiv-routed-bad`` failed because
+the prover ran out of its 300 s budget on the changed top netlist with 20,456 compare points
+undecided. In the Release 1.6 run the top has 88 hold-repair cells (see "Size"), and ``make
+equiv-routed-bad`` refuted the changed partition netlist at ``drain_data[0]`` and the changed top
+netlist at ``dec0_data[0]``. The proofs of the routed netlists themselves (``make
+equiv-part-routed`` and ``make equiv-top-routed``) passed.
 
 Release 1.4's pending list also had ``hold-trace:rdm_part``, the partition's 922 hold-repair cells
 against at most 846. The partition has had 685 since the Release 1.5 run, and the row is gone.
@@ -567,7 +566,7 @@ What was not run
   black box). The scan paths are covered by the shift and capture simulations, not by a proof.
 - The router's crosstalk repair is off at the top. In the earlier runs on the RTL of commit 5eb3ca8
   it added 6,246 buffers on nets into or over the partitions, which no limit asks for. In the
-  Release 1.6 run hold repair added 16 cells at the top's clock-tree stage, 78 at its route stage
+  Release 1.6 run hold repair added 16 cells at the top's clock-tree stage, 70 at its route stage
   and 2 at the ECO.
 - Release 1.2.1's revision 02 used combinational spares only. No spare flop has been used, so
   moving a spare flop's tied clock pin onto a leaf of the tree is untried.

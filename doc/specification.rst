@@ -1213,8 +1213,9 @@ give the most delay for their area, and it pads no endpoint that already meets i
 At the top's route stage each bus input (the AHB inputs and ``hresetn``) that is short of the
 margin gets one ``HB1xp67`` between its port and its input buffer, ahead of the repair, so that its
 whole fan-out shares the cell. The bus has over a nanosecond of setup slack there. Repaired at
-the loads, the ``hclk`` paths took 34 cells at that stage in the Release 1.6 run, and
-``ahb_hwdata[6]`` alone reached 18 short endpoints, among them the 16 descriptor FIFO entries.
+the loads on the first layout of release 1.6 (commit 57f0d7b), the ``hclk`` paths took 34 cells at
+that stage, and ``ahb_hwdata[6]`` alone reached 18 short endpoints, among them the 16 descriptor
+FIFO entries.
 
 The hold of a spine-to-partition hop is repaired in one place, inside the partition, against the
 minimum input delay of 0 from the mean clock arrival at its port registers. The top reads the hop
@@ -1223,17 +1224,17 @@ to repair, and only its ECO repairs it. Its hold rests on the gap between the pa
 the spine's hop registers, which the top's tree balances on placement estimates and the ECO
 balances again on extracted wires by moving the branch's trunk to another tap. The estimates of
 the tree and route stages misjudge that gap by 15 to 35 ps, and the tree stage's by 56 ps in the
-Release 1.6 run (-9.9 ps against -66.2 ps extracted). On a trial layout of release 1.5 the
+Release 1.6 run (-9.9 ps against -65.7 ps extracted). On a trial layout of release 1.5 the
 tree stage read +5.5 ps, the global routes -14.5 ps and the extracted wires -29.7 ps, so the route
 stage put 48 hold cells on partition outputs that the ECO's retap then left with 28 ps or more at
 FF. The route stage therefore takes these hops out of its hold repair (a hold false path through
 the partitions' outputs, read before the repair and lifted straight after it), and the ECO and
 the sign-off time them in full. In the Release 1.6 run no hold cell sits on such a hop. The setup
 repair's own hold pass still runs before the exception is read, and in the Release 1.5 run it left
-five cells on these hops. The top's hold cells were 96 in the Release 1.6 run against at most 91,
-so that target is missed. The route stage added 78 of them against its 8 ps margin, 32 on the AHB
-write data (``ahb_hwdata`` into ``u_regs``, ``u_cmd_sync`` and ``u_desc_fifo``) and 39 on scan
-hops, 24 of those in the handle table (``make hold-trace`` on the Release 1.6 run's build).
+five cells on these hops. The top's hold cells were 88 in the Release 1.6 run, within its target
+of at most 91. The route stage added 70 of them against its 8 ps margin: 25 at the bus inputs
+(24 bits of ``ahb_hwdata`` and ``hresetn``) and 45 by the repair, 39 of those on scan hops and 24
+of these in the handle table (``make hold-trace`` on the Release 1.6 run's build).
 
 The scan hops need no repair where both flops share a clock leaf. On one leaf a ``QN`` to ``SI`` hop
 has about 20 ps at FF, and a hop between two leaves behind two clock gates loses 10 to 20 ps of
