@@ -505,3 +505,47 @@ or run of release 1.6 that covers it.
      - The top's SDC has the timer follow the clear arcs and bounds the three outputs again.
      - sign-off of ``rdm_top`` (Release 1.6 run): slack to the three outputs +244.0 ps and more at SS
        at 941 ps, and +145.0 ps at 842 ps, on its netlist and parasitics
+
+
+Release 1.6, the first layout
+-----------------------------
+
+The first run of release 1.6 (commit 57f0d7b) missed a target and failed one of the project's
+checks, and a first repair broke a bound. Rows RV-17 to RV-19 are these faults of the flow, each
+with the run of the release's layout that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-17
+     - The top's hold repair added 96 cells against at most 91. At the route stage the ``hclk``
+       paths took 34 of them at the loads, and ``ahb_hwdata[6]`` alone reached 18 short
+       endpoints, the 16 descriptor FIFO entries among them. The global routes read hold up to
+       10.6 ps better than the sign-off at the 99th percentile, so the stage's 8 ps margin does
+       not pad more than it should.
+     - low
+     - Each bus input short of the route stage's margin gets one delay cell between its port and
+       its input buffer, ahead of the repair, so that its whole fan-out shares the cell.
+     - ``make hold-trace`` (Release 1.6 run): 88 top hold cells against at most 91, 25 of them at bus inputs
+   * - RV-18
+     - With the bus-input cells alone the ECO's retap took the same tap as before and left the
+       FF hop gap at +8.2 to +10.0 ps, over its +9.0 ps bound. Near the target the bare taps of
+       the spine's tree lie about 35 ps apart (-30.0, +5.1 and +32.5 ps expected).
+     - medium
+     - The ECO also weighs each tap through one delay buffer, whose delay it measures on the
+       tree stage's buffer ahead of the trunk.
+     - ``make clock-trace-top`` (Release 1.6 run): hop gap +4.6 to +6.4 ps at SS and +2.4 to +4.2 ps at FF
+   * - RV-19
+     - ``make equiv-routed-bad`` failed because the changed top netlist ran the prover out of its
+       300 s budget beside the partitions' sign-offs. Refuting it needs a trace from reset, which
+       took 180 to 240 s alone on the machine.
+     - low
+     - The routed top's budget is 900 s. An undecided answer still fails.
+     - ``make equiv-routed-bad`` (Release 1.6 run): both changed netlists refuted, the top's after
+       about 12 minutes beside the partitions' sign-offs

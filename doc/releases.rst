@@ -19,33 +19,32 @@ that waited behind a held beat 0 are now dropped as unassigned, a force lets pas
 present at its arrival, and a handle is released only once the last word of each of its codeblocks
 has been taken at a decoder port. The top's SDC has the timer follow the reset synchronizers'
 clear arcs and bounds ``rst_n`` to ``ing_ready`` and the decoder valids to one core period again.
-The top was laid out again. The partition's layout is release 1.5's, checksum for checksum.
+The top was laid out again. Its route stage now puts one delay cell at each bus input that is short
+of the hold margin, and its ECO can retap the partition branch through one delay buffer. The
+partition's layout is release 1.5's, checksum for checksum.
 
-The run is the run record "Release 1.6 run", on commit 57f0d7b. The test command gave 39 passed and
-0 failed in 1,219 s on a clean clone of the same commit, and ``make signoff THREADS=8
-SIGNOFF_THREADS=4`` had not finished when the release landed: the fast top's sign-off and the
-own checks after it were still running, and ``equiv-routed-bad`` had failed on its top case, whose
-prover ran out of its budget. Both partition configurations ended SIGNOFF PASS (28 passed each),
-and the standard top configuration SIGNOFF OPEN on the DRC row alone (28 passed, 392 markers, all
-on memory rails). The top's hold-repair cells missed their target (96 against 91).
+The run is the run record "Release 1.6 run", on commit 972d6b0. ``make signoff THREADS=8
+SIGNOFF_THREADS=4`` passed every step in one piece (exit 0 after 11,551 s), and the test command then gave
+39 passed and 0 failed in 1,249 s on a clean clone of the same commit. Both partition configurations ended SIGNOFF PASS (28
+passed each) and both top configurations SIGNOFF OPEN on the DRC row alone (28 passed each, 392
+markers, all on memory rails). A first run of commit 57f0d7b was stopped during the fast top's
+sign-off, and its top had 96 hold-repair cells against at most 91, which led to the two flow
+changes above.
 
 ========================================  ======================  ======================
 Figure                                    Standard (941 ps)       Fast (842 ps)
 ========================================  ======================  ======================
-setup, partition and top                  +153.6, +176.3 ps       +63.4, +77.3 ps (a)
-top shift setup at SS                     +274.6 ps               +175.6 ps (a)
-hold, partition and top                   +6.0, +7.2 ps           +6.0, +7.2 ps (a)
-``rst_n`` to the outputs, worst at SS     +244.0 ps               +145.0 ps
-workload power, partition and top         74.94, 319.32 mW        83.65 mW, not finished
-worst output edge, sign-off               78.8 ps (limit 94.1)    78.8 ps (limit 84.2) (a)
+setup, partition and top                  +153.6, +176.2 ps       +63.4, +77.2 ps
+top shift setup at SS                     +288.8 ps               +189.8 ps
+hold, partition and top                   +6.0, +7.0 ps           +6.0, +7.0 ps
+``rst_n`` to the outputs, worst at SS     +244.6 ps               +145.6 ps
+workload power, partition and top         74.94, 319.33 mW        83.65, 356.36 mW
+worst output edge, sign-off               78.8 ps (limit 94.1)    78.8 ps (limit 84.2)
 synthesized cells, partition and top      22,460, 46,266          22,460, 46,266
-hold-repair cells, partition and top      685, 96 (target 91)     685, 96 (target 91)
+hold-repair cells, partition and top      685, 88                 685, 88
 scan chains, partition and top            12.4, 29.8 mm           12.4, 29.8 mm
 SLVT, routed partition and top            7.4%, 6.6%              7.4%, 6.6%
 ========================================  ======================  ======================
-
-(a) The fast top configuration's timing groups on a build of the same commit with the same GDS
-and placement checksums, since its whole sign-off had not finished in the run.
 
 Release 1.5
 -----------

@@ -17,42 +17,38 @@ ingest bus crosses `u_part_nw` from the west edge, and the two decoder buses cro
 
 ## Targets and results
 
-Every figure below is from the Release 1.6 run on a clean clone of commit 57f0d7b (the run record
+Every figure below is from the Release 1.6 run on a clean clone of commit 972d6b0 (the run record
 "Release 1.6 run"). One layout, closed at the fast grade, is signed off at both, so the figures
 that do not depend on the period are the same in both columns. The limits are the specification's.
 
-**The top is not signed off.** The standard grade's top configuration ends SIGNOFF OPEN on one DRC
-row that the sign-off command itself gets wrong (see "Open items"), and the fast grade's whole
-sign-off of the top had not finished when this release landed. Figures marked (a) are the fast
-top configuration's timing groups on a build of the same commit whose GDS and placement checksums
-are the run's, and figures marked (b) are the project's own checks run on a copy of the run's
-build after its standard sign-off. The top's hold-repair cells miss their target (96 against at most 91), and the
-top's bad case of the routed equivalence check ran out of its budget (see "Open items").
+**The top is not signed off.** Both top configurations end SIGNOFF OPEN on one DRC row that the
+sign-off command itself gets wrong (see "Open items"). Every other item of the four sign-offs and
+every step of `make signoff` passed.
 
 | Target | Standard grade (941 ps) | Fast grade (842 ps) |
 | --- | --- | --- |
 | sign-off, partition | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed |
-| sign-off, top | SIGNOFF OPEN, 28 passed, DRC row open | not finished in the run |
+| sign-off, top | SIGNOFF OPEN, 28 passed, DRC row open | SIGNOFF OPEN, 28 passed, DRC row open |
 | partition setup at SS (fast grade at least +10 ps) | +153.6 ps | +63.4 ps |
-| top setup at SS, functional and shift (fast grade at least +10 ps) | +176.3 ps (+274.6 ps) | +77.3 ps (a) (+175.6 ps (a)) |
+| top setup at SS, functional and shift (fast grade at least +10 ps) | +176.2 ps (+288.8 ps) | +77.2 ps (+189.8 ps) |
 | hold at SS and FF, partition | +22.8 ps, +6.0 ps | +22.8 ps, +6.0 ps |
-| hold at SS and FF, top | +21.7 ps, +7.2 ps | +21.7 ps, +7.2 ps |
-| `rst_n` to `ing_ready` and the decoder valids within one core period, slack at SS and FF | +244.0 ps, +352.3 ps | +145.0 ps, +253.3 ps |
-| flat timing over both levels, setup at SS and hold at FF | +161.0 ps, +6.0 ps (b) | not finished |
+| hold at SS and FF, top | +21.6 ps, +7.0 ps | +21.6 ps, +7.0 ps |
+| `rst_n` to `ing_ready` and the decoder valids within one core period, slack at SS and FF | +244.6 ps, +352.3 ps | +145.6 ps, +253.3 ps |
+| flat timing over both levels, setup at SS and hold at FF | +162.3 ps, +6.0 ps | +63.3 ps, +6.0 ps |
 | output edge at a top pin, a tenth of the period (94.1 and 84.2 ps), sign-off | 78.8 ps | 78.8 ps |
-| clock-tree pins at most 60 ps at SS, partition and top | 54.8 ps, 53.7 ps (b) | 54.8 ps, 53.7 ps (b) |
-| partition insertion delay at most 180 ps at SS | 143.5 ps (b) | 143.5 ps (b) |
-| static IR drop (VSS), partition 1.0%, top 2.0%, added 3.0% | 0.39%, 1.69%, 2.08% (b) | 0.44%, not finished |
+| clock-tree pins at most 60 ps at SS, partition and top | 54.8 ps, 53.4 ps | 54.8 ps, 53.4 ps |
+| partition insertion delay at most 180 ps at SS | 143.5 ps | 143.5 ps |
+| static IR drop (VSS), partition 1.0%, top 2.0%, added 3.0% | 0.39%, 1.69%, 2.08% | 0.44%, 1.89%, 2.32% |
 | SLVT at most 32% of cells, routed partition and top | 7.4%, 6.6% | 7.4%, 6.6% |
 | synthesized cells, partition and top (limits 44,000 and 92,000) | 22,460, 46,266 | 22,460, 46,266 |
-| hold-repair cells, partition at most 846, top at most 91 | 685, **96 (missed)** | 685, **96 (missed)** |
+| hold-repair cells, partition at most 846, top at most 91 | 685, 88 | 685, 88 |
 | scan chains, partition at most 25 mm, top at most 40 mm | 12.4 mm, 29.8 mm | 12.4 mm, 29.8 mm |
 | scan shift and capture through every chain, both levels | passed | passed |
 | sustained ingest at least 6,500 LLRs per 1,000 cycles | 7,998 | 7,998 |
 | drain latency at most 13 cycles | 10 | 10 |
 | DRC and LVS | partition DRC 0 and LVS pass; top LVS pass, DRC 392 markers on memory rails | the same |
-| workload power, partition and top (no higher than release 1.4 at 941 ps) | 74.94 mW, 319.32 mW | 83.65 mW, not finished |
-| test command on a clean clone, at most 20 minutes | 39 passed, 0 failed, **1,219 s (missed)** | |
+| workload power, partition and top (no higher than release 1.4 at 941 ps) | 74.94 mW, 319.33 mW | 83.65 mW, 356.36 mW |
+| test command on a clean clone, at most 20 minutes | 39 passed, 0 failed, **1,249 s (missed)** | |
 
 The partition outline was fixed at RTL freeze for 52% utilization, and the channel between the
 stacked pairs is 9.966 um (the specification's section "Floorplan"). The figures of every earlier
@@ -67,10 +63,11 @@ The test command is the one that CI runs from a clean checkout:
 It runs the sign-off's `lock`, `design`, `bench`, `mutants` and `coverage` groups at both levels,
 the testbench in both simulators, the partition flow through detailed placement with its
 equivalence check, the floorplan checks, early sign-off at both grades and most of the own checks'
-bad inputs, and ends with a line `N passed, N failed` (39 passed, 0 failed in 1,219 s on a clean
-clone of the Release 1.6 run's commit). The testbench runs first with the machine to itself,
-because its Verilator runs must finish within 40 s of wall time together. They took 22.4 s so,
-and 42.9 s beside the top's function group, and that wait makes CI miss its 20-minute aim.
+bad inputs, and ends with a line `N passed, N failed` (39 passed, 0 failed in 1,249 s on a clean clone of the
+Release 1.6 run's commit). The testbench runs first with the machine to itself, because its
+Verilator runs must finish within 40 s of wall time together. They took 34.4 s so in that CI
+run, 25.6 s in the Release 1.6 run's first step and 22.4 s in a CI trial of an earlier commit,
+and 42.9 s beside the top's function group.
 
 The sign-off target rebuilds both levels from a clean checkout to GDS and hand-off views, then runs the
 sign-off of `rdm_part`, `rdm_part_fast`, `rdm_top` and `rdm_top_fast` with `--record` and the
@@ -80,9 +77,7 @@ project's own checks at both grades:
 
 `THREADS` sets the layout tools and the top's sign-off, and `SIGNOFF_THREADS` each partition
 sign-off. The target fails with the list of steps that failed (an OPEN verdict is not a failed
-step). In the Release 1.6 run it had not finished when the release landed: the fast top's sign-off
-and the own checks after it were still running, and `equiv-routed-bad` had failed (see "Open
-items"). The own checks of the standard grade ran on a copy of the run's build instead.
+step). In the Release 1.6 run it passed every step in one piece (exit 0 after 11,551 s).
 
 The main targets:
 
@@ -115,9 +110,8 @@ for the proofs behind the mutants.
 
 ## Open items
 
-These rows of the pending list (`tb/pending`) stand open after the Release 1.6 run. The standard
-grade's was tried again in the run with the same cause, and the fast grade's run had not reached
-its DRC when the release landed:
+These rows of the pending list (`tb/pending`) stand open after the Release 1.6 run, and both were
+tried again in the run with the same cause:
 
 | Row | Cause, and what stands in |
 | --- | --- |
@@ -126,16 +120,10 @@ its DRC when the release landed:
 
 Misses that the pending list, which is locked, can't hold:
 
-- The top's hold repair added 96 cells against at most 91 (16 at the tree stage, 78 at the route
-  stage, 2 in the ECO). Within its 8 ps margin the route stage put 32 cells on the AHB write-data
-  inputs (48 endpoints with 3.8 to 12.4 ps of hold slack before repair) and 39 on scan hops, 24 of
-  them in the handle table.
-- CI takes about 20 minutes (1,219 s) against its aim of 20, since the testbench runs alone.
-- `make equiv-routed-bad` failed in the run: the changed partition netlist was refuted, but the
-  prover spent its 300 s budget on the changed top netlist with 20,456 compare points undecided,
-  so the top's bad case was not refuted. The proofs of the routed netlists themselves passed.
-- The fast top's whole sign-off, and the fast grade's flat timing, IR levels and memory-pad check,
-  had not finished in the run when the release landed.
+- CI takes about 21 minutes (1,249 s) against its aim of 20, since the testbench runs alone first.
+- The testbench's Verilator runs took 34.4 s alone in that CI run against the locked 40 s limit,
+  so on a slower or busier host they can fail it. Their time moves a great deal between runs on
+  this machine.
 
 Not run or not checked in the Release 1.6 run:
 
@@ -148,6 +136,12 @@ Not run or not checked in the Release 1.6 run:
 - The top's route stage still runs the setup repair's own hold pass before it reads the exception
   that leaves the partition-to-spine hops to the ECO. In this layout no hold cell sits on those
   hops, but the order is not changed.
+- The top's hold cells meet their target by 3. The route stage still puts 39 on scan hops, 24 of
+  them in the handle table, and no change was tried for those.
+- The changed top netlist of `make equiv-routed-bad` was refuted after about 12 minutes of its
+  900 s budget beside the partitions' sign-offs, so a busier machine could still run it out.
+- The ECO's expected gap for the partition branch leaves out the new wire from the tap and read
+  3 to 7 ps low on two layouts. `make clock-trace-top` checks the gap afterwards.
 - One surviving control mutant of the top (the handle table's release condition for one handle,
   held in its release branch only in the release cycle) changes no port as far as the testbench
   and our reading can tell, and no proof shows it.
