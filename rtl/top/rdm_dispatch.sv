@@ -21,6 +21,7 @@ module rdm_dispatch (
   input  logic             skid_full,
   output logic             purge_valid,
   output logic [5:0]       purge_handle,
+  output logic [63:0]      handle_forced,
 
   // descriptor queue, whose read side the fabric reset also clears
   input  logic             fabric_rst_n,
@@ -88,6 +89,7 @@ module rdm_dispatch (
   logic [7:0]       read_low;
   logic [7:0]       beat_high;
   logic [7:0]       beat_low;
+  logic [63:0]      beat_select;
   logic [7:0]       check_high;
   logic [7:0]       check_low;
   logic [7:0]       command_high;
@@ -304,6 +306,9 @@ module rdm_dispatch (
   always_comb begin
     beat_high = 8'h01 << beat_tag[16:14];
     beat_low  = 8'h01 << beat_tag[13:11];
+    for (int h = 0; h < 64; h++) begin
+      beat_select[h] = beat_high[h / 8] && beat_low[h % 8];
+    end
   end
 
   always_comb begin
@@ -382,8 +387,9 @@ module rdm_dispatch (
   // A limit of 0 turns the stall timer off: the beat is held until its handle is placed, and the
   // timer keeps its value, since it counts only while the limit is running.
   assign timer_off   = stall_limit == '0;
-  // A stale beat was taken before its handle was forced complete. It belongs to the forced
-  // codeblock whatever the table says now, because the handle can be placed again meanwhile.
+  // A stale beat was taken while its handle was forced complete, or before. It belongs to the
+  // forced codeblock whatever the table says now, because the handle can be released and placed
+  // again meanwhile.
   assign hold_timed  = !check_stale && !now_placed && index_zero && check_timer < stall_limit;
   assign hold        = hold_timed || (!check_stale && !now_placed && index_zero && timer_off);
   assign expire      = !check_stale && !now_placed && index_zero && check_timer >= stall_limit && !timer_off;
@@ -426,14 +432,16 @@ module rdm_dispatch (
     end else if (check_take) begin
       check_valid <= beat_valid;
       check_wait  <= 1'b0;
-      check_stale <= beat_valid && (beat_stale || (purge_valid && beat_tag[16:11] == purge_handle));
+      check_stale <= beat_valid && (beat_stale || (purge_valid && beat_tag[16:11] == purge_handle)
+                                    || |(handle_forced & beat_select));
     end else if (check_move) begin
       check_valid <= 1'b0;
       check_wait  <= 1'b0;
       check_stale <= 1'b0;
     end else begin
       check_wait  <= check_valid && !now_placed;
-      check_stale <= check_stale || (purge_valid && check_handle == purge_handle);
+      check_stale <= check_stale || (purge_valid && check_handle == purge_handle)
+                     || (now_placed && now_forced);
     end
   end
 
@@ -559,6 +567,7 @@ module rdm_dispatch (
   assign force_event     = command_now && command_active_q;
   assign purge_valid     = force_event;
   assign purge_handle    = command_handle;
+  assign handle_forced   = placed & forced;
 
   always_ff @(posedge clk) begin
     if (command_state == COMMAND_IDLE) begin

@@ -2,8 +2,9 @@
 // The port feeds a two-entry buffer (head and skid) so that ing_ready comes straight from a flop
 // and the port still takes a beat every cycle while the dispatcher takes one. The core reset, as
 // it asserts asynchronously, gates ing_ready as the last gate before the pin, so no beat is taken
-// at the edge where the reset arrives. When a handle is forced complete, its beats in the head and
-// the skid are marked stale, and the dispatcher drops them as unassigned.
+// at the edge where the reset arrives. A beat is marked stale when the port takes it for a handle
+// that is forced complete and not yet released, and in every cycle it waits in the head or the skid
+// while that holds, so the dispatcher drops it as unassigned even after the release.
 module rdm_ingest (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,7 +23,8 @@ module rdm_ingest (
   output logic        skid_full,
 
   input  logic        purge_valid,
-  input  logic [5:0]  purge_handle
+  input  logic [5:0]  purge_handle,
+  input  logic [63:0] handle_forced
 );
 
   logic        head_valid;
@@ -33,6 +35,9 @@ module rdm_ingest (
   logic        skid_stale;
   logic        purge_head;
   logic        purge_skid;
+  logic        take_forced;
+  logic        head_forced;
+  logic        skid_forced;
   logic [47:0] skid_llr;
   logic [21:0] skid_tag;
   logic        take;
@@ -45,6 +50,10 @@ module rdm_ingest (
   assign purge_head = purge_valid && head_valid && head_tag[16:11] == purge_handle;
   assign purge_skid = purge_valid && skid_valid && skid_tag[16:11] == purge_handle;
 
+  assign take_forced = handle_forced[ing_tag[16:11]];
+  assign head_forced = handle_forced[head_tag[16:11]];
+  assign skid_forced = handle_forced[skid_tag[16:11]];
+
   // head register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -52,9 +61,9 @@ module rdm_ingest (
       head_stale <= 1'b0;
     end else if (pop || !head_valid) begin
       head_valid <= skid_valid | take;
-      head_stale <= skid_valid && (skid_stale || purge_skid);
+      head_stale <= skid_valid ? (skid_stale || purge_skid || skid_forced) : take && take_forced;
     end else begin
-      head_stale <= head_stale || purge_head;
+      head_stale <= head_stale || purge_head || head_forced;
     end
   end
 
@@ -84,8 +93,10 @@ module rdm_ingest (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_stale <= 1'b0;
+    end else if (skid_valid) begin
+      skid_stale <= !pop && (skid_stale || purge_skid || skid_forced);
     end else begin
-      skid_stale <= skid_valid && !pop && (skid_stale || purge_skid);
+      skid_stale <= head_valid && take && !pop && take_forced;
     end
   end
 

@@ -114,6 +114,7 @@ module rdm_top (
   logic                  skid_full;
   logic                  purge_valid;
   logic [5:0]            purge_handle;
+  logic [63:0]           handle_forced;
   logic                  desc_fifo_valid;
   logic [DESC_BITS-1:0]  desc_fifo_data;
   logic                  desc_fifo_pop;
@@ -177,7 +178,8 @@ module rdm_top (
     .beat_ready       (beat_ready),
     .skid_full        (skid_full),
     .purge_valid      (purge_valid),
-    .purge_handle     (purge_handle)
+    .purge_handle     (purge_handle),
+    .handle_forced    (handle_forced)
   );
 
   rdm_dispatch u_dispatch (
@@ -191,6 +193,7 @@ module rdm_top (
     .skid_full        (skid_full),
     .purge_valid      (purge_valid),
     .purge_handle     (purge_handle),
+    .handle_forced    (handle_forced),
     .beat_ready       (beat_ready),
     .fabric_rst_n     (fabric_rst_clk_n),
     .desc_fifo_valid  (desc_fifo_valid),
