@@ -374,10 +374,11 @@ held beat 0 among the waiting beats ends the wait at once (see the interface, "F
 For every codeblock of the handle that has not completed, the dispatcher
 pushes a force marker into that partition's beat FIFO, with the context and its generation, behind
 every beat already accepted. From the same cycle it drops the handle's beats as unassigned, and
-the ceil(E/8) condition for release no longer applies. The handle's beats that wait in the ingest
-head, the skid or the check register at that cycle are marked stale, and the check stage drops a
-stale beat as unassigned whatever the table holds when it gets there, because the handle can have
-been released and placed again by then. The partition completes the context as
+the ceil(E/8) condition for release no longer applies. From that cycle until the handle is
+released, each of its beats is marked stale as the port takes it and in every cycle it waits in
+the ingest head, the skid or the check register. The check stage drops a stale beat as unassigned
+whatever the table holds when it gets there, because the handle can have been released and placed
+again by then. The partition completes the context as
 described under "Context table and completion", and the codeblock drains with the LLRs that never
 arrived taken as absent. A marker can overtake nothing and can't be overtaken, so every LLR
 accepted before the command is summed before the drain, and none after it.

@@ -60,6 +60,7 @@ module tb_rdm_dispatch;
   logic             skid_full;
   logic             purge_valid;
   logic [5:0]       purge_handle;
+  logic [63:0]      handle_forced;
 
   // status
   logic [15:0]      drop_slot;
@@ -91,7 +92,8 @@ module tb_rdm_dispatch;
     .beat_ready       (beat_ready),
     .skid_full        (skid_full),
     .purge_valid      (purge_valid),
-    .purge_handle     (purge_handle)
+    .purge_handle     (purge_handle),
+    .handle_forced    (handle_forced)
   );
 
   rdm_dispatch u_dispatch (
@@ -105,6 +107,7 @@ module tb_rdm_dispatch;
     .skid_full        (skid_full),
     .purge_valid      (purge_valid),
     .purge_handle     (purge_handle),
+    .handle_forced    (handle_forced),
     .beat_ready       (beat_ready),
     .fabric_rst_n     (rst_n),
     .desc_fifo_valid  (desc_fifo_valid),
