@@ -549,3 +549,32 @@ with the run of the release's layout that covers it.
      - The routed top's budget is 900 s. An undecided answer still fails.
      - ``make equiv-routed-bad`` (Release 1.6 run): both changed netlists refuted, the top's after
        about 12 minutes beside the partitions' sign-offs
+
+
+Release 1.6, the forced handle
+------------------------------
+
+Release 1.6 marked a forced handle's beats stale only where they waited in the cycle the force
+was carried out. Row RV-20 is the case this left open, with the test of release 1.7 that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-20
+     - Beats of a forced handle that the port took after the force, behind a held beat 0,
+       reached the check stage after the handle's release. Beat 0 among them was held again
+       (the port stalled for good with ``STALL_LIMIT`` at 0), and after a reuse of the handle
+       they were taken as the new UCI's beats 0 and 1.
+     - high
+     - A beat is marked stale when the port takes it for a handle that is forced and not yet
+       released, and in every cycle it waits in the ingest head, the skid or the check register
+       while that holds.
+     - ``test=force``, ``force_then_beats_behind_held``: fails on release 1.6's RTL and passes
+       on release 1.7's, in both simulators
