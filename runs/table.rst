@@ -62,4 +62,8 @@ rdm_part 972d6b0 1.6       sign-off         +153.6     0          +6.0       0  
 rdm_part_fast 972d6b0      sign-off         +63.4      0          +6.0       0         0      4,222        ``release_1_6.rst``
 rdm_top 972d6b0 1.6        sign-off         +176.2     0          +7.0       0         392    9,330        ``release_1_6.rst``
 rdm_top_fast 972d6b0       sign-off         +77.2      0          +7.0       0         392    9,330        ``release_1_6.rst``
+rdm_part 851fac3 1.7       sign-off         +153.6     0          +6.0       0         0      4,222        ``release_1_7.rst``
+rdm_part_fast 851fac3      sign-off         +63.4      0          +6.0       0         0      4,222        ``release_1_7.rst``
+rdm_top 851fac3 1.7        sign-off         +140.4     0          +7.3       0         392    9,382        ``release_1_7.rst``
+rdm_top_fast 851fac3       sign-off         +41.4      0          +7.3       0         392    9,382        ``release_1_7.rst``
 =========================  ===============  =========  =========  =========  ========  =====  ===========  =====================================
