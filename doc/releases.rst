@@ -11,6 +11,30 @@ been signed off in any release, because its DRC reads the memories inside the pa
 empty cells (the pending row ``rdm_top:drc:rule/M4.W.3``, with ``make check-memory-pads`` standing
 in).
 
+Release 1.7
+-----------
+
+Release 1.7 mends one fault of the dispatcher (design review RV-20): a beat that the port takes for
+a forced handle before its release is now marked stale from the take on, so it is dropped as
+unassigned wherever it waits. The spine was synthesized and laid out again with release 1.6's
+flow, and the partition's layout is release 1.6's. The run is the run record "Release 1.7 run", on
+commit 851fac3. ``make signoff THREADS=8 SIGNOFF_THREADS=4`` passed every step (exit 0 after
+11,548 s), and the test command through ``.ci/run`` on a second clean clone gave 39 passed, 0
+failed in 1,206 s. Both partitions are SIGNOFF PASS, and both tops SIGNOFF OPEN on the 'tool:' DRC
+row alone (392 markers, all on memory rails).
+
+========================================  ======================  ======================
+Figure                                    Standard (941 ps)       Fast (842 ps)
+========================================  ======================  ======================
+setup, partition and top                  +153.6, +140.4 ps       +63.4, +41.4 ps
+hold, partition and top                   +6.0, +7.3 ps           +6.0, +7.3 ps
+flat timing, setup and hold               +137.4, +6.0 ps         +38.4, +6.0 ps
+workload power, partition and top         74.94, 319.35 mW        83.65, 356.39 mW
+IR drop, partition, top and added         0.39%, 1.69%, 2.08%     0.44%, 1.89%, 2.32%
+synthesized cells, top                    47,182                  47,182
+hold-repair cells, partition and top      685, 86                 685, 86
+========================================  ======================  ======================
+
 Release 1.6
 -----------
 
