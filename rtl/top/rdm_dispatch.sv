@@ -18,10 +18,12 @@ module rdm_dispatch (
   input  logic [21:0]      beat_tag,
   output logic             beat_ready,
   input  logic             beat_stale,
+  input  logic             beat_excess,
   input  logic             skid_full,
   output logic             purge_valid,
   output logic [5:0]       purge_handle,
   output logic [63:0]      handle_forced,
+  output logic [63:0]      handle_taken,
 
   // descriptor queue, whose read side the fabric reset also clears
   input  logic             fabric_rst_n,
@@ -119,6 +121,7 @@ module rdm_dispatch (
   logic [3:0]       freed_segment;
   logic [63:0]      in_use;
   logic [63:0]      forced;
+  logic [63:0]      all_taken;
   logic [1:0][63:0] live;
   logic [63:0]      fresh;
 
@@ -156,6 +159,7 @@ module rdm_dispatch (
   // check stage
   logic             check_valid;
   logic             check_stale;
+  logic             check_excess;
   logic [47:0]      check_llr;
   logic [4:0]       check_slot;
   logic [5:0]       check_handle;
@@ -237,6 +241,7 @@ module rdm_dispatch (
     .in_use            (in_use),
     .placed            (placed),
     .forced            (forced),
+    .all_taken         (all_taken),
     .live              (live),
     .fresh             (fresh)
   );
@@ -371,6 +376,7 @@ module rdm_dispatch (
   logic        hold_timed;
   logic        hold;
   logic        expire;
+  logic        judged;
   logic        unassigned;
   logic        slot_error;
   logic        index_error;
@@ -389,16 +395,23 @@ module rdm_dispatch (
   assign timer_off   = stall_limit == '0;
   // A stale beat was taken while its handle was forced complete, or before. It belongs to the
   // forced codeblock whatever the table says now, because the handle can be released and placed
-  // again meanwhile.
-  assign hold_timed  = !check_stale && !now_placed && index_zero && check_timer < stall_limit;
-  assign hold        = hold_timed || (!check_stale && !now_placed && index_zero && timer_off);
-  assign expire      = !check_stale && !now_placed && index_zero && check_timer >= stall_limit && !timer_off;
-  assign unassigned  = check_stale || (!now_placed && !index_zero) || (now_placed && now_forced);
-  assign slot_error  = !check_stale && now_placed && !now_forced && check_slot != copy_slot;
-  assign index_error = !check_stale && now_placed && !now_forced && check_slot == copy_slot
-                       && (check_index != now_next || now_all_taken);
-  assign accepted    = !check_stale && now_placed && !now_forced && check_slot == copy_slot
-                       && check_index == now_next && !now_all_taken;
+  // again meanwhile. An excess beat was taken, or waited, while its handle was placed with all its
+  // beats taken and not forced. It belongs to that UCI whatever the table says now: after the slot
+  // check it is dropped for its index.
+  assign judged      = check_excess || (now_placed && !now_forced);
+  assign hold_timed  = !check_stale && !check_excess && !now_placed && index_zero
+                       && check_timer < stall_limit;
+  assign hold        = hold_timed
+                       || (!check_stale && !check_excess && !now_placed && index_zero && timer_off);
+  assign expire      = !check_stale && !check_excess && !now_placed && index_zero
+                       && check_timer >= stall_limit && !timer_off;
+  assign unassigned  = check_stale
+                       || (!check_excess && ((!now_placed && !index_zero) || (now_placed && now_forced)));
+  assign slot_error  = !check_stale && judged && check_slot != copy_slot;
+  assign index_error = !check_stale && judged && check_slot == copy_slot
+                       && (check_excess || check_index != now_next || now_all_taken);
+  assign accepted    = !check_stale && !check_excess && now_placed && !now_forced
+                       && check_slot == copy_slot && check_index == now_next && !now_all_taken;
 
   // the table holds E as the index of the last beat, (E - 1) / 8, and E mod 8
   logic [10:0] e_high;
@@ -427,21 +440,25 @@ module rdm_dispatch (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
-      check_wait  <= 1'b0;
-      check_stale <= 1'b0;
+      check_wait   <= 1'b0;
+      check_stale  <= 1'b0;
+      check_excess <= 1'b0;
     end else if (check_take) begin
-      check_valid <= beat_valid;
-      check_wait  <= 1'b0;
-      check_stale <= beat_valid && (beat_stale || (purge_valid && beat_tag[16:11] == purge_handle)
-                                    || |(handle_forced & beat_select));
+      check_valid  <= beat_valid;
+      check_wait   <= 1'b0;
+      check_stale  <= beat_valid && (beat_stale || (purge_valid && beat_tag[16:11] == purge_handle)
+                                     || |(handle_forced & beat_select));
+      check_excess <= beat_valid && (beat_excess || |(handle_taken & beat_select));
     end else if (check_move) begin
-      check_valid <= 1'b0;
-      check_wait  <= 1'b0;
-      check_stale <= 1'b0;
+      check_valid  <= 1'b0;
+      check_wait   <= 1'b0;
+      check_stale  <= 1'b0;
+      check_excess <= 1'b0;
     end else begin
-      check_wait  <= check_valid && !now_placed;
-      check_stale <= check_stale || (purge_valid && check_handle == purge_handle)
-                     || (now_placed && now_forced);
+      check_wait   <= check_valid && !now_placed;
+      check_stale  <= check_stale || (purge_valid && check_handle == purge_handle)
+                      || (now_placed && now_forced);
+      check_excess <= check_excess || (now_placed && !now_forced && now_all_taken);
     end
   end
 
@@ -568,6 +585,7 @@ module rdm_dispatch (
   assign purge_valid     = force_event;
   assign purge_handle    = command_handle;
   assign handle_forced   = placed & forced;
+  assign handle_taken    = placed & all_taken & ~forced;
 
   always_ff @(posedge clk) begin
     if (command_state == COMMAND_IDLE) begin

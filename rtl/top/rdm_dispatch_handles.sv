@@ -58,6 +58,7 @@ module rdm_dispatch_handles (
   output logic [63:0]      in_use,
   output logic [63:0]      placed,
   output logic [63:0]      forced,
+  output logic [63:0]      all_taken,
   output logic [1:0][63:0] live,
   output logic [63:0]      fresh
 );
@@ -68,7 +69,6 @@ module rdm_dispatch_handles (
   logic [63:0]                 segmented;
   logic [63:0][10:0]           next_index;
   logic [63:0]                 last_taken;
-  logic [63:0]                 all_taken;
   logic [63:0]                 releasable;
   logic [1:0][63:0]            leaving;
   logic [FIELD_BITS-1:0]       entry_bus;

@@ -4,7 +4,9 @@
 // it asserts asynchronously, gates ing_ready as the last gate before the pin, so no beat is taken
 // at the edge where the reset arrives. A beat is marked stale when the port takes it for a handle
 // that is forced complete and not yet released, and in every cycle it waits in the head or the skid
-// while that holds, so the dispatcher drops it as unassigned even after the release.
+// while that holds, so the dispatcher drops it as unassigned even after the release. A beat is
+// marked excess in the same way while its handle is placed with all its beats taken and not forced,
+// so the dispatcher drops it for its index even after the release.
 module rdm_ingest (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,12 +21,14 @@ module rdm_ingest (
   output logic [47:0] beat_llr,
   output logic [21:0] beat_tag,
   output logic        beat_stale,
+  output logic        beat_excess,
   input  logic        beat_ready,
   output logic        skid_full,
 
   input  logic        purge_valid,
   input  logic [5:0]  purge_handle,
-  input  logic [63:0] handle_forced
+  input  logic [63:0] handle_forced,
+  input  logic [63:0] handle_taken
 );
 
   logic        head_valid;
@@ -38,6 +42,11 @@ module rdm_ingest (
   logic        take_forced;
   logic        head_forced;
   logic        skid_forced;
+  logic        head_excess;
+  logic        skid_excess;
+  logic        take_taken;
+  logic        head_taken;
+  logic        skid_taken;
   logic [47:0] skid_llr;
   logic [21:0] skid_tag;
   logic        take;
@@ -54,16 +63,23 @@ module rdm_ingest (
   assign head_forced = handle_forced[head_tag[16:11]];
   assign skid_forced = handle_forced[skid_tag[16:11]];
 
+  assign take_taken = handle_taken[ing_tag[16:11]];
+  assign head_taken = handle_taken[head_tag[16:11]];
+  assign skid_taken = handle_taken[skid_tag[16:11]];
+
   // head register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      head_stale <= 1'b0;
+      head_valid  <= 1'b0;
+      head_stale  <= 1'b0;
+      head_excess <= 1'b0;
     end else if (pop || !head_valid) begin
-      head_valid <= skid_valid | take;
-      head_stale <= skid_valid ? (skid_stale || purge_skid || skid_forced) : take && take_forced;
+      head_valid  <= skid_valid | take;
+      head_stale  <= skid_valid ? (skid_stale || purge_skid || skid_forced) : take && take_forced;
+      head_excess <= skid_valid ? (skid_excess || skid_taken) : take && take_taken;
     end else begin
-      head_stale <= head_stale || purge_head || head_forced;
+      head_stale  <= head_stale || purge_head || head_forced;
+      head_excess <= head_excess || head_taken;
     end
   end
 
@@ -92,11 +108,14 @@ module rdm_ingest (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_stale <= 1'b0;
+      skid_stale  <= 1'b0;
+      skid_excess <= 1'b0;
     end else if (skid_valid) begin
-      skid_stale <= !pop && (skid_stale || purge_skid || skid_forced);
+      skid_stale  <= !pop && (skid_stale || purge_skid || skid_forced);
+      skid_excess <= !pop && (skid_excess || skid_taken);
     end else begin
-      skid_stale <= head_valid && take && !pop && take_forced;
+      skid_stale  <= head_valid && take && !pop && take_forced;
+      skid_excess <= head_valid && take && !pop && take_taken;
     end
   end
 
@@ -107,10 +126,11 @@ module rdm_ingest (
     end
   end
 
-  assign beat_valid = head_valid;
-  assign beat_llr   = head_llr;
-  assign beat_tag   = head_tag;
-  assign beat_stale = head_stale;
-  assign skid_full  = skid_valid;
+  assign beat_valid  = head_valid;
+  assign beat_llr    = head_llr;
+  assign beat_tag    = head_tag;
+  assign beat_stale  = head_stale;
+  assign beat_excess = head_excess;
+  assign skid_full   = skid_valid;
 
 endmodule

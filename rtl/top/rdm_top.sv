@@ -115,6 +115,8 @@ module rdm_top (
   logic                  purge_valid;
   logic [5:0]            purge_handle;
   logic [63:0]           handle_forced;
+  logic [63:0]           handle_taken;
+  logic                  beat_excess;
   logic                  desc_fifo_valid;
   logic [DESC_BITS-1:0]  desc_fifo_data;
   logic                  desc_fifo_pop;
@@ -175,11 +177,13 @@ module rdm_top (
     .beat_llr         (beat_llr),
     .beat_tag         (beat_tag),
     .beat_stale       (beat_stale),
+    .beat_excess      (beat_excess),
     .beat_ready       (beat_ready),
     .skid_full        (skid_full),
     .purge_valid      (purge_valid),
     .purge_handle     (purge_handle),
-    .handle_forced    (handle_forced)
+    .handle_forced    (handle_forced),
+    .handle_taken     (handle_taken)
   );
 
   rdm_dispatch u_dispatch (
@@ -190,10 +194,12 @@ module rdm_top (
     .beat_llr         (beat_llr),
     .beat_tag         (beat_tag),
     .beat_stale       (beat_stale),
+    .beat_excess      (beat_excess),
     .skid_full        (skid_full),
     .purge_valid      (purge_valid),
     .purge_handle     (purge_handle),
     .handle_forced    (handle_forced),
+    .handle_taken     (handle_taken),
     .beat_ready       (beat_ready),
     .fabric_rst_n     (fabric_rst_clk_n),
     .desc_fifo_valid  (desc_fifo_valid),
