@@ -370,7 +370,11 @@ beat of a handle whose beats have all been taken    dropped and counted in ``DRO
 beat of a handle that was forced complete           dropped and counted in ``DROP_UNASSIGNED``;
                                                     a draining codeblock is never changed
 beat for a handle being released                    dropped as unassigned from the cycle the
-                                                    handle is released; taken before that
+                                                    handle is released. A beat taken before that
+                                                    is judged as a beat of the UCI that held the
+                                                    handle at the take, wherever it waits: for
+                                                    its index once that UCI's beats have all been
+                                                    taken, as unassigned once it was forced
 force complete and a beat of that handle together   the beat is taken if the command has not yet
                                                     reached the dispatcher, else dropped; behind a
                                                     held beat 0, see Force complete

@@ -356,6 +356,16 @@ Beat 136 holds only the surplus LLR and can arrive after the second codeblock ha
 dispatcher takes it while the handle is still in use and discards it, as it discards every LLR at
 or beyond 2 E_r, without forwarding it or counting an error.
 
+A beat that the port takes before its handle is released is judged as a beat of the UCI that held
+the handle at the take, wherever it waits, because behind a held beat the handle can be released
+and placed again before the beat reaches the check stage. The ingest head, the skid and the check
+register each keep two marks with a beat, set as the port takes it and in every cycle it waits
+there. A beat is marked stale while its handle is placed and forced complete, and excess while its
+handle is placed, not forced, with all its ceil(E/8) beats taken. The check stage drops a stale
+beat as unassigned, before every other rule. An excess beat is never held: after the slot check,
+which compares its slot with the one the table holds when it gets there, it is dropped for its
+index and counted in ``DROP_INDEX``. A beat with both marks is stale.
+
 The dispatcher takes the head descriptor only while its handle is free, derives E_r, T and the
 mode, has each codeblock placed in turn and loads its descriptor. Once it has started to place a
 descriptor it keeps its own copy and finishes it, even if a fabric reset empties the queue in the
@@ -375,10 +385,8 @@ For every codeblock of the handle that has not completed, the dispatcher
 pushes a force marker into that partition's beat FIFO, with the context and its generation, behind
 every beat already accepted. From the same cycle it drops the handle's beats as unassigned, and
 the ceil(E/8) condition for release no longer applies. From that cycle until the handle is
-released, each of its beats is marked stale as the port takes it and in every cycle it waits in
-the ingest head, the skid or the check register. The check stage drops a stale beat as unassigned
-whatever the table holds when it gets there, because the handle can have been released and placed
-again by then. The partition completes the context as
+released, its beats are marked stale (section "Dispatcher"), and the check stage drops them as
+unassigned. The partition completes the context as
 described under "Context table and completion", and the codeblock drains with the LLRs that never
 arrived taken as absent. A marker can overtake nothing and can't be overtaken, so every LLR
 accepted before the command is summed before the drain, and none after it.

@@ -61,6 +61,8 @@ module tb_rdm_dispatch;
   logic             purge_valid;
   logic [5:0]       purge_handle;
   logic [63:0]      handle_forced;
+  logic [63:0]      handle_taken;
+  logic             beat_excess;
 
   // status
   logic [15:0]      drop_slot;
@@ -89,11 +91,13 @@ module tb_rdm_dispatch;
     .beat_llr         (beat_llr),
     .beat_tag         (beat_tag),
     .beat_stale       (beat_stale),
+    .beat_excess      (beat_excess),
     .beat_ready       (beat_ready),
     .skid_full        (skid_full),
     .purge_valid      (purge_valid),
     .purge_handle     (purge_handle),
-    .handle_forced    (handle_forced)
+    .handle_forced    (handle_forced),
+    .handle_taken     (handle_taken)
   );
 
   rdm_dispatch u_dispatch (
@@ -104,10 +108,12 @@ module tb_rdm_dispatch;
     .beat_llr         (beat_llr),
     .beat_tag         (beat_tag),
     .beat_stale       (beat_stale),
+    .beat_excess      (beat_excess),
     .skid_full        (skid_full),
     .purge_valid      (purge_valid),
     .purge_handle     (purge_handle),
     .handle_forced    (handle_forced),
+    .handle_taken     (handle_taken),
     .beat_ready       (beat_ready),
     .fabric_rst_n     (rst_n),
     .desc_fifo_valid  (desc_fifo_valid),
