@@ -3251,6 +3251,7 @@ module rdm_tb;
       stall_after_small_force();
       force_behind_held();
       force_then_beats_behind_held();
+      taken_then_beats_behind_held();
       force_releases_held_room();
       force_during_sweep();
     endtask
@@ -3395,6 +3396,158 @@ module rdm_tb;
       expect_free("force, then beats behind a held beat, after");
       set_stall_limit(2048);
       note($sformatf("force, then beats behind a held beat: %0d cycles for both cases",
+                     cycle - start_cycle));
+    endtask
+
+    // Handle 5 gets all eight of its beats, and its codeblock waits at dec0 with both decoders not
+    // ready, so the handle stays placed. Beat 0 of handle 7 is then held for want of a descriptor,
+    // and the port takes beats 0 and 1 of handle 5 again behind it. They are taken while handle 5
+    // is placed with every beat in, so they must be dropped for their index once handle 7 is
+    // placed, though handle 5 has been released by then. In the second case a new UCI of handle 5
+    // is placed before handle 7, and it must be built from its own beats alone.
+    task taken_then_beats_behind_held();
+      tb_uci old_uci;
+      tb_uci new_uci;
+      tb_uci held_uci;
+      tb_stream stream;
+      tb_beat held;
+      tb_beat behind[$];
+      longint start_cycle = cycle;
+      longint placed_cycle;
+      bit still_placed;
+      bit stalled;
+      int port;
+
+      for (int c = 0; c < 2; c++) begin
+        bit reuse = c == 1;
+        string what = reuse ? "all beats taken, then beats behind a held beat, handle 5 reused"
+                            : "all beats taken, then beats behind a held beat";
+        expect_free({what, ", before"});
+        forget_finished();
+        set_stall_limit(0);
+        clear_errors();
+
+        // every beat of handle 5 taken, its codeblock waiting at dec0
+        old_uci = new(5, 1, 64, 32, 10, 0, 0);
+        foreach (old_uci.llr[i]) begin
+          old_uci.llr[i] = -32 + i % 8;
+        end
+        push_uci(old_uci);
+        wait_placed(old_uci);
+        ready_low = '{1, 1};
+        send_uci(old_uci, 0, old_uci.beats(), 17);
+        wait_streams_empty(2000);
+        for (int i = 0; i < 400 && dec0_valid !== 1'b1; i++) begin
+          wait_clk(1);
+        end
+        if (dec0_valid !== 1'b1) begin
+          fail($sformatf("%s: no word of handle 5's codeblock at dec0 400 cycles after its last beat",
+                         what));
+        end
+        placed_bit(old_uci.handle, still_placed);
+        if (!still_placed) begin
+          fail($sformatf("%s: handle 5 released while its codeblock waits at dec0", what));
+        end
+
+        // beat 0 of handle 7 held, beats 0 and 1 of handle 5 taken again behind it
+        held_uci = new(7, 2, 64, 32, 10, 0, 0);
+        stream = new_stream();
+        held = make_beat(held_uci, 0, 17);
+        held.keep_offered = 1;
+        stream.beats.push_back(held);
+        add_beats(stream, old_uci, 0, 2, 17);
+        stream.beats[1].kind = BEAT_DROP_INDEX;
+        stream.beats[2].kind = BEAT_DROP_INDEX;
+        add_beats(stream, held_uci, 1, held_uci.beats(), 17);
+        behind = stream.beats[1:$];
+        streams.push_back(stream);
+        wait_accepted(held, 2000, what);
+        wait_clk(40);
+        if (taken_behind(behind) != 2 || !behind[0].accepted || !behind[1].accepted) begin
+          fail($sformatf("%s: %0d beats taken behind the held beat, expected beats 0 and 1 of handle 5",
+                         what, taken_behind(behind)));
+        end else begin
+          note($sformatf("%s: handle 5's beats taken %0d and %0d cycles after the held beat",
+                         what, behind[0].accept_cycle - held.accept_cycle,
+                         behind[1].accept_cycle - held.accept_cycle));
+        end
+
+        // A PLACED read reflects some instant of the last 16 hclk cycles, so we wait 17 before
+        // reading. A 1 then shows that handle 5 was still placed after both beats were taken.
+        repeat (17) @(posedge hclk);
+        placed_bit(old_uci.handle, still_placed);
+        if (!still_placed) begin
+          fail($sformatf("%s: PLACED bit 5 reads 0 after the beats behind the held beat, expected 1 until dec0 takes the codeblock",
+                         what));
+        end
+
+        // handle 5's codeblock leaves and the handle is released
+        ready_low = '{0, 0};
+        wait_all_drained(2000);
+        port = old_uci.drain_port[0];
+        if (old_uci.drained[0] != 1 || port < 0) begin
+          fail($sformatf("%s: codeblock of handle 5 not drained", what));
+        end else if (behind[1].accepted && port_last_taken[port] <= behind[1].accept_cycle) begin
+          fail($sformatf("%s: last word of handle 5 taken at cycle %0d, not after its beat 1 was taken again at cycle %0d",
+                         what, port_last_taken[port], behind[1].accept_cycle));
+        end
+        wait_released(old_uci.handle);
+        if (taken_behind(behind) != 2) begin
+          fail($sformatf("%s: the port went on before the held beat was placed", what));
+        end
+        if (reuse) begin
+          new_uci = new(5, 1, 64, 32, 10, 0, 0);
+          foreach (new_uci.llr[i]) begin
+            new_uci.llr[i] = 31 - i % 8;
+          end
+          push_uci(new_uci);
+          wait_placed(new_uci);
+        end
+
+        // handle 7 placed, so the held beat goes on and handle 5's old beats are dropped
+        push_uci(held_uci);
+        wait_placed(held_uci);
+        placed_cycle = cycle;
+        while (!behind[$].accepted && cycle - placed_cycle < 400) begin
+          wait_clk(4);
+        end
+        stalled = !behind[$].accepted;
+        if (stalled) begin
+          fail($sformatf("%s: ing_ready still low 400 cycles after handle 7 was seen placed, handle 5's beats were not dropped for their index",
+                         what));
+        end
+        check_counters({what, ": handle 7 placed"});
+        if (stalled) begin
+          // Ends the stall so that the run goes on to its other checks, and takes the drops
+          // that follow out of the count.
+          set_stall_limit(1);
+          wait_streams_empty(4000);
+          clear_errors();
+        end
+        wait_all_drained(2000);
+        if (held_uci.drained[0] != 1) begin
+          fail($sformatf("%s: codeblock of handle 7 not drained", what));
+        end
+
+        // the new handle 5 gets its own beats, and its codeblock must hold only their LLRs
+        if (reuse) begin
+          send_uci(new_uci, 0, new_uci.beats(), 17);
+          wait_streams_empty(2000);
+          wait_all_drained(2000);
+          port = new_uci.drain_port[0];
+          if (new_uci.drained[0] != 1 || port < 0) begin
+            fail($sformatf("%s: codeblock of the new handle 5 UCI not drained", what));
+          end else if (port_mismatches[port] > 0) begin
+            fail($sformatf("%s: %0d of 4 words of the new handle 5 codeblock differ from the model",
+                           what, port_mismatches[port]));
+          end
+        end
+        check_counters({what, ": after"});
+      end
+
+      expect_free("all beats taken, then beats behind a held beat, after");
+      set_stall_limit(2048);
+      note($sformatf("all beats taken, then beats behind a held beat: %0d cycles for both cases",
                      cycle - start_cycle));
     endtask
 
