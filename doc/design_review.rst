@@ -578,3 +578,32 @@ it.
        while that holds.
      - ``test=force``, ``force_then_beats_behind_held``: fails on release 1.6's RTL and passes
        on release 1.7's, in both simulators
+
+
+Release 1.7, the handle whose beats have all been taken
+-------------------------------------------------------
+
+Release 1.7 marked a beat taken before its handle's release only where the handle was forced.
+Row RV-21 is the other way a handle is released, with the test of release 1.8 that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-21
+     - Beats that the port took for a handle whose beats had all been taken, behind a held
+       beat 0, reached the check stage after the handle's release. Beat 0 among them was held
+       again (the port stalled for good with ``STALL_LIMIT`` at 0), and after a reuse of the
+       handle they were taken as the new UCI's beats 0 and 1.
+     - high
+     - A beat is marked excess when the port takes it for a handle that is placed, not forced,
+       with all its beats taken, and in every cycle it waits in the ingest head, the skid or the
+       check register while that holds. The check stage drops an excess beat for its index after
+       the slot check.
+     - ``test=force``, ``taken_then_beats_behind_held``: fails on release 1.7's RTL and passes
+       on release 1.8's, in both simulators
