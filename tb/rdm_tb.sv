@@ -3404,7 +3404,9 @@ module rdm_tb;
     // and the port takes beats 0 and 1 of handle 5 again behind it. They are taken while handle 5
     // is placed with every beat in, so they must be dropped for their index once handle 7 is
     // placed, though handle 5 has been released by then. In the second case a new UCI of handle 5
-    // is placed before handle 7, and it must be built from its own beats alone.
+    // is placed before handle 7, and it must be built from its own beats alone. In the third the
+    // repeated beat 0 carries slot 3 instead of 1, so it must be dropped for its slot and beat 1
+    // for its index.
     task taken_then_beats_behind_held();
       tb_uci old_uci;
       tb_uci new_uci;
@@ -3418,10 +3420,12 @@ module rdm_tb;
       bit stalled;
       int port;
 
-      for (int c = 0; c < 2; c++) begin
+      for (int c = 0; c < 3; c++) begin
         bit reuse = c == 1;
+        bit wrong_slot = c == 2;
         string what = reuse ? "all beats taken, then beats behind a held beat, handle 5 reused"
-                            : "all beats taken, then beats behind a held beat";
+                    : wrong_slot ? "all beats taken, then beats behind a held beat, wrong slot"
+                                 : "all beats taken, then beats behind a held beat";
         expect_free({what, ", before"});
         forget_finished();
         set_stall_limit(0);
@@ -3458,6 +3462,10 @@ module rdm_tb;
         add_beats(stream, old_uci, 0, 2, 17);
         stream.beats[1].kind = BEAT_DROP_INDEX;
         stream.beats[2].kind = BEAT_DROP_INDEX;
+        if (wrong_slot) begin
+          stream.beats[1].slot = 3;
+          stream.beats[1].kind = BEAT_DROP_SLOT;
+        end
         add_beats(stream, held_uci, 1, held_uci.beats(), 17);
         behind = stream.beats[1:$];
         streams.push_back(stream);
@@ -3513,8 +3521,9 @@ module rdm_tb;
         end
         stalled = !behind[$].accepted;
         if (stalled) begin
-          fail($sformatf("%s: ing_ready still low 400 cycles after handle 7 was seen placed, handle 5's beats were not dropped for their index",
-                         what));
+          string cause = wrong_slot ? "their slot and index" : "their index";
+          fail($sformatf("%s: ing_ready still low 400 cycles after handle 7 was seen placed, handle 5's beats were not dropped for %s",
+                         what, cause));
         end
         check_counters({what, ": handle 7 placed"});
         if (stalled) begin
@@ -3547,7 +3556,7 @@ module rdm_tb;
 
       expect_free("all beats taken, then beats behind a held beat, after");
       set_stall_limit(2048);
-      note($sformatf("all beats taken, then beats behind a held beat: %0d cycles for both cases",
+      note($sformatf("all beats taken, then beats behind a held beat: %0d cycles for the three cases",
                      cycle - start_cycle));
     endtask
 
