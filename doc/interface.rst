@@ -374,7 +374,11 @@ beat for a handle being released                    dropped as unassigned from t
                                                     is judged as a beat of the UCI that held the
                                                     handle at the take, wherever it waits: for
                                                     its index once that UCI's beats have all been
-                                                    taken, as unassigned once it was forced
+                                                    taken, as unassigned once it was forced. Its
+                                                    slot is checked against the one the handle
+                                                    holds when the beat reaches the check stage,
+                                                    which is the next UCI's if the handle has been
+                                                    placed again by then
 force complete and a beat of that handle together   the beat is taken if the command has not yet
                                                     reached the dispatcher, else dropped; behind a
                                                     held beat 0, see Force complete
