@@ -11,10 +11,10 @@ plan itself is in the Gyrefalcon-RDM specification, sections "Buses over the par
 
 Every measured figure stands in one of the tables marked "measured", and each names the run that
 made it. The port figures, wire lengths, repeaters, stations and latencies are from the Release
-1.6 run (make signoff in one piece on a clean clone of commit 972d6b0), which the run record
-"Release 1.6 run" describes: its routed and ECO'd top (``build/top/5_eco``, netlist md5
-170f49d7b178, DEF md5 fffa7968115c) with its routed partition (DEF md5 a916ca3eb5d7, as in the
-Release 1.5 run). That layout is closed at the fast grade (842 ps) and went through the sign-off
+1.8 run (make signoff in one piece on a clean clone of commit eb49430), which the run record
+"Release 1.8 run" describes: its routed and ECO'd top (``build/top/5_eco``, netlist md5
+9a9aadb72616, DEF md5 b126662f6e3a) with its routed partition (DEF md5 a916ca3eb5d7, unchanged
+since release 1.5). That layout is closed at the fast grade (842 ps) and went through the sign-off
 at both grades. The wire delays come from a timing session
 outside make signoff on the release 1.0 run's extracted top, before the port drivers changed, and
 are marked so.
@@ -67,14 +67,14 @@ since the top's wire passes over the partition without touching it. The check be
 the partition's netlist that no output is reached from an input without a register.
 
 Wire length over the partitions, measured. The lengths add every wire's extent within the crossed
-partition's outline (``make bus-latency`` in the Release 1.6 run).
+partition's outline (``make bus-latency`` in the Release 1.8 run).
 
 =============  =============  ========  ======
 Bus            Crosses        M6, um    M7, um
 =============  =============  ========  ======
-ingest         ``u_part_nw``  5,363.4   9.6
+ingest         ``u_part_nw``  5,801.3   9.5
 decoder 0      ``u_part_ne``  7,005.3   0
-decoder 1      ``u_part_se``  7,005.3   0.1
+decoder 1      ``u_part_se``  7,005.3   0
 =============  =============  ========  ======
 
 Wire delay over the partitions, measured in release 1.0, before the port drivers changed. A
@@ -119,75 +119,75 @@ runs with.
 
 The 147 bus outputs, measured. Before is the top rebuilt from the release 1.0 scripts (its layout
 reproduces the release 1.0 run's port figures), then the Release 1.0.1 run, which first gave every
-bus output a BUFx24, the Release 1.1, 1.2 and 1.3 runs, and the Release 1.4, 1.5 and 1.6 runs, whose
+bus output a BUFx24, the Release 1.1, 1.2 and 1.3 runs, and the Release 1.4 to 1.8 runs, whose
 outputs are routed as above. Slack is the port path's setup slack
 at SS and hold slack at FF. Cells and area are the routed top's, and power is the whole sign-off's figure of the
 top.
 
-=================================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================
-Figure                             Before                       Release 1.0.1 run            Release 1.1 run              Release 1.2 run              Release 1.3 run              Release 1.4 run              Release 1.5 run              Release 1.6 run
-=================================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================
-worst slew at SS                   192.6 ps (``ing_ready``)     72.1 ps (``dec0_data[11]``)  73.3 ps (``dec1_data[53]``)  73.8 ps (``dec1_data[3]``)   82.1 ps (``dec0_data[45]``)  66.1 ps (``dec1_valid``)     68.3 ps (``dec0_data[3]``)   67.9 ps (``dec1_data[1]``)
-mean slew at SS                    153.2 ps                     65.4 ps                      65.3 ps                      65.7 ps                      65.7 ps                      64.6 ps                      64.8 ps                      64.7 ps
-worst and mean slew at FF          117.9 ps, 93.3 ps            66.3 ps, 59.8 ps             67.7 ps, 59.8 ps             68.0 ps, 60.2 ps             76.7 ps, 60.2 ps             60.7 ps, 59.1 ps             62.6 ps, 59.2 ps             62.2 ps, 59.1 ps
-driver cells                       95 BUFx2 SLVT, 52 BUFx3 RVT  147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT
-driver area                        11.47 um2                    64.30 um2                    64.30 um2                    64.30 um2                    64.30 um2                    64.30 um2                    64.30 um2                    64.30 um2
-worst setup slack at SS            130.4 ps                     118.8 ps                     140.0 ps                     135.1 ps                     166.9 ps                     116.8 ps                     98.1 ps                      111.7 ps
-worst hold slack at FF             61.1 ps                      72.6 ps                      71.2 ps                      63.9 ps                      65.0 ps                      58.4 ps                      58.8 ps                      76.5 ps
-routed top, cell area              9,491.6 um2 (release 1.0)    9,676.7 um2                  9,052.1 um2                  9,230.1 um2                  9,161.5 um2                  9,224.5 um2                  9,201.6 um2                  9,330.0 um2
-routed top, ECO stage cells added  467                          881                          3                            6                            0                            0                            3                            3
-top's power                        323.41 mW (release 1.0)      323.99 mW                    322.42 mW                    324.77 mW                    321.63 mW                    323.16 mW                    318.82 mW                    319.33 mW
-=================================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================
+=================================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================
+Figure                             Before                       Release 1.0.1 run            Release 1.1 run              Release 1.2 run              Release 1.3 run              Release 1.4 run              Release 1.5 run              Release 1.6 run              Release 1.7 run              Release 1.8 run
+=================================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================
+worst slew at SS                   192.6 ps (``ing_ready``)     72.1 ps (``dec0_data[11]``)  73.3 ps (``dec1_data[53]``)  73.8 ps (``dec1_data[3]``)   82.1 ps (``dec0_data[45]``)  66.1 ps (``dec1_valid``)     68.3 ps (``dec0_data[3]``)   67.9 ps (``dec1_data[1]``)   67.5 ps (``dec1_data[1]``)   66.5 ps (``dec1_data[8]``)
+mean slew at SS                    153.2 ps                     65.4 ps                      65.3 ps                      65.7 ps                      65.7 ps                      64.6 ps                      64.8 ps                      64.7 ps                      64.7 ps                      64.8 ps
+worst and mean slew at FF          117.9 ps, 93.3 ps            66.3 ps, 59.8 ps             67.7 ps, 59.8 ps             68.0 ps, 60.2 ps             76.7 ps, 60.2 ps             60.7 ps, 59.1 ps             62.6 ps, 59.2 ps             62.2 ps, 59.1 ps             61.9 ps, 59.2 ps             60.9 ps, 59.1 ps
+driver cells                       95 BUFx2 SLVT, 52 BUFx3 RVT  147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT               147 BUFx24 LVT
+driver area                        11.47 um2                    64.30 um2                    64.30 um2                    64.30 um2                    64.30 um2                    64.30 um2                    64.30 um2                    64.30 um2                    64.30 um2                    64.30 um2
+worst setup slack at SS            130.4 ps                     118.8 ps                     140.0 ps                     135.1 ps                     166.9 ps                     116.8 ps                     98.1 ps                      111.7 ps                     92.2 ps                      93.3 ps
+worst hold slack at FF             61.1 ps                      72.6 ps                      71.2 ps                      63.9 ps                      65.0 ps                      58.4 ps                      58.8 ps                      76.5 ps                      75.0 ps                      71.5 ps
+routed top, cell area              9,491.6 um2 (release 1.0)    9,676.7 um2                  9,052.1 um2                  9,230.1 um2                  9,161.5 um2                  9,224.5 um2                  9,201.6 um2                  9,330.0 um2                  9,382.2 um2                  9,411.1 um2
+routed top, ECO stage cells added  467                          881                          3                            6                            0                            0                            3                            3                            3                            1
+top's power                        323.41 mW (release 1.0)      323.99 mW                    322.42 mW                    324.77 mW                    321.63 mW                    323.16 mW                    318.82 mW                    319.33 mW                    319.35 mW                    319.12 mW
+=================================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ===========================
 
-In release 1.0.1 the drivers added 52.8 um2 of the 185 um2 that the cell area grew, and most of
-the rest was the ECO stage's hold cells. The Release 1.1 run traced those: 789 of the 881 sat on
-scan shift hops that already met the ECO's margin, and the flow now pads no such endpoint (the
+In release 1.0.1 the drivers added 52.8 um2 of the 185 um2 that the cell area grew, and most of the
+rest was the ECO stage's hold cells. The Release 1.1 run traced those: 789 of the 881 sat on scan
+shift hops that already met the ECO's margin, and the flow now pads no such endpoint (the
 specification's section "Hold repair"). The whole sign-off of the top, with its own extraction,
-reads the worst port edge at 84.4 ps (``dec0_data[59]``) in the Release 1.1 run, 9.7 ps inside
-the limit (85.5 ps at ``dec1_data[55]`` in release 1.0.1). A trial layout of the 1.1 scripts had
-routed ``dec0_data[2]`` and ``dec0_data[8]`` on neighbouring M6 tracks for 112 um, and the sign-off
-read them at 113.5 and 106.6 ps. The ECO stage therefore gives twice the spacing on M6 and M7, and
-routes again, a bus output with a neighbour on the next M6 track over 20 um that reads over 66.6
-ps on the flow's extraction, and any other over 74.8 ps (the specification's section "Port
-edges"): five ports in the Release 1.1 run under the rule of that release, none in the Release 1.2
-run, whose sign-off reads the worst port edge at 85.2 ps (``dec0_data[51]``, 71.7 ps in the
-flow). Since release 1.3 a port with no neighbour over 20 um keeps its route, since spacing can't
-lower its coupling and a new route through a full band can detour, and of two neighbouring ports
-over their thresholds only the slower is spaced. In the Release 1.3 run ``dec0_data[12]`` (75.9
-ps) and ``dec0_data[45]`` (82.1 ps) were over 74.8 ps with no neighbour and kept their routes, no
-port was spaced, and the sign-off reads the worst port edge at 83.9 ps (``dec0_data[45]``, 82.1
-ps in the flow). Release 1.4 drops that reroute. With every output straight on its own track,
-three tracks from its neighbours, the 147 edges of the Release 1.6 run lie between 62.1 and
-67.9 ps at SS in the flow. The sign-off's own extraction reads the worst at 78.8 ps
-(``dec1_data[1]``), under the fast grade's 84.2 ps, against 76.9 ps in the Release 1.5 run and
-73.8 ps in the Release 1.4 run. The spread of the other edges on the sign-off's extraction was not
-read in the Release 1.6 run.
+reads the worst port edge at 84.4 ps (``dec0_data[59]``) in the Release 1.1 run, 9.7 ps inside the
+limit (85.5 ps at ``dec1_data[55]`` in release 1.0.1). A trial layout of the 1.1 scripts had routed
+``dec0_data[2]`` and ``dec0_data[8]`` on neighbouring M6 tracks for 112 um, and the sign-off read
+them at 113.5 and 106.6 ps. The ECO stage therefore gives twice the spacing on M6 and M7, and routes
+again, a bus output with a neighbour on the next M6 track over 20 um that reads over 66.6 ps on the
+flow's extraction, and any other over 74.8 ps (the specification's section "Port edges"): five ports
+in the Release 1.1 run under the rule of that release, none in the Release 1.2 run, whose sign-off
+reads the worst port edge at 85.2 ps (``dec0_data[51]``, 71.7 ps in the flow). Since release 1.3 a
+port with no neighbour over 20 um keeps its route, since spacing can't lower its coupling and a new
+route through a full band can detour, and of two neighbouring ports over their thresholds only the
+slower is spaced. In the Release 1.3 run ``dec0_data[12]`` (75.9 ps) and ``dec0_data[45]`` (82.1 ps)
+were over 74.8 ps with no neighbour and kept their routes, no port was spaced, and the sign-off
+reads the worst port edge at 83.9 ps (``dec0_data[45]``, 82.1 ps in the flow). Release 1.4 drops
+that reroute. With every output straight on its own track, three tracks from its neighbours, the 147
+edges of the Release 1.8 run lie between 61.6 and 66.5 ps at SS in the flow. Over its three corners
+the sign-off's own extraction reads the worst at 74.4 ps (``dec1_data[63]``, at SS), under the fast
+grade's 84.2 ps, against 78.6 ps in the Release 1.7 run, 78.8 ps in the Release 1.6 run and 76.9 ps
+in the Release 1.5 run. The spread of the other edges on the sign-off's extraction was not read.
 
 The inputs keep the outside driver's edge, which the SDC models as a BUFx4 at the pin. In the
-Release 1.6 run their worst edge at SS is 113.5 ps at the port and 122.3 ps at the first cell,
-both at ``ing_tag[5]``, whose net is the heaviest at 26.5 fF, against 99.4 and 108.2 ps in
-release 1.5, 103.3 and 111.3 ps in release 1.4, 99.4 and 111.5 ps in release 1.3, 105.7 and
-118.4 ps in release 1.2, 120.2 and 130.4 ps in release 1.1, 98.9 and 107.5 ps in release 1.0.1
-and 119.2 and 129.9 ps before. The difference is the neighbours on the next M6 track, not the
-wires' length: in release 1.1 ``ing_llr[15]`` ran between two other ingest wires for 105 um and
-its capacitance doubled. The bands now keep all their M6 tracks for the buses. Their worst setup
-slack is 73.5 ps at SS at the fast grade, at ``dec1_ready``, and their worst hold slack 7.4 ps at
-FF, at ``ing_tag[1]`` (87.7 and 6.3 ps in release 1.5, 82.3 and 9.9 ps in release 1.4, 134.6 and
-19.0 ps in release 1.3 at 941 ps, 109.8 and 6.5 ps in release 1.2, 58.7 and 3.3 ps in release
-1.1).
+Release 1.8 run their worst edge at SS is 100.1 ps at the port and 109.2 ps at the first cell, both
+at ``ing_llr[43]``, whose net is the heaviest at 22.9 fF, against 121.5 and 132.0 ps in release 1.7,
+113.5 and 122.3 ps in release 1.6, 99.4 and 108.2 ps in release 1.5, 103.3 and 111.3 ps in release
+1.4, 99.4 and 111.5 ps in release 1.3, 105.7 and 118.4 ps in release 1.2, 120.2 and 130.4 ps in
+release 1.1, 98.9 and 107.5 ps in release 1.0.1 and 119.2 and 129.9 ps before. The difference is the
+neighbours on the next M6 track, not the wires' length: in release 1.1 ``ing_llr[15]`` ran between
+two other ingest wires for 105 um and its capacitance doubled. The bands now keep all their M6
+tracks for the buses. Their worst setup slack is 46.5 ps at SS at the fast grade, at
+``ing_tag[11]``, and their worst hold slack 6.2 ps at FF, at ``ing_llr[42]`` (36.6 and 8.3 ps in
+release 1.7, 73.5 and 7.4 ps in release 1.6, 87.7 and 6.3 ps in release 1.5, 82.3 and 9.9 ps in
+release 1.4, 134.6 and 19.0 ps in release 1.3 at 941 ps, 109.8 and 6.5 ps in release 1.2, 58.7 and
+3.3 ps in release 1.1).
 
 Repeaters in the spine between the last station and the partition pins, or between the drain pins
-and station 1, measured (``make bus-latency`` in the Release 1.6 run). None of them stands over a
+and station 1, measured (``make bus-latency`` in the Release 1.8 run). None of them stands over a
 partition. The inverters behind the QN outputs of the scan flops are counted apart and are not
 repeaters.
 
 =============  =========  ======================  ============
 Instance       Repeaters  Over a partition        Feedthroughs
 =============  =========  ======================  ============
-``u_part_nw``  21         0                       0
-``u_part_ne``  12         0                       0
+``u_part_nw``  33         0                       0
+``u_part_ne``  45         0                       0
 ``u_part_sw``  66         0                       0
-``u_part_se``  66         0                       0
+``u_part_se``  67         0                       0
 =============  =========  ======================  ============
 
 Stations
@@ -214,27 +214,27 @@ decoder output      ``u_drain.out_data[0]``, ``out_data[1]``              4th
 
 Where the stations stand, measured as the Manhattan distance from each register to the nearest
 partition pin of its path, in um, smallest to largest over the bits (``make bus-latency`` in the
-Release 1.6 run):
+Release 1.8 run):
 
 =============  ============  ==========  =============  =============  =============  ==============
 Instance       beat station  descriptor  drain request  station 1      station 2      decoder output
 =============  ============  ==========  =============  =============  =============  ==============
-``u_part_nw``  2.2 to 13.1   36 to 54    27.1 to 43.6   16.9 to 152.9  28.1 to 154.6  100 to 159
-``u_part_ne``  3.6 to 8.2    11 to 39    22.1 to 54.8   42.5 to 141.6  56.5 to 181.1  79 to 135
-``u_part_sw``  2.3 to 10.2   108 to 172  3.0 to 76.4    2.2 to 20.4    3.0 to 42.8    41 to 98
-``u_part_se``  3.6 to 16.8   71 to 153   28.9 to 64.4   3.6 to 33.9    3.6 to 69.2    18 to 77
+``u_part_nw``  5.5 to 58.6   39 to 66    24.7 to 30.0   37.0 to 152.7  80.8 to 159.5  111 to 162
+``u_part_ne``  3.6 to 26.9   17 to 73    12.9 to 39.1   45.7 to 158.4  53.9 to 162.5  97 to 145
+``u_part_sw``  2.3 to 9.4    79 to 168   26.9 to 80.0   2.2 to 37.7    2.6 to 43.6    31 to 80
+``u_part_se``  3.5 to 9.4    46 to 156   31.0 to 70.1   3.5 to 41.0    3.6 to 69.2    15 to 65
 =============  ============  ==========  =============  =============  =============  ==============
 
-The beat stations lie within 17 um of their pins (``u_part_nw``'s up to 61 um in the Release 1.5
-run). The drain stations of the north pair lie up to 181 um from their pins, since the placer
-pulled them south towards the drain FIFOs and the decoder output registers, which stand in the
-south half of the spine. The shared descriptor register is 11 to 172 um from the four partitions.
-In the Release 1.6 run's flat timing every one of these hops met the clock at both grades (worst
-functional setup +63.3 ps at SS at 842 ps and +162.3 ps at 941 ps, hold +6.0 ps at FF). The
-standard grade's whole sign-off of the top in the Release 1.6 run, which times the hops through
-the partition's timing view, reads a worst functional setup of +176.2 ps at SS and a worst hold of
-+7.0 ps at FF over the whole top. A placement region for each partition's stations is the fix to
-try if one of them limits timing.
+The beat stations lie within 27 um of their pins, except those of ``u_part_nw``, which stand 5.5 to
+58.6 um from theirs. The drain stations of the north pair lie up to 163 um from their pins, since
+the placer pulled them south towards the drain FIFOs and the decoder output registers, which stand
+in the south half of the spine. The shared descriptor register is 17 to 168 um from the four
+partitions. In the Release 1.8 run's flat timing every one of these hops met the clock at both
+grades (worst functional setup +44.3 ps at SS at 842 ps and +143.3 ps at 941 ps, hold +6.0 ps at
+FF). The standard grade's whole sign-off of the top in the Release 1.8 run, which times the hops
+through the partition's timing view, reads a worst functional setup of +144.2 ps at SS and a worst
+hold of +6.8 ps at FF over the whole top. A placement region for each partition's stations is the
+fix to try if one of them limits timing.
 
 Latency per partition
 ---------------------
@@ -249,7 +249,7 @@ slot, does not show in a structural count, so the count is a lower bound of what
 measures.
 
 Register stages between the ports and each partition, measured (``make bus-latency`` in the Release
-1.6 run):
+1.8 run):
 
 =============  ======  ==========  ==========  ==========  ==========
 Instance       Beats   Descriptor  Request     To dec0     To dec1
@@ -291,12 +291,12 @@ Instance       Structural, dec0       Structural, dec1       Testbench (``test=d
 ``u_part_se``  10                     10                     not run                     13
 =============  =====================  =====================  ==========================  =====
 
-Every figure in this table is from the Release 1.6 run. The structural
+Every figure in this table is from the Release 1.8 run. The structural
 ones are from its ``make bus-latency``. The testbench figure is ``bench_drain_latency_cycles`` in
 the figures of its whole sign-off, which takes the testbench's ``FIGURE drain_latency_cycles`` of
 ``test=drain`` on the RTL, a drain of partition 0 on port 0 with the port free. The testbench drains
 no other partition alone, so the other rows have no testbench figure. The decoder output registers
-stand 100 to 159 um from the pins of ``u_part_nw`` and 79 to 135 um from those of ``u_part_ne``, and
+stand 111 to 162 um from the pins of ``u_part_nw`` and 97 to 145 um from those of ``u_part_ne``, and
 all four partitions count ten cycles, so the limit of 13 holds for the farthest of them. The
 descriptor look-up can add one cycle when it waits for its RAM slot, so the testbench may read
 eleven.

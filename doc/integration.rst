@@ -8,13 +8,14 @@ ports on its east edge, AHB-Lite with ``hclk`` and ``hresetn`` on its north edge
 Gyrefalcon-RDM interface, and these notes add what the chip must supply and may expect.
 
 Every figure that a later run can change stands in a table marked "measured", with the run that
-made it. The run is the Release 1.6 run (make signoff in one piece on a clean clone of commit
-972d6b0), which the run record "Release 1.6 run" describes. It built one layout of both levels,
+made it. The run is the Release 1.8 run (make signoff in one piece on a clean clone of commit
+eb49430), which the run record "Release 1.8 run" describes. It built one layout of both levels,
 closed at the fast grade, and ran the sign-off of ``rdm_part``, ``rdm_part_fast``, ``rdm_top`` and
 ``rdm_top_fast``. Each table names the step of that run that gave the figure, and the grade where
-the figure depends on it. A table or row whose step of the Release 1.6 run is not yet in these
-notes names the Release 1.5 run and keeps its figure. The section "Revision 02" keeps the figures
-of release 1.2.1, which made revision 02 in metal.
+the figure depends on it. The partition's layout has not changed since release 1.5 (its checksums
+match), and the run built and signed it off again with the rest. A figure that make signoff does
+not make names its own run. The section "Revision 02" keeps the figures of release 1.2.1, which
+made revision 02 in metal.
 
 Pins
 ----
@@ -22,7 +23,7 @@ Pins
 =====================================  =====  =====  =============================================
 Pins                                   Edge   Layer  Notes
 =====================================  =====  =====  =============================================
-``ing_*`` (72)                         west   M6     y = 121.96 to 137.94 um every third track,
+``ing_*`` (72)                         west   M6     y = 123.28 to 136.72 um every third track,
                                                      and ``ing_ready`` alone on the top clear
                                                      track, in the south band of ``u_part_nw``
 ``dec0_*`` (74)                        east   M6     y = 122.00 to 136.02 um, every third M6
@@ -44,21 +45,24 @@ pads land.
 Every bus input crosses a partition's band on M6, about 113 um from the pin to one buffer at the
 spine's edge, and its edge is that of the driver that the SDC sets on every input
 (``BUFx4_ASAP7_75t_R``) into that wire. Input loads and edges, measured (``make port-edges`` in the
-Release 1.6 run, the flow's extraction at SS):
+Release 1.8 run, the flow's extraction at SS):
 
 =================  ====================================  ======================  =================
 Inputs             First cells, pin capacitance          Net, min / median /     Worst edge, port
                                                          max                     / cell
 =================  ====================================  ======================  =================
-``ing_llr`` (48)   ``HB1xp67`` x22 (0.30 fF),            12.4 / 14.0 / 22.7 fF   99.8 / 109.2 ps
-                   ``HB2xp67`` x19 (0.45 fF),
-                   ``BUFx2`` x7 (0.51 or 0.52 fF)
-``ing_tag`` (22)   ``HB1xp67`` x11 (0.30 fF),            13.1 / 16.1 / 26.5 fF   113.5 / 122.3 ps
-                   ``BUFx2`` x11 (0.51 to 0.53 fF,
-                   two of them SLVT)
-``ing_valid``      ``BUFx2`` (0.52 fF)                   12.5 fF                 58.5 / 63.1 ps
-``dec0_ready``     ``INVx6`` SLVT (3.48 fF)              17.1 fF                 77.8 / 86.0 ps
-``dec1_ready``     ``BUFx6f`` SLVT (1.20 fF)             15.3 fF                 70.2 / 76.7 ps
+``ing_llr`` (48)   ``BUFx2`` x41 (0.51 to 0.53 fF,       13.0 / 14.4 / 22.9 fF   100.1 / 109.2 ps
+                   two of them SLVT),
+                   ``HB1xp67`` x7 (0.30 fF)
+``ing_tag`` (22)   ``BUFx2`` x15 (0.51 or 0.52 fF),      13.4 / 14.2 / 22.8 fF   99.6 / 108.5 ps
+                   ``BUFx6f`` SLVT x3 (1.20 fF),
+                   ``INVx6`` SLVT (3.48 fF),
+                   ``BUFx12f`` SLVT (2.34 fF),
+                   ``BUFx3`` SLVT (0.63 fF),
+                   ``HB1xp67`` (0.30 fF)
+``ing_valid``      ``BUFx3`` SLVT (0.63 fF)              12.6 fF                 59.1 / 63.9 ps
+``dec0_ready``     ``INVx6`` SLVT (3.48 fF)              17.1 fF                 77.7 / 85.9 ps
+``dec1_ready``     ``BUFx12f`` SLVT (2.34 fF)            15.6 fF                 71.5 / 78.3 ps
 =================  ====================================  ======================  =================
 
 The edge grows with the wire's capacitance, most of which couples to the neighbouring bus wires.
@@ -114,7 +118,7 @@ the timing views carry as the clock pin's latency.
 Every output of the macro switches within a tenth of the core period at its pin into 10 fF, at
 every corner: 94.1 ps in the standard grade and 84.2 ps in the fast one. The hand-off SDC carries
 that limit. The inputs expect a BUFx4-class
-edge at the pin. Their nets inside the macro load that driver with up to about 28 fF where they
+edge at the pin. Their nets inside the macro load that driver with up to about 23 fF where they
 cross a partition, so a weaker outside driver must be agreed, since the input delays assume the
 BUFx4. The measured edges are in the Gyrefalcon-RDM bus plan.
 
@@ -129,40 +133,37 @@ buffer of its own (see below). Since the branch shares the root and its wire wit
 charges a hop only for the clock after the root.
 The chip sees only the macro's ``clk`` pin and balances to the latency in the macro's timing view.
 
-Clock figures, measured. Each row names its run, since the skew step of the Release 1.6 run is
-not yet in this table:
+Clock figures, measured in the Release 1.8 run:
 
 ==============================================  ==========  ==========  ===============================
-Figure                                          SS          FF          Step and run
+Figure                                          SS          FF          Step
 ==============================================  ==========  ==========  ===============================
 partition insertion delay (mean arrival at its  143.5 ps    91.5 ps     ``make views-part``,
-197 port registers after its clock pin)                                 ``rdm_part_insertion.txt``,
-                                                                        Release 1.6 run
-partition clock pins after the ``clk`` port     221.3 to    150.0 to    ``make clock-trace-top``,
-                                                223.1 ps    151.8 ps    extracted, Release 1.6 run
-spine hop registers after the ``clk`` port      360.2 ps    239.1 ps    ``make clock-trace-top``,
-(645 registers, mean)                                                   extracted, Release 1.6 run
-hop gap (partition pin and insertion delay,     +4.6 to     +2.4 to     ``make clock-trace-top``,
-less the spine's hop registers)                 +6.4 ps     +4.2 ps     Release 1.6 run
-spine and partition hop means, apart            3.5 to      7.4 to      ``make hop-skew``,
-                                                10.4 ps     13.4 ps     Release 1.5 run
-port registers from their mean, worst of        27.3 ps     20.9 ps     whole sign-off of the top,
-``clk`` and ``hclk``                                                    both modes, Release 1.6 run
+197 port registers after its clock pin)                                 ``rdm_part_insertion.txt``
+partition clock pins after the ``clk`` port     160.4 to    109.4 to    ``make clock-trace-top``,
+                                                162.0 ps    111.0 ps    extracted
+spine hop registers after the ``clk`` port      307.4 ps    198.4 ps    ``make clock-trace-top``,
+(645 registers, mean)                                                   extracted
+hop gap (partition pin and insertion delay,     -3.4 to     +2.5 to     ``make clock-trace-top``
+less the spine's hop registers)                 -1.8 ps     +4.2 ps
+spine and partition hop means, apart            1.3 to      4.0 to      ``make hop-skew``
+                                                9.8 ps      11.3 ps
+port registers from their mean, worst of        37.5 ps     30.6 ps     whole sign-off of the top,
+``clk`` and ``hclk``                                                    both modes and grades
 ==============================================  ==========  ==========  ===============================
 
 The clock-tree stage balances the branch on placement estimates. It adds delay buffers one at a
-time until the gap is within 12 ps, half a buffer's delay, of 3 ps early at SS, and in the Release
-1.6 run it added three and read -9.9 ps. Those estimates can misjudge the gap by 15 to 35 ps, and
-by 56 ps in that run, so the ECO measures it again on extracted wires and moves the branch's trunk
-to the tap of the spine's tree, taken directly or through one delay buffer, that lands closest to
-the target. In that run the ECO read -65.7 ps, moved the trunk onto ``clknet_1_0_0_clk`` behind
-one ``BUFx4_ASAP7_75t_SL`` of 28.7 ps, for an expected gap of -1.3 ps, and dropped one of the tree
-stage's delay buffers. The partitions' port registers then see the clock at 222.5 + 143.5 = 366.0
-ps, which is 5.8 ps after the spine's hop registers (``make eco-top``, the mean of each). Hold on
-the hops binds at FF, where the bound on the gap is +9.0 ps (the specification's section "Hop
-gap"). In the Release 1.5 run the ECO read -29.5 ps, moved the trunk onto the delay buffer's output
-and left the partitions 2.5 ps early at SS and about 5 ps late at FF. The whole sign-off of the
-top reads the clock slew at TT, where the worst of its 14,768 register clock pins sees 28.5 ps
+time until the gap is within 12 ps, half a buffer's delay, of 3 ps early at SS. In the Release 1.8
+run it added one, which gave +7.8 ps, and read +11.2 ps once the tree's inner drivers had been
+sized for slew. Those estimates can misjudge the gap by tens of picoseconds, by 39.4 ps in that
+run, so the ECO measures it again on extracted wires and moves the branch's trunk to the tap of the
+spine's tree, taken directly or through one delay buffer, that lands closest to the target. In
+that run the ECO read -28.2 ps and moved the trunk onto the output of the tree stage's delay buffer
+(``clknet_spine_delay_16596``) with no buffer of its own, for an expected gap of -1.3 ps. The
+partitions' port registers then see the clock at 161.2 + 143.5 = 304.7 ps, which is 2.7 ps before
+the spine's hop registers (``make eco-top``, the mean of each). Hold on the hops binds at FF, where
+the bound on the gap is +9.0 ps (the specification's section "Hop gap"). The whole sign-off of the
+top reads the clock slew at TT, where the worst of its 14,771 register clock pins sees 30.3 ps
 against the limit of 60 ps. The partition's insertion delay is 143.5 ps at SS (157.2 ps in release
 1.4), against 271.5 ps in releases 1.2 and 1.2.1 and 162.8 ps in release 1.1, since
 both trees are now built from named LVT and SLVT cells and the partition's clock gates are SLVT
@@ -248,7 +249,7 @@ ideal source, so any drop in the chip's grid above the pads comes on top and is 
 budget. The memories count 1.8 mW for each bank and 0.4 mW for each descriptor RAM at the
 standard grade, and 2.02 and 0.45 mW at the fast grade, all estimates.
 
-IR drop, measured in the Release 1.6 run with the workload at each grade's clock:
+IR drop, measured in the Release 1.8 run with the workload at each grade's clock:
 
 ==================  ===========  ===========  =====  =================================================
 Level and grade     VDD          VSS          Share  Step of the run
@@ -271,7 +272,7 @@ table, the context-owner tables, the completion queues with their stamps, the pe
 FIFOs and the descriptor queue. The 36 memory macros are the partitions' nine each, so these
 tables are flops.
 
-Cell counts, measured in the Release 1.6 run. The synthesized count is that of the synthesis
+Cell counts, measured in the Release 1.8 run. The synthesized count is that of the synthesis
 netlist's standard cells (``synth/counts.txt`` of each level), the own cells are the whole
 sign-off's count, which leaves buffers and ties aside, and the placed cells are the whole
 sign-off's count of the routed netlist's cells, which takes them in.
@@ -280,22 +281,23 @@ sign-off's count of the routed netlist's cells, which takes them in.
 Level           Synthesized  Own cells  Placed   Limit    Step of the run
 ==============  ===========  =========  =======  =======  =========================================
 ``rdm_part``    22,460       22,451     25,795   44,000   synthesis, partition whole sign-off
-``rdm_top``     46,266       46,215     52,559   92,000   synthesis, top whole sign-off
-all levels                   136,019    155,739           top whole sign-off, four partitions
+``rdm_top``     47,183       47,140     53,534   92,000   synthesis, top whole sign-off
+all levels                   136,944    156,714           top whole sign-off, four partitions
                                                           counted
 ==============  ===========  =========  =======  =======  =========================================
 
 The placed cells include the spare cells, 475 in each partition and 912 in the spine (see "Spare
-cells and later changes"). Hold repair added 685 cells to the partition and 88 to the top in the
-Release 1.6 run (the hold cells of its netlists), against 685 and 70 in release 1.5. Both levels
-meet their targets, at most 846 cells in the partition and at most 91 at the top. The margins that
-the flow keeps at each stage are in the specification's section "Hold repair". The sign-off's
-worst hold slack at FF is +6.0 ps in the partition and +7.0 ps at the top, at both grades.
+cells and later changes"). Hold repair added 685 cells to the partition and 120 to the top in the
+Release 1.8 run (the hold cells of its netlists). The partition meets its target of at most 846
+cells. The top misses its target of at most 91 by 29 cells, and the table below shows where they
+went. The margins that the flow keeps at each stage are in the specification's section "Hold
+repair". The sign-off's
+worst hold slack at FF is +6.0 ps in the partition and +6.8 ps at the top, at both grades.
 
 Hold-repair cells by class, measured (``make hold-trace`` over the tree, route and ECO stages of
-each level, on the Release 1.6 run's build). The trace puts each cell in the class of the worst
+each level, on the Release 1.8 run's build). The trace puts each cell in the class of the worst
 endpoint behind it, so it counts the top's cells at the bus inputs among the ``hclk`` paths. The
-table shows them apart, as the route log counts them (``route: 25 hold cells at bus inputs``):
+table shows them apart, as the route log counts them (``route: 15 hold cells at bus inputs``):
 
 ==========  ===========================================  =====  =====  =====  =====
 Level       Class                                        Tree   Route  ECO    Total
@@ -305,51 +307,53 @@ rdm_part    input ports                                  5      18     0      23
 rdm_part    scan hops within the level                   6      11     0      17
 rdm_part    scan paths from an input port                2      1      0      3
 rdm_part    all                                          635    48     2      685
-rdm_top     scan hops within the level                   10     39     1      50
-rdm_top     bus inputs, ahead of their input buffers     0      25     0      25
-rdm_top     ``hclk`` paths, crossings and ports          3      1      0      4
-rdm_top     scan paths from an input port                3      4      0      7
-rdm_top     input ports                                  0      1      1      2
-rdm_top     partition-to-spine hops                      0      0      0      0
-rdm_top     all                                          16     70     2      88
+rdm_top     scan hops within the level                   44     44     1      89
+rdm_top     scan hops within the level (``hclk``)        1      1      0      2
+rdm_top     bus inputs, ahead of their input buffers     0      15     0      15
+rdm_top     ``hclk`` paths, crossings and ports          3      2      0      5
+rdm_top     scan paths from an input port                3      1      0      4
+rdm_top     partition-to-spine hops                      0      3      0      3
+rdm_top     scan paths from an input port (``hclk``)     0      2      0      2
+rdm_top     all                                          51     68     1      120
 ==========  ===========================================  =====  =====  =====  =====
 
-The partition's cells on scan hops fell from 164 in release 1.4 to 17, since the chains are now
-formed by place and stitched again after the tree (see "Scan"). The top's route stage leaves the
-partition-to-spine hops out of its hold repair, and no hold cell sits on them. The setup repair's
-own hold pass still runs before those hops are taken out. In the Release 1.6 run's route log it
-inserted 40 hold buffers, its worst endpoint on ``u_drain.station1_data``, and they were removed
-when the setup repair was taken back as a whole. In the Release 1.5 run five of them stayed.
+The partition has 17 cells on scan hops, since its chains are formed by place and stitched again
+after the tree (see "Scan"). Most of the top's cells sit on scan hops within the spine: 44 at the
+tree stage, where 23 of those hops missed hold outright, and 44 at the route stage. The worst
+endpoint behind 33 of the tree stage's cells and 28 of the route stage's is in the handle table,
+mostly on hops between the beat-index banks of two entries, which sit behind two clock gates. The route stage leaves the partition-to-spine hops out of its hold repair, but
+the setup repair's own hold pass still runs before those hops are taken out. In the Release 1.8
+run's route log it inserted 17 hold buffers, which stayed, and 3 of them sit on partition-to-spine
+hops into ``u_drain.station1_data``.
 
-The route stage's 70 cells are of two kinds. Ahead of its repair the stage puts one ``HB1xp67``
-between each bus input that is short of its 8 ps margin and that input's buffer, 25 cells in the
-Release 1.6 run (24 bits of ``ahb_hwdata`` and ``hresetn``). The repair then added 45 cells at the
-loads: 39 on scan hops, 24 of them in the handle table, 4 on paths from ``scan_in``, one on
-``ahb_hwdata[7]`` into ``u_regs`` and one on ``ing_valid``.
+The route stage's 68 cells are of three kinds. The setup repair's hold pass put in the 17 above.
+Ahead of the hold repair the stage then puts one ``HB1xp67`` between each bus input that is short
+of its 8 ps margin and that input's buffer, 15 cells in the Release 1.8 run (14 bits of
+``ahb_hwdata`` and ``hresetn``). The repair then added 36 cells at the loads, all of them on scan
+hops.
 
-The spine's own cells by unit, measured (``make unit-counts-top`` in the Release 1.6 run). The cells
+The spine's own cells by unit, measured (``make unit-counts-top`` in the Release 1.8 run). The cells
 of each unit come from a synthesis of the same RTL that keeps every module, and the registers from
 the flow's flat netlist, whose registers keep their RTL names. Both syntheses map at the fast
-grade's period. The kept module boundaries cost 699 cells over the flat netlist (46,965 against
-46,266). In the Release 1.5 run they gave 342 cells fewer, and at 941 ps, in release 1.3, they
-cost 48 cells.
+grade's period. The kept module boundaries cost 662 cells over the flat netlist (47,845 against
+47,183).
 
 ==============================================  ======  =========
 Unit                                            Cells   Registers
 ==============================================  ======  =========
-``u_ingest``                                    457     144
-``u_dispatch.u_handles`` (handle table)         8,039   3,456
-``u_dispatch.u_alloc`` (allocation, owners)     6,206   1,846
-``u_dispatch.u_intake`` (descriptor intake)     808     182
-``u_dispatch.g_queue`` (beat queues)            2,339   1,208
-``u_dispatch``, the rest (checks, commands)     1,986   378
-``u_drain``                                     22,452  6,271
-``u_regs``                                      338     51
-``u_desc_fifo``, ``u_cmd_sync``,                4,318   1,227
+``u_ingest``                                    734     146
+``u_dispatch.u_handles`` (handle table)         7,993   3,456
+``u_dispatch.u_alloc`` (allocation, owners)     6,147   1,846
+``u_dispatch.u_intake`` (descriptor intake)     787     182
+``u_dispatch.g_queue`` (beat queues)            2,332   1,208
+``u_dispatch``, the rest (checks, commands)     2,223   379
+``u_drain``                                     22,950  6,271
+``u_regs``                                      333     51
+``u_desc_fifo``, ``u_cmd_sync``,                4,325   1,227
 ``u_status_sync``, reset synchronizers
-``rdm_top``, its own logic                      22      5
-total, modules kept                             46,965  14,768
-total, flat netlist                             46,266  14,768
+``rdm_top``, its own logic                      21      5
+total, modules kept                             47,845  14,771
+total, flat netlist                             47,183  14,771
 ==============================================  ======  =========
 
 Scan
@@ -369,11 +373,9 @@ are 1 and both clocks run at 100 MHz. Each partition has four chains of its own.
 3 each run through one chain of every partition, chains 4 to 6 hold the spine's ``clk`` flops and
 chain 7 its ``hclk`` flops. The two flops of each reset synchronizer are not on a chain.
 
-Flops per chain, measured (``make scan-shift-part`` and ``make scan-shift-top`` in the Release 1.6
-run, on the routed partition and the ECO'd top). The ports and the partition's chain lengths are
-release 1.4's. The spine's ``clk`` chains are longer than in release 1.5 (4,551 and 4,552 flops),
-since the spine has 147 more registers. The chains of both levels are formed by place: each takes a band of its level, runs out from its
-ports and back, and within that goes by clock leaf and then by place (the specification's "Modes
+Flops per chain, measured (``make scan-shift-part`` and ``make scan-shift-top`` in the Release 1.8
+run, on the routed partition and the ECO'd top). The chains of both levels are formed by place:
+each takes a band of its level, runs out from its ports and back, and within that goes by clock leaf and then by place (the specification's "Modes
 and scan"). The order of the flops in a chain therefore changes with the layout, and a tester
 program must take it from the netlist of the release it tests:
 
@@ -382,18 +384,18 @@ Chains             Hold                             Flops each  Shift
 =================  ===============================  ==========  ===========
 partition, 0 to 3  the partition's flops            1,495       passed
 top, 0 to 3        one chain of every partition     5,980       passed
-top, 4             the spine's ``clk`` flops        4,600       passed
-top, 5 and 6       the spine's ``clk`` flops        4,601       passed
+top, 4             the spine's ``clk`` flops        4,601       passed
+top, 5 and 6       the spine's ``clk`` flops        4,602       passed
 top, 7             the spine's ``hclk`` flops       960         passed
 =================  ===============================  ==========  ===========
 
 The shift simulation walks a one through every chain of the netlist. The partition's 5,980 scan
-flops and the spine's 14,762 are all on a chain, and the spare flops (50 in the partition, 96 in
+flops and the spine's 14,765 are all on a chain, and the spare flops (50 in the partition, 96 in
 the spine) on none. The capture simulation (``make scan-capture-part`` and ``make
 scan-capture-top``) shifts a random state in, applies one capture edge with ``scan_en`` at 0 and
 ``test_mode`` at 1, with ``clk`` and ``hclk`` pulsed together at the top, and compares the state
-shifted out with the RTL clocked once from the same state. In the Release 1.6 run it compared
-5,980 flops in the partition and 38,672 at the top with no mismatch and no X captured. The memories hold
+shifted out with the RTL clocked once from the same state. In the Release 1.8 run it compared
+5,980 flops in the partition and 38,665 at the top with no mismatch and no X captured. The memories hold
 random words, so the check says nothing about their clearing sweep, and it gives no capture
 timing or fault coverage, and no ATPG patterns exist.
 
@@ -408,14 +410,14 @@ and ``TIELOx1``, two ``SDFHx1``, and the ``TIELOx1`` that holds all their inputs
 RVT. Spares are named ``spare_c<cluster>_<kind>_<copy>``, and ``build/spares/map.txt`` (``make
 spare-map``) lists every cluster with its place.
 
-Spare cells, measured (``make spare-map`` in the Release 1.6 run, on the routed databases):
+Spare cells, measured (``make spare-map`` in the Release 1.8 run, on the routed databases):
 
 =============  ========  =====  ==========  ======================  ===================
 Level          Clusters  Cells  Area, um2   Share of the other      Farthest, any kind
                                             cells' area
 =============  ========  =====  ==========  ======================  ===================
 ``rdm_part``   25        475    59.0        1.42% of 4,162.8 um2    18.0 um
-``rdm_top``    48        912    113.4       1.23% of 9,216.2 um2    14.6 um
+``rdm_top``    48        912    113.4       1.22% of 9,297.3 um2    14.4 um
 =============  ========  =====  ==========  ======================  ===================
 
 "Farthest" is the largest distance from any standard cell of the level to the nearest spare of a
@@ -438,18 +440,18 @@ placements alone (every cell reference but the vias, with its place and orientat
 metal-only change must leave as they are. The flow repeats itself for pinned thread counts: two
 builds of the same commit have given the same DEF and the same GDS but for the dates.
 
-Base layout checksums of release 1.6, measured (``make gds-checksum`` on an earlier build of
-commit 972d6b0's flow with make signoff's thread counts, and matched by the Release 1.6 run; the
-lines of ``runs/base_checksums.txt``). The partition's lines are release 1.5's. Release 1.5's base
-is that release's layout of commit 21f07f2, whose checksums that commit holds:
+Base layout checksums of release 1.8, measured (``make gds-checksum`` on an earlier build of
+commit eb49430's flow with make signoff's thread counts, and matched by the Release 1.8 run; the lines of
+``runs/base_checksums.txt``). The partition's lines are release 1.5's. Release 1.7's base is that
+release's layout of commit 851fac3, whose checksums that commit holds:
 
 ==========  =========  ==================================================================
 Level       Checksum   SHA-256
 ==========  =========  ==================================================================
 rdm_part    stream     3ee554287a354ad286ebccd5cc41d9d111a13dffbabfe00027b8e80dd29cd5e4
 rdm_part    placement  43230067aa995e5971bffe0628bdba33c96765eac98db016dba39af85548daa4
-rdm_top     stream     79fc424fe33826293a96fd428a78c08761cca719c2b165a74df9718eb03bdf8d
-rdm_top     placement  f8b73e37e4c7fe81678b7483dba2255748c0ca9bd0ed8415744a86a1e2c6d037
+rdm_top     stream     6f163c45e0c226a27b4842a15829d41cb7dfdf8f3b247f84162285617a1e286e
+rdm_top     placement  c7df3c50fc5a23cc3cb49b9a06898ac506d45d9c994e9834df469818fff82abe
 ==========  =========  ==================================================================
 
 Revision 02
@@ -515,9 +517,10 @@ their inputs by variable.
 Open items
 ----------
 
-In the Release 1.6 run both partition configurations ended their whole sign-off SIGNOFF PASS. The
-top's two configurations ended SIGNOFF OPEN with the check drc open and every other check passed
-or not applicable. Every other step of make signoff passed, and the command exited with status 0.
+In the Release 1.8 run both partition configurations ended their whole sign-off SIGNOFF PASS. The
+top's two configurations ended SIGNOFF OPEN with the check drc open and every other check passed or not
+applicable. Every other step of make signoff passed, and no step is in its
+list of failures.
 These items stand open in the pending list:
 
 ==================================  =========================================================================
@@ -525,35 +528,26 @@ Item                                Cause, and what stands in
 ==================================  =========================================================================
 ``rdm_top:drc:rule/M4.W.3``         tool: the top's DRC takes the memories inside the partition's GDS as empty
                                     cells, so the M4 pads of the vias onto their supply rails stand alone and
-                                    break the width rule (392 markers in the Release 1.6 run, 184 in the
-                                    Release 1.5 run). The partition's own DRC passes with the rails in
-                                    place. ``make check-memory-pads`` stands in and requires every marker
-                                    of the rule to lie on a memory's supply rail (392 of 392 in the Release
-                                    1.6 run, and 374 and 962 with the deck's seeds 2 and 3 on the Release
-                                    1.0.1 layout).
+                                    break the width rule (468 markers in the Release 1.8 run). The
+                                    partition's own DRC passes with the rails in place. ``make
+                                    check-memory-pads`` stands in and requires every marker of the rule to
+                                    lie on a memory's supply rail (468 of 468 in the Release 1.8 run, and 374
+                                    and 962 with the deck's seeds 2 and 3 on the Release 1.0.1 layout).
 ``rdm_top_fast:drc:rule/M4.W.3``    tool: the same rule on the same GDS, signed off again by the fast
-                                    grade's configuration (392 markers, 392 of 392 on memory rails, in the
-                                    Release 1.6 run).
+                                    grade's configuration (468 markers, 468 of 468 on memory
+                                    rails, in the Release 1.8 run).
 ==================================  =========================================================================
 
-The first run of release 1.6 (commit 57f0d7b) had two more items open outside the pending list.
-Its top took 96 hold-repair cells against at most 91, and ``make equiv-routed-bad`` failed because
-the prover ran out of its 300 s budget on the changed top netlist with 20,456 compare points
-undecided. In the Release 1.6 run the top has 88 hold-repair cells (see "Size"), and ``make
-equiv-routed-bad`` refuted the changed partition netlist at ``drain_data[0]`` and the changed top
-netlist at ``dec0_data[0]``. The proofs of the routed netlists themselves (``make
-equiv-part-routed`` and ``make equiv-top-routed``) passed.
-
-Release 1.4's pending list also had ``hold-trace:rdm_part``, the partition's 922 hold-repair cells
-against at most 846. The partition has had 685 since the Release 1.5 run, and the row is gone.
-Release 1.2.1's pending list had ``rdm_top_eco:drc:rule/M4.W.3``, the same rule on its revision 02
-in metal (392 markers, 392 of 392 on a memory's supply rail). The row left the pending list with
-that sign-off configuration.
+In the Release 1.8 run the proofs of the routed netlists (``make equiv-part-routed`` and ``make
+equiv-top-routed``) passed, and ``make equiv-routed-bad`` refuted the changed partition netlist at
+``drain_data[0]`` and the changed top netlist at ``dec0_data[0]``. The top's case took about 12
+minutes of its 900 s budget while the partitions' sign-offs ran beside it, so a busier machine
+could run it out of budget.
 
 What was not run
 ----------------
 
-- The DRC deck ran on the windows that the sign-off command samples. In the Release 1.6 run these
+- The DRC deck ran on the windows that the sign-off command samples. In the Release 1.8 run these
   were 144 of the top's 720 and 36 of the partition's 121. Two more seeds drew as many again on the Release
   1.0.1 layouts, with no marker outside M4.W.3, and were not run on this release's. The sign-off
   command reports its antenna check as not applicable here, so no antenna check was run at either
@@ -566,8 +560,8 @@ What was not run
   black box). The scan paths are covered by the shift and capture simulations, not by a proof.
 - The router's crosstalk repair is off at the top. In the earlier runs on the RTL of commit 5eb3ca8
   it added 6,246 buffers on nets into or over the partitions, which no limit asks for. In the
-  Release 1.6 run hold repair added 16 cells at the top's clock-tree stage, 70 at its route stage
-  and 2 at the ECO.
+  Release 1.8 run hold repair added 51 cells at the top's clock-tree stage, 68 at its route stage
+  and 1 at the ECO.
 - Release 1.2.1's revision 02 used combinational spares only. No spare flop has been used, so
   moving a spare flop's tied clock pin onto a leaf of the tree is untried.
 - The wire delays of the bus plan come from a timing session that no make target runs, on the
@@ -621,7 +615,7 @@ both      ``build/handoff``, every view above but the    ``handoff``     as abov
 ========  =============================================  ==============  ==========================
 
 ``make handoff`` builds the views of both levels and gathers them in ``build/handoff``, one
-folder a level, with ``SHA256SUMS`` over every file. In the Release 1.6 run it gathered twelve
+folder a level, with ``SHA256SUMS`` over every file. In the Release 1.8 run it gathered twelve
 files a level, 24 in all: the LEF, the netlist, the GDS, the Liberty and SPEF of SS, TT and FF,
 the functional and shift SDC, and the speed grade's file that both SDCs source. The insertion delay stays in ``build/part/views``, since only the
 top's clock tree reads it.

@@ -561,8 +561,7 @@ without a load on the old hops are removed before any repair. A hop is the launc
 power in function. Leaf order matters for hold (see "Hold repair"). In release 1.4, where the
 chains were cut into slices before placement and only reordered within them after the tree, the
 partition's four chains were 135.4 mm long and the spine's four 48.6 mm (Release 1.4 run). On the
-Release 1.6 run's build ``make scan-hops`` measured 12.4 mm and 29.8 mm (30.0 mm for the spine in
-the Release 1.5 run). It fails over 25 mm in the
+Release 1.8 run's build ``make scan-hops`` measured 12.4 mm and 29.7 mm. It fails over 25 mm in the
 partition and 40 mm at the top, about 4 um and 2.7 um a hop.
 
 ``make scan-capture-part`` and ``make scan-capture-top`` check the capture itself on the routed
@@ -718,9 +717,9 @@ port load C\ :sub:`L`                 10 fF        above
 The three terms are 18.6, 24.5 and 31.2 ps, which with the intrinsic edge gives about 75 ps. The
 coupling is counted as if its far end were grounded, as the sign-off's timing counts it, and the
 sign-off's extraction puts more of a long run's coupling at its far end, where each fF costs up to
-2.2 (R\ :sub:`d` + R\ :sub:`w`), about 3.8 ps. The Release 1.6 run read 64.7 ps mean and 67.9 ps
-worst at SS on the flow's extraction, and 78.8 ps worst on the sign-off's own, both at
-``dec1_data[1]``, against the 84.2 ps limit.
+2.2 (R\ :sub:`d` + R\ :sub:`w`), about 3.8 ps. The Release 1.8 run read 64.8 ps mean and 66.5 ps
+worst at SS on the flow's extraction (``dec1_data[8]``), and on the sign-off's own the worst over
+the SS, TT and FF corners is 74.4 ps, at SS on ``dec1_data[63]``, against the 84.2 ps limit.
 
 At its inputs the block expects the edge of a BUFx4 at the pin, which is what the port budgets
 assume and what the SDC models with ``set_driving_cell`` on every input. The load is the input's
@@ -1238,12 +1237,14 @@ tree stage read +5.5 ps, the global routes -14.5 ps and the extracted wires -29.
 stage put 48 hold cells on partition outputs that the ECO's retap then left with 28 ps or more at
 FF. The route stage therefore takes these hops out of its hold repair (a hold false path through
 the partitions' outputs, read before the repair and lifted straight after it), and the ECO and
-the sign-off time them in full. In the Release 1.6 run no hold cell sits on such a hop. The setup
-repair's own hold pass still runs before the exception is read, and in the Release 1.5 run it left
-five cells on these hops. The top's hold cells were 88 in the Release 1.6 run, within its target
-of at most 91. The route stage added 70 of them against its 8 ps margin: 25 at the bus inputs
-(24 bits of ``ahb_hwdata`` and ``hresetn``) and 45 by the repair, 39 of those on scan hops and 24
-of these in the handle table (``make hold-trace`` on the Release 1.6 run's build).
+the sign-off time them in full. The setup repair's own hold pass still runs before the exception
+is read, and in the Release 1.8 run it left three cells on these hops. The top's hold cells are
+120 in the Release 1.8 run, which misses its target of at most 91 by 29: 51 at the tree stage, 44
+of them on scan hops, 68 at the route stage, of which 15 at the bus inputs (14 bits of
+``ahb_hwdata`` and ``hresetn``) and 44 on scan hops, and 1 at the ECO. The worst endpoint behind
+33 of the tree stage's cells and 28 of the route stage's is in the handle table, mostly on hops
+between the beat-index banks of two entries, which sit behind two clock gates (``make hold-trace``
+on the Release 1.8 run's build, and the integration notes, "Size").
 
 The scan hops need no repair where both flops share a clock leaf. On one leaf a ``QN`` to ``SI`` hop
 has about 20 ps at FF, and a hop between two leaves behind two clock gates loses 10 to 20 ps of
