@@ -29,31 +29,31 @@ rdm_part_fast,timed_endpoints,25526
 rdm_part_fast,wire_length_um,172066
 rdm_top,bench_drain_latency_cycles,10
 rdm_top,bench_ingest_llr_per_kcycle,7998
-rdm_top,cell_area_um2,9382.16
+rdm_top,cell_area_um2,9411.13
 rdm_top,core_area_um2,17072.8
 rdm_top,die_area_um2,68732.9
-rdm_top,excepted_endpoints,9879
+rdm_top,excepted_endpoints,9895
 rdm_top,exceptions,60
-rdm_top,hold_slack_ns,0.007255
+rdm_top,hold_slack_ns,0.006776
 rdm_top,max_delays_ns,0.941
 rdm_top,period_ns,0.941
-rdm_top,power_mw,319.354
-rdm_top,setup_slack_ns,0.140374
-rdm_top,synth_cells,47182
-rdm_top,timed_endpoints,60838
-rdm_top,wire_length_um,407527
+rdm_top,power_mw,319.116
+rdm_top,setup_slack_ns,0.144178
+rdm_top,synth_cells,47183
+rdm_top,timed_endpoints,60850
+rdm_top,wire_length_um,415785
 rdm_top_fast,bench_drain_latency_cycles,10
 rdm_top_fast,bench_ingest_llr_per_kcycle,7998
-rdm_top_fast,cell_area_um2,9382.16
+rdm_top_fast,cell_area_um2,9411.13
 rdm_top_fast,core_area_um2,17072.8
 rdm_top_fast,die_area_um2,68732.9
-rdm_top_fast,excepted_endpoints,9879
+rdm_top_fast,excepted_endpoints,9895
 rdm_top_fast,exceptions,60
-rdm_top_fast,hold_slack_ns,0.007255
+rdm_top_fast,hold_slack_ns,0.006776
 rdm_top_fast,max_delays_ns,0.842
 rdm_top_fast,period_ns,0.842
-rdm_top_fast,power_mw,356.389
-rdm_top_fast,setup_slack_ns,0.041374
-rdm_top_fast,synth_cells,47182
-rdm_top_fast,timed_endpoints,60838
-rdm_top_fast,wire_length_um,407527
+rdm_top_fast,power_mw,356.122
+rdm_top_fast,setup_slack_ns,0.045178
+rdm_top_fast,synth_cells,47183
+rdm_top_fast,timed_endpoints,60850
+rdm_top_fast,wire_length_um,415785

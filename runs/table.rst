@@ -66,4 +66,8 @@ rdm_part 851fac3 1.7       sign-off         +153.6     0          +6.0       0  
 rdm_part_fast 851fac3      sign-off         +63.4      0          +6.0       0         0      4,222        ``release_1_7.rst``
 rdm_top 851fac3 1.7        sign-off         +140.4     0          +7.3       0         392    9,382        ``release_1_7.rst``
 rdm_top_fast 851fac3       sign-off         +41.4      0          +7.3       0         392    9,382        ``release_1_7.rst``
+rdm_part eb49430 1.8       sign-off         +153.6     0          +6.0       0         0      4,222        ``release_1_8.rst``
+rdm_part_fast eb49430      sign-off         +63.4      0          +6.0       0         0      4,222        ``release_1_8.rst``
+rdm_top eb49430 1.8        sign-off         +144.2     0          +6.8       0         468    9,411        ``release_1_8.rst``
+rdm_top_fast eb49430       sign-off         +45.2      0          +6.8       0         468    9,411        ``release_1_8.rst``
 =========================  ===============  =========  =========  =========  ========  =====  ===========  =====================================
