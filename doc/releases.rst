@@ -11,6 +11,32 @@ been signed off in any release, because its DRC reads the memories inside the pa
 empty cells (the pending row ``rdm_top:drc:rule/M4.W.3``, with ``make check-memory-pads`` standing
 in).
 
+Release 1.8
+-----------
+
+Release 1.8 mends one fault of the dispatcher (design review RV-21): a beat that the port takes for
+a placed handle whose beats have all been taken is now marked excess from the take on, so it is
+dropped for its index wherever it waits, also after the handle's release. The spine was
+synthesized and laid out again with release 1.7's flow, and the partition's layout is release
+1.7's. The run is the run record "Release 1.8 run", on commit eb49430. ``make signoff THREADS=8
+SIGNOFF_THREADS=4`` passed every step (exit 0 after 12,272 s), and the test command through
+``.ci/run`` on a clean clone of commit f8f0e4d gave 39 passed, 0 failed in 1,620 s. Both partitions are SIGNOFF PASS,
+and both tops SIGNOFF OPEN on the 'tool:' DRC row alone (468 markers, all on memory rails). The
+top's hold-repair cells missed their target, 120 against at most 91.
+
+========================================  ======================  ======================
+Figure                                    Standard (941 ps)       Fast (842 ps)
+========================================  ======================  ======================
+setup, partition and top                  +153.6, +144.2 ps       +63.4, +45.2 ps
+hold, partition and top                   +6.0, +6.8 ps           +6.0, +6.8 ps
+flat timing, setup and hold               +143.3, +6.0 ps         +44.3, +6.0 ps
+workload power, partition and top         74.94, 319.12 mW        83.65, 356.12 mW
+IR drop, partition, top and added         0.39%, 1.69%, 2.08%     0.44%, 1.89%, 2.32%
+worst output edge over the corners        74.4 ps (limit 94.1)    74.4 ps (limit 84.2)
+synthesized cells, top                    47,183                  47,183
+hold-repair cells, partition and top      685, 120                685, 120
+========================================  ======================  ======================
+
 Release 1.7
 -----------
 
