@@ -23,8 +23,9 @@ that do not depend on the period are the same in both columns. The limits are th
 
 **The top is not signed off.** Both top configurations end SIGNOFF OPEN on one DRC row that the
 sign-off command itself gets wrong (see "Open items"). Every other item of the four sign-offs and
-every step of `make signoff` passed. **The top misses one target:** 120 hold-repair cells against
-at most 91 (see "Open items").
+every step of `make signoff` passed. **Two targets are missed:** the top's 120 hold-repair cells
+against at most 91, and the test command's 1,620 s against its aim of 20 minutes (see "Open
+items").
 
 | Target | Standard grade (941 ps) | Fast grade (842 ps) |
 | --- | --- | --- |
@@ -126,12 +127,11 @@ Misses that the pending list, which is locked, can't hold:
   endpoint behind 61 of them is in the handle table, mostly between the beat-index banks of two
   entries, each behind its own clock gate. The cause was not traced further and no change was
   tried in this release (integration notes, "Size").
-
 - CI took 1,620 s on a clean clone of commit f8f0e4d after the Release 1.8 run, over its aim of
   20 minutes (1,206 s in release 1.7's). Every step ran slower than in release 1.7's CI, the top's
   synthesis 104 s against 55 s; the cause was not found.
-- The testbench's Verilator runs took 34.4 s in that CI run and 34.4 s in release 1.6's against the locked 40 s limit,
-  so on a slower or busier host they can fail it. Their time moves a great deal between runs on
+- The testbench's Verilator runs took 34.4 s in that CI run, as in release 1.6's, against the
+  locked 40 s limit, so on a slower or busier host they can fail it. Their time moves a great deal between runs on
   this machine.
 
 Not run or not checked in the Release 1.8 run:
@@ -156,10 +156,11 @@ Not run or not checked in the Release 1.8 run:
 - The changed top netlist of `make equiv-routed-bad` was refuted after about 12 minutes of its
   900 s budget beside the partitions' sign-offs, so a busier machine could still run it out.
 - The ECO's expected gap for the partition branch leaves out the new wire from the tap. It read
-  3 to 7 ps low on two earlier layouts and 1.4 ps high on this one. `make clock-trace-top` checks the gap afterwards.
+  3 to 7 ps low on two earlier layouts and 1.4 ps high on this one. `make clock-trace-top` checks
+  the gap afterwards.
 - One surviving control mutant of the top (the handle table's release condition for one handle,
   held in its release branch only in the release cycle) changes no port as far as the testbench
-  and our reading can tell, and no proof shows it.
+  and a reading of the RTL can tell, and no proof shows it.
 - The dispatcher's unit bench, outside CI, fails its `hold` test on the revision 02 rule of a
   stall limit of 0.
 
