@@ -23,7 +23,9 @@ eb49430 in the testbench's third case of the new test and in documents only. Eve
 slower than in release 1.7's CI (the top's synthesis 104 s against 55 s, the top's function group
 835 s against 689 s), and the cause was not found. Two CI runs before it were stopped by hand: one
 on eb49430, so that CI would run the final testbench, and one on commit ec2b312, whose log the
-first one's left-over workers wrote into. ``--record`` renewed
+first one's left-over workers wrote into. A later CI run on a clean clone of commit 81a1569,
+which adds documents only, gave 39 passed, 0 failed in 1,370 s (Verilator runs 32.8 s), still
+over the aim. ``--record`` renewed
 the rows of all four configurations in ``runs/signoff.csv``, and excerpts of the four reports are
 in ``runs/release_1_8_signoff.txt``.
 

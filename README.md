@@ -129,7 +129,9 @@ Misses that the pending list, which is locked, can't hold:
   tried in this release (integration notes, "Size").
 - CI took 1,620 s on a clean clone of commit f8f0e4d after the Release 1.8 run, over its aim of
   20 minutes (1,206 s in release 1.7's). Every step ran slower than in release 1.7's CI, the top's
-  synthesis 104 s against 55 s; the cause was not found.
+  synthesis 104 s against 55 s; the cause was not found. A second CI run, on a clean clone of
+  commit 81a1569 (documents only after f8f0e4d), gave 39 passed, 0 failed in 1,370 s, still over
+  the aim (its Verilator runs 32.8 s).
 - The testbench's Verilator runs took 34.4 s in that CI run, as in release 1.6's, against the
   locked 40 s limit, so on a slower or busier host they can fail it. Their time moves a great deal between runs on
   this machine.
